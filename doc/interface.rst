@@ -1,0 +1,269 @@
+Tangram-CWD interface
+=====================
+
+This is the behaviour seen at the pins of ``cwd_chip`` and at the ports of
+``cwd_part``: signals, frame formats, the register ring, the register map,
+resets, and what happens where requests meet on one address or resource.
+The processing behind the ports is given in the specification
+(doc/specification.rst).
+
+Chip pins
+---------
+
+======================  =====  =========  ==========================================
+pin                     dir    side       function
+======================  =====  =========  ==========================================
+clk                     in     south      core clock, 125 MHz
+rst_n                   in     south      core reset, active low
+scan_en                 in     south      scan shift enable
+test_mode               in     south      test mode: one clock, scan pins shared
+link_clk                in     west       forwarded link clock, 50 MHz, both edges
+link_rst_n              in     west       link reset, active low
+link_frame              in     west       first beat of a link frame
+link_data[13:0]         in     west       link lanes; [7:0] are scan_in in test mode
+out_clk                 out    east       forwarded output clock, clk / 5
+out_frame               out    east       first beat of an output frame
+out_data[7:0]           out    east       output lanes; scan_out in test mode
+ring_clk                in     north      register ring clock, 20 MHz
+ring_rst_n              in     north      ring reset, active low
+ring_frame_in           in     north      first bit of a request
+ring_data_in            in     north      request bits
+ring_frame_out          out    north      first bit of a response
+ring_data_out           out    north      response bits
+======================  =====  =========  ==========================================
+
+Supply pads: VDD and VSS at the middle of each side and a second pair on the
+south side (five of each, 1.2 V), and one IOVDD and IOVSS pair on each side.
+
+Link
+----
+
+A link frame is 20 link_clk cycles, 40 beats of 14 bits (560 bits). Beat 0
+is the rising edge at which link_frame is 1. Even beats are sampled on rising
+edges and odd beats on falling edges. link_frame is sampled on both edges and
+is 1 on beat 0 only. The AFE's data and link_frame are valid at most 4.5 ns
+after each link_clk edge.
+
+The frame's bits are numbered 0 to 559, and beat ``b`` carries bits
+``14b`` to ``14b + 13`` on link_data[0] to link_data[13].
+
+============  ===============================================================
+bits          content
+============  ===============================================================
+32j .. 32j+31 word ``j`` (``j`` = 0 to 15 groups, 16 the reference); I in bits
+              16 to 31 of the word, Q in bits 0 to 15
+544 .. 551    frame count, one more than the previous frame's (mod 256)
+552 .. 559    check, the XOR of the 69 bytes at bits 0 to 551
+============  ===============================================================
+
+A frame is whole when link_frame marks its beat 0 and 39 beats follow
+without link_frame. A frame is checked when it is whole and its check byte
+matches. Only whole checked frames enter the FIFO. A frame that is not whole
+or not checked is dropped. A dropped frame, a frame count that does not
+follow the previous accepted one, or a frame lost to a full FIFO sets the
+sticky LINK_GAP status bit, adds one to LINK_DROPS, and sets the gap flag in
+the next output frame that carries a beam.
+
+The link FIFO holds two frames. The core takes a frame when every partition
+and the decimator are ready, and then at least 48 clk cycles after the
+previous one.
+
+Output
+------
+
+The output framer runs on clk_div5 (clk / 5, 25 MHz) and forwards it as
+out_clk, in phase with the clock that launches out_data and out_frame. The
+receiver captures on the rising edge of out_clk with 20 ns of setup. An
+output frame is 8 beats of 8 bits, one beat a cycle, with out_frame 1 on beat
+0. Frames follow one another without a gap.
+
+====  ================================================================
+beat  content (bit 7 first)
+====  ================================================================
+0     valid, gap, sequence count [5:0]
+1     beam I [15:8]
+2     beam I [7:0]
+3     beam Q [15:8]
+4     beam Q [7:0]
+5     link frame count of the newest input frame in the beam
+6     0
+7     check: XOR of beats 0 to 6
+====  ================================================================
+
+A frame with valid 1 carries one output beam, in the order the beams are
+made. A frame with valid 0 (idle) carries zero in beats 1 to 5. The sequence
+count increases by one with each beam frame and restarts at 0 after rst_n.
+gap is 1 when a link frame was dropped since the previous beam frame. A beam
+is handed from the clk domain at the end of a clk_div5 period and waits at
+most one frame for its turn, so no beam is lost or repeated.
+
+While rst_n is 0, out_clk, out_frame and out_data are 0. After release the
+framer sends idle frames until the first beam is ready.
+
+Register ring
+-------------
+
+The ring runs on ring_clk. All ring pins are sampled or launched on the
+rising edge, with 20 ns of budget each way. A request is 49 bits, first bit
+marked by ring_frame_in:
+
+==========  ===========================================
+bits        content (sent first to last)
+==========  ===========================================
+1           1 for a write, 0 for a read
+16          address, most significant bit first
+32          write data, most significant bit first (any value for a read)
+==========  ===========================================
+
+A response is 49 bits, first bit marked by ring_frame_out:
+
+==========  ===========================================
+bits        content
+==========  ===========================================
+1           1 when done, 0 when not ready (the request was not applied)
+16          the request's address
+32          read data, or for a write the data written
+==========  ===========================================
+
+The response starts at most 12 ring_clk cycles after the request's last bit.
+ring_data_out and ring_frame_out are 0 between responses. A request whose
+first bit arrives before the previous response has ended is ignored and gets
+no response.
+
+The core handles a request in one step: a write is applied whole, and a read
+returns the register's value at that step. While rst_n is 0, or until the
+core's reset synchronizer has released, every request gets a not-ready
+response and changes nothing.
+
+Register map
+------------
+
+Addresses are word addresses. An unmapped address reads 0 and ignores
+writes. W1C bits clear where a 1 is written.
+
+==============  ==============  ======  ===========  ============================================
+address         name            access  reset        fields
+==============  ==============  ======  ===========  ============================================
+0x0000          ID              RO      0x43574401   design and revision
+0x0001          CTRL            RW      0x00000001   [0] CANCEL_EN, [1] FREEZE
+0x0002          MU              RW      0x00000006   [4:0] step size exponent
+0x0003          STATUS          RO/W1C  0x00000000   [0] READY (RO), [1] LINK_GAP (W1C),
+                                                     [2] FIFO_FULL (W1C)
+0x0004          LINK_DROPS      RO      0x00000000   [15:0] dropped frames, saturating;
+                                                     a write of any value clears it
+0x0005          PB_INTERVAL     RO      0x00000000   [15:0] clk cycles between the two newest
+                                                     partial beams of partition 0
+0x0008          BIST_CTRL       RW      0x00000000   write [0] = 1: start; read [0] BUSY,
+                                                     [1] DONE, [2] FAIL (any SRAM)
+0x0009          BIST_FAIL       RO      0x00000000   one fail bit an SRAM, order below
+0x000C          CAPTURE_CTRL    RW      0x00000000   [3:0] group; write [8] = 1: arm;
+                                                     read [8] ARMED, [9] DONE
+0x0010..0x001F  GROUP_WEIGHT    RW      0x7FFF0000   [31:16] wI, [15:0] wQ of group 0 to 15
+0x0200..0x03FF  CAPTURE         RO      undefined    captured sample 0 to 511, [31:16] I,
+                                                     [15:0] Q
+==============  ==============  ======  ===========  ============================================
+
+READY is 1 when every partition and the decimator have ended their clearing
+pass and no BIST is running. BIST_FAIL bits: [0] u_dec8.u_hist_i, [1]
+u_dec8.u_hist_q, [2] u_capture.u_mem, then for partition ``p`` from bit
+``3 + p * (1 + CANCEL_UNITS)``: its u_hist, then the weight SRAM of each
+canceller unit. With two units the register has 15 bits.
+
+A CTRL, MU or GROUP_WEIGHT write is passed to the partitions and takes effect
+at the start of their next four-frame schedule. Reads of these registers
+return the value last written.
+
+Capture
+-------
+
+Writing CAPTURE_CTRL with bit 8 set arms the capture for the group in bits 3
+to 0, clears DONE and sets ARMED. The capture stores the selected group's
+input sample (as received on the link) from each of the next 512 frames that
+the distributor sends, in order at addresses 0x0200 to 0x03FF. Then ARMED
+falls and DONE rises. Arming again during a capture restarts it at word 0
+with the new group.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released synchronously in its own
+domain. No port accepts a transfer while the logic behind it is in reset.
+
+============  ============  ===================================================================
+reset         domain        what its reset alone does
+============  ============  ===================================================================
+rst_n         clk,          datapath, partitions and registers return to their reset values,
+              clk_div5,     then the clearing pass runs (about 260 cycles). Frames that arrive
+              partitions    meanwhile are dropped without a gap count, ring requests get a
+                            not-ready response, and out_clk, out_frame and out_data are 0 until
+                            idle frames start after release. The FIFO's read side waits for its
+                            pointer synchronizer to refill, takes the synchronized write pointer
+                            as its own, and starts at the next whole frame.
+link_rst_n    link_clk      DDR capture and word assembly clear, and a frame in progress is
+                            dropped. The FIFO's write pointer does not move. The core sees no
+                            frames, restarts at the next whole checked frame, and flags the gap.
+ring_rst_n    ring_clk      the ring's framing state and request flag clear. The held address,
+                            data and direction of a request, which load only while request and
+                            acknowledge are both low, are kept. A request in flight is applied
+                            whole or not at all. Core registers keep their values.
+============  ============  ===================================================================
+
+The FIFO's Gray pointers are never split between resets. The write pointer
+advances only on a whole checked frame and clears only when rst_n and
+link_rst_n are both asserted (power-up).
+
+Where requests meet
+-------------------
+
+=====================================  ==========================================================
+case                                   outcome
+=====================================  ==========================================================
+ring read of CAPTURE while capturing   returns the word stored at that address at the time of
+                                       the read: this capture's sample if it is written, else the
+                                       previous content. The capture's write is never delayed.
+register write while the datapath      takes effect at the start of the next four-frame
+uses it                                schedule, so no schedule sees two values.
+BIST start in mid-traffic              the BIST starts at the next schedule boundary. The
+                                       partitions hold their datapath as in reset, the core
+                                       takes no frames, and the framer sends idle frames. After
+                                       the march the clearing pass runs and frames resume with
+                                       a gap flag. Weights, histories and capture are lost.
+BIST start while BIST runs             ignored.
+ring request during rst_n              not-ready response, nothing applied.
+ring request during BIST               applied as usual; capture reads return march data.
+two ring requests overlapping          the second is ignored (no response).
+a link frame while the FIFO is full    dropped, FIFO_FULL and LINK_GAP set.
+=====================================  ==========================================================
+
+Partition ports
+---------------
+
+Every partition port is registered just inside the partition.
+
+=====================  =====  ====================================================
+port                   dir    use
+=====================  =====  ====================================================
+clk, rst_n             in     core clock, reset released synchronously by the top
+grp_data[127:0]        in     four groups (word 0 in [31:0]), broadcast
+grp_valid              in     this partition's beat is on grp_data
+grp_ready              out    1 when the clearing pass has ended and no BIST runs
+ref_data[31:0]         in     transmit reference (I in [31:16]), broadcast
+ref_valid              in     ref_data holds this frame's reference
+pb_data[35:0]          out    partial beam, I in [35:18], Q in [17:0]
+pb_valid               out    one cycle a partial beam
+cfg_valid              in     one cycle a request
+cfg_write              in     1 for a write
+cfg_addr[2:0]          in     0 to 3 group weight, 4 CTRL, 5 MU
+cfg_wdata[31:0]        in     write data
+cfg_rdata[31:0]        out    read data, two cycles after the request
+bist_start             in     one cycle, starts the march at the next schedule boundary
+bist_done              out    1 from the end of the march until the next start
+bist_fail[N:0]         out    u_hist in bit 0, weight SRAM of unit k in bit k + 1
+scan_en, test_mode     in     scan controls
+scan_in[1:0]           in     chain segments' inputs
+scan_out[1:0]          out    chain segments' outputs
+=====================  =====  ====================================================
+
+ref_valid and grp_valid are 1 in the same cycle. A partition accepts a
+beat only while grp_ready is 1. The distributor sends a frame only when all
+four partitions are ready, so the partitions never part in phase.

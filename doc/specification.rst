@@ -1,0 +1,355 @@
+Tangram-CWD specification
+=========================
+
+Tangram-CWD is the receive beamformer for continuous-wave Doppler in a
+cardiac ultrasound system. It sits beside the analog front end (AFE), takes
+16 subaperture groups and one transmit reference over a source-synchronous
+link, cancels the transmit leakage in every group, and sends one decimated
+beam on an output link. The core runs at 125 MHz on IHP SG13G2. Four
+identical hardened partitions (``cwd_part``) handle four groups each. The top
+level (``cwd_chip``) holds the pad ring, deserializes the link, broadcasts
+the samples, sums the partial beams, decimates the beam by 8, keeps a
+calibration capture, and holds the register ring and the memory BIST start.
+
+Pins, frame formats, the register map and the behaviour of each reset are
+given in the interface description (doc/interface.rst). This document gives
+the processing, its arithmetic, its schedule and the implementation plan.
+
+Rates
+-----
+
+======================================================  ============  ===================
+point                                                   rate          core cycles a sample
+======================================================  ============  ===================
+link frame (16 groups and the reference)                2.5 MHz       50
+partition input, each group                             2.5 MS/s      50
+after the first halfband                                1.25 MS/s     100
+after the second halfband, canceller and partial beam   625 kS/s      200
+beam after decimation by 8                              78.125 kS/s   1,600
+======================================================  ============  ===================
+
+The link and core clocks are asynchronous. Every per-frame schedule finishes
+in 48 cycles and every four-frame schedule in 192, and the distributor starts
+frames at least 48 cycles apart, so a link up to 4% fast is absorbed by the
+link FIFO of two frames.
+
+Arithmetic
+----------
+
+All values are two's complement integers. The reference model
+(``model/cwd_model.py``) implements exactly the operations below, and the RTL
+must give the same bits at every output.
+
+Notation:
+
+* ``sat_n(v)`` clamps ``v`` to the range of an ``n``-bit signed number.
+* ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for ``s > 0`` and ``v`` for
+  ``s = 0``, so halves round up.
+* ``bitlen(P)`` is the number of bits of the non-negative integer ``P``
+  (``bitlen(0) = 0``).
+* A complex value has an I and a Q part, and every operation below applies to
+  both unless a formula is given for each.
+
+Sample index
+^^^^^^^^^^^^
+
+Every stream of a partition counts its samples from 0, starting with the
+first frame that the partition accepts after its clearing pass ends. The
+input index is ``i``, the first halfband's output index ``n`` and the second
+halfband's output index ``m``. Samples before index 0 read as zero. A reset
+or a BIST run restarts every count.
+
+Group weighting
+^^^^^^^^^^^^^^^
+
+A group sample ``x[i]`` (I16, Q16) is multiplied by its group weight ``w``
+(I16, Q16, Q1.15, reset value ``0x7FFF + j0``) at full precision::
+
+    pI[i] = xI[i]*wI - xQ[i]*wQ
+    pQ[i] = xI[i]*wQ + xQ[i]*wI
+
+``p`` has 33 bits and the scale Q2.30. The reference stream is not weighted.
+It takes ``p[i] = x[i] * 2^15``, the same scale.
+
+A weight written over the ring takes effect at the first input sample of the
+next four-frame schedule of its partition.
+
+Block floating point
+^^^^^^^^^^^^^^^^^^^^
+
+The input of each halfband is in block floating point. A block is 16
+consecutive samples of one stream, samples ``16j`` to ``16j+15``. Each block
+has one 5-bit exponent ``E[j]`` for I and Q together, and each sample a 16-bit
+mantissa for each of I and Q. The exponent of a block is chosen before the
+block arrives, from the peak of the block before, so no block is buffered::
+
+    E[0] = 0
+    P[j] = max over the 16 samples v of block j of max(|vI|, |vQ|)
+    E[j] = max(0, bitlen(P[j-1]) - 15)          for j >= 1
+    mant[i] = sat_16(rnd(v[i], E[j]))           for i in block j
+    V[i] = mant[i] * 2^E[j]
+
+``v`` is the full-precision value being encoded (``p`` at the first halfband,
+``q`` at the second). The exponent ranges from 0 to 17. A block that grows
+faster than its predecessor saturates its mantissas, which the model does
+too.
+
+Halfband decimators
+^^^^^^^^^^^^^^^^^^^
+
+Both halfbands decimate by 2. Their coefficients are Q1.17 integers
+(``2^17`` is unity gain at DC):
+
+================  ==================================================================
+filter            coefficients h[0] to h[N-1]
+================  ==================================================================
+HB1, 11 taps      1710, 0, -8691, 0, 39749, 65536, 39749, 0, -8691, 0, 1710
+HB2, 23 taps      -139, 0, 751, 0, -2186, 0, 5140, 0, -11744, 0, 40946, 65536,
+                  40946, 0, -11744, 0, 5140, 0, -2186, 0, 751, 0, -139
+================  ==================================================================
+
+The first halfband forms an output after each odd input sample, and the
+second one after each odd output of the first::
+
+    a[n] = sum(k = 0..10) h1[k] * V[2n+1-k]            exact
+    q[n] = rnd(a[n], 17)
+    V1   = q encoded in block floating point (blocks of 16 q samples)
+    b[m] = sum(k = 0..22) h2[k] * V1[2m+1-k]           exact
+    s[m] = rnd(b[m], 17)
+    c[m] = sat_16(rnd(s[m], 15))
+
+``c`` is the fixed-point output (I16, Q16, Q1.15) that the canceller, the
+partial beam and the top use. No exponent leaves the halfbands. The groups'
+``c`` is written ``x`` below, the reference's ``r``.
+
+Leakage canceller
+^^^^^^^^^^^^^^^^^
+
+The canceller has ``K = 24 * CANCEL_UNITS`` complex taps for each of the four
+groups of a partition (48 with the planned two units). Each weight
+``W[g][k]`` has a 32-bit I and a 32-bit Q part (Q1.31). Its upper 16 bits
+``H = W >> 16`` (arithmetic shift) are the filter coefficient. For every
+decimated sample ``m`` and every group ``g``::
+
+    R[k]  = r[m-k]                                   k = 0 .. K-1
+    yI    = sum(k) HI[g][k]*RI[k] - HQ[g][k]*RQ[k]    exact
+    yQ    = sum(k) HI[g][k]*RQ[k] + HQ[g][k]*RI[k]    exact
+    e     = sat_16(rnd(x[m]*2^15 - y, 15))            when CANCEL_EN is 1
+    e     = x[m]                                     when CANCEL_EN is 0
+
+Then, when CANCEL_EN is 1 and FREEZE is 0, the taps of the half selected by
+the sample's parity (``k mod 2 = m mod 2``) are updated with the step size
+``mu = 2^-MU`` (register MU, 0 to 31)::
+
+    gI = eI*RI[k] + eQ*RQ[k]
+    gQ = eQ*RI[k] - eI*RQ[k]
+    W[g][k] = sat_32(W[g][k] + rnd(2*g, MU))          I and Q alike
+
+The filter of sample ``m + 1`` uses the weights that the update of sample
+``m`` left. ``e`` is the group's cleaned output. After the clearing pass every
+weight is zero.
+
+Partial beam and beam
+^^^^^^^^^^^^^^^^^^^^^
+
+A partition's partial beam is the sum of its four errors, 18 bits for each of
+I and Q. The beam is the sum of the four partial beams of the same index
+``m``, 20 bits each::
+
+    pb[m]   = e0[m] + e1[m] + e2[m] + e3[m]
+    beam[m] = pb0[m] + pb1[m] + pb2[m] + pb3[m]
+
+Decimation by 8
+^^^^^^^^^^^^^^^
+
+The beam is filtered by a 256-tap lowpass and decimated by 8, on I and Q
+alike::
+
+    y[t]   = sum(k = 0..255) c8[k] * beam[8t+7-k]     exact
+    out[t] = sat_16(rnd(y[t], 21))
+
+The shift of 21 takes away the 17 fractional bits of ``c8`` and divides by
+the 16 groups of the beam. ``c8`` is symmetric (``c8[k] = c8[255-k]``) and
+sums to ``2^17``. Its first half, ``c8[0]`` to ``c8[127]``, is::
+
+    0, -1, -1, -1, -2, -2, -1, -1, 1, 2, 4, 5, 6, 5, 4, 2,
+    -2, -6, -9, -12, -13, -12, -9, -3, 4, 12, 19, 24, 26, 24, 17, 7,
+    -7, -22, -35, -44, -48, -43, -31, -12, 12, 38, 60, 76, 80, 72, 51, 19,
+    -20, -61, -97, -121, -128, -115, -81, -30, 32, 95, 150, 187, 196, 175, 123, 45,
+    -48, -143, -224, -277, -291, -258, -181, -67, 70, 208, 326, 402, 421, 373, 261, 96,
+    -100, -298, -466, -575, -601, -533, -372, -137, 143, 425, 665, 820, 858, 761, 532, 196,
+    -205, -612, -960, -1188, -1248, -1112, -782, -289, 305, 916, 1450, 1811, 1922, 1732, 1234, 463,
+    -497, -1523, -2464, -3158, -3451, -3221, -2390, -942, 1071, 3532, 6264, 9051, 11659, 13856, 15445, 16278
+
+Output beam ``t`` depends on input frames up to index ``32t + 31`` of the
+partitions' count. Its output frame carries the link frame count of that
+frame, so a receiver can align beams with the input.
+
+Cancellation target
+^^^^^^^^^^^^^^^^^^^
+
+With continuous-wave leakage at -6 dBFS in a group, a leakage path that the
+taps can represent, a -60 dBFS Doppler tone beside it, and ``MU = 6``, the
+residual leakage power in the group's error, averaged over decimated samples
+2,000 to 2,499 after the clearing pass, must be at least 40 dB below the
+leakage power at the input. The model reaches this figure in floating point
+and in the bit-exact arithmetic above. The 32-bit weights matter here:
+with 16-bit weights the updates round away once the error is small, and
+cancellation stops near 24 dB.
+
+Processing units
+----------------
+
+Top level
+^^^^^^^^^
+
+============  ==============  ==========  ================================================
+instance      module          clock       function
+============  ==============  ==========  ================================================
+u_pads        cwd_pads                    pad ring, supply and I/O supply pads
+u_clkrst      cwd_clkrst      all         test clock muxes, divide-by-5, reset synchronizers
+u_link        cwd_link_rx     link_clk,   DDR capture, word assembly, frame check,
+                              clk         asynchronous FIFO of two frames
+u_dist        cwd_distrib     clk         four beats of grp_data a frame, reference
+u_part0..3    cwd_part        clk         hardened partitions, groups 4p to 4p+3
+u_sum         cwd_beam_sum    clk         sum of the four partial beams
+u_dec8        cwd_dec8        clk         decimate-by-8 FIR, histories in two 256x32 SRAMs
+u_capture     cwd_capture     clk         512 samples of one group, read over the ring
+u_ring        cwd_ring        ring_clk,   serial ring, requests handed to the core by
+                              clk         handshake
+u_regs        cwd_regs        clk         register file, configuration bus to partitions
+u_out         cwd_out_tx      clk_div5    output framer, 8 lanes, frame, forwarded clock
+u_bist        cwd_mbist       clk         march test of the top's SRAMs, partition start
+============  ==============  ==========  ================================================
+
+Partition
+^^^^^^^^^
+
+=============  ================  ============================================
+instance       module            function
+=============  ================  ============================================
+u_in           cwd_part_in       input registers for its beat and the reference
+u_weight       cwd_group_weight  complex group weights and block floating point
+u_hb           cwd_halfband      two halfbands for five streams, history in u_hist
+u_cancel[k]    cwd_cancel_unit   24 taps, weights in its two-port SRAM u_wgt
+u_err          cwd_cancel_err    error, update operand, partial beam
+u_bist         cwd_mbist         march test of the partition's SRAMs
+u_cfg          cwd_part_cfg      weights, MU, FREEZE and CANCEL_EN
+=============  ================  ============================================
+
+Schedules
+---------
+
+A partition works in four-frame schedules. The distributor sends one frame
+as four beats on consecutive cycles, beat ``p`` to partition ``p``, with the
+reference on every beat. Each partition registers its beat and the reference
+at its ports.
+
+The halfband engine stores I and Q mantissas in one 32-bit word of u_hist
+and keeps block exponents in registers. For five streams in 200 cycles it
+needs 30 writes and 135 reads, 165 of the 192 cycles that a four-frame
+schedule has.
+
+Each canceller unit follows this order in each four-frame schedule:
+
+1. Filter pass on both ports of u_wgt, two taps a cycle, 96 high-half reads
+   in 48 cycles.
+2. Error within 7 cycles of a group's last filter product (last filter
+   product to first update operand).
+3. Update pass on the half of the taps that the sample's parity selects:
+   high and low words read on port A and written on port B, 96 words in 96
+   cycles.
+
+About 160 of 192 cycles are used, and 144 accesses on each port. The update
+reuses a filter multiplier, so a unit has two complex multipliers (eight real
+16 x 16). The reference slice shifts once a decimated sample, after the
+update pass, and cascades from unit to unit.
+
+The weight SRAM holds the high halves (I16, Q16) of group ``g``, tap
+``k`` in word ``24g + k`` and the low halves in word ``96 + 24g + k``, with
+``k`` the unit's own tap number.
+
+Memories
+--------
+
+=================================  ===============================  ===========================
+instance                           macro                            port load
+=================================  ===============================  ===========================
+u_partN.u_hist                     RM_IHPSG13_1P_256x32_c2_bm_bist  165 of 192 cycles
+u_partN.u_cancel[k].u_wgt          RM_IHPSG13_2P_256x32_c2_bm_bist  144 of 192 on each port
+u_dec8.u_hist_i, u_dec8.u_hist_q   RM_IHPSG13_1P_256x32_c2_bm_bist  264 of 1,600
+u_capture.u_mem                    RM_IHPSG13_1P_512x32_c2_bm_bist  one write a frame, ring reads
+=================================  ===============================  ===========================
+
+With two canceller units there are 15 SRAMs. Every macro stands behind a
+wrapper (cwd_sram_sp256x32, cwd_sram_dp256x32, cwd_sram_sp512x32) that has
+the functional and BIST ports and ties A_DLY and B_DLY high. Read data
+appears one cycle after the read and goes straight into a register beside
+the macro, because the slow-corner access of 5.13 to 6.38 ns leaves little of
+the 7.76 ns that remain after uncertainty.
+
+SRAM contents survive every reset. After rst_n is released, and after every
+BIST run, a clearing pass writes zero to every weight and history word. A
+partition counts as in reset until its pass ends. No functional or BIST
+enable of a macro is active in the cycle before or after a change of its
+BIST enable. BIST destroys the weights, the histories and the capture.
+
+Memory BIST
+^^^^^^^^^^^
+
+Each SRAM is tested through its BIST port by March C- with all-zero and
+all-one words: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
+up (r0). A two-port macro runs the march on port A and then the final read
+element on port B. A mismatch on any read sets that SRAM's fail bit. The
+march runs at 125 MHz and takes about 10 accesses a word, so 2,600 cycles for
+a 256-word macro and 5,200 for the capture memory.
+
+Clocks and modes
+----------------
+
+=========  ===================  ===================  ==================================
+SDC name   source               period               use
+=========  ===================  ===================  ==================================
+clk        pad clk              8 ns, 40 ns shift    core and partitions
+link_clk   pad link_clk         20 ns, both edges    link capture, asynchronous to clk
+ring_clk   pad ring_clk         50 ns                register ring, asynchronous to clk
+clk_div5   divide-by-5 of clk   40 ns                output framer
+out_clk    port out_clk         40 ns                forwarded with out_data
+=========  ===================  ===================  ==================================
+
+Link to core is an asynchronous FIFO with Gray pointers. Ring to core and
+back is a request and acknowledge handshake with the data held stable. Core
+to clk_div5 is synchronous: the divider's phase counter runs on clk, and the
+decimator hands a beam to the framer only in the clk cycle that ends a
+clk_div5 period, holding it for exactly one clk_div5 period. Slow controls
+cross through two-flop synchronizers behind the cwd_sync wrapper.
+
+======  ===========================  =========  =====================================
+mode    clocks                       case       what is timed
+======  ===========================  =========  =====================================
+func    clk 8, link_clk 20,          test_mode  every functional path and port budget
+        ring_clk 50, clk_div5 40,    0, scan_en
+        out_clk 40                   0
+shift   clk 40 into every domain     test_mode  scan shift and scan capture
+                                     1
+bist    as func                      test_mode  BIST controllers to the SRAM BIST pins
+                                     0, BIST
+                                     enables 1
+======  ===========================  =========  =====================================
+
+In the shift mode scan_en is left free, so shift paths and capture paths are
+timed together at 40 ns, with every domain on the one test clock. That times
+the capture paths between domains, which functional mode declares
+asynchronous, and hold is repaired on them.
+
+Test
+----
+
+Eight balanced scan chains of mux-D flops run from scan_in[7:0] (shared with
+link_data[7:0]) to scan_out[7:0] (shared with out_data[7:0]). Each partition
+holds two chain segments, and the top's flops are split over all eight
+chains. test_mode selects clk for every domain through cwd_clock_mux,
+bypasses the reset synchronizers and puts scan_out on out_data. A chain that
+changes clock edge gets a lock-up latch, and no chain ends on a
+synchronizer's first stage. Clock gates are cwd_clock_gate (sg13g2_slgcp_1)
+with scan_en on the test enable.
