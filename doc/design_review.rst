@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each fault below was shown with a failing case,
+the plan was corrected, and each row names the test or run that covers it.
+Rows 13 to 15 come from a second review of the plan. The state column says
+what has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - 1
+     - link_rst_n for one link_clk cycle with the FIFO empty at pointer 2
+       (Gray 11) drops the write pointer to 00, and the core replays one to
+       three stale slots. rst_n alone in mid-traffic leaves a count of 3 in a
+       two-frame FIFO.
+     - serious
+     - The write pointer moves only on a whole checked frame and clears only
+       at power-up. After rst_n the read side takes the synchronized write
+       pointer and starts at the next whole frame.
+     - bench run ``test=resets``: link_rst_n at each pointer value, FIFO empty
+       and full, and rst_n mid-traffic
+     - see below
+   * - 2
+     - ring_rst_n 4 ns after the core's first synchronizer flop sees a
+       request clears the held address and data, and the core writes
+       register 0 with 0.
+     - serious
+     - ring_rst_n clears only the request flag and framing. Address, data and
+       direction load only while request and acknowledge are both low.
+     - bench run ``test=resets``: ring_rst_n 0 to 3 clk cycles after the
+       request
+     - see below
+   * - 3
+     - Gate simulation starts the SRAMs all ones, every weight reads
+       (-1, -1), and the first beams differ from the model.
+     - serious
+     - Clearing pass of weights and histories after rst_n and after BIST. A
+       partition counts as in reset until it ends.
+     - sign-off gate simulation from random and all-ones starts; bench run
+       with rst_n mid-traffic
+     - see below
+   * - 4
+     - A BIST start at a random cycle changes A_BIST_EN while u_hist is busy,
+       which the datasheet forbids, and march data leaves as beams.
+     - serious
+     - BIST starts at a schedule boundary, holds the datapath as in reset and
+       drops every memory enable for a cycle each side of the change. A
+       clearing pass follows.
+     - assertion in each SRAM wrapper; bench run ``test=bist`` starting BIST
+       mid-traffic
+     - see below
+   * - 5
+     - Under rst_n the divide-by-5 stops out_clk, which stays unknown in
+       four-state simulation.
+     - minor
+     - out_clk, out_frame and out_data are held low during rst_n, and idle
+       frames follow release.
+     - bench run ``test=resets`` on the output pins; four-state reset
+       simulation
+     - see below
+   * - 6
+     - One group's exponent steps from 3 to 4, its mantissa halves while its
+       weights do not, and the beam weights that group 6 dB low.
+     - serious
+     - The second halfband's output is converted to fixed point with a stated
+       width and saturation. The canceller and the beam work in fixed point.
+     - bench run ``test=converge`` with a 6 dB step on one group and a
+       reference whose exponent toggles, bit-exact against the model
+     - see below
+   * - 7
+     - With 16-bit weights, a half-scale reference and mu = 2^-10, updates
+       round to zero below an error of 2^-5, and cancellation stops near 24 dB.
+     - serious
+     - 32-bit weights in high and low halves, update on alternating halves of
+       the taps, and a cancellation target in the specification.
+     - model check of the cancellation target; bench run ``test=converge``
+     - see below
+   * - 8
+     - Vertical Metal5 straps run parallel to the SRAMs' vertical Metal4
+       supply bars and miss most of them.
+     - serious
+     - Metal5 and TopMetal2 horizontal, TopMetal1 vertical, at both levels,
+       and local Metal5 straps over the top's SRAMs.
+     - sign-off macros, grid and lvs at both levels; the floorplan check's
+       strap directions and Via4 count on every SRAM supply pin
+     - see below
+   * - 9
+     - At 48.08 cycles a frame (link 4% fast), synchronizer quantization gives
+       a 47-cycle interval, and the next frame lands inside a 48-cycle
+       schedule.
+     - minor
+     - The distributor starts frames at least 48 cycles apart, and the FIFO
+       absorbs the difference.
+     - bench run ``test=link_errors`` with link_clk at 19.23 ns and drifting
+       phase
+     - see below
+   * - 10
+     - Three complex multipliers a canceller unit (twelve real 16 x 16)
+       exceed the unit's 9,300 cells before its reference slice.
+     - serious
+     - The update reuses a filter multiplier, so a unit has two complex
+       multipliers.
+     - trial synthesis of cwd_cancel_unit alone, counts against the budget
+     - see below
+   * - 11
+     - A synthesis of 107,000 cells at two units makes the sizing rule pick
+       three units, with 19 SRAMs and a core over 7 mm2.
+     - minor
+     - Placed counts are compared with placed counts, the core stays within
+       7 mm2, and two units give the 15 SRAMs of the exit criteria.
+     - first-synthesis record in runs/; the floorplan check counts SRAMs and
+       core area
+     - see below
+   * - 12
+     - Sign-off counts partitions as macros at the top (about 87%), while the
+       plan's flat figure is 57%.
+     - minor
+     - 62% is each partition's utilisation_pct. The top's and the flat figures
+       are recorded with their reason.
+     - the floorplan check reads each level's figure
+     - see below
+   * - 13
+     - All four partitions end their clearing pass in cycle T while the
+       distributor sends a frame in cycles F to F+3. With T = F+2,
+       partitions 0 and 1 drop the frame and 2 and 3 take it, so the beam
+       sum adds windows 400 ns apart until the next reset.
+     - serious
+     - Each partition reports grp_ready. The distributor sends a frame only
+       when all partitions and the decimator are ready, and a partition
+       never drops a single beat.
+     - bench run ``test=resets``: rst_n released at several phases against
+       the frame, beams bit-exact
+     - see below
+   * - 14
+     - The decimator raises valid for one 8 ns cycle and the framer samples
+       every 40 ns. With the link 50 ppm off, about 50 of every 62 beams are
+       lost, while static timing is clean.
+     - serious
+     - The divider's phase is brought into the clk domain. The decimator
+       changes beam data only in the last clk cycle of a clk_div5 period and
+       holds it for exactly one period.
+     - bench run ``test=drift`` with the link clock 50 ppm off; assertion on
+       the hand-off
+     - see below
+   * - 15
+     - Scan capture (test_mode 1, scan_en 0) is timed in no mode, so a hold
+       failure between former clock domains is missed.
+     - serious
+     - In the shift mode scan_en has no case analysis, so shift and capture
+       paths are timed together at 40 ns with every domain on the one test
+       clock, and hold is repaired there.
+     - sign-off timing of the shift mode at the fast corner
+     - see below
+
+State
+-----
+
+The state of each row is kept with the run that covers it.
+
+==  ==============================================================
+#   state
+==  ==============================================================
+1   open: bench run not yet passing on the full RTL
+2   open: bench run not yet passing on the full RTL
+3   open: gate simulation not yet run
+4   open: bench run not yet passing on the full RTL
+5   open: bench run not yet passing on the full RTL
+6   open: bench run not yet passing on the full RTL
+7   open: model check and bench run pending
+8   open: the grid is drawn, sign-off not yet run
+9   open: bench run not yet passing on the full RTL
+10  open: trial synthesis pending
+11  open: first synthesis pending
+12  open: floorplan check pending
+13  open: bench run not yet passing on the full RTL
+14  open: bench run not yet passing on the full RTL
+15  open: shift-mode timing not yet run at the fast corner
+==  ==============================================================
