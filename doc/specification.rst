@@ -188,14 +188,45 @@ frame, so a receiver can align beams with the input.
 Cancellation target
 ^^^^^^^^^^^^^^^^^^^
 
-With continuous-wave leakage at -6 dBFS in a group, a leakage path that the
-taps can represent, a -60 dBFS Doppler tone beside it, and ``MU = 6``, the
-residual leakage power in the group's error, averaged over decimated samples
-2,000 to 2,499 after the clearing pass, must be at least 40 dB below the
-leakage power at the input. The model reaches this figure in floating point
-and in the bit-exact arithmetic above. The 32-bit weights matter here:
-with 16-bit weights the updates round away once the error is small, and
-cancellation stops near 24 dB.
+The canceller must take continuous-wave leakage at least 40 dB below its
+input level. The case that sets this figure starts after the clearing pass
+with every register at its reset value, except MU, which is written to 10
+before the first frame. Every group input is zero except group 0. With
+``A = 16384`` (-6 dBFS), ``B = 33`` (-60 dBFS) and
+``round(v) = floor(v + 1/2)`` applied to I and Q, input frame ``i``
+carries::
+
+    reference[i] = round(A * exp(j*2*pi*i/200))
+    group0[i]    = round(A * exp(j*2*pi*(i-7)/200) + B * exp(j*2*pi*12*i/2000))
+
+The leakage path is the reference delayed by 7 input samples, which the taps
+can represent because the leakage is a single tone (12.5 kHz). The Doppler
+tone lies 2.5 kHz above it. The residual leakage is the component of group
+0's error at the leakage frequency, averaged over decimated samples 2,000 to
+2,499. That window holds 10 periods of the leakage and 12 of the Doppler
+tone, so the Doppler tone drops out::
+
+    L        = (1/500) * sum(m = 2000..2499) e[m] * exp(-j*2*pi*m/50)
+    residual = 20*log10(|L| / A)
+
+``e`` is taken in units of its least significant bit, like ``A``. The
+residual must be at most -40 dB. The case gives these figures:
+
+=============================================  ==========
+arithmetic                                     residual
+=============================================  ==========
+floating point                                 -110.4 dB
+bit-exact, as above                            -109.3 dB
+bit-exact with 16-bit weights                  -24.4 dB
+=============================================  ==========
+
+The floating-point figure takes the same input samples through the same
+filters and canceller without rounding or saturation. In the 16-bit variant
+the update ``rnd(2*g, MU + 16)`` is added to ``H`` directly and saturated to
+16 bits, so steps below half an LSB of ``H`` round away once the error is
+small. The case uses ``MU = 10`` because at the reset value of 6 the 16-bit
+variant also reaches -56 dB, and the notch that the canceller forms is then
+wide enough to take about 12 dB off the Doppler tone.
 
 Processing units
 ----------------
