@@ -25,8 +25,15 @@ GROUP_WEIGHT_RESET = 0x7FFF0000
 CTRL_CANCEL_EN = 0x1
 CTRL_FREEZE = 0x2
 
-# registers that exist but are not held by this model
-UNMODELLED = {0x0003, 0x0004, 0x0005, 0x0008, 0x0009, 0x000C}
+ADDR_BIST_CTRL = 0x0008
+ADDR_CAPTURE_CTRL = 0x000C
+ADDR_CAPTURE = 0x0200
+CAPTURE_WORDS = 512
+CAPTURE_ARM = 0x100
+CAPTURE_DONE = 0x200
+
+# status that depends on timing, which this model does not keep
+UNMODELLED = {0x0003, 0x0004, 0x0005, 0x0008, 0x0009}
 
 # filters, Q1.17
 HB1 = (1710, 0, -8691, 0, 39749, 65536, 39749, 0, -8691, 0, 1710)
@@ -282,6 +289,11 @@ def dec8_output(history_i, history_q):
 # chip
 
 class Chip:
+    """Every sample that feed_frame makes is kept, indexed by decimated sample m:
+    inputs and errors per group, reference, partial_beams per partition, beams;
+    outputs holds the output beams.
+    """
+
     def __init__(self, cancel_units=2):
         if not 1 <= cancel_units <= 3:
             raise ValueError('cancel_units must be 1 to 3')
@@ -293,14 +305,31 @@ class Chip:
         self.reset()
 
     def reset(self):
-        """rst_n: registers to reset values, then the datapath clears."""
+        """rst_n: registers to reset values, then the datapath clears.
+
+        The capture memory keeps its words, as the SRAM does.
+        """
         self.registers = {ADDR_CTRL: CTRL_RESET, ADDR_MU: MU_RESET}
         for group in range(GROUPS):
             self.registers[ADDR_GROUP_WEIGHT + group] = GROUP_WEIGHT_RESET
+        self.capture_group = 0
+        self.capture_source = 0
+        self.capture_armed = False
+        self.capture_done = False
+        self.capture_index = 0
+        if not hasattr(self, 'capture'):
+            self.capture = [None] * CAPTURE_WORDS
+        self.bist_pending = False
+        self.clear()
+
+    def bist(self):
+        """A BIST run: the march leaves every SRAM word zero, then the clearing pass runs."""
+        self.bist_pending = False
+        self.capture = [0] * CAPTURE_WORDS
         self.clear()
 
     def clear(self):
-        """Clearing pass after a BIST run: registers keep their values."""
+        """Clearing pass: histories, weights and sample counts restart, registers keep their values."""
         for stream in self.streams:
             stream.reset()
         self.reference_stream.reset()
@@ -329,14 +358,28 @@ class Chip:
             self.registers[addr] = value & 0x1F
         elif ADDR_GROUP_WEIGHT <= addr < ADDR_GROUP_WEIGHT + GROUPS:
             self.registers[addr] = value
-        elif addr in UNMODELLED:
-            raise NotImplementedError(f'register 0x{addr:04x} is not modelled')
+        elif addr == ADDR_BIST_CTRL:
+            if value & 1:
+                self.bist_pending = True
+        elif addr == ADDR_CAPTURE_CTRL:
+            self.capture_group = value & 0xF
+            if value & CAPTURE_ARM:
+                self.capture_source = self.capture_group
+                self.capture_armed = True
+                self.capture_done = False
+                self.capture_index = 0
 
     def read_register(self, addr):
         if addr == ADDR_ID:
             return CHIP_ID
         if addr in self.registers:
             return self.registers[addr]
+        if addr == ADDR_CAPTURE_CTRL:
+            return (self.capture_group | (CAPTURE_ARM if self.capture_armed else 0)
+                    | (CAPTURE_DONE if self.capture_done else 0))
+        if ADDR_CAPTURE <= addr < ADDR_CAPTURE + CAPTURE_WORDS:
+            # None for a word never written since power-up
+            return self.capture[addr - ADDR_CAPTURE]
         if addr in UNMODELLED:
             raise NotImplementedError(f'register 0x{addr:04x} is not modelled')
         return 0
@@ -346,12 +389,23 @@ class Chip:
             raise ValueError(f'a frame has {STREAM_WORDS} words')
         words = [(to_sample(i), to_sample(q)) for i, q in words]
 
-        # register writes land at a schedule boundary
+        # BIST start and register writes land at a schedule boundary
+        if self.bist_pending and self.frame_index % 4 == 0:
+            self.bist()
         if self.frame_index % 4 == 0:
             self.active = dict(self.registers)
             self.group_weights = [split_weight(self.active[ADDR_GROUP_WEIGHT + g])
                                   for g in range(GROUPS)]
         self.frame_index += 1
+
+        # capture
+        if self.capture_armed:
+            sample = words[self.capture_source]
+            self.capture[self.capture_index] = (unsigned(sample[0], 16) << 16) | unsigned(sample[1], 16)
+            self.capture_index += 1
+            if self.capture_index == CAPTURE_WORDS:
+                self.capture_armed = False
+                self.capture_done = True
 
         # weighting, block floating point, halfbands
         outputs = []

@@ -351,6 +351,53 @@ def test_registers():
     assert chip.read_register(cm.ADDR_MU) == 6
 
 
+def test_capture():
+    chip = cm.Chip()
+    assert chip.read_register(0x0200) is None
+    chip.feed_frame(dc_frame((1, 1)), 0)
+    chip.write_register(0x000C, 0x105)
+    assert chip.read_register(0x000C) == 0x105
+    chip.write_register(0x000C, 0x003)
+    for index in range(1, 600):
+        words = dc_frame((0, 0))
+        words[5] = (index, -index)
+        words[3] = (7, 7)
+        chip.feed_frame(words, index & 0xFF)
+        if index == 100:
+            assert chip.read_register(0x000C) == 0x103
+    assert chip.read_register(0x000C) == 0x203
+    assert chip.read_register(0x0200) == (1 << 16) | 0xFFFF
+    assert chip.read_register(0x03FF) == (512 << 16) | (0x10000 - 512)
+    chip.reset()
+    assert chip.read_register(0x000C) == 0
+    assert chip.read_register(0x0201) == (2 << 16) | 0xFFFE
+
+
+def test_bist_start_waits_for_schedule():
+    frames = list(check_cancellation.case_frames(160))
+    fresh = cm.Chip()
+    fresh.write_register(cm.ADDR_MU, 9)
+    for index, words in enumerate(frames):
+        fresh.feed_frame(words, index)
+
+    chip = cm.Chip()
+    chip.write_register(cm.ADDR_MU, 9)
+    chip.write_register(0x000C, 0x100)
+    for index, words in enumerate(frames[:42]):
+        chip.feed_frame(words, index)
+    chip.write_register(0x0008, 1)
+    chip.feed_frame(frames[42], 42)
+    chip.feed_frame(frames[43], 43)
+    assert len(chip.errors[0]) == 11
+    for index, words in enumerate(frames):
+        chip.feed_frame(words, index)
+    assert chip.errors == fresh.errors
+    assert chip.read_register(cm.ADDR_MU) == 9
+    assert chip.read_register(0x0200) == 0
+    with pytest.raises(NotImplementedError):
+        chip.read_register(0x0008)
+
+
 def test_group_weight_waits_for_schedule():
     chip = cm.Chip()
     for index in range(6):
