@@ -355,18 +355,25 @@ decimator hands a beam to the framer only in the clk cycle that ends a
 clk_div5 period, holding it for exactly one clk_div5 period. Slow controls
 cross through two-flop synchronizers behind the cwd_sync wrapper.
 
-======  ===========================  =========  =====================================
-mode    clocks                       case       what is timed
-======  ===========================  =========  =====================================
-func    clk 8, link_clk 20,          test_mode  every functional path and port budget
-        ring_clk 50, clk_div5 40,    0, scan_en
-        out_clk 40                   0
-shift   clk 40 into every domain     test_mode  scan shift and scan capture
-                                     1
-bist    as func                      test_mode  BIST controllers to the SRAM BIST pins
-                                     0, BIST
-                                     enables 1
-======  ===========================  =========  =====================================
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - what is timed
+   * - func
+     - clk 8, link_clk 20, ring_clk 50, clk_div5 40, out_clk 40
+     - test_mode 0, scan_en 0, BIST enables 0
+     - every functional path and port budget
+   * - shift
+     - clk 40 into every domain
+     - test_mode 1
+     - scan shift and scan capture
+   * - bist
+     - as func
+     - test_mode 0, scan_en 0, BIST enables 1
+     - BIST controllers to the SRAM BIST pins
 
 In the shift mode scan_en is left free, so shift paths and capture paths are
 timed together at 40 ns, with every domain on the one test clock. That times
