@@ -47,14 +47,14 @@ after each link_clk edge.
 The frame's bits are numbered 0 to 559, and beat ``b`` carries bits
 ``14b`` to ``14b + 13`` on link_data[0] to link_data[13].
 
-============  ===============================================================
-bits          content
-============  ===============================================================
-32j .. 32j+31 word ``j`` (``j`` = 0 to 15 groups, 16 the reference); I in bits
-              16 to 31 of the word, Q in bits 0 to 15
-544 .. 551    frame count, one more than the previous frame's (mod 256)
-552 .. 559    check, the XOR of the 69 bytes at bits 0 to 551
-============  ===============================================================
+==============  =============================================================
+bits            content
+==============  =============================================================
+32j to 32j+31   word ``j`` (``j`` = 0 to 15 groups, 16 the reference), with I
+                in bits 16 to 31 of the word and Q in bits 0 to 15
+544 to 551      frame count, one more than the previous frame's (mod 256)
+552 to 559      check, the XOR of the 69 bytes at bits 0 to 551
+==============  =============================================================
 
 A frame is whole when link_frame marks its beat 0 and 39 beats follow
 without link_frame. A frame is checked when it is whole and its check byte
