@@ -1,0 +1,10 @@
+# the team's four tools, and the words that start each step
+
+THREADS ?= 4
+
+SYNTHESIZE = gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck --threads $(THREADS) --config
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
