@@ -1,0 +1,134 @@
+include tools/tools.mk
+
+BUILD := build
+KIT := $(PDK_ROOT)/ihp-sg13g2
+
+.PHONY: all part chip ci synth synth-unit floorplan scan grid place views image \
+        flow-part early-part function-part function-chip model-test tool-versions FORCE
+.DELETE_ON_ERROR:
+
+all: part
+
+ci:
+	python3 flow/ci.py
+
+# content stamps: a stamp file is rewritten only when the sums of its inputs
+# or its settings change, so a stage reruns on new content, never on a date
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# partition
+
+PART := $(BUILD)/cwd_part
+PART_FLOW := flow/part
+PART_SDC := constraints/cwd_part.func.sdc constraints/cwd_part.shift.sdc constraints/cwd_part.bist.sdc
+
+PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cwd_part.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(PART_RTL)),)
+PART_RTL := rtl/cwd_pkg.sv $(filter-out rtl/cwd_pkg.sv rtl/cwd_chip.sv,$(wildcard rtl/*.sv))
+endif
+
+UTILIZATION := 62
+ASPECT := 1.125
+
+PART_REPORTS := $(PART)/reports
+PART_ENV := LEVEL=cwd_part RESULTS=$(CURDIR)/$(PART)/layout REPORTS=$(CURDIR)/$(PART_REPORTS) \
+            NETLIST=$(CURDIR)/$(PART)/synth/cwd_part.v FLOW_SDC=$(CURDIR)/constraints/cwd_part.func.sdc
+
+part: place views
+
+synth: $(PART)/synth/cwd_part.v
+synth-unit: $(PART)/unit/cwd_cancel_unit.v
+floorplan: $(PART)/layout/1_floorplan.odb
+scan: $(PART)/layout/2_scan.odb
+grid: $(PART)/layout/3_grid.odb
+place: $(PART)/layout/4_place.odb
+
+$(eval $(call stamp,$(PART)/stamps/synth,$(PART_RTL) tools/synth.tcl $(PART_SDC),))
+$(PART)/synth/cwd_part.v: $(PART)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) cwd_part $(@D) constraints/cwd_part.func.sdc $(PART_RTL) > $(@D)/synth.log 2>&1
+	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/counts.txt
+
+# one canceller unit alone, for its cell count
+$(eval $(call stamp,$(PART)/stamps/unit,$(PART_RTL) tools/synth.tcl,))
+$(PART)/unit/cwd_cancel_unit.v: $(PART)/stamps/unit
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) cwd_cancel_unit $(@D) - $(PART_RTL) > $(@D)/synth.log 2>&1
+	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/counts.txt
+
+# layout stages: each reads the database of the one before and saves its own
+
+LAYOUT_COMMON := $(PART_FLOW)/kit.tcl $(PART_FLOW)/report.tcl $(PART_SDC)
+
+$(eval $(call stamp,$(PART)/stamps/floorplan,$(PART)/synth/cwd_part.v $(LAYOUT_COMMON) $(PART_FLOW)/floorplan.tcl $(PART_FLOW)/floorplan.py,$(UTILIZATION) $(ASPECT)))
+$(PART)/layout/1_floorplan.odb: $(PART)/stamps/floorplan
+	@mkdir -p $(@D) $(PART_REPORTS)
+	$(PART_ENV) UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) $(LAYOUT) $(PART_FLOW)/floorplan.tcl > $(PART_REPORTS)/1_floorplan.log 2>&1
+
+$(eval $(call stamp,$(PART)/stamps/scan,$(PART)/layout/1_floorplan.odb $(LAYOUT_COMMON) $(PART_FLOW)/scan.tcl,))
+$(PART)/layout/2_scan.odb: $(PART)/stamps/scan
+	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/scan.tcl > $(PART_REPORTS)/2_scan.log 2>&1
+
+$(eval $(call stamp,$(PART)/stamps/grid,$(PART)/layout/2_scan.odb $(LAYOUT_COMMON) $(PART_FLOW)/grid.tcl,))
+$(PART)/layout/3_grid.odb: $(PART)/stamps/grid
+	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/grid.tcl > $(PART_REPORTS)/3_grid.log 2>&1
+
+$(eval $(call stamp,$(PART)/stamps/place,$(PART)/layout/3_grid.odb $(LAYOUT_COMMON) $(PART_FLOW)/place.tcl,))
+$(PART)/layout/4_place.odb: $(PART)/stamps/place
+	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/place.tcl > $(PART_REPORTS)/4_place.log 2>&1
+	@tail -n 12 $(PART_REPORTS)/4_place.summary
+
+# views for the chip: the abstract from the newest layout, and one Liberty
+# view per corner, each in a session of its own
+VIEW_FROM ?= 4_place
+VIEW_CORNERS := slow typ fast
+
+views: $(PART)/views/cwd_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/cwd_part_$(corner).lib)
+
+# the views take no driving cell, since the chip's own drivers replace it
+$(PART)/views/cwd_part.sdc: $(PART)/layout/$(VIEW_FROM).odb constraints/cwd_part.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell constraints/cwd_part.func.sdc > $@
+
+$(PART)/views/cwd_part.lef: $(PART)/layout/$(VIEW_FROM).odb $(PART_FLOW)/abstract.tcl
+	@mkdir -p $(@D)
+	$(PART_ENV) VIEW_FROM=$(VIEW_FROM) $(LAYOUT) $(PART_FLOW)/abstract.tcl > $(PART_REPORTS)/abstract.log 2>&1
+
+$(PART)/views/cwd_part_%.lib: $(PART)/layout/$(VIEW_FROM).odb $(PART)/views/cwd_part.sdc $(PART_FLOW)/timing_view.tcl
+	$(PART_ENV) VIEW_FROM=$(VIEW_FROM) CORNER=$* VIEW_SDC=$(CURDIR)/$(PART)/views/cwd_part.sdc \
+	  $(LAYOUT) $(PART_FLOW)/timing_view.tcl > $(PART_REPORTS)/timing_view_$*.log 2>&1
+
+# picture of the placed partition, drawn by OpenROAD from the DEF
+image: $(PART)/reports/4_place.png
+$(PART)/reports/4_place.png: $(PART)/layout/4_place.odb $(PART_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(PART)/layout/4_place.def IMAGE=$(CURDIR)/$@ \
+	  openroad -no_splash -exit $(PART_FLOW)/image.tcl > $(PART_REPORTS)/image.log 2>&1
+
+# checks
+
+flow-part: place
+
+early-part: place
+	signoff run signoff/cwd_part.toml --early $(PART)/layout/4_place.def
+
+function-part:
+	signoff run signoff/cwd_part.toml --only lock,design,bench
+
+function-chip:
+	signoff run signoff/cwd_chip.toml --only lock,design,bench
+
+model-test:
+	python3 -m pytest -q model tests
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+FORCE:
+
+# the chip's stages
+-include flow/chip/chip.mk
