@@ -1,0 +1,17 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+read_def $::env(IMAGE_DEF)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/Metal1" visible true
+gui::set_display_controls "Layers/Metal5" visible true
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Blockages/*" visible true
+save_image -resolution 1.0 $::env(IMAGE)

@@ -1,0 +1,20 @@
+set flow [file dirname [info script]]
+read_db $::env(RESULTS)/3_grid.odb
+source $flow/kit.tcl
+read_sdc $::env(FLOW_SDC)
+set_dont_use $dont_use
+
+# a buffer at every port, so the chip sees one known cell at each pin
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -density 0.65
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+source $flow/report.tcl
+report_stage 4_place placed
