@@ -185,16 +185,17 @@ module cwd_mbist #(
     end
   end
 
-  // read data arrives on the macro output one cycle after the read, and is
-  // registered before the compare
+  // read data arrives on the macro output one cycle after the read. Each
+  // macro gets its own register, so that it can be placed beside the macro
+  // and the long wire to the compare has a whole cycle.
   logic             data_valid;
   logic             data_port_b;
   logic             data_expect;
   logic [MEM_W-1:0] data_mem;
-  logic [31:0]      dout_q;
   logic             check;
   logic             check_expect;
   logic [MEM_W-1:0] check_mem;
+  logic [31:0]      dout_q [SLOTS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,17 +217,21 @@ module cwd_mbist #(
     end
   end
 
-  logic [SLOTS*32-1:0] a_slots;
-  logic [SLOTS*32-1:0] b_slots;
-
-  assign a_slots = (SLOTS*32)'(a_dout);
-  assign b_slots = (SLOTS*32)'(b_dout);
-
-  always_ff @(posedge clk) begin
-    if (data_port_b) begin
-      dout_q <= b_slots[data_mem*32 +: 32];
-    end else begin
-      dout_q <= a_slots[data_mem*32 +: 32];
+  for (genvar m = 0; m < SLOTS; m++) begin : g_read
+    if (m >= MEMS) begin : g_none
+      assign dout_q[m] = '0;
+    end else if (TWO_PORT[m]) begin : g_two_port
+      always_ff @(posedge clk) begin
+        if (data_valid) begin
+          dout_q[m] <= data_port_b ? b_dout[m*32 +: 32] : a_dout[m*32 +: 32];
+        end
+      end
+    end else begin : g_one_port
+      always_ff @(posedge clk) begin
+        if (data_valid) begin
+          dout_q[m] <= a_dout[m*32 +: 32];
+        end
+      end
     end
   end
 
@@ -235,7 +240,7 @@ module cwd_mbist #(
       fail <= '0;
     end else if (start && (phase == IDLE)) begin
       fail <= '0;
-    end else if (check && (dout_q != {32{check_expect}})) begin
+    end else if (check && (dout_q[check_mem] != {32{check_expect}})) begin
       fail[check_mem] <= 1'b1;
     end
   end
