@@ -87,7 +87,7 @@ module cwd_capture (
         end
       end
 
-      // reads; while BIST holds the port a read returns what the macro shows
+      // reads, which return what the macro shows while BIST holds the port
       if (rd_valid) begin
         read_addr <= rd_addr;
       end

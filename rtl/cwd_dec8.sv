@@ -135,7 +135,7 @@ module cwd_dec8
           end
         end
 
-        // store the held beam; the eighth of a group starts a pass
+        // store the held beam, and start a pass after every eighth
         RUN: begin
           if (beam_held) begin
             hist_men <= 1'b1;

@@ -130,6 +130,14 @@ module dp_beam_sum_tb;
     end
   end
 
+  // no control output unknown once reset has acted
+  always @(negedge clk) begin
+    if (rst_n && $isunknown({beam_valid, pb_interval})) begin
+      $display("BENCH FAIL: unknown control output");
+      errors++;
+    end
+  end
+
   // interval between the valid pulses of partition 0
   int last_partial = -1;
   int interval_expect = 0;

@@ -129,6 +129,14 @@ module dp_capture_tb;
     end
   endtask
 
+  // no control output unknown once reset has acted
+  always @(negedge clk) begin
+    if (rst_n && $isunknown({armed, done, rd_done, idle, u_capture.mem_men, u_capture.mem_wen, u_capture.mem_ren})) begin
+      $display("BENCH FAIL: unknown control output");
+      errors++;
+    end
+  end
+
   // no functional access from the cycle after hold rises
   logic hold_q = 1'b0;
 

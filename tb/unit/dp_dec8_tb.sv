@@ -340,6 +340,14 @@ module dp_dec8_tb;
     framed.delete();
   endtask
 
+  // no control output unknown once reset has acted
+  always @(negedge clk) begin
+    if (rst_n && $isunknown({ready, idle, out_valid, u_dec8.hist_men, u_dec8.hist_wen, u_dec8.hist_ren})) begin
+      $display("BENCH FAIL: unknown control output");
+      errors++;
+    end
+  end
+
   // no functional access from the cycle after flush rises
   logic flush_q = 1'b0;
 

@@ -252,6 +252,16 @@ module dp_mbist_tb;
     end
   end
 
+  // no control output unknown once reset has acted
+  always @(negedge clk) begin
+    if (rst_n && $isunknown({top_busy, top_done, top_fail, top_en, top_a_men, top_b_men, top_wen, top_ren,
+        top_addr, top_din, part_busy, part_done, part_fail, part_en, part_a_men, part_b_men, part_wen,
+        part_ren, part_addr, part_din})) begin
+      $display("BENCH FAIL: unknown control output");
+      errors++;
+    end
+  end
+
   task automatic run_march(input string name, input logic [2:0] top_expect, input logic [2:0] part_expect);
     int begun;
     for (int m = 0; m < 3; m++) begin
