@@ -1,17 +1,18 @@
 # words: top, output folder, constraints ("-" for a bare 8 ns clock), then the sources
 lassign $argv top out sdc
 set sources [lrange $argv 3 end]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set_thread_count 4
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_liberty $sram_views/lib/${macro}_slow_1p08V_125C.lib
+    read_lef $sram_views/lef/$macro.lef
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 
 # scan flops come in after the floorplan, so synthesis maps to plain flops
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
