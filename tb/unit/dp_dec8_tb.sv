@@ -393,13 +393,17 @@ module dp_dec8_tb;
     repeat (2) @(negedge clk);
   endtask
 
+  // cycle at which reset or flush was last released
+  int released = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || flush) released <= cycle + 1;
+  end
+
   task automatic wait_ready();
     int waited;
-    waited = 0;
-    while (!ready && waited < 400) begin
-      @(negedge clk);
-      waited++;
-    end
+    while (!ready && cycle - released < 400) @(negedge clk);
+    waited = cycle - released;
     if (!ready) begin
       $display("BENCH FAIL: not ready after the clearing pass");
       errors++;
@@ -470,6 +474,13 @@ module dp_dec8_tb;
         handed_beams.delete();
         framed.delete();
         restart_reference();
+
+        // a beam during the clearing pass is dropped
+        repeat (20) @(negedge clk);
+        beam_valid = 1'b1;
+        beam_data = {20'h7FFFF, 20'h80000};
+        @(negedge clk);
+        beam_valid = 1'b0;
         wait_ready();
         stream(200, 0, 192, 215);
         drain_and_compare("after reset");
