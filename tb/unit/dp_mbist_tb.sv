@@ -280,8 +280,8 @@ module dp_mbist_tb;
     begun = cycle;
     wait (top_busy && part_busy);
 
-    // a second start while busy is ignored
-    repeat (100) @(negedge clk);
+    // a second start while busy is ignored, and keeps the fail bits found so far
+    repeat (8000) @(negedge clk);
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
