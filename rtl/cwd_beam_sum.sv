@@ -111,6 +111,9 @@ module cwd_beam_sum
       (push && !flush) |-> ((queue_write - queue_read) != 3'd4))
     else $error("cwd_beam_sum: frame count queue overrun");
 
+  no_partial_overrun: assert property (@(posedge clk) (!flush && !complete) |-> ((pb_valid & arrived) == '0))
+    else $error("cwd_beam_sum: second partial beam from a partition before the others arrived");
+
   // interval between the two newest partial beams of partition 0
   logic [15:0] since;
   logic        seen;
