@@ -91,7 +91,8 @@ beat  content (bit 7 first)
 ====  ================================================================
 
 A frame with valid 1 carries one output beam, in the order the beams are
-made. A frame with valid 0 (idle) carries zero in beats 1 to 5. The sequence
+made. A frame with valid 0 (idle) carries zero in beats 1 to 5, gap 0, and
+the sequence count that the next beam frame will carry. The sequence
 count increases by one with each beam frame and restarts at 0 after rst_n.
 gap is 1 when a link frame was dropped since the previous beam frame. A beam
 is handed from the clk domain at the end of a clk_div5 period and waits at
