@@ -1,0 +1,582 @@
+module cwd_halfband
+  import cwd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         flush,
+  input  logic         wt_valid,
+  input  logic [159:0] wt_mant,
+  input  logic [24:0]  wt_exp,
+  output logic         mem_men,
+  output logic         mem_wen,
+  output logic         mem_ren,
+  output logic [7:0]   mem_addr,
+  output logic [31:0]  mem_din,
+  input  logic [31:0]  mem_dout,
+  output logic         hb_valid,
+  output logic [127:0] hb_x,
+  output logic [31:0]  hb_ref
+);
+
+  localparam int STREAMS = PART_GROUPS + 1;
+  localparam int COEF_W = 18;
+  localparam int PRODUCT_W = SAMPLE_W + COEF_W;
+  localparam int ACC_W = 52;
+  localparam int LAST_SLOT = FRAME_CYCLES_MIN - 1;
+  localparam logic signed [ACC_W-1:0] ROUND_17 = ACC_W'(65536);
+
+  typedef enum logic [1:0] {
+    SOURCE_MEMORY,
+    SOURCE_INPUT,
+    SOURCE_Q
+  } source_t;
+
+  typedef enum logic [1:0] {
+    TO_ENCODER,
+    TO_PARTIAL,
+    TO_OUTPUT
+  } dest_t;
+
+  typedef struct packed {
+    logic       valid;
+    source_t    source;
+    logic [2:0] stream;
+    logic [3:0] coef;
+    logic [4:0] exponent;
+    logic       first;
+    logic       from_partial;
+    logic       last;
+    dest_t      dest;
+    logic       block_end;
+  } term_t;
+
+  // coefficient codes: 1710, -8691, 39749, 65536, -139, 751, -2186, 5140, -11744, 40946
+  function automatic logic signed [COEF_W-1:0] coefficient(input logic [3:0] code);
+    case (code)
+      4'd0:    return 18'sd1710;
+      4'd1:    return -18'sd8691;
+      4'd2:    return 18'sd39749;
+      4'd3:    return 18'sd65536;
+      4'd4:    return -18'sd139;
+      4'd5:    return 18'sd751;
+      4'd6:    return -18'sd2186;
+      4'd7:    return 18'sd5140;
+      4'd8:    return -18'sd11744;
+      4'd9:    return 18'sd40946;
+      default: return '0;
+    endcase
+  endfunction
+
+  // first halfband taps after the newest: distances 2, 4, 5, 6, 8, 10
+  function automatic logic [3:0] hb1_distance(input logic [2:0] tap);
+    case (tap)
+      3'd1:    return 4'd2;
+      3'd2:    return 4'd4;
+      3'd3:    return 4'd5;
+      3'd4:    return 4'd6;
+      3'd5:    return 4'd8;
+      3'd6:    return 4'd10;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] hb1_coef(input logic [2:0] tap);
+    case (tap)
+      3'd0, 3'd6: return 4'd0;
+      3'd1, 3'd5: return 4'd1;
+      3'd2, 3'd4: return 4'd2;
+      default:    return 4'd3;
+    endcase
+  endfunction
+
+  // second halfband taps before the newest: distances 2 to 22 even, and 11
+  function automatic logic [4:0] hb2_distance(input logic [3:0] tap);
+    if (tap < 4'd5) begin
+      return 5'(2 * tap + 2);
+    end
+    if (tap == 4'd5) begin
+      return 5'd11;
+    end
+    return 5'(2 * tap);
+  endfunction
+
+  function automatic logic [3:0] hb2_coef(input logic [3:0] tap);
+    case (tap)
+      4'd0, 4'd10: return 4'd5;
+      4'd1, 4'd9:  return 4'd6;
+      4'd2, 4'd8:  return 4'd7;
+      4'd3, 4'd7:  return 4'd8;
+      4'd4, 4'd6:  return 4'd9;
+      4'd5:        return 4'd3;
+      default:     return 4'd4;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [35:0] value);
+    if (value[35:15] == '0 || value[35:15] == '1) begin
+      return value[15:0];
+    end
+    return value[35] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  function automatic logic [4:0] exponent_needed(input logic [34:0] magnitude);
+    logic [4:0] result;
+    result = '0;
+    for (int k = 1; k <= 20; k++) begin
+      if (magnitude[14+k]) begin
+        result = 5'(k);
+      end
+    end
+    return result;
+  endfunction
+
+  // frame count and slot counter
+  logic [5:0]  frame_count;
+  logic [5:0]  frame;
+  logic        busy;
+  logic [5:0]  slot;
+  logic [31:0] sample [STREAMS];
+  logic [4:0]  exponent [STREAMS];
+  logic [4:0]  exponent_before [STREAMS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+      frame <= '0;
+      busy <= 1'b0;
+      slot <= '0;
+    end else if (flush) begin
+      frame_count <= '0;
+      frame <= '0;
+      busy <= 1'b0;
+      slot <= '0;
+    end else if (wt_valid) begin
+      frame_count <= frame_count + 6'd1;
+      frame <= frame_count;
+      busy <= 1'b1;
+      slot <= '0;
+    end else if (busy) begin
+      slot <= slot + 6'd1;
+      if (slot == 6'(LAST_SLOT)) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // The mantissas are read straight from wt_mant, stream s at most 3 + 8s
+  // cycles after wt_valid. cwd_group_weight rewrites stream s no sooner than
+  // 31 + 3s cycles after wt_valid, so no copy is kept. The exponents are
+  // copied because they move on at the next frame's block start.
+  for (genvar s = 0; s < STREAMS; s++) begin : g_sample
+    assign sample[s] = wt_mant[32*s +: 32];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        exponent[s] <= '0;
+        exponent_before[s] <= '0;
+      end
+    end else if (flush) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        exponent[s] <= '0;
+        exponent_before[s] <= '0;
+      end
+    end else if (wt_valid) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        exponent[s] <= wt_exp[5*s +: 5];
+        if (frame_count[3:0] == 4'd0) begin
+          exponent_before[s] <= exponent[s];
+        end
+      end
+    end
+  end
+
+  // second halfband input exponents: block of the newest q and the two before
+  logic [4:0] q_exponent [STREAMS];
+  logic [4:0] q_exponent_before [STREAMS];
+  logic [4:0] q_exponent_oldest [STREAMS];
+  logic [4:0] q_peak [STREAMS];
+
+  // q of the newest first halfband output, kept for its write and the final term
+  logic [31:0] q_mant;
+  logic [4:0]  q_mant_exponent;
+
+  // slot decode
+  logic [3:0] input_index;
+  logic [4:0] q_index;
+  logic [4:0] newest_q;
+  logic       odd_frame;
+  logic       final_frame;
+
+  assign input_index = frame[3:0];
+  assign q_index = frame[5:1];
+  assign newest_q = {frame[5:2], 1'b1};
+  assign odd_frame = frame[0];
+  assign final_frame = frame[1] && frame[0];
+
+  logic        op_read;
+  logic        op_write;
+  logic [7:0]  op_addr;
+  logic [31:0] op_data;
+  term_t       op_term;
+
+  logic [2:0] pass;
+  logic [2:0] pass_tap;
+  logic [2:0] prior_stream;
+  logic [3:0] hb1_gap;
+  logic [1:0] even_pass;
+  logic [3:0] even_tap;
+  logic [2:0] partial_stream;
+  logic [4:0] hb2_gap;
+  logic [4:0] newest_q_lag;
+
+  assign pass = slot[5:3];
+  assign pass_tap = slot[2:0];
+  assign prior_stream = pass - 3'd1;
+  assign hb1_gap = hb1_distance(pass_tap);
+  assign even_pass = slot[5:4];
+  assign even_tap = slot[3:0];
+  assign partial_stream = frame[1] ? 3'(even_pass) + 3'd3 : 3'(even_pass);
+  assign hb2_gap = hb2_distance(even_tap);
+  assign newest_q_lag = {1'b0, newest_q[3:0]};
+
+  always_comb begin
+    op_read = 1'b0;
+    op_write = 1'b0;
+    op_addr = '0;
+    op_data = '0;
+    op_term = '0;
+
+    if (busy && odd_frame) begin
+      // eight slots a stream: the newest input with its write, six older
+      // inputs, then the q write of the stream before
+      if (pass < 3'd5 && pass_tap == 3'd0) begin
+        op_write = 1'b1;
+        op_addr = {4'd10 + {1'b0, pass}, input_index};
+        op_data = sample[pass];
+      end else if (pass < 3'd5 && pass_tap != 3'd7) begin
+        op_read = 1'b1;
+        op_addr = {4'd10 + {1'b0, pass}, input_index - hb1_gap};
+      end else if (pass != 3'd0 && pass_tap == 3'd7) begin
+        op_write = 1'b1;
+        op_addr = {prior_stream, q_index};
+        op_data = q_mant;
+      end
+
+      if (pass < 3'd5 && pass_tap != 3'd7) begin
+        op_term.valid = 1'b1;
+        op_term.source = pass_tap == 3'd0 ? SOURCE_INPUT : SOURCE_MEMORY;
+        op_term.stream = pass;
+        op_term.coef = hb1_coef(pass_tap);
+        op_term.exponent = (hb1_gap <= input_index) ? exponent[pass] : exponent_before[pass];
+        op_term.first = pass_tap == 3'd0;
+        op_term.last = pass_tap == 3'd6;
+        op_term.dest = TO_ENCODER;
+        op_term.block_end = q_index[3:0] == 4'd15;
+      end else if (pass != 3'd0 && pass_tap == 3'd7 && final_frame) begin
+        op_term.valid = 1'b1;
+        op_term.source = SOURCE_Q;
+        op_term.stream = prior_stream;
+        op_term.coef = 4'd4;
+        op_term.exponent = q_mant_exponent;
+        op_term.first = 1'b1;
+        op_term.from_partial = 1'b1;
+        op_term.last = 1'b1;
+        op_term.dest = TO_OUTPUT;
+      end
+    end else if (busy) begin
+      // sixteen slots a pass: twelve older q, then input writes in the gaps
+      if (even_tap < 4'd12 && (frame[1] ? even_pass < 2'd2 : even_pass < 2'd3)) begin
+        op_read = 1'b1;
+        op_addr = {partial_stream, newest_q - hb2_gap};
+        op_term.valid = 1'b1;
+        op_term.source = SOURCE_MEMORY;
+        op_term.stream = partial_stream;
+        op_term.coef = hb2_coef(even_tap);
+        if (hb2_gap <= newest_q_lag) begin
+          op_term.exponent = q_exponent[partial_stream];
+        end else if (hb2_gap <= newest_q_lag + 5'd16) begin
+          op_term.exponent = q_exponent_before[partial_stream];
+        end else begin
+          op_term.exponent = q_exponent_oldest[partial_stream];
+        end
+        op_term.first = even_tap == 4'd0;
+        op_term.last = even_tap == 4'd11;
+        op_term.dest = TO_PARTIAL;
+      end else if (even_pass == 2'd0 && even_tap >= 4'd12) begin
+        op_write = 1'b1;
+        op_addr = {4'd10 + {2'b0, even_tap[1:0]}, input_index};
+        op_data = sample[{1'b0, even_tap[1:0]}];
+      end else if (even_pass == 2'd1 && even_tap == 4'd12) begin
+        op_write = 1'b1;
+        op_addr = {4'd14, input_index};
+        op_data = sample[4];
+      end
+    end
+  end
+
+  // memory port, enables dropped at once on flush
+  logic mem_men_q;
+  logic mem_wen_q;
+  logic mem_ren_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_men_q <= 1'b0;
+      mem_wen_q <= 1'b0;
+      mem_ren_q <= 1'b0;
+      mem_addr <= '0;
+    end else if (flush) begin
+      mem_men_q <= 1'b0;
+      mem_wen_q <= 1'b0;
+      mem_ren_q <= 1'b0;
+      mem_addr <= '0;
+    end else begin
+      mem_men_q <= op_read || op_write;
+      mem_wen_q <= op_write;
+      mem_ren_q <= op_read;
+      mem_addr <= op_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_din <= op_data;
+  end
+
+  assign mem_men = mem_men_q && !flush;
+  assign mem_wen = mem_wen_q && !flush;
+  assign mem_ren = mem_ren_q && !flush;
+
+  // term pipeline: issue, memory, operand, two multiplier stages, shift, accumulate
+  localparam int STAGES = 7;
+
+  term_t term [STAGES];
+  logic [STAGES-1:0] term_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= '0;
+    end else if (flush) begin
+      term_valid <= '0;
+    end else begin
+      term_valid <= {term_valid[STAGES-2:0], op_term.valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term[0] <= op_term;
+    for (int k = 1; k < STAGES; k++) begin
+      term[k] <= term[k-1];
+    end
+  end
+
+  // operand, registered straight from the memory
+  logic [31:0]              operand;
+  logic signed [COEF_W-1:0] operand_coef;
+
+  always_ff @(posedge clk) begin
+    case (term[1].source)
+      SOURCE_INPUT: operand <= sample[term[1].stream];
+      SOURCE_Q:     operand <= q_mant;
+      default:      operand <= mem_dout;
+    endcase
+    operand_coef <= coefficient(term[1].coef);
+  end
+
+  logic signed [PRODUCT_W-1:0] product_i;
+  logic signed [PRODUCT_W-1:0] product_q;
+
+  cwd_mult #(.A_W(SAMPLE_W), .B_W(COEF_W)) u_mult_i (
+    .clk (clk),
+    .a   (operand[31:16]),
+    .b   (operand_coef),
+    .p   (product_i)
+  );
+
+  cwd_mult #(.A_W(SAMPLE_W), .B_W(COEF_W)) u_mult_q (
+    .clk (clk),
+    .a   (operand[15:0]),
+    .b   (operand_coef),
+    .p   (product_q)
+  );
+
+  // scale by the block exponent
+  logic signed [ACC_W-1:0] product_i_ext;
+  logic signed [ACC_W-1:0] product_q_ext;
+  logic signed [ACC_W-1:0] scaled_i;
+  logic signed [ACC_W-1:0] scaled_q;
+
+  assign product_i_ext = product_i;
+  assign product_q_ext = product_q;
+
+  always_ff @(posedge clk) begin
+    scaled_i <= product_i_ext <<< term[4].exponent;
+    scaled_q <= product_q_ext <<< term[4].exponent;
+  end
+
+  // accumulate, starting from the rounding constant or a stored partial sum
+  logic signed [ACC_W-1:0] acc_i;
+  logic signed [ACC_W-1:0] acc_q;
+  logic signed [ACC_W-1:0] partial_i [STREAMS];
+  logic signed [ACC_W-1:0] partial_q [STREAMS];
+  logic signed [ACC_W-1:0] base_i;
+  logic signed [ACC_W-1:0] base_q;
+
+  always_comb begin
+    base_i = acc_i;
+    base_q = acc_q;
+    if (term[5].first) begin
+      base_i = term[5].from_partial ? partial_i[term[5].stream] : ROUND_17;
+      base_q = term[5].from_partial ? partial_q[term[5].stream] : ROUND_17;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid[5]) begin
+      acc_i <= base_i + scaled_i;
+      acc_q <= base_q + scaled_q;
+    end
+  end
+
+  logic done;
+  term_t done_term;
+
+  assign done = term_valid[6] && term[6].last;
+  assign done_term = term[6];
+
+  always_ff @(posedge clk) begin
+    if (done && done_term.dest == TO_PARTIAL) begin
+      partial_i[done_term.stream] <= acc_i;
+      partial_q[done_term.stream] <= acc_q;
+    end
+  end
+
+  // q = rnd(a, 17), then block floating point for the second halfband
+  logic signed [34:0] q_i;
+  logic signed [34:0] q_q;
+  logic signed [35:0] q_shifted_i;
+  logic signed [35:0] q_shifted_q;
+  logic [34:0]        q_magnitude;
+  logic               encode_valid;
+  logic [2:0]         encode_stream;
+  logic [4:0]         encode_exponent;
+  logic               encode_block_end;
+
+  assign q_i = acc_i[ACC_W-1:17];
+  assign q_q = acc_q[ACC_W-1:17];
+
+  always_ff @(posedge clk) begin
+    q_shifted_i <= $signed({q_i, 1'b0}) >>> q_exponent[done_term.stream];
+    q_shifted_q <= $signed({q_q, 1'b0}) >>> q_exponent[done_term.stream];
+    q_magnitude <= (q_i[34] ? -q_i : q_i) | (q_q[34] ? -q_q : q_q);
+    encode_stream <= done_term.stream;
+    encode_exponent <= q_exponent[done_term.stream];
+    encode_block_end <= done_term.block_end;
+  end
+
+  logic signed [35:0] q_rounded_i;
+  logic signed [35:0] q_rounded_q;
+  logic [4:0]         q_needed;
+  logic               peak_valid;
+  logic [2:0]         peak_stream;
+  logic               peak_block_end;
+
+  assign q_rounded_i = (q_shifted_i + 36'sd1) >>> 1;
+  assign q_rounded_q = (q_shifted_q + 36'sd1) >>> 1;
+
+  always_ff @(posedge clk) begin
+    if (encode_valid) begin
+      q_mant <= {saturate(q_rounded_i), saturate(q_rounded_q)};
+      q_mant_exponent <= encode_exponent;
+      q_needed <= exponent_needed(q_magnitude);
+    end
+    peak_stream <= encode_stream;
+    peak_block_end <= encode_block_end;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      encode_valid <= 1'b0;
+      peak_valid <= 1'b0;
+    end else if (flush) begin
+      encode_valid <= 1'b0;
+      peak_valid <= 1'b0;
+    end else begin
+      encode_valid <= done && done_term.dest == TO_ENCODER;
+      peak_valid <= encode_valid;
+    end
+  end
+
+  // peak of the q block, exponents move on at the end of each block
+  logic [4:0] peak_now;
+
+  assign peak_now = q_needed > q_peak[peak_stream] ? q_needed : q_peak[peak_stream];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        q_exponent[s] <= '0;
+        q_exponent_before[s] <= '0;
+        q_exponent_oldest[s] <= '0;
+        q_peak[s] <= '0;
+      end
+    end else if (flush) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        q_exponent[s] <= '0;
+        q_exponent_before[s] <= '0;
+        q_exponent_oldest[s] <= '0;
+        q_peak[s] <= '0;
+      end
+    end else if (peak_valid) begin
+      if (peak_block_end) begin
+        q_exponent[peak_stream] <= peak_now;
+        q_exponent_before[peak_stream] <= q_exponent[peak_stream];
+        q_exponent_oldest[peak_stream] <= q_exponent_before[peak_stream];
+        q_peak[peak_stream] <= '0;
+      end else begin
+        q_peak[peak_stream] <= peak_now;
+      end
+    end
+  end
+
+  // c = sat_16(rnd(s, 15)) with s = rnd(b, 17)
+  logic signed [34:0] output_i;
+  logic signed [34:0] output_q;
+  logic [2:0]         output_stream;
+  logic               output_valid;
+
+  always_ff @(posedge clk) begin
+    output_i <= acc_i[ACC_W-1:17] + 35'sd16384;
+    output_q <= acc_q[ACC_W-1:17] + 35'sd16384;
+    output_stream <= done_term.stream;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      hb_valid <= 1'b0;
+    end else if (flush) begin
+      output_valid <= 1'b0;
+      hb_valid <= 1'b0;
+    end else begin
+      output_valid <= done && done_term.dest == TO_OUTPUT;
+      hb_valid <= output_valid && output_stream == 3'd4;
+    end
+  end
+
+  logic [31:0] output_word;
+
+  assign output_word = {saturate(output_i >>> 15), saturate(output_q >>> 15)};
+
+  always_ff @(posedge clk) begin
+    if (output_valid) begin
+      if (output_stream == 3'd4) begin
+        hb_ref <= output_word;
+      end else begin
+        hb_x[32*output_stream +: 32] <= output_word;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+module cwd_mult #(
+  parameter int A_W = 16,
+  parameter int B_W = 16
+) (
+  input  logic                      clk,
+  input  logic signed [A_W-1:0]     a,
+  input  logic signed [B_W-1:0]     b,
+  output logic signed [A_W+B_W-1:0] p
+);
+
+  localparam int LOW_W = B_W / 2;
+  localparam int HIGH_W = B_W - LOW_W;
+
+  // first stage: low half of b unsigned, high half signed
+  logic signed [A_W+LOW_W:0]    low_q;
+  logic signed [A_W+HIGH_W-1:0] high_q;
+
+  always_ff @(posedge clk) begin
+    low_q <= a * $signed({1'b0, b[LOW_W-1:0]});
+    high_q <= a * $signed(b[B_W-1:LOW_W]);
+  end
+
+  // second stage: sum of the aligned halves
+  logic signed [A_W+B_W-1:0] low_ext;
+  logic signed [A_W+B_W-1:0] high_ext;
+
+  assign low_ext = low_q;
+  assign high_ext = high_q;
+
+  always_ff @(posedge clk) begin
+    p <= (high_ext <<< LOW_W) + low_ext;
+  end
+
+endmodule
