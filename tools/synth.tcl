@@ -15,7 +15,7 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 
 # scan flops come in after the floorplan, so synthesis maps to plain flops
-set_dont_use -quiet {sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use -quiet {sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 
 # registers stay one to one with the RTL, because the sign-off RTL check pairs them by name
 set_register_policy keep

@@ -1,0 +1,51 @@
+#!/bin/bash
+# words: top, candidate netlist, synthesis stages, work folder, then the RTL sources
+set -euo pipefail
+top=$1
+netlist=$2
+stages=$3
+work=$4
+shift 4
+
+# the checker refuses paths through links and inputs in its own folder
+mkdir -p "$work/in"
+work=$(realpath "$work")
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for macro in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist; do
+    libs+=("$srams/${macro}_slow_1p08V_125C.lib")
+done
+lib_words=()
+for lib in "${libs[@]}"; do
+    lib_words+=(--lib "$lib")
+done
+
+gatesyn ref --top "$top" "${lib_words[@]}" --ignore-assertions --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+cp "$netlist" "$work/in/net.v"
+rm -rf "$work/in/stages"
+cp -r "$stages" "$work/in/stages"
+
+# scan_en off: the scan muxes then pass the functional data
+quoted=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+reset: {rst_n: 0}
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 1800
+threads: 4
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+cd "$work"
+eqcheck --config job.yaml
