@@ -3,8 +3,8 @@ include tools/tools.mk
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2
 
-.PHONY: all part chip ci synth synth-unit floorplan scan grid place views image \
-        flow-part early-part function-part function-chip model-test tool-versions FORCE
+.PHONY: all part chip ci synth synth-unit floorplan scan grid place views image congestion \
+        flow-part early-part equiv-part function-part function-chip model-test tool-versions FORCE
 .DELETE_ON_ERROR:
 
 all: part
@@ -109,9 +109,19 @@ $(PART)/reports/4_place.png: $(PART)/layout/4_place.odb $(PART_FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(PART)/layout/4_place.def IMAGE=$(CURDIR)/$@ \
 	  openroad -no_splash -exit $(PART_FLOW)/image.tcl > $(PART_REPORTS)/image.log 2>&1
 
+# trial global route of the placement, for its overflow
+congestion: $(PART_REPORTS)/4_place.congestion.rpt
+$(PART_REPORTS)/4_place.congestion.rpt: $(PART)/layout/4_place.odb $(PART_FLOW)/congestion.tcl
+	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/congestion.tcl > $(PART_REPORTS)/congestion.log 2>&1
+	@grep -h "GRT-9010\|GRT-0111\|overflow" $(PART_REPORTS)/congestion.log || true
+
+# the placed netlist against the RTL, scan_en held at 0
+equiv-part: $(PART)/layout/4_place.odb
+	tools/equivalence.sh cwd_part $(PART)/layout/4_place.v $(PART)/synth/stages $(PART)/equiv $(PART_RTL)
+
 # checks
 
-flow-part: place
+flow-part: place congestion
 
 early-part: place
 	signoff run signoff/cwd_part.toml --early $(PART)/layout/4_place.def

@@ -6,12 +6,8 @@ foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 1.0 $::env(IMAGE)
+# cells, SRAMs and the straps; the rails would hide the cells
+save_image -width 1200 -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} \
+    -display_option {Layers/Metal3 false} -display_option {Layers/Metal4 false} \
+    -display_option {Layers/Via1 false} -display_option {Layers/Via2 false} \
+    -display_option {Layers/Via3 false} -display_option {Layers/Via4 false} $::env(IMAGE)

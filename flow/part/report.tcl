@@ -33,4 +33,5 @@ proc report_stage {stage {wires ideal}} {
 
     write_db $results/$stage.odb
     write_def $results/$stage.def
+    write_verilog $results/$stage.v
 }
