@@ -3,6 +3,7 @@
 THREADS ?= 4
 
 SYNTHESIZE = gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl
+SYNTHESIZE_CHIP = gatesyn --run-record $(@D)/synth.run.json tools/synth_chip.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --threads $(THREADS) --config
