@@ -1,0 +1,134 @@
+module cwd_part_cfg (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // register access
+  input  logic         cfg_valid,
+  input  logic         cfg_write,
+  input  logic [2:0]   cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic [31:0]  cfg_rdata,
+
+  // schedule boundaries
+  input  logic         flush,
+  input  logic         sched_load,
+  input  logic         sched_push,
+  input  logic         sample_done,
+
+  // active settings
+  output logic [127:0] weights,
+  output logic         cancel_en,
+  output logic         freeze,
+  output logic [4:0]   mu
+);
+
+  localparam logic [31:0] WEIGHT_RESET = 32'h7FFF_0000;
+  localparam logic [4:0]  MU_RESET = 5'd6;
+
+  // port registers
+  logic        req_valid;
+  logic        req_write;
+  logic [2:0]  req_addr;
+  logic [31:0] req_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      req_addr <= '0;
+    end else begin
+      req_valid <= cfg_valid;
+      req_write <= cfg_write;
+      req_addr <= cfg_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_wdata <= cfg_wdata;
+  end
+
+  // written values
+  logic [31:0] weight [4];
+  logic        cancel_written;
+  logic        freeze_written;
+  logic [4:0]  mu_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight <= '{default: WEIGHT_RESET};
+      cancel_written <= 1'b1;
+      freeze_written <= 1'b0;
+      mu_written <= MU_RESET;
+    end else if (req_valid && req_write) begin
+      case (req_addr)
+        3'd0, 3'd1, 3'd2, 3'd3: weight[req_addr[1:0]] <= req_wdata;
+        3'd4: begin
+          cancel_written <= req_wdata[0];
+          freeze_written <= req_wdata[1];
+        end
+        3'd5: mu_written <= req_wdata[4:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else if (req_valid && !req_write) begin
+      case (req_addr)
+        3'd0, 3'd1, 3'd2, 3'd3: cfg_rdata <= weight[req_addr[1:0]];
+        3'd4: cfg_rdata <= {30'd0, freeze_written, cancel_written};
+        3'd5: cfg_rdata <= {27'd0, mu_written};
+        default: cfg_rdata <= '0;
+      endcase
+    end
+  end
+
+  // copies used by the datapath, loaded between schedules
+  logic       cancel_active;
+  logic       freeze_active;
+  logic [4:0] mu_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weights <= {4{WEIGHT_RESET}};
+      cancel_active <= 1'b1;
+      freeze_active <= 1'b0;
+      mu_active <= MU_RESET;
+    end else if (sched_load) begin
+      weights <= {weight[3], weight[2], weight[1], weight[0]};
+      cancel_active <= cancel_written;
+      freeze_active <= freeze_written;
+      mu_active <= mu_written;
+    end
+  end
+
+  // The canceller runs a sample after the next schedule may have begun, so
+  // each schedule's settings wait in a queue of two until its sample is done.
+  logic [6:0] queue [2];
+  logic       push_slot;
+  logic       pop_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue <= '{default: {1'b1, 1'b0, MU_RESET}};
+      push_slot <= 1'b0;
+      pop_slot <= 1'b0;
+    end else if (flush) begin
+      push_slot <= 1'b0;
+      pop_slot <= 1'b0;
+    end else begin
+      if (sched_push) begin
+        queue[push_slot] <= {cancel_active, freeze_active, mu_active};
+        push_slot <= ~push_slot;
+      end
+      if (sample_done) begin
+        pop_slot <= ~pop_slot;
+      end
+    end
+  end
+
+  assign {cancel_en, freeze, mu} = queue[pop_slot];
+
+endmodule

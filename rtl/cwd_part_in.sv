@@ -1,0 +1,34 @@
+module cwd_part_in (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] grp_data,
+  input  logic         grp_valid,
+  input  logic         grp_ready,
+  input  logic [31:0]  ref_data,
+  input  logic         ref_valid,
+  output logic         in_valid,
+  output logic [127:0] in_grp,
+  output logic [31:0]  in_ref
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= grp_valid & grp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grp_valid && grp_ready) begin
+      in_grp <= grp_data;
+    end
+    if (ref_valid && grp_ready) begin
+      in_ref <= ref_data;
+    end
+  end
+
+  beat_with_reference: assert property (@(posedge clk) disable iff (!rst_n) grp_valid |-> ref_valid)
+    else $error("cwd_part_in: group beat without its reference");
+
+endmodule
