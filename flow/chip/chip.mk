@@ -48,7 +48,7 @@ $(eval $(call stamp,$(CHIP)/stamps/scan,$(CHIP)/layout/1_floorplan.odb $(CHIP_CO
 $(CHIP)/layout/2_scan.odb: $(CHIP)/stamps/scan
 	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/scan.tcl > $(CHIP_REPORTS)/2_scan.log 2>&1
 
-$(eval $(call stamp,$(CHIP)/stamps/grid,$(CHIP)/layout/2_scan.odb $(CHIP_COMMON) $(CHIP_FLOW)/grid.tcl,))
+$(eval $(call stamp,$(CHIP)/stamps/grid,$(CHIP)/layout/2_scan.odb $(CHIP_COMMON) $(CHIP_FLOW)/grid.tcl $(CHIP_FLOW)/pad_straps.tcl,))
 $(CHIP)/layout/3_grid.odb: $(CHIP)/stamps/grid
 	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/grid.tcl > $(CHIP_REPORTS)/3_grid.log 2>&1
 

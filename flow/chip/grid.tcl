@@ -8,14 +8,14 @@ source $flow/supplies.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core ring in the gap between the core and the pads, joined to the pads'
-# supply rails. TopMetal2 straps cross the whole core, partitions included.
+# core ring in the gap between the core and the pads, joined to each supply
+# pad by a strap of its own once the grid stands. TopMetal2 straps cross the
+# whole core, partitions included.
 # TopMetal1 straps stay off the partitions, whose own TopMetal1 straps are
 # their supply pins, so they run over the spine, the column channel and the
 # east column only.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 -core_offsets 2.0 \
-    -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 -core_offsets 2.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset -extend_to_core_ring
@@ -35,9 +35,11 @@ add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -spacing 2.0 -pitch 16.8 -of
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
 # TopMetal1 obstructions over the partitions keep the core grid's TopMetal1
 # straps off them; they are removed once the grid is drawn
-set block [ord::get_db_block]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set partition_obstructions {}
 foreach inst [$block getInsts] {
@@ -49,6 +51,19 @@ foreach inst [$block getInsts] {
 pdngen
 foreach obstruction $partition_obstructions {
     odb::dbObstruction_destroy $obstruction
+}
+
+source $flow/pad_straps.tcl
+
+# feed points for the drop analysis, as x, y, size and volts a line
+foreach net_name {VDD VSS} {
+    set sources [open $::env(RESULTS)/sources_$net_name.txt w]
+    foreach source $pad_sources {
+        lassign $source net layer x y pad
+        if {$net ne $net_name} continue
+        puts $sources [format "%.3f, %.3f, 10, 1.2, %s, %s" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $layer $pad]
+    }
+    close $sources
 }
 
 source $flow/report.tcl

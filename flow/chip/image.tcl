@@ -9,8 +9,4 @@ foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
 read_lef $::env(PART_LEF)
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/Physical/*" visible true
 save_image -resolution 2.0 $::env(IMAGE)
