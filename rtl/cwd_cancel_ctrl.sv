@@ -273,6 +273,13 @@ module cwd_cancel_ctrl (
     end
   end
 
+  // last filter product to first update operand, at most 7 cycles
+  error_path: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    (error_even || error_odd) && !$past(error_even || error_odd, 2) |->
+      $past(acc_en, 1) || $past(acc_en, 2) || $past(acc_en, 3) || $past(acc_en, 4)
+      || $past(acc_en, 5) || $past(acc_en, 6) || $past(acc_en, 7))
+    else $error("cwd_cancel_ctrl: update operand later than 7 cycles after the last filter product");
+
   // a sample must not arrive while the previous one still needs its inputs
   sample_spacing: assert property (@(posedge clk) disable iff (!rst_n || flush)
     sample_valid |-> !pending && !(running && cycle <= END_FILTER))

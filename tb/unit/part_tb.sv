@@ -389,7 +389,8 @@ module part_tb;
     #1;
     fill_memories();
     repeat (5) @(negedge clk);
-    if (grp_ready !== 1'b0 || pb_valid !== 1'b0 || bist_done !== 1'b0 || cfg_rdata !== '0) begin
+    if (grp_ready !== 1'b0 || pb_valid !== 1'b0 || pb_data !== '0 || bist_done !== 1'b0
+        || bist_fail !== '0 || cfg_rdata !== '0 || scan_out !== '0) begin
       $display("BENCH ERROR: outputs not at their reset values");
       errors++;
     end
