@@ -3,7 +3,7 @@ include tools/tools.mk
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2
 
-.PHONY: all part chip ci synth synth-unit floorplan scan grid place views image congestion \
+.PHONY: all part chip ci synth synth-unit floorplan scan grid place views image congestion modes \
         flow-part early-part equiv-part function-part function-chip model-test tool-versions FORCE
 .DELETE_ON_ERROR:
 
@@ -115,13 +115,25 @@ $(PART_REPORTS)/4_place.congestion.rpt: $(PART)/layout/4_place.odb $(PART_FLOW)/
 	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/congestion.tcl > $(PART_REPORTS)/congestion.log 2>&1
 	@grep -h "GRT-9010\|GRT-0111\|overflow" $(PART_REPORTS)/congestion.log || true
 
+# placed timing of every mode, each in a session of its own
+PART_MODES := func shift bist
+modes: $(PART_REPORTS)/4_place.modes
+$(PART_REPORTS)/4_place.modes: $(PART)/layout/4_place.odb $(PART_FLOW)/mode_timing.tcl $(PART_SDC)
+	@rm -f $@
+	@for mode in $(PART_MODES); do \
+	  $(PART_ENV) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/cwd_part.$$mode.sdc \
+	    $(LAYOUT) $(PART_FLOW)/mode_timing.tcl > $(PART_REPORTS)/4_place.$$mode.log 2>&1 || exit 1; \
+	  grep "^mode" $(PART_REPORTS)/4_place.$$mode.log >> $@; \
+	done
+	@cat $@
+
 # the placed netlist against the RTL, scan_en held at 0
 equiv-part: $(PART)/layout/4_place.odb
 	tools/equivalence.sh cwd_part $(PART)/layout/4_place.v $(PART)/synth/stages $(PART)/equiv $(PART_RTL)
 
 # checks
 
-flow-part: place congestion
+flow-part: place congestion modes
 
 early-part: place
 	signoff run signoff/cwd_part.toml --early $(PART)/layout/4_place.def
