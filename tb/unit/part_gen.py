@@ -23,9 +23,10 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--frames', type=int, default=720)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--units', type=int, default=2)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    chip = model.Chip()
+    chip = model.Chip(args.units)
 
     # settings and memory tests, as (frame, kind, address, value); kind 1 write, 2 BIST
     events = [

@@ -363,17 +363,30 @@ module part_tb;
 
   // the memory test destroys the model's state; every clearing pass is checked
   logic memory_tested = 1'b0;
+  logic busy_before = 1'b0;
   logic ready_before = 1'b0;
+  logic clearing = 1'b0;
   int   clears = 0;
+  int   tests = 0;
 
   always @(posedge clk) begin
-    if (dut.test_busy && !memory_tested) begin
+    if (dut.test_busy && !busy_before) begin
       memory_tested = 1'b1;
+      tests++;
+      if (expected.size() != 0) begin
+        $display("BENCH ERROR: memory test began before %0d partial beams", expected.size());
+        errors++;
+      end
       model_reset();
     end
-    if (grp_ready && !ready_before) begin
+    busy_before = dut.test_busy;
+    if (!rst_n || dut.test_busy) begin
+      clearing = 1'b1;
+    end
+    if (grp_ready && !ready_before && clearing) begin
       check_cleared();
       clears++;
+      clearing = 1'b0;
     end
     ready_before = grp_ready;
   end
@@ -415,7 +428,7 @@ module part_tb;
     run_frames(160, 12000);
     settle();
     fixed_reference = 1'b1;
-    run_frames(240, 12000);
+    run_frames(4 * (TAPS + 12), 12000);
     settle();
     fixed_reference = 1'b0;
 
@@ -439,6 +452,23 @@ module part_tb;
       errors++;
     end
     run_frames(80, 8000);
+    settle();
+
+    // memory test requested in the cycle that a schedule's first beat is taken
+    repeat (45) @(negedge clk);
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    @(negedge clk);
+    send_frame(12000);
+    if (frame_count % 4 != 1) begin
+      $display("BENCH ERROR: first beat of the schedule not taken");
+      errors++;
+    end
+    run_frames(3, 12000);
+    while (!dut.test_busy) @(negedge clk);
+    while (!grp_ready) @(negedge clk);
+    run_frames(20, 12000);
     settle();
 
     // reset in mid-traffic
@@ -465,7 +495,11 @@ module part_tb;
       $display("BENCH ERROR: no filter sum fell on a rounding half");
       errors++;
     end
-    if (clears != 3) begin
+    if (tests != 2) begin
+      $display("BENCH ERROR: %0d memory tests seen", tests);
+      errors++;
+    end
+    if (clears != 4) begin
       $display("BENCH ERROR: %0d clearing passes checked", clears);
       errors++;
     end
