@@ -115,14 +115,17 @@ foreach inst [$block getInsts] {
     set vertical_edge [expr {[$pad xMax] <= [$core xMin] || [$pad xMin] >= [$core xMax]}]
     set ring_layer [expr {$vertical_edge ? $top_metal1 : $top_metal2}]
 
-    # the ring wire of this net between the pad and the core
+    # the ring wire of this net nearest the pad, beside it
     set ring {}
+    set nearest {}
     foreach box [net_boxes $net $ring_layer RING] {
         lassign $box x1 y1 x2 y2
-        if {$vertical_edge && $y1 <= [$pad yMin] && $y2 >= [$pad yMax] && ($x1 >= [$pad xMax] || $x2 <= [$pad xMin])} {
-            set ring $box
-        }
-        if {!$vertical_edge && $x1 <= [$pad xMin] && $x2 >= [$pad xMax] && ($y1 >= [$pad yMax] || $y2 <= [$pad yMin])} {
+        if {$vertical_edge && ($y1 > [$pad yMin] || $y2 < [$pad yMax])} continue
+        if {!$vertical_edge && ($x1 > [$pad xMin] || $x2 < [$pad xMax])} continue
+        set gap [expr {$vertical_edge ? min(abs($x1 - [$pad xMax]), abs([$pad xMin] - $x2)) \
+            : min(abs($y1 - [$pad yMax]), abs([$pad yMin] - $y2))}]
+        if {$nearest eq "" || $gap < $nearest} {
+            set nearest $gap
             set ring $box
         }
     }
@@ -169,7 +172,7 @@ foreach inst [$block getInsts] {
     }
 
     set swire [odb::dbSWire_create $net ROUTED]
-    set pieces [clear_pieces $strap $vertical_edge [net_boxes $other $layer]]
+    set pieces [clear_pieces $strap [expr {!$vertical_edge}] [net_boxes $other $layer]]
     if {![llength $pieces]} {
         error "pad straps: no room for a strap from [$inst getName]"
     }
