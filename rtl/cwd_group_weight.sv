@@ -16,25 +16,32 @@ module cwd_group_weight
   localparam int STREAMS = PART_GROUPS + 1;
   localparam int LAST_STEP = 4 * PART_GROUPS + 1;
 
-  function automatic logic [15:0] saturate(input logic signed [33:0] value);
-    if (value[33:15] == '0 || value[33:15] == '1) begin
-      return value[15:0];
+  // (u + 1) >>> 1 saturated to 16 bits, which is sat_16(rnd(v, e)) for u = (2v) >>> e
+  function automatic logic [15:0] round_half(input logic signed [33:0] u);
+    logic [16:0] sum;
+    if (u > 34'sd65534) begin
+      return 16'h7fff;
     end
-    return value[33] ? 16'h8000 : 16'h7fff;
+    if (u < -34'sd65537) begin
+      return 16'h8000;
+    end
+    sum = u[16:0] + 17'd1;
+    return sum[16:1];
   endfunction
 
-  function automatic logic [4:0] exponent_needed(input logic [32:0] magnitude);
+  function automatic logic [4:0] exponent_needed(input logic [32:0] value);
     logic [4:0] result;
     result = '0;
     for (int k = 1; k <= 18; k++) begin
-      if (magnitude[14+k]) begin
+      if (value[14+k]) begin
         result = 5'(k);
       end
     end
     return result;
   endfunction
 
-  // frame capture and step counter
+  // frame capture and step counter, steps 0 to 15 for the group products and
+  // 16 and 17 for the reference
   logic [127:0] sample;
   logic [31:0]  reference;
   logic [3:0]   frame_count;
@@ -159,7 +166,7 @@ module cwd_group_weight
 
   // encode: shift by the exponent, then round and saturate
   logic signed [33:0] shifted;
-  logic [32:0]        magnitude;
+  logic [4:0]         needed;
   logic               shifted_valid;
   logic [2:0]         shifted_stream;
   logic               shifted_quad;
@@ -167,7 +174,7 @@ module cwd_group_weight
 
   always_ff @(posedge clk) begin
     shifted <= $signed({value, 1'b0}) >>> exponent[value_stream];
-    magnitude <= value[32] ? -value : value;
+    needed <= exponent_needed(value[32] ? -value : value);
     shifted_stream <= value_stream;
     shifted_quad <= value_quad;
     shifted_last <= value_stream == 3'd4 && value_quad;
@@ -183,20 +190,16 @@ module cwd_group_weight
     end
   end
 
-  logic signed [33:0] rounded;
-  logic [4:0]         needed;
-
-  assign rounded = (shifted + 34'sd1) >>> 1;
-  assign needed = exponent_needed(magnitude);
-
-  // Each stream is rewritten only by the next frame's steps, in stream order,
-  // because cwd_halfband reads wt_mant for 36 cycles after wt_valid.
+  // cwd_halfband reads stream s of wt_mant until 13 + 6s cycles after
+  // wt_valid, without a copy. With frames 48 cycles apart the next frame
+  // rewrites stream s no sooner than 31 + 3s cycles after wt_valid, so the
+  // streams must keep this order of steps.
   always_ff @(posedge clk) begin
     if (shifted_valid) begin
       if (shifted_quad) begin
-        wt_mant[32*shifted_stream +: 16] <= saturate(rounded);
+        wt_mant[32*shifted_stream +: 16] <= round_half(shifted);
       end else begin
-        wt_mant[32*shifted_stream+16 +: 16] <= saturate(rounded);
+        wt_mant[32*shifted_stream+16 +: 16] <= round_half(shifted);
       end
     end
   end

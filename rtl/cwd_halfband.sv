@@ -112,18 +112,28 @@ module cwd_halfband
     endcase
   endfunction
 
-  function automatic logic [15:0] saturate(input logic signed [35:0] value);
-    if (value[35:15] == '0 || value[35:15] == '1) begin
-      return value[15:0];
+  // (u + 1) >>> 1 saturated to 16 bits, which is sat_16(rnd(v, e)) for u = (2v) >>> e
+  function automatic logic [15:0] round_half(input logic signed [35:0] u);
+    logic [16:0] sum;
+    if (u > 36'sd65534) begin
+      return 16'h7fff;
     end
-    return value[35] ? 16'h8000 : 16'h7fff;
+    if (u < -36'sd65537) begin
+      return 16'h8000;
+    end
+    sum = u[16:0] + 17'd1;
+    return sum[16:1];
   endfunction
 
-  function automatic logic [4:0] exponent_needed(input logic [34:0] magnitude);
+  function automatic logic [34:0] magnitude(input logic signed [34:0] value);
+    return value[34] ? -value : value;
+  endfunction
+
+  function automatic logic [4:0] exponent_needed(input logic [34:0] value);
     logic [4:0] result;
     result = '0;
     for (int k = 1; k <= 20; k++) begin
-      if (magnitude[14+k]) begin
+      if (value[14+k]) begin
         result = 5'(k);
       end
     end
@@ -163,7 +173,7 @@ module cwd_halfband
     end
   end
 
-  // The mantissas are read straight from wt_mant, stream s at most 3 + 8s
+  // The mantissas are read straight from wt_mant, stream s at most 13 + 6s
   // cycles after wt_valid. cwd_group_weight rewrites stream s no sooner than
   // 31 + 3s cycles after wt_valid, so no copy is kept. The exponents are
   // copied because they move on at the next frame's block start.
@@ -202,7 +212,8 @@ module cwd_halfband
   logic [31:0] q_mant;
   logic [4:0]  q_mant_exponent;
 
-  // slot decode
+  // slot decode; history words hold q of stream s at 32s + (n mod 32) and
+  // inputs at 160 + 16s + (i mod 16)
   logic [3:0] input_index;
   logic [4:0] q_index;
   logic [4:0] newest_q;
@@ -229,7 +240,7 @@ module cwd_halfband
   logic [3:0] even_tap;
   logic [2:0] partial_stream;
   logic [4:0] hb2_gap;
-  logic [4:0] newest_q_lag;
+  logic [4:0] newest_q_offset;
 
   assign pass = slot[5:3];
   assign pass_tap = slot[2:0];
@@ -239,7 +250,7 @@ module cwd_halfband
   assign even_tap = slot[3:0];
   assign partial_stream = frame[1] ? 3'(even_pass) + 3'd3 : 3'(even_pass);
   assign hb2_gap = hb2_distance(even_tap);
-  assign newest_q_lag = {1'b0, newest_q[3:0]};
+  assign newest_q_offset = {1'b0, newest_q[3:0]};
 
   always_comb begin
     op_read = 1'b0;
@@ -286,7 +297,9 @@ module cwd_halfband
         op_term.dest = TO_OUTPUT;
       end
     end else if (busy) begin
-      // sixteen slots a pass: twelve older q, then input writes in the gaps
+      // Even frames sum the second halfband over every tap but the newest q,
+      // which the fourth frame adds, so that no frame needs more than 41 of its
+      // 48 cycles. Sixteen slots a pass: twelve older q, then input writes.
       if (even_tap < 4'd12 && (frame[1] ? even_pass < 2'd2 : even_pass < 2'd3)) begin
         op_read = 1'b1;
         op_addr = {partial_stream, newest_q - hb2_gap};
@@ -294,9 +307,9 @@ module cwd_halfband
         op_term.source = SOURCE_MEMORY;
         op_term.stream = partial_stream;
         op_term.coef = hb2_coef(even_tap);
-        if (hb2_gap <= newest_q_lag) begin
+        if (hb2_gap <= newest_q_offset) begin
           op_term.exponent = q_exponent[partial_stream];
-        end else if (hb2_gap <= newest_q_lag + 5'd16) begin
+        end else if (hb2_gap <= newest_q_offset + 5'd16) begin
           op_term.exponent = q_exponent_before[partial_stream];
         end else begin
           op_term.exponent = q_exponent_oldest[partial_stream];
@@ -316,26 +329,25 @@ module cwd_halfband
     end
   end
 
-  // memory port, enables dropped at once on flush
+  // The enables are registered, so men is also gated with flush to stop an
+  // access in the first cycle of flush. wen and ren act only with men.
   logic mem_men_q;
-  logic mem_wen_q;
-  logic mem_ren_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_men_q <= 1'b0;
-      mem_wen_q <= 1'b0;
-      mem_ren_q <= 1'b0;
+      mem_wen <= 1'b0;
+      mem_ren <= 1'b0;
       mem_addr <= '0;
     end else if (flush) begin
       mem_men_q <= 1'b0;
-      mem_wen_q <= 1'b0;
-      mem_ren_q <= 1'b0;
+      mem_wen <= 1'b0;
+      mem_ren <= 1'b0;
       mem_addr <= '0;
     end else begin
       mem_men_q <= op_read || op_write;
-      mem_wen_q <= op_write;
-      mem_ren_q <= op_read;
+      mem_wen <= op_write;
+      mem_ren <= op_read;
       mem_addr <= op_addr;
     end
   end
@@ -345,8 +357,6 @@ module cwd_halfband
   end
 
   assign mem_men = mem_men_q && !flush;
-  assign mem_wen = mem_wen_q && !flush;
-  assign mem_ren = mem_ren_q && !flush;
 
   // term pipeline: issue, memory, operand, two multiplier stages, shift, accumulate
   localparam int STAGES = 7;
@@ -452,63 +462,45 @@ module cwd_halfband
     end
   end
 
-  // q = rnd(a, 17), then block floating point for the second halfband
-  logic signed [34:0] q_i;
-  logic signed [34:0] q_q;
-  logic signed [35:0] q_shifted_i;
-  logic signed [35:0] q_shifted_q;
-  logic [34:0]        q_magnitude;
-  logic               encode_valid;
-  logic [2:0]         encode_stream;
+  // q = rnd(a, 17) in block floating point for the second halfband, and its peak
   logic [4:0]         encode_exponent;
-  logic               encode_block_end;
-
-  assign q_i = acc_i[ACC_W-1:17];
-  assign q_q = acc_q[ACC_W-1:17];
-
-  always_ff @(posedge clk) begin
-    q_shifted_i <= $signed({q_i, 1'b0}) >>> q_exponent[done_term.stream];
-    q_shifted_q <= $signed({q_q, 1'b0}) >>> q_exponent[done_term.stream];
-    q_magnitude <= (q_i[34] ? -q_i : q_i) | (q_q[34] ? -q_q : q_q);
-    encode_stream <= done_term.stream;
-    encode_exponent <= q_exponent[done_term.stream];
-    encode_block_end <= done_term.block_end;
-  end
-
-  logic signed [35:0] q_rounded_i;
-  logic signed [35:0] q_rounded_q;
+  logic signed [35:0] q_scaled_i;
+  logic signed [35:0] q_scaled_q;
+  logic [34:0]        q_magnitude;
   logic [4:0]         q_needed;
   logic               peak_valid;
   logic [2:0]         peak_stream;
   logic               peak_block_end;
 
-  assign q_rounded_i = (q_shifted_i + 36'sd1) >>> 1;
-  assign q_rounded_q = (q_shifted_q + 36'sd1) >>> 1;
+  always_ff @(posedge clk) begin
+    encode_exponent <= q_exponent[term[5].stream];
+  end
+
+  assign q_scaled_i = $signed({acc_i[ACC_W-1:17], 1'b0}) >>> encode_exponent;
+  assign q_scaled_q = $signed({acc_q[ACC_W-1:17], 1'b0}) >>> encode_exponent;
+  assign q_magnitude = magnitude(acc_i[ACC_W-1:17]) | magnitude(acc_q[ACC_W-1:17]);
 
   always_ff @(posedge clk) begin
-    if (encode_valid) begin
-      q_mant <= {saturate(q_rounded_i), saturate(q_rounded_q)};
+    if (done && done_term.dest == TO_ENCODER) begin
+      q_mant <= {round_half(q_scaled_i), round_half(q_scaled_q)};
       q_mant_exponent <= encode_exponent;
       q_needed <= exponent_needed(q_magnitude);
     end
-    peak_stream <= encode_stream;
-    peak_block_end <= encode_block_end;
+    peak_stream <= done_term.stream;
+    peak_block_end <= done_term.block_end;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      encode_valid <= 1'b0;
       peak_valid <= 1'b0;
     end else if (flush) begin
-      encode_valid <= 1'b0;
       peak_valid <= 1'b0;
     end else begin
-      encode_valid <= done && done_term.dest == TO_ENCODER;
-      peak_valid <= encode_valid;
+      peak_valid <= done && done_term.dest == TO_ENCODER;
     end
   end
 
-  // peak of the q block, exponents move on at the end of each block
+  // exponents move on at the end of each q block
   logic [4:0] peak_now;
 
   assign peak_now = q_needed > q_peak[peak_stream] ? q_needed : q_peak[peak_stream];
@@ -540,41 +532,27 @@ module cwd_halfband
     end
   end
 
-  // c = sat_16(rnd(s, 15)) with s = rnd(b, 17)
-  logic signed [34:0] output_i;
-  logic signed [34:0] output_q;
-  logic [2:0]         output_stream;
-  logic               output_valid;
+  // c = sat_16(rnd(s, 15)) with s = rnd(b, 17), taken as (b >>> 31) rounded by one bit
+  logic [31:0] output_word;
 
-  always_ff @(posedge clk) begin
-    output_i <= acc_i[ACC_W-1:17] + 35'sd16384;
-    output_q <= acc_q[ACC_W-1:17] + 35'sd16384;
-    output_stream <= done_term.stream;
-  end
+  assign output_word = {round_half($signed(acc_i[ACC_W-1:31])), round_half($signed(acc_q[ACC_W-1:31]))};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_valid <= 1'b0;
       hb_valid <= 1'b0;
     end else if (flush) begin
-      output_valid <= 1'b0;
       hb_valid <= 1'b0;
     end else begin
-      output_valid <= done && done_term.dest == TO_OUTPUT;
-      hb_valid <= output_valid && output_stream == 3'd4;
+      hb_valid <= done && done_term.dest == TO_OUTPUT && done_term.stream == 3'd4;
     end
   end
 
-  logic [31:0] output_word;
-
-  assign output_word = {saturate(output_i >>> 15), saturate(output_q >>> 15)};
-
   always_ff @(posedge clk) begin
-    if (output_valid) begin
-      if (output_stream == 3'd4) begin
+    if (done && done_term.dest == TO_OUTPUT) begin
+      if (done_term.stream == 3'd4) begin
         hb_ref <= output_word;
       end else begin
-        hb_x[32*output_stream +: 32] <= output_word;
+        hb_x[32*done_term.stream +: 32] <= output_word;
       end
     end
   end
