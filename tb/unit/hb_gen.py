@@ -304,6 +304,44 @@ def build(rng, model):
         plan.frame(groups, (0, 0), case="rounding step")
     plan.flush(200)
 
+    # mantissas on each side of the saturation points: weights of 1 + j1 give pI = xI - xQ and
+    # pQ = xI + xQ, block 0 has exponent 0 and block 1 exponent 1
+    plan.set_weights([(1, 1)] * GROUPS)
+    edges = [[(-16385, 16384), (16384, -16384), (-16384, 16384), (16383, -16384)],
+             [(32767, -32768), (32767, -32767), (-32768, -32768), (-32768, -32767)]]
+    for index in range(48):
+        block = edges[min(index // 16, 1)]
+        groups = [block[(index + g) % 4] for g in range(GROUPS)]
+        plan.frame(groups, block[index % 4], case="saturation edges")
+    plan.flush(200)
+
+    # q of exactly -2^15, whose magnitude is a power of two, sets the next q block's exponent;
+    # weights of 2 and only even inputs make q = V / 2
+    plan.set_weights([(2, 0)] * GROUPS)
+    for index in range(96):
+        x = 0
+        if index % 2 == 0:
+            if index == 4:
+                x = 16384
+            elif index == 20:
+                x = -32768
+            elif index >= 28:
+                x = 3 + index % 5
+        plan.frame([(x, -x // 2)] * GROUPS, (x // 4, x // 8), case="power of two q")
+    plan.flush(200)
+
+    # a tone through every exponent of both halfband inputs, up in steps of a block of inputs
+    # and down in steps of a block of q; the largest products are covered above
+    sweep = [(level, 16) for level in range(30)] + [(level, 32) for level in range(28, -1, -2)]
+    for level, length in sweep:
+        shift = max(0, level - 15)
+        plan.set_weights([(1 << shift, 0), (0, 1 << shift), (-(1 << shift), 0), (0, -(1 << shift))])
+        amplitude = min(32767, 1 << min(level, 15))
+        for index in range(length):
+            sample = tone(amplitude * 0.9 + rng.randint(0, amplitude // 8), 0.02, len(plan.frames))
+            plan.frame([sample] * GROUPS, tone(amplitude, 0.03, len(plan.frames)), case="level sweep")
+    plan.flush(200)
+
     # silence and small values, long gaps, then a weight change every schedule at the shortest gap
     plan.set_weights([UNITY] * GROUPS)
     for index in range(40):

@@ -3,7 +3,7 @@ module tb;
 
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_OUTPUTS = 1024;
-  localparam int MAX_FRAMES = 2048;
+  localparam int MAX_FRAMES = 4096;
   localparam int MAX_Q = 8192;
   localparam int MAX_SEGMENTS = 64;
   localparam int FLUSH_CYCLES = 300;
@@ -288,7 +288,7 @@ module tb;
       end
       if (wt_count > 0) begin
         for (int s = 0; s < STREAMS; s++) begin
-          if (cycle - wt_cycle <= 3 + 8 * s && wt_mant[32*s +: 32] !== held_mant[32*s +: 32]) begin
+          if (cycle - wt_cycle <= 13 + 6 * s && wt_mant[32*s +: 32] !== held_mant[32*s +: 32]) begin
             fail($sformatf("wt_mant stream %0d changed %0d cycles after wt_valid", s, cycle - wt_cycle));
           end
         end
