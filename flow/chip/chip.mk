@@ -19,7 +19,7 @@ CHIP_ENV := RESULTS=$(CURDIR)/$(CHIP)/layout REPORTS=$(CURDIR)/$(CHIP_REPORTS) \
             PART_LEF=$(CURDIR)/$(CHIP_PART_LEF)
 CHIP_COMMON := $(CHIP_FLOW)/kit.tcl $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/supplies.tcl $(CHIP_SDC)
 
-.PHONY: chip chip-synth chip-floorplan chip-scan chip-grid chip-place chip-image flow-chip early-chip
+.PHONY: chip chip-synth chip-floorplan chip-scan chip-grid chip-place chip-image chip-drop flow-chip early-chip
 
 chip: chip-place chip-image
 
@@ -68,3 +68,15 @@ flow-chip: chip-place
 
 early-chip: chip-place
 	signoff run signoff/cwd_chip.toml --early $(CHIP)/layout/4_place.def
+
+# static drop of the placed top from the pads' feed points, with an assumed
+# power for each partition; fails over the top's share of the limit
+CHIP_PARTITION_MW ?= 45
+CHIP_DROP_LIMIT_PCT ?= 1.0
+
+chip-drop: $(CHIP_REPORTS)/drop.rpt
+$(eval $(call stamp,$(CHIP)/stamps/drop,$(CHIP)/layout/4_place.odb $(CHIP_FLOW)/drop.tcl,$(CHIP_PARTITION_MW) $(CHIP_DROP_LIMIT_PCT)))
+$(CHIP_REPORTS)/drop.rpt: $(CHIP)/stamps/drop
+	$(CHIP_ENV) PARTITION_MW=$(CHIP_PARTITION_MW) DROP_LIMIT_PCT=$(CHIP_DROP_LIMIT_PCT) \
+	  $(LAYOUT) $(CHIP_FLOW)/drop.tcl > $(CHIP_REPORTS)/drop.log 2>&1 || { tail -n 3 $(CHIP_REPORTS)/drop.log; rm -f $@; exit 1; }
+	@cat $@
