@@ -1,0 +1,133 @@
+Power grid
+==========
+
+The core runs from one 1.2 V supply, VDD and VSS, fed by five pads of each
+net: a pair at the middle of every side and a second pair on the south side.
+One IOVDD and IOVSS pair on each side feeds the pad ring, whose rails join
+through the pads by abutment. The top's grid carries the current from the
+pads to the partitions' supply pins and to the top's own rows and SRAMs.
+Each partition draws its supply through the vertical TopMetal1 straps that
+are its supply pins.
+
+Supply pads
+^^^^^^^^^^^
+
+Centres for the current outline (die 3,518 x 3,762 um). The positions follow
+from the pad order in the floorplan, so they move with the partition's
+outline.
+
+=========  ===================  ===================
+side       VDD (um)             VSS (um)
+=========  ===================  ===================
+west       (230, 1971)          (230, 1791)
+east       (3288, 1971)         (3288, 1791)
+north      (1804, 3532)         (1714, 3532)
+south      (1804, 230)          (1714, 230)
+south      (2320, 230)          (2230, 230)
+=========  ===================  ===================
+
+Ring and pad straps
+^^^^^^^^^^^^^^^^^^^
+
+The core ring lies in the 35 um between the core and the pads: two wires of
+12 um with 5 um between them, 2 um outside the core, VDD outside and VSS
+inside. Its vertical sides are TopMetal1 and its horizontal sides
+TopMetal2, the layers' own directions.
+
+Each supply pad is joined to its ring wire by a strap as wide as the pad's
+connection. A VDD pad's strap leaves its 65 um TopMetal2 pin and ends on the
+VDD ring with an array of TopVia2 cuts on the east and west sides, or runs
+into the TopMetal2 ring on the north and south. A VSS pad's strap takes its
+TopMetal1 rail over the full pad less 5 um each side (70 um). It crosses
+the VDD ring on TopMetal2 on the east and west sides and on TopMetal1 on the
+north and south, and drops onto the VSS ring through TopVia2 arrays. A strap
+narrows where a wire of the other net crosses its path, 5 um clear of it.
+The pads' own rails join all pads, so signal pads need no strap.
+
+Straps
+^^^^^^
+
+===========  ==========  =====================  ===========================================
+layer        direction   width, pitch           where
+===========  ==========  =====================  ===========================================
+TopMetal2    horizontal  10 um, pairs at 50 um  the whole core, partitions and keep-out
+                                                included, out to the ring
+TopMetal1    vertical    10 um, pairs at about  spine, column channel and east column, out
+                         52 um                  to the ring; never over a partition
+Metal5       horizontal  2 um at 16.8 um        across each top SRAM only
+Metal1       horizontal  0.44 um rails          the top's rows
+===========  ==========  =====================  ===========================================
+
+The TopMetal1 pitch is derived from the partition's width. One VDD and VSS
+pair is centred in the 40 um column channel, as many pairs as fit stand in
+the east column (five at present), and no pair lies astride a partition's
+edge. The pitch is the one between 50 and 60 um that meets these rules with
+the most pairs in the east column. The TopMetal1 straps are kept off the
+partitions by an obstruction over each partition while the grid is drawn,
+because a top strap there would overlap the partition's own supply pins.
+
+Every crossing of a TopMetal2 strap with a partition's TopMetal1 supply pin
+gets a TopVia2 array, 483 a net for each partition at present. The top's
+rows take vias from their Metal1 rails up to the TopMetal1 straps of the
+spine, channel and east column. Each top SRAM gets Metal5 straps across its
+vertical Metal4 bars (VDD!, VDDARRAY! and VSS!), with vias down to the bars
+and up to the TopMetal1 straps above it. No Metal5 strap reaches the
+keep-out, so the northeast corner is fed by TopMetal1 and TopMetal2 alone.
+
+Drop budget
+^^^^^^^^^^^
+
+The specification allows 2% static drop per rail at 1.25 times peak power,
+and the drops of the two levels add. The budget is split as 1.25% for the
+top (pads to the partitions' pins and the top's own rails) and 0.75% for a
+partition. Static drop scales with current, so at the peak workload that
+sign-off runs the limits are 1.0% (12 mV) at the top and 0.6% (7.2 mV) in a
+partition. The sign-off configuration feeds each net at the ten pad straps,
+at the points in the table below, so the top's figure includes the straps
+and the ring.
+
+=========  ==========  ====================  ==========  ====================
+pad        VDD layer   VDD point (um)        VSS layer   VSS point (um)
+=========  ==========  ====================  ==========  ====================
+west       TopMetal2   (289, 1971)           TopMetal2   (309, 1763.16)
+east       TopMetal2   (3229, 1971)          TopMetal2   (3209, 1763.16)
+north      TopMetal2   (1804, 3473)          TopMetal1   (1714, 3453)
+south      TopMetal2   (1804, 289)           TopMetal1   (1714, 309)
+south      TopMetal2   (2320, 289)           TopMetal1   (2230, 309)
+=========  ==========  ====================  ==========  ====================
+
+Current density
+^^^^^^^^^^^^^^^
+
+At 1.25 times peak each strap, via and pad connection must stay under 70% of
+the technology LEF's DC limit. At peak power that allows:
+
+==========================  ============  ====================
+wire                        DC limit      peak current allowed
+==========================  ============  ====================
+ring, TopMetal1, 12 um      180 mA        101 mA
+strap, TopMetal2, 10 um     160 mA        90 mA
+strap, TopMetal1, 10 um     150 mA        84 mA
+VDD pad strap, 65 um        1,040 mA      582 mA
+VSS pad strap, 70 um        1,050 mA      588 mA
+TopVia2 cut                 10 mA         5.6 mA
+==========================  ============  ====================
+
+Estimate
+^^^^^^^^
+
+The placed top is analysed by the flow's drop estimate from the same feed
+points, with the top's cells at their Liberty power and each partition at
+an assumed 45 mW until the partition's own power run exists. The figures are
+estimates and rest on that assumption.
+
+==========  ==========  ======================
+net         drop        largest wire current
+==========  ==========  ======================
+VDD         0.78%       37.5 mA
+VSS         0.84%       66.6 mA
+==========  ==========  ======================
+
+At 120 mW a partition the VSS drop is 2.18%, so the grid has room for about
+50 mW a partition within the top's share. Sign-off's own analysis after
+routing, with the partitions' power from their runs, decides.
