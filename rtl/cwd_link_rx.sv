@@ -303,6 +303,12 @@ module cwd_link_rx (
     end
   end
 
+  // the pointers cross as Gray codes, so each moves by at most one step a cycle
+  write_pointer_step: assert property (@(posedge link_clk) disable iff (!clear_link_n) (wptr == $past(wptr)) || (wptr == gray_next($past(wptr))))
+    else $error("cwd_link_rx: write pointer jumped");
+  read_pointer_step: assert property (@(posedge clk) disable iff (!clear_n) (rptr == $past(rptr)) || (rptr == gray_next($past(rptr))))
+    else $error("cwd_link_rx: read pointer jumped");
+
   assign head = slot[rptr[1] ^ rptr[0]];
   assign frame_words = head[543:0];
   assign frame_count = head[551:544];
