@@ -119,3 +119,152 @@ about a fifth of the free core, so the placer works at a target density of
 0.55, which keeps each unit near the pads and partition ports that it
 serves. The flops are exchanged for their scan twins after the floorplan,
 ahead of the grid.
+
+Partition
+---------
+
+The partition (``cwd_part``) is drawn in R0 with its ports on the south
+edge, which faces the spine. Data enters at the ports, passes the input
+registers, the group weighting and the halfband engine beside its history
+SRAM, and reaches the two canceller units, which lie between their weight
+SRAMs and the error unit. The partial beam returns to the ports.
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+The outline is derived from the synthesized netlist at a starting
+utilization of 62%. Utilization is standard-cell and SRAM area over core
+area, counted as sign-off's ``utilisation_pct`` counts it, on the netlist
+that enters placement. That netlist already has its scan flops, so the area
+of each flop is taken at its scan twin. The core keeps the plan's ratio of
+height to width (1.125), which the chip's grid of two columns and two rows
+sets. Width is rounded up to whole sites (0.48 um) and height to whole
+rows (3.78 um). The die adds 7.68 um at the sides and 7.56 um at the top
+and bottom, room for the edge pins and the ends of the grid. The chip's
+channels give the room for its own wires.
+
+The first synthesis of the partition (commit 288090a, two canceller units)
+gives these figures:
+
+==========================================  ==============  ==============
+figure                                      plan            measured
+==========================================  ==============  ==============
+cells (with SRAMs and clock gates)          28,000          51,175
+registers                                   about 4,400     7,041
+standard-cell area as synthesized           0.50 mm2        0.761 mm2
+standard-cell area with scan flops                          0.863 mm2
+SRAM area                                   0.242 mm2       0.242 mm2
+core at 62%                                 1.20 mm2        1.785 mm2
+core (width x height)                       1,030 x 1,160   1,259.04 x
+                                                            1,417.50 um
+die (width x height)                                        1,274.40 x
+                                                            1,432.62 um
+one canceller unit alone: cells             about 9,300     15,100
+one canceller unit alone: registers         about 1,450     1,746
+==========================================  ==============  ==============
+
+The measured outline is 1.49 times the planned area. Four such partitions
+(7.30 mm2 of die) no longer fit the 7 mm2 core, so the sizing rule of the
+plan's budgets chooses between the unit count and the core limit. Each unit
+removed takes 15,100 cells, 0.215 mm2 of cells and one two-port SRAM out of
+every partition.
+
+Partition macros
+^^^^^^^^^^^^^^^^
+
+The SRAMs are found by their masters: the two-port weight SRAMs in order of
+their canceller index, and the single history SRAM. All signal pins of both
+macros lie on one long edge, on Metal2, and their supply bars run upright on
+Metal4 across the whole macro. No macro is rotated, so the supply bars stay
+vertical and the horizontal Metal5 straps cross them.
+
+=======================  ===============================  ======  ==================  =========
+instance                 macro                            orient  position            pins face
+=======================  ===============================  ======  ==================  =========
+u_cancel[0].u_wgt.u_mem  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      east end of the     north
+                                                                  spine edge
+u_cancel[1].u_wgt.u_mem  RM_IHPSG13_2P_256x32_c2_bm_bist  R0      east end of the     south
+                                                                  far edge
+u_hist.u_mem             RM_IHPSG13_1P_256x32_c2_bm_bist  R0      west edge, 42% of   south
+                                                                  the core height
+=======================  ===============================  ======  ==================  =========
+
+Each weight SRAM stands flush with the east core edge and with its own
+north or south edge, so its pin edge faces the canceller logic in the middle.
+The history SRAM stands flush with the west edge, above the band of input
+registers, with its pins toward the group weighting and the halfband
+engine. With the outline above the lower-left corners are (563.52, 7.56),
+(563.52, 1285.20) and (7.68, 601.02). A third unit, where the package asks
+for one, goes at the east edge at mid-height.
+
+Every macro has a placement blockage as its halo: 30 um in front of the pin
+edge, where the pins of 186 or 372 signals fan out, and 15 um on the other
+sides. The rows under the macros are cut. The 15 um beside the short west
+ends of the weight SRAMs is the routing room for the canceller's wires that
+pass them, because the SRAMs block Metal1 to Metal4.
+
+Partition ports
+^^^^^^^^^^^^^^^
+
+All 282 signal ports lie on the south edge, on Metal4, two tracks (0.96 um)
+apart, centred in the span between the west core edge and the south weight
+SRAM's halo. They follow the data flow from west to east:
+
+#. grp_valid, grp_data[0] to grp_data[127], ref_valid, ref_data, grp_ready
+#. cfg_valid, cfg_write, cfg_addr, cfg_wdata, cfg_rdata
+#. rst_n, clk, test_mode
+#. scan_en, scan_in, scan_out, bist_start, bist_done, bist_fail
+#. pb_valid, pb_data
+
+With the outline above the ports span x = 143.04 to 412.80 um. Each port
+has a buffer of its own, so the chip sees one known cell at each pin.
+
+Partition grid
+^^^^^^^^^^^^^^
+
+========================  =========  ============  ======  ======  ==========================
+shapes                    layer      direction     width   pitch   joins
+========================  =========  ============  ======  ======  ==========================
+cell rails                Metal1     horizontal    0.44    3.78    TopMetal1
+core straps (VDD, VSS)    TopMetal1  vertical      3.0     50.4    Metal1 rails, Metal5;
+                                                                   supply pins of the block
+SRAM straps (VDD, VSS)    Metal5     horizontal    2.0     16.8    SRAM Metal4 bars,
+                                                                   TopMetal1
+========================  =========  ============  ======  ======  ==========================
+
+Widths and pitches are in um. The pitch is that of a VDD and VSS pair, with
+3.0 um (TopMetal1) and 2.0 um (Metal5) between the two straps of a pair. The
+TopMetal1 straps are the partition's supply pins, and the chip joins them
+from its TopMetal2 straps. The SRAMs' VDD! and VDDARRAY! join VDD and VSS!
+joins VSS.
+
+The Metal5 straps lie only over the SRAMs. There they cross every Metal4
+supply bar. The array supply bar covers the upper 84 um of a two-port macro
+and the upper 73 um of a single-port one (the lower part under MX), so at
+least four VDD straps cross each of them. Over the logic Metal5 is left to
+signals, which is where the canceller's wires need it most.
+
+Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+The chip registers both ends of every spine net, and the partition
+registers every port just inside, so each spine path runs from a register
+in one level to a register in the other within one 8 ns period. The spine's
+share is 60% of the period (4.8 ns) and the partition's 40% (3.2 ns), for
+inputs and outputs alike. Both delays count from the mean clock arrival at
+the partition's registers.
+
+The spine's longest path runs from a register of the distributor or the
+beam sum across the spine to the far partition's pins, about 1.6 mm. At the
+slow corner a flop's clock to output into a short wire takes 0.41 ns, and a
+buf_4 driving 0.08 pF (about 0.5 mm of wire with the next repeater) takes
+0.28 ns, so four such stages and the flop take about 1.6 ns. With the 5%
+late derate, 0.24 ns of uncertainty and the skew between the levels' trees
+the spine needs about 2.2 ns and has 4.8 ns. The partition's 3.2 ns covers
+an input buffer, up to a few hundred microns of wire and the register's
+setup, or a clock to output and the wire to the pin. The minimum delays are
+0 ns, so hold at the port registers holds for any spine.
+
+In the shift mode (40 ns) the shares are the same: 24 ns outside and 16 ns
+inside. The SDC drives every input with a buf_4 and loads every output with
+25 fF, about 100 um of spine wire and a repeater's input.
