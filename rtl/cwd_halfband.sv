@@ -352,8 +352,11 @@ module cwd_halfband
     end
   end
 
+  // mem_din keeps a written input for the operand two cycles later
   always_ff @(posedge clk) begin
-    mem_din <= op_data;
+    if (op_write) begin
+      mem_din <= op_data;
+    end
   end
 
   assign mem_men = mem_men_q && !flush;
@@ -387,7 +390,7 @@ module cwd_halfband
 
   always_ff @(posedge clk) begin
     case (term[1].source)
-      SOURCE_INPUT: operand <= sample[term[1].stream];
+      SOURCE_INPUT: operand <= mem_din;
       SOURCE_Q:     operand <= q_mant;
       default:      operand <= mem_dout;
     endcase
@@ -437,8 +440,8 @@ module cwd_halfband
     base_i = acc_i;
     base_q = acc_q;
     if (term[5].first) begin
-      base_i = term[5].from_partial ? partial_i[term[5].stream] : ROUND_17;
-      base_q = term[5].from_partial ? partial_q[term[5].stream] : ROUND_17;
+      base_i = term[5].from_partial ? partial_i[0] : ROUND_17;
+      base_q = term[5].from_partial ? partial_q[0] : ROUND_17;
     end
   end
 
@@ -455,10 +458,23 @@ module cwd_halfband
   assign done = term_valid[6] && term[6].last;
   assign done_term = term[6];
 
+  // The partial sums form a queue without addresses: the even frames push
+  // streams 0 to 4 in order, and the fourth frame takes them in the same order.
+  // A schedule cut short by flush is pushed out by the next one's five sums.
+  logic partial_push;
+  logic partial_pop;
+
+  assign partial_push = done && done_term.dest == TO_PARTIAL;
+  assign partial_pop = term_valid[5] && term[5].first && term[5].from_partial;
+
   always_ff @(posedge clk) begin
-    if (done && done_term.dest == TO_PARTIAL) begin
-      partial_i[done_term.stream] <= acc_i;
-      partial_q[done_term.stream] <= acc_q;
+    if (partial_push || partial_pop) begin
+      for (int s = 0; s < STREAMS - 1; s++) begin
+        partial_i[s] <= partial_i[s+1];
+        partial_q[s] <= partial_q[s+1];
+      end
+      partial_i[STREAMS-1] <= acc_i;
+      partial_q[STREAMS-1] <= acc_q;
     end
   end
 
