@@ -22,6 +22,7 @@ FLUSH_CYCLES = 300
 
 CMD_FRAME = 1
 CMD_FLUSH = 2
+CMD_RESET = 3
 
 
 def sat16(value):
@@ -145,7 +146,7 @@ class Plan:
             raise ValueError("weights change only at a schedule boundary")
         self.weights = list(weights)
 
-    def flush(self, gap):
+    def flush(self, gap, reset=False):
         flush_time = self.time + gap
         coded, coded_q, outputs = segment_results(self.frames)
         self.segments.append((len(self.weighted), len(self.q_words)))
@@ -161,7 +162,8 @@ class Plan:
                 raise ValueError("flush too near an output to predict it")
             if lag > OUTPUT_LATENCY:
                 self.expected.append(output)
-        self.events.append((CMD_FLUSH, gap, list(self.weights), (0, 0), [(0, 0)] * GROUPS))
+        command = CMD_RESET if reset else CMD_FLUSH
+        self.events.append((command, gap, list(self.weights), (0, 0), [(0, 0)] * GROUPS))
         self.time = flush_time + FLUSH_CYCLES
         self.frames = []
         self.frame_times = []
@@ -275,14 +277,17 @@ def build(rng, model):
         plan.frame(groups, ref, case="6 dB step and toggling reference")
     plan.flush(250)
 
-    # flushes in mid-traffic: inside the weighting, inside the halfband, mid-schedule
-    for flush_gap, frame_count in ((10, 7), (30, 4), (45, 10), (150, 8), (10, 12)):
+    # flush or reset in mid-traffic: inside the weighting, inside the halfband, mid-schedule,
+    # each followed by a frame in the first cycle after flush
+    cuts = ((10, 7, False), (30, 4, False), (45, 10, True), (150, 8, False), (10, 12, True), (20, 6, True))
+    for flush_gap, frame_count, reset in cuts:
         for index in range(frame_count):
             if index % 4 == 0:
                 plan.set_weights([random_sample(rng) for _ in range(GROUPS)])
-            plan.frame([random_sample(rng) for _ in range(GROUPS)], random_sample(rng),
-                       case="flush in traffic")
-        plan.flush(flush_gap)
+            gap = 1 if index == 0 else FRAME_GAP
+            plan.frame([random_sample(rng) for _ in range(GROUPS)], random_sample(rng), gap,
+                       "reset in traffic" if reset else "flush in traffic")
+        plan.flush(flush_gap, reset)
 
     # second halfband sums one below and exactly on a rounding step of the output; with
     # weights of 1 and only even inputs, the first halfband passes q = x / 2 through its centre tap

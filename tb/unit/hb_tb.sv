@@ -170,6 +170,11 @@ module tb;
         frames++;
         @(posedge clk);
       end else begin
+        if (events[e][303:300] == 4'd3) begin
+          rst_n <= 1'b0;
+          repeat (3) @(posedge clk);
+          rst_n <= 1'b1;
+        end
         run_flush(FLUSH_CYCLES);
         segment++;
       end
