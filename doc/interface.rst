@@ -171,8 +171,18 @@ u_dec8.u_hist_q, [2] u_capture.u_mem, then for partition ``p`` from bit
 canceller unit. With two units the register has 15 bits.
 
 A CTRL, MU or GROUP_WEIGHT write is passed to the partitions and takes effect
-at the start of their next four-frame schedule. Reads of these registers
-return the value last written.
+at the start of their next four-frame schedule: a setting applies to a
+schedule when the partition has registered it before the cycle in which that
+schedule's first beat is accepted. Reads of these registers return the value
+last written. A CAPTURE_CTRL write without bit 8 stores the group without
+arming. A not-ready response carries the written data for a write and 0 for
+a read.
+
+LINK_DROPS counts one event for each break in the stream of accepted frames.
+A count jump right after a dropped frame is not counted again, and
+continuity is judged against the previous whole checked frame. After
+link_rst_n the gap is counted once, at the next whole checked frame. Frames
+lost while the core is in reset are not counted.
 
 Capture
 -------
@@ -234,6 +244,10 @@ ring request during rst_n              not-ready response, nothing applied.
 ring request during BIST               applied as usual; capture reads return march data.
 two ring requests overlapping          the second is ignored (no response).
 a link frame while the FIFO is full    dropped, FIFO_FULL and LINK_GAP set.
+a STATUS or LINK_DROPS clearing write  the event wins: the STATUS bit stays set and LINK_DROPS
+in the cycle of a new gap event        reads 1.
+a ring request whose first bit comes   ignored when the bit is sampled before the last
+as the previous response ends          response bit has been sent, accepted one edge later.
 =====================================  ==========================================================
 
 Partition ports
