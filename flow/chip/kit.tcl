@@ -10,11 +10,12 @@ set_thread_count 4
 
 # layers, cells, pads, SRAMs and the partition abstract
 if {[llength [[ord::get_db] getLibs]] == 0} {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-    # the bond pad abstract that sign-off also reads
-    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+    # the kit's layers, cells and pads as the open flow's platform holds them,
+    # which is what sign-off reads the layout with; its via rules carry other
+    # names than the kit's own technology file
+    foreach name {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70} {
+        read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$name.lef
+    }
     foreach sram $srams {
         read_lef $kit/sg13g2_sram/lef/$sram.lef
     }
