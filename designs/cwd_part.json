@@ -1,0 +1,72 @@
+{
+  "top": "cwd_part",
+  "files": [
+    "rtl/cwd_pkg.sv",
+    "rtl/cwd_part.sv",
+    "rtl/cwd_part_in.sv",
+    "rtl/cwd_part_cfg.sv",
+    "rtl/cwd_part_ctrl.sv",
+    "rtl/cwd_group_weight.sv",
+    "rtl/cwd_halfband.sv",
+    "rtl/cwd_mult.sv",
+    "rtl/cwd_cancel_unit.sv",
+    "rtl/cwd_cancel_mul.sv",
+    "rtl/cwd_cancel_ctrl.sv",
+    "rtl/cwd_cancel_err.sv",
+    "rtl/cwd_mbist.sv",
+    "rtl/cwd_sram_sp256x32.sv",
+    "rtl/cwd_sram_dp256x32.sv",
+    "rtl/cwd_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8, "target_ns": 8}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "cwd_chip_tb",
+    "files": [
+      "rtl/cwd_chip.sv",
+      "rtl/cwd_pads.sv",
+      "rtl/cwd_clkrst.sv",
+      "rtl/cwd_clock_mux.sv",
+      "rtl/cwd_sync.sv",
+      "rtl/cwd_link_rx.sv",
+      "rtl/cwd_distrib.sv",
+      "rtl/cwd_beam_sum.sv",
+      "rtl/cwd_dec8.sv",
+      "rtl/cwd_capture.sv",
+      "rtl/cwd_sram_sp512x32.sv",
+      "rtl/cwd_ring.sv",
+      "rtl/cwd_regs.sv",
+      "rtl/cwd_out_tx.sv",
+      "tb/cwd_chip_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 8,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_ring",
+      "+test=link_errors",
+      "+test=ring",
+      "+test=capture",
+      "+test=bist",
+      "+test=convergence",
+      "+test=exponent"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cwd_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": {"figure": "bench_partial_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
