@@ -37,14 +37,14 @@ and of the partitions line up.
 ===========================  =====================  =======================
 figure                       planned partition      current abstract
 ===========================  =====================  =======================
-partition (um)               1,030 x 1,160          1,253.28 x 1,409.94
-core (um)                    2,360 x 2,550          2,807.04 x 3,050.46
-core area (mm2)              6.02                   8.56
-die (um)                     3,071 x 3,261          3,518 x 3,762
+partition (um)               1,030 x 1,160          1,265.28 x 1,421.28
+core (um)                    2,360 x 2,550          2,831.04 x 3,073.14
+core area (mm2)              6.02                   8.70
+die (um)                     3,071 x 3,261          3,542 x 3,784
 ===========================  =====================  =======================
 
 The requirement of a core within 7 mm2 holds while the partition stays
-under about 1.45 mm2. The current abstract is 1.77 mm2, so the core is over
+under about 1.45 mm2. The current abstract is 1.80 mm2, so the core is over
 the limit until the partition shrinks.
 
 Partitions

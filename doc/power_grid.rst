@@ -12,18 +12,18 @@ are its supply pins.
 Supply pads
 ^^^^^^^^^^^
 
-Centres for the current outline (die 3,518 x 3,762 um). The positions follow
+Centres for the current outline (die 3,542 x 3,784 um). The positions follow
 from the pad order in the floorplan, so they move with the partition's
 outline.
 
 =========  ===================  ===================
 side       VDD (um)             VSS (um)
 =========  ===================  ===================
-west       (230, 1971)          (230, 1791)
-east       (3288, 1971)         (3288, 1791)
-north      (1804, 3532)         (1714, 3532)
-south      (1804, 230)          (1714, 230)
-south      (2320, 230)          (2230, 230)
+west       (230, 1982)          (230, 1802)
+east       (3312, 1982)         (3312, 1802)
+north      (1816, 3554)         (1726, 3554)
+south      (1816, 230)          (1726, 230)
+south      (2338, 230)          (2248, 230)
 =========  ===================  ===================
 
 Ring and pad straps
@@ -53,7 +53,7 @@ layer        direction   width, pitch           where
 TopMetal2    horizontal  10 um, pairs at 50 um  the whole core, partitions and keep-out
                                                 included, out to the ring
 TopMetal1    vertical    10 um, pairs at about  spine, column channel and east column, out
-                         52 um                  to the ring; never over a partition
+                         50 um                  to the ring; never over a partition
 Metal5       horizontal  2 um at 16.8 um        across each top SRAM only
 Metal1       horizontal  0.44 um rails          the top's rows
 ===========  ==========  =====================  ===========================================
@@ -62,14 +62,15 @@ The TopMetal1 pitch is derived from the partition's width. One VDD and VSS
 pair is centred in the 40 um column channel, as many pairs as fit stand in
 the east column (five at present), and no pair lies astride a partition's
 edge. The pitch is the one between 50 and 60 um that meets these rules with
-the most pairs in the east column. The TopMetal1 straps are kept off the
-partitions by an obstruction over each partition while the grid is drawn,
-because a top strap there would overlap the partition's own supply pins.
+the most pairs in the east column (50.40 um at present). The TopMetal1
+straps are kept off the partitions by an obstruction over each partition
+while the grid is drawn, because a top strap there would overlap the
+partition's own supply pins.
 
 Every crossing of a TopMetal2 strap with a partition's TopMetal1 supply pin
-gets a TopVia2 array, 483 a net for each partition at present. The top's
-rows take vias from their Metal1 rails up to the TopMetal1 straps of the
-spine, channel and east column. Each top SRAM gets Metal5 straps across its
+gets a TopVia2 array, 700 on VDD and 725 on VSS for each partition at
+present. The top's rows take vias from their Metal1 rails up to the
+TopMetal1 straps of the spine, channel and east column. Each top SRAM gets Metal5 straps across its
 vertical Metal4 bars (VDD!, VDDARRAY! and VSS!), with vias down to the bars
 and up to the TopMetal1 straps above it. No Metal5 strap reaches the
 keep-out, so the northeast corner is fed by TopMetal1 and TopMetal2 alone.
@@ -82,19 +83,11 @@ and the drops of the two levels add. The budget is split as 1.25% for the
 top (pads to the partitions' pins and the top's own rails) and 0.75% for a
 partition. Static drop scales with current, so at the peak workload that
 sign-off runs the limits are 1.0% (12 mV) at the top and 0.6% (7.2 mV) in a
-partition. The sign-off configuration feeds each net at the ten pad straps,
-at the points in the table below, so the top's figure includes the straps
-and the ring.
-
-=========  ==========  ====================  ==========  ====================
-pad        VDD layer   VDD point (um)        VSS layer   VSS point (um)
-=========  ==========  ====================  ==========  ====================
-west       TopMetal2   (289, 1971)           TopMetal2   (309, 1763.16)
-east       TopMetal2   (3229, 1971)          TopMetal2   (3209, 1763.16)
-north      TopMetal2   (1804, 3473)          TopMetal1   (1714, 3453)
-south      TopMetal2   (1804, 289)           TopMetal1   (1714, 309)
-south      TopMetal2   (2320, 289)           TopMetal1   (2230, 309)
-=========  ==========  ====================  ==========  ====================
+partition. The sign-off configuration feeds each net at its five pad
+straps, on the strap at the pad's inner pin, so the top's figure includes
+the straps and the ring. The grid stage writes these points for each
+layout, and the drop estimate fails where the configuration's points are
+not the layout's.
 
 Current density
 ^^^^^^^^^^^^^^^
@@ -124,10 +117,10 @@ estimates and rest on that assumption.
 ==========  ==========  ======================
 net         drop        largest wire current
 ==========  ==========  ======================
-VDD         0.78%       37.5 mA
-VSS         0.84%       66.6 mA
+VDD         0.72%       30.6 mA
+VSS         0.80%       74.6 mA
 ==========  ==========  ======================
 
-At 120 mW a partition the VSS drop is 2.18%, so the grid has room for about
-50 mW a partition within the top's share. Sign-off's own analysis after
+At 120 mW a partition the VSS drop was 2.18%, so the grid has room for
+about 55 mW a partition within the top's share. Sign-off's own analysis after
 routing, with the partitions' power from their runs, decides.

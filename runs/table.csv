@@ -2,3 +2,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_p
 part-unit-288090a,288090a,cwd_cancel_unit,synthesis,,,,,,311727,,part-288090a.rst
 part-synth-288090a,288090a,cwd_part,synthesis,,,,,,1002572,,part-288090a.rst
 part-place-288090a,288090a,cwd_part,placement,0.000,0.000,-0.452,0,,1136635,64,part-288090a.rst
+chip-synth-667e75e,667e75e,cwd_chip,synthesis,,,,,,283692,,chip-667e75e.rst
+chip-place-667e75e,667e75e,cwd_chip,placement,0.000,0.000,-0.451,,,356922,89,chip-667e75e.rst

@@ -72,12 +72,12 @@ name = ["u_pads.u_pad_out_clk/pad", "u_pads.u_pad_out_frame/pad", "u_pads.g_out_
         "u_pads.u_pad_ring_frame_out/pad", "u_pads.u_pad_ring_data_out/pad"]
 reason = "an output pad drives the board's load, which its Liberty tables cover up to 10 pF"
 
-# the peak workload's drop, fed at the straps of the ten core supply pads;
-# the points come from the grid stage (sources_VDD.txt, sources_VSS.txt) and
-# move with the partition's outline
+# the peak workload's drop, fed at the straps of the ten core supply pads.
+# The points move with the partition's outline, and make chip-drop holds
+# them to the ones that the grid stage finds.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 289.0, 1971.0], ["TopMetal2", 3229.0, 1971.0], ["TopMetal2", 1804.0, 3473.0],
-               ["TopMetal2", 1804.0, 289.0], ["TopMetal2", 2320.0, 289.0]]
-sources.VSS = [["TopMetal2", 309.0, 1763.16], ["TopMetal2", 3209.0, 1763.16], ["TopMetal1", 1714.0, 3453.0],
-               ["TopMetal1", 1714.0, 309.0], ["TopMetal1", 2230.0, 309.0]]
+sources.VDD = [["TopMetal2", 289.0, 1982.0], ["TopMetal2", 3253.0, 1982.0], ["TopMetal2", 1816.0, 3495.0],
+               ["TopMetal2", 1816.0, 289.0], ["TopMetal2", 2338.0, 289.0]]
+sources.VSS = [["TopMetal2", 309.0, 1805.32], ["TopMetal2", 3233.0, 1805.32], ["TopMetal1", 1726.0, 3475.0],
+               ["TopMetal1", 1726.0, 309.0], ["TopMetal1", 2248.0, 309.0]]

@@ -52,10 +52,14 @@ $(eval $(call stamp,$(CHIP)/stamps/grid,$(CHIP)/layout/2_scan.odb $(CHIP_COMMON)
 $(CHIP)/layout/3_grid.odb: $(CHIP)/stamps/grid
 	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/grid.tcl > $(CHIP_REPORTS)/3_grid.log 2>&1
 
-$(eval $(call stamp,$(CHIP)/stamps/place,$(CHIP)/layout/3_grid.odb $(CHIP_COMMON) $(CHIP_FLOW)/place.tcl,))
+$(eval $(call stamp,$(CHIP)/stamps/place,$(CHIP)/layout/3_grid.odb $(CHIP_COMMON) $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/modes.tcl,))
 $(CHIP)/layout/4_place.odb: $(CHIP)/stamps/place
 	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/place.tcl > $(CHIP_REPORTS)/4_place.log 2>&1
 	@cat $(CHIP_REPORTS)/4_place.summary
+	for mode in shift bist; do \
+	  $(CHIP_ENV) MODE=$$mode $(LAYOUT) $(CHIP_FLOW)/modes.tcl > $(CHIP_REPORTS)/4_place.$$mode.log 2>&1 || exit 1; \
+	  echo "$$mode: `tr '\n' ' ' < $(CHIP_REPORTS)/4_place.$$mode.summary`"; \
+	done
 
 # picture of the placed chip, drawn by OpenROAD from the DEF
 $(CHIP_REPORTS)/4_place.png: $(CHIP)/layout/4_place.odb $(CHIP_FLOW)/image.tcl
@@ -70,13 +74,15 @@ early-chip: chip-place
 	signoff run signoff/cwd_chip.toml --early $(CHIP)/layout/4_place.def
 
 # static drop of the placed top from the pads' feed points, with an assumed
-# power for each partition; fails over the top's share of the limit
+# power for each partition; fails over the top's share of the limit, or
+# where the sign-off configuration's feed points are not this layout's
 CHIP_PARTITION_MW ?= 45
 CHIP_DROP_LIMIT_PCT ?= 1.0
 
 chip-drop: $(CHIP_REPORTS)/drop.rpt
 $(eval $(call stamp,$(CHIP)/stamps/drop,$(CHIP)/layout/4_place.odb $(CHIP_FLOW)/drop.tcl,$(CHIP_PARTITION_MW) $(CHIP_DROP_LIMIT_PCT)))
-$(CHIP_REPORTS)/drop.rpt: $(CHIP)/stamps/drop
+$(CHIP_REPORTS)/drop.rpt: $(CHIP)/stamps/drop signoff/cwd_chip.toml $(CHIP_FLOW)/sources.py
+	python3 $(CHIP_FLOW)/sources.py signoff/cwd_chip.toml $(CHIP)/layout
 	$(CHIP_ENV) PARTITION_MW=$(CHIP_PARTITION_MW) DROP_LIMIT_PCT=$(CHIP_DROP_LIMIT_PCT) \
 	  $(LAYOUT) $(CHIP_FLOW)/drop.tcl > $(CHIP_REPORTS)/drop.log 2>&1 || { tail -n 3 $(CHIP_REPORTS)/drop.log; rm -f $@; exit 1; }
 	@cat $@

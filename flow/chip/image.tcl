@@ -8,4 +8,4 @@ foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
 read_lef $::env(PART_LEF)
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 2.0 $::env(IMAGE)
+save_image -resolution 3.5 $::env(IMAGE)
