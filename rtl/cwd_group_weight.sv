@@ -29,6 +29,18 @@ module cwd_group_weight
     return sum[16:1];
   endfunction
 
+  // a stream's entry, and 0 for the codes above the last stream
+  function automatic logic [4:0] pick(input logic [STREAMS-1:0][4:0] values, input logic [2:0] stream);
+    logic [4:0] result;
+    result = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream == 3'(s)) begin
+        result = values[s];
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [4:0] exponent_needed(input logic [32:0] value);
     logic [4:0] result;
     result = '0;
@@ -161,8 +173,8 @@ module cwd_group_weight
   end
 
   // block exponents from the previous block's peak
-  logic [4:0] exponent [STREAMS];
-  logic [4:0] peak [STREAMS];
+  logic [STREAMS-1:0][4:0] exponent;
+  logic [STREAMS-1:0][4:0] peak;
 
   // encode: shift by the exponent, then round and saturate
   logic signed [33:0] shifted;
@@ -173,7 +185,7 @@ module cwd_group_weight
   logic               shifted_last;
 
   always_ff @(posedge clk) begin
-    shifted <= $signed({value, 1'b0}) >>> exponent[value_stream];
+    shifted <= $signed({value, 1'b0}) >>> pick(exponent, value_stream);
     needed <= exponent_needed(value[32] ? -value : value);
     shifted_stream <= value_stream;
     shifted_quad <= value_quad;
@@ -220,7 +232,7 @@ module cwd_group_weight
         exponent[s] <= peak[s];
         peak[s] <= '0;
       end
-    end else if (shifted_valid && needed > peak[shifted_stream]) begin
+    end else if (shifted_valid && needed > pick(peak, shifted_stream)) begin
       peak[shifted_stream] <= needed;
     end
   end

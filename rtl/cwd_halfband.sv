@@ -125,6 +125,18 @@ module cwd_halfband
     return sum[16:1];
   endfunction
 
+  // a stream's entry, and 0 for the codes above the last stream
+  function automatic logic [4:0] pick(input logic [STREAMS-1:0][4:0] values, input logic [2:0] stream);
+    logic [4:0] result;
+    result = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream == 3'(s)) begin
+        result = values[s];
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [34:0] magnitude(input logic signed [34:0] value);
     return value[34] ? -value : value;
   endfunction
@@ -145,9 +157,8 @@ module cwd_halfband
   logic [5:0]  frame;
   logic        busy;
   logic [5:0]  slot;
-  logic [31:0] sample [STREAMS];
-  logic [4:0]  exponent [STREAMS];
-  logic [4:0]  exponent_before [STREAMS];
+  logic [STREAMS-1:0][4:0] exponent;
+  logic [STREAMS-1:0][4:0] exponent_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,9 +188,16 @@ module cwd_halfband
   // cycles after wt_valid. cwd_group_weight rewrites stream s no sooner than
   // 31 + 3s cycles after wt_valid, so no copy is kept. The exponents are
   // copied because they move on at the next frame's block start.
-  for (genvar s = 0; s < STREAMS; s++) begin : g_sample
-    assign sample[s] = wt_mant[32*s +: 32];
-  end
+  function automatic logic [31:0] sample(input logic [159:0] words, input logic [2:0] stream);
+    logic [31:0] result;
+    result = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream == 3'(s)) begin
+        result = words[32*s +: 32];
+      end
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,10 +221,10 @@ module cwd_halfband
   end
 
   // second halfband input exponents: block of the newest q and the two before
-  logic [4:0] q_exponent [STREAMS];
-  logic [4:0] q_exponent_before [STREAMS];
-  logic [4:0] q_exponent_oldest [STREAMS];
-  logic [4:0] q_peak [STREAMS];
+  logic [STREAMS-1:0][4:0] q_exponent;
+  logic [STREAMS-1:0][4:0] q_exponent_before;
+  logic [STREAMS-1:0][4:0] q_exponent_oldest;
+  logic [STREAMS-1:0][4:0] q_peak;
 
   // q of the newest first halfband output, kept for its write and the final term
   logic [31:0] q_mant;
@@ -265,7 +283,7 @@ module cwd_halfband
       if (pass < 3'd5 && pass_tap == 3'd0) begin
         op_write = 1'b1;
         op_addr = {4'd10 + {1'b0, pass}, input_index};
-        op_data = sample[pass];
+        op_data = sample(wt_mant, pass);
       end else if (pass < 3'd5 && pass_tap != 3'd7) begin
         op_read = 1'b1;
         op_addr = {4'd10 + {1'b0, pass}, input_index - hb1_gap};
@@ -280,7 +298,7 @@ module cwd_halfband
         op_term.source = pass_tap == 3'd0 ? SOURCE_INPUT : SOURCE_MEMORY;
         op_term.stream = pass;
         op_term.coef = hb1_coef(pass_tap);
-        op_term.exponent = (hb1_gap <= input_index) ? exponent[pass] : exponent_before[pass];
+        op_term.exponent = (hb1_gap <= input_index) ? pick(exponent, pass) : pick(exponent_before, pass);
         op_term.first = pass_tap == 3'd0;
         op_term.last = pass_tap == 3'd6;
         op_term.dest = TO_ENCODER;
@@ -308,11 +326,11 @@ module cwd_halfband
         op_term.stream = partial_stream;
         op_term.coef = hb2_coef(even_tap);
         if (hb2_gap <= newest_q_offset) begin
-          op_term.exponent = q_exponent[partial_stream];
+          op_term.exponent = pick(q_exponent, partial_stream);
         end else if (hb2_gap <= newest_q_offset + 5'd16) begin
-          op_term.exponent = q_exponent_before[partial_stream];
+          op_term.exponent = pick(q_exponent_before, partial_stream);
         end else begin
-          op_term.exponent = q_exponent_oldest[partial_stream];
+          op_term.exponent = pick(q_exponent_oldest, partial_stream);
         end
         op_term.first = even_tap == 4'd0;
         op_term.last = even_tap == 4'd11;
@@ -320,11 +338,11 @@ module cwd_halfband
       end else if (even_pass == 2'd0 && even_tap >= 4'd12) begin
         op_write = 1'b1;
         op_addr = {4'd10 + {2'b0, even_tap[1:0]}, input_index};
-        op_data = sample[{1'b0, even_tap[1:0]}];
+        op_data = sample(wt_mant, {1'b0, even_tap[1:0]});
       end else if (even_pass == 2'd1 && even_tap == 4'd12) begin
         op_write = 1'b1;
         op_addr = {4'd14, input_index};
-        op_data = sample[4];
+        op_data = sample(wt_mant, 3'd4);
       end
     end
   end
@@ -489,7 +507,7 @@ module cwd_halfband
   logic               peak_block_end;
 
   always_ff @(posedge clk) begin
-    encode_exponent <= q_exponent[term[5].stream];
+    encode_exponent <= pick(q_exponent, term[5].stream);
   end
 
   assign q_scaled_i = $signed({acc_i[ACC_W-1:17], 1'b0}) >>> encode_exponent;
@@ -519,7 +537,7 @@ module cwd_halfband
   // exponents move on at the end of each q block
   logic [4:0] peak_now;
 
-  assign peak_now = q_needed > q_peak[peak_stream] ? q_needed : q_peak[peak_stream];
+  assign peak_now = q_needed > pick(q_peak, peak_stream) ? q_needed : pick(q_peak, peak_stream);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -537,13 +555,15 @@ module cwd_halfband
         q_peak[s] <= '0;
       end
     end else if (peak_valid) begin
-      if (peak_block_end) begin
-        q_exponent[peak_stream] <= peak_now;
-        q_exponent_before[peak_stream] <= q_exponent[peak_stream];
-        q_exponent_oldest[peak_stream] <= q_exponent_before[peak_stream];
-        q_peak[peak_stream] <= '0;
-      end else begin
-        q_peak[peak_stream] <= peak_now;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (peak_stream == 3'(s) && peak_block_end) begin
+          q_exponent[s] <= peak_now;
+          q_exponent_before[s] <= q_exponent[s];
+          q_exponent_oldest[s] <= q_exponent_before[s];
+          q_peak[s] <= '0;
+        end else if (peak_stream == 3'(s)) begin
+          q_peak[s] <= peak_now;
+        end
       end
     end
   end
