@@ -68,7 +68,9 @@ $(CHIP_REPORTS)/4_place.png: $(CHIP)/layout/4_place.odb $(CHIP_FLOW)/image.tcl
 
 # checks
 
-flow-chip: chip-place
+# in a fresh build the partition's views come first
+flow-chip: views
+	$(MAKE) --no-print-directory chip-place
 
 early-chip: chip-place
 	signoff run signoff/cwd_chip.toml --early $(CHIP)/layout/4_place.def
