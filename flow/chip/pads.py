@@ -1,7 +1,5 @@
 import re
 
-PAD_WIDTH_DEFAULT = 80.0
-
 # a gap for an I/O filler on each side of a supply pad, since some of the
 # kit's supply pads break its rules where they abut another pad
 SUPPLY_GAP = 10.0
@@ -121,7 +119,7 @@ def write_tcl(plan, facts, path):
             position = 0.0
             offsets = []
             for index, (name, inst, supply) in enumerate(members):
-                width = facts["masters"][inst["master"]]["width"] if inst["master"] in facts["masters"] else PAD_WIDTH_DEFAULT
+                width = facts["masters"][inst["master"]]["width"]
                 before = supply or (index > 0 and members[index - 1][2])
                 if index > 0 and before:
                     position += SUPPLY_GAP
