@@ -107,6 +107,7 @@ module tb;
   int max_hb_latency = 0;
   int max_frame_accesses = 0;
   int max_schedule_accesses = 0;
+  int max_access_lag = 0;
   logic [159:0] held_mant;
   int segment = 0;
   int weighted_checked = 0;
@@ -189,8 +190,8 @@ module tb;
       fail("no weighting output or second halfband input was checked");
     end
     $display("weighting outputs checked %0d, second halfband inputs checked %0d", weighted_checked, q_checked);
-    $display("wt_valid latency %0d, hb_valid latency %0d, accesses a frame %0d, a schedule %0d",
-             max_wt_latency, max_hb_latency, max_frame_accesses, max_schedule_accesses);
+    $display("wt_valid latency %0d, hb_valid latency %0d, accesses a frame %0d, a schedule %0d, last %0d cycles after wt_valid",
+             max_wt_latency, max_hb_latency, max_frame_accesses, max_schedule_accesses, max_access_lag);
     $display("frames %0d, outputs compared %0d, errors %0d", frames, outputs, errors);
     if (errors != 0) begin
       $fatal(1, "halfband unit testbench FAILED");
@@ -257,7 +258,6 @@ module tb;
     end
   end
 
-
   // latencies, memory load, and wt_mant held while the halfband reads it
   always @(posedge clk) begin
     cycle++;
@@ -269,6 +269,10 @@ module tb;
       if (hb_men === 1'b1) begin
         frame_accesses++;
         schedule_accesses++;
+        max_access_lag = cycle - wt_cycle > max_access_lag ? cycle - wt_cycle : max_access_lag;
+        if (cycle - wt_cycle > 49) begin
+          fail($sformatf("memory access %0d cycles after wt_valid", cycle - wt_cycle));
+        end
       end
       if (in_valid) begin
         in_cycle = cycle;
@@ -280,12 +284,18 @@ module tb;
         max_wt_latency = cycle - in_cycle > max_wt_latency ? cycle - in_cycle : max_wt_latency;
         if (wt_count % 4 == 0) begin
           max_schedule_accesses = schedule_accesses > max_schedule_accesses ? schedule_accesses : max_schedule_accesses;
+          if (schedule_accesses > 192) begin
+            fail($sformatf("%0d accesses in a schedule", schedule_accesses));
+          end
           schedule_accesses = 0;
         end
         if (wt_count % 4 == 3) begin
           fourth_cycle = cycle;
         end
         max_frame_accesses = frame_accesses > max_frame_accesses ? frame_accesses : max_frame_accesses;
+        if (frame_accesses > 48) begin
+          fail($sformatf("%0d accesses in a frame", frame_accesses));
+        end
         frame_accesses = 0;
         wt_cycle = cycle;
         held_mant = wt_mant;
