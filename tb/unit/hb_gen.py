@@ -118,8 +118,7 @@ def word(pairs):
 
 
 class Plan:
-    def __init__(self, rng, model):
-        self.rng = rng
+    def __init__(self, model):
         self.model = model
         self.model_segments = 0
         self.weighted = []
@@ -227,7 +226,7 @@ def boundary_window(target):
 
 
 def build(rng, model):
-    plan = Plan(rng, model)
+    plan = Plan(model)
 
     # random samples, weights and gaps
     for schedule in range(24):
