@@ -1,0 +1,42 @@
+CHECKS := $(BUILD)/checks
+
+.PHONY: reset-x reset-x-selftest checks-selftest
+
+# four-state reset of the whole chip. RESET_X_FILES is the design under
+# test, the RTL by default; for a netlist give the netlist and the kit's
+# cell models instead.
+RESET_X := $(CHECKS)/reset_x
+RESET_X_RTL := rtl/cwd_pkg.sv $(filter-out rtl/cwd_pkg.sv,$(wildcard rtl/*.sv))
+RESET_X_FILES ?= $(RESET_X_RTL) tb/unit/top_cells.sv
+RESET_X_MODELS := $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  $(KIT)/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+
+# the simulator takes every core it finds, so it is held to THREADS of them
+define reset_x_run
+	@mkdir -p $(dir $(2))
+	@{ echo -DFUNCTIONAL; for file in $(1) $(RESET_X_MODELS) tb/reset_x_tb.sv; do echo $$file; done; } > $(2).f
+	taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(2).f --top reset_x_tb > $(2).log 2>&1; \
+	  echo $$? > $(2).status; tail -n 12 $(2).log
+endef
+
+reset-x:
+	$(call reset_x_run,$(RESET_X_FILES),$(RESET_X)/design)
+	@test "$$(cat $(RESET_X)/design.status)" = 0 && test "$$(tail -n 1 $(RESET_X)/design.log)" = PASS
+
+# the same bench on a copy of the RTL whose output framer lost the reset of
+# its beat counter must end in FAIL
+RESET_X_BAD_PATCH := tests/cases/reset_x_beat_no_reset.patch
+
+reset-x-selftest:
+	@rm -rf $(RESET_X)/bad && mkdir -p $(RESET_X)/bad
+	cp -r rtl $(RESET_X)/bad/rtl
+	patch -p1 -d $(RESET_X)/bad < $(RESET_X_BAD_PATCH)
+	$(call reset_x_run,$(patsubst rtl/%,$(RESET_X)/bad/rtl/%,$(RESET_X_RTL)) tb/unit/top_cells.sv,$(RESET_X)/bad/design)
+	@test "$$(cat $(RESET_X)/bad/design.status)" != 0 && test "$$(tail -n 1 $(RESET_X)/bad/design.log)" = FAIL
+	@echo "reset-x-selftest: the bench failed on the unreset beat counter, as it must"
+
+checks-selftest: reset-x-selftest
