@@ -84,41 +84,43 @@ $(PART)/layout/4_place.odb: $(PART)/stamps/place
 	@tail -n 12 $(PART_REPORTS)/4_place.summary
 
 # views for the chip: the abstract from the newest layout, and one Liberty
-# view per corner, each in a session of its own
+# view per corner, each in a session of its own. The views take no driving
+# cell, since the chip's own drivers replace it.
 VIEW_FROM ?= 4_place
 VIEW_CORNERS := slow typ fast
 
-views: $(PART)/views/cwd_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/cwd_part_$(corner).lib)
+views: $(PART)/views/cwd_part.lef
 
-# the views take no driving cell, since the chip's own drivers replace it
-$(PART)/views/cwd_part.sdc: $(PART)/layout/$(VIEW_FROM).odb constraints/cwd_part.func.sdc
+$(eval $(call stamp,$(PART)/stamps/views,$(PART)/layout/$(VIEW_FROM).odb $(PART_FLOW)/kit.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/timing_view.tcl constraints/cwd_part.func.sdc,$(VIEW_FROM) $(VIEW_CORNERS)))
+$(PART)/views/cwd_part.lef: $(PART)/stamps/views
 	@mkdir -p $(@D)
-	grep -v set_driving_cell constraints/cwd_part.func.sdc > $@
-
-$(PART)/views/cwd_part.lef: $(PART)/layout/$(VIEW_FROM).odb $(PART_FLOW)/abstract.tcl
-	@mkdir -p $(@D)
+	grep -v set_driving_cell constraints/cwd_part.func.sdc > $(@D)/cwd_part.sdc
 	$(PART_ENV) VIEW_FROM=$(VIEW_FROM) $(LAYOUT) $(PART_FLOW)/abstract.tcl > $(PART_REPORTS)/abstract.log 2>&1
+	@for corner in $(VIEW_CORNERS); do \
+	  $(PART_ENV) VIEW_FROM=$(VIEW_FROM) CORNER=$$corner VIEW_SDC=$(CURDIR)/$(@D)/cwd_part.sdc \
+	    $(LAYOUT) $(PART_FLOW)/timing_view.tcl > $(PART_REPORTS)/timing_view_$$corner.log 2>&1 || exit 1; \
+	done
 
-$(PART)/views/cwd_part_%.lib: $(PART)/layout/$(VIEW_FROM).odb $(PART)/views/cwd_part.sdc $(PART_FLOW)/timing_view.tcl
-	$(PART_ENV) VIEW_FROM=$(VIEW_FROM) CORNER=$* VIEW_SDC=$(CURDIR)/$(PART)/views/cwd_part.sdc \
-	  $(LAYOUT) $(PART_FLOW)/timing_view.tcl > $(PART_REPORTS)/timing_view_$*.log 2>&1
+# checks of the placed partition
+$(eval $(call stamp,$(PART)/stamps/placed,$(PART)/layout/4_place.odb $(PART_FLOW)/kit.tcl $(PART_FLOW)/image.tcl $(PART_FLOW)/congestion.tcl $(PART_FLOW)/mode_timing.tcl $(PART_SDC),))
 
 # picture of the placed partition, drawn by OpenROAD from the DEF
-image: $(PART)/reports/4_place.png
-$(PART)/reports/4_place.png: $(PART)/layout/4_place.odb $(PART_FLOW)/image.tcl
+image: $(PART_REPORTS)/4_place.png
+$(PART_REPORTS)/4_place.png: $(PART)/stamps/placed
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(PART)/layout/4_place.def IMAGE=$(CURDIR)/$@ \
 	  openroad -no_splash -exit $(PART_FLOW)/image.tcl > $(PART_REPORTS)/image.log 2>&1
 
 # trial global route of the placement, for its overflow
-congestion: $(PART_REPORTS)/4_place.congestion.rpt
-$(PART_REPORTS)/4_place.congestion.rpt: $(PART)/layout/4_place.odb $(PART_FLOW)/congestion.tcl
+congestion: $(PART_REPORTS)/4_place.overflow
+$(PART_REPORTS)/4_place.overflow: $(PART)/stamps/placed
 	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/congestion.tcl > $(PART_REPORTS)/congestion.log 2>&1
-	@grep -h "GRT-9010\|GRT-0111\|overflow" $(PART_REPORTS)/congestion.log || true
+	@grep -h "GRT-" $(PART_REPORTS)/congestion.log > $@ || true
+	@cat $@
 
 # placed timing of every mode, each in a session of its own
 PART_MODES := func shift bist
 modes: $(PART_REPORTS)/4_place.modes
-$(PART_REPORTS)/4_place.modes: $(PART)/layout/4_place.odb $(PART_FLOW)/mode_timing.tcl $(PART_SDC)
+$(PART_REPORTS)/4_place.modes: $(PART)/stamps/placed
 	@rm -f $@
 	@for mode in $(PART_MODES); do \
 	  $(PART_ENV) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/cwd_part.$$mode.sdc \
@@ -145,7 +147,7 @@ function-chip:
 	signoff run signoff/cwd_chip.toml --only lock,design,bench
 
 model-test:
-	python3 -m pytest -q model tests
+	python3 -m pytest -q model
 
 tool-versions:
 	@$(TOOL_VERSIONS)
