@@ -1,7 +1,6 @@
 include tools/tools.mk
 
 BUILD := build
-KIT := $(PDK_ROOT)/ihp-sg13g2
 
 .PHONY: all part chip ci synth synth-unit floorplan scan grid place views image congestion modes \
         flow-part early-part equiv-part function-part function-chip model-test tool-versions FORCE
