@@ -1,6 +1,27 @@
 CHECKS := $(BUILD)/checks
 
-.PHONY: reset-x reset-x-selftest checks-selftest
+.PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
+        reset-x reset-x-selftest checks-selftest
+
+# floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
+# last stage that has run, and items of later stages are listed as not checked.
+FLOORPLAN_STAGE ?= place
+
+# both levels run, so that a miss in one does not hide the other
+floorplan-check:
+	@mkdir -p $(CHECKS)
+	@status=0; for level in part chip; do \
+	  python3 flow/check_floorplan.py --level $$level --stage $(FLOORPLAN_STAGE) --build $(BUILD) \
+	    > $(CHECKS)/floorplan_$$level.txt || status=1; cat $(CHECKS)/floorplan_$$level.txt; \
+	done; exit $$status
+
+floorplan-check-part floorplan-check-chip: floorplan-check-%:
+	@mkdir -p $(CHECKS)
+	python3 flow/check_floorplan.py --level $* --stage $(FLOORPLAN_STAGE) --build $(BUILD) \
+	  > $(CHECKS)/floorplan_$*.txt; status=$$?; cat $(CHECKS)/floorplan_$*.txt; exit $$status
+
+floorplan-check-selftest:
+	python3 -m pytest -q tests/test_check_floorplan.py
 
 # four-state reset of the whole chip. RESET_X_FILES is the design under
 # test, the RTL by default; for a netlist give the netlist and the kit's
@@ -8,14 +29,15 @@ CHECKS := $(BUILD)/checks
 RESET_X := $(CHECKS)/reset_x
 RESET_X_RTL := rtl/cwd_pkg.sv $(filter-out rtl/cwd_pkg.sv,$(wildcard rtl/*.sv))
 RESET_X_FILES ?= $(RESET_X_RTL) tb/unit/top_cells.sv
-RESET_X_MODELS := $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-                  $(KIT)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                  $(KIT)/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+RESET_X_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_X_MODELS := $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                  $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                  $(RESET_X_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  $(RESET_X_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
-# the simulator takes every core it finds, so it is held to THREADS of them
+# SIMULATE sets no thread count, so the run is held to THREADS cores
 define reset_x_run
 	@mkdir -p $(dir $(2))
 	@{ echo -DFUNCTIONAL; for file in $(1) $(RESET_X_MODELS) tb/reset_x_tb.sv; do echo $$file; done; } > $(2).f
@@ -39,4 +61,4 @@ reset-x-selftest:
 	@test "$$(cat $(RESET_X)/bad/design.status)" != 0 && test "$$(tail -n 1 $(RESET_X)/bad/design.log)" = FAIL
 	@echo "reset-x-selftest: the bench failed on the unreset beat counter, as it must"
 
-checks-selftest: reset-x-selftest
+checks-selftest: floorplan-check-selftest reset-x-selftest

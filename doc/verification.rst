@@ -1,0 +1,174 @@
+Verification
+============
+
+Two short checks of the project's own cover targets that the sign-off command
+does not measure. Both run from make and end with a line that reads PASS or
+FAIL, and both exit non-zero on a miss.
+
+Floorplan and scan targets
+--------------------------
+
+``flow/check_floorplan.py`` reads the DEF that a level's stage wrote, the
+technology, cell, pad and SRAM LEF files of the kit, the partition's
+abstract, and the flow's own settings (the Makefile's utilization, the
+scan twins and any ``set_routing_layers`` of the level's scripts). It needs
+no tool beyond Python. Each item prints one line with its verdict, the figure
+and the target, and a summary follows.
+
+Partition items:
+
+==========================  ==============================================================
+item                        target
+==========================  ==============================================================
+utilization setting         the Makefile's UTILIZATION is 62
+utilization at placement    standard-cell and SRAM area over core area of the netlist
+                            that enters placement (the grid stage's DEF): 62% within
+                            0.5 points
+port side                   every signal port on the south (spine) edge
+SRAMs                       u_hist and one u_cancel[k].u_wgt for each of CANCEL_UNITS
+orientation                 each SRAM's pin edge faces the logic
+routing layers              no signal or clock routing above Metal5
+scan flops                  every flop is one of the scan twins of the scan stage
+strap directions            Metal5 horizontal, TopMetal1 vertical, no other strap layer
+SRAM supply Via4            a Via4 wherever a Metal5 strap crosses a VDD!, VDDARRAY! or
+                            VSS! bar of its own net, and at least one on every such pin
+scan chains                 two segments, scan_in[i] to scan_out[i], through every flop
+==========================  ==============================================================
+
+Chip items:
+
+==========================  ==============================================================
+item                        target
+==========================  ==============================================================
+core area                   at most 7 mm2
+die aspect                  longer side at most 1.10 times the shorter
+keep-out cells              no cell or macro in the core's northeast 250 x 250 um
+keep-out routing            Metal1 to Metal5 obstructions over the whole keep-out, and no
+                            supply wire of those layers in it
+pin sides                   each pin on the side that the Chip pins table of the interface
+                            gives
+supply pads                 VDD and VSS: one a side within 10% of the side's length from
+                            its middle, and a second pair on the south. IOVDD and IOVSS:
+                            one a side.
+partitions                  u_part0 and u_part1 upright in the north row, u_part2 and
+                            u_part3 mirrored (MX) in the south row
+channels                    at most 50 um between the partition columns, unless an SRAM
+                            lies in the channel
+top SRAMs                   u_capture, u_dec8.u_hist_i and u_dec8.u_hist_q, pin edges
+                            toward the logic
+partition abstract          the abstract has the placed partition's outline
+SRAM count                  15, the top's own and four times the partition DEF's
+routing layers              signal routing up to TopMetal2
+strap directions            Metal5 and TopMetal2 horizontal, TopMetal1 vertical
+SRAM supply Via4            as in the partition, for the top's SRAMs
+scan flops, scan chains     as in the partition, with eight chains from link_data[7:0]
+                            to out_data[7:0]
+==========================  ==============================================================
+
+The core is the bounding box of the rows. The pin edge of an SRAM faces the
+logic when the 10 um in front of it lies inside the core and off every
+other macro. A pin's side is the die edge nearest to it. Strap segments
+that lie wholly outside the core join the pads to the core ring and are
+counted but not judged. The tolerance on the partition's utilization covers
+the rounding of the outline to whole sites and rows, which lowers the figure
+by less than 0.2 points. At the chip the top's own utilization (its cells
+and SRAMs over the core less the partitions and the keep-out), the flat
+figure of both levels, and the figure with the partitions counted as
+macros are recorded without a bound, since sign-off's own utilisation_pct
+counts the partitions as macros.
+
+Running it
+^^^^^^^^^^
+
+``make floorplan-check`` checks both levels and writes
+``build/checks/floorplan_part.txt`` and ``floorplan_chip.txt``.
+``make floorplan-check-part`` and ``floorplan-check-chip`` check one level.
+By hand:
+
+.. code-block:: sh
+
+   python3 flow/check_floorplan.py --level part
+   python3 flow/check_floorplan.py --level chip --stage floorplan
+
+``--stage`` names the last stage that has run (floorplan, scan, grid, place
+or stitch, place by default), and the DEF of that stage is checked. Items
+that need a later stage print ``NOT CHECKED`` with the stage that has not
+run, and do not fail. Every item of a stage that has run must be made: a
+missing DEF, LEF or document section, or a line that cannot be read, fails
+the item with ``cannot check``. The scan chains are read from the stitch
+stage's DEF (``5_stitch.def``, or ``--stitched``). When that file exists and
+the chains are not stitched, the item fails. When it is absent and the stage
+named is earlier, the item is not checked. ``--def``, ``--part-def`` and
+``--part-lef`` take other inputs, which the self-test uses.
+
+``make floorplan-check-selftest`` runs ``tests/test_check_floorplan.py``. Its
+bad chip layout (``tests/cases/floorplan_bad.def``) has out_clk on the west
+side, u_part2 upright, a vertical Metal5 strap and a flop in the keep-out,
+and the test expects those four items to fail. The good layout of the same
+size passes every item but the chains, which are not checked, and a missing
+layout, or a missing stitched layout at the stitch stage, fails.
+
+Not covered
+^^^^^^^^^^^
+
+- Chain balance, lock-up latches and chain ends on synchronizers are not
+  checked. The chain trace follows buffers, inverters, pads and partitions,
+  takes input A1 of a clock or test multiplexer, and stops at any other
+  cell with more than one input.
+- At the chip the partition's outline is read from its abstract, so a chip
+  placed with an older abstract shows as a wrong channel width, not as a
+  stale input.
+- Routing layers are read from the flow's settings. Signal wires in the DEF
+  are judged only once a routed DEF is checked.
+- The SRAM supply check counts vias at crossings and does not judge their
+  size or cut count.
+
+Four-state reset
+----------------
+
+``tb/reset_x_tb.sv`` is a bench of its own around cwd_chip. Every input is
+driven to a known value: scan_en and test_mode at 0, the link idle with
+link_frame and link_data at 0, and the ring idle. clk (8 ns), link_clk
+(20 ns) and ring_clk (50 ns) run from time 0 with unrelated phases. rst_n,
+link_rst_n and ring_rst_n are asserted from time 0. link_rst_n is released
+after 18 clk cycles, ring_rst_n two cycles later and rst_n two cycles after
+that, each away from a clock edge. The bench then runs 4,000 clk cycles.
+
+At every falling edge of clk the bench samples the outputs:
+
+===============================  ==================================================
+outputs                          must be
+===============================  ==================================================
+out_clk, out_frame, out_data     0 from the second clk cycle until rst_n is released,
+                                 never X or Z afterwards
+ring_frame_out, ring_data_out    never X or Z once ring_rst_n is released
+===============================  ==================================================
+
+Each miss is reported with ``$error`` (the first ten are printed), and the
+last line reads PASS or FAIL.
+
+Running it
+^^^^^^^^^^
+
+``make reset-x`` simulates the RTL in four states with the kit's SRAM
+models (FUNCTIONAL), its pad models and the bench's own models of the two
+standard cells that the RTL instantiates. The design under test is the make
+variable ``RESET_X_FILES``, so the same bench runs on a netlist with the
+kit's cell models. Output goes to ``build/checks/reset_x/``. The run takes
+about half a second of simulation on four cores.
+
+``make reset-x-selftest`` copies the RTL, applies
+``tests/cases/reset_x_beat_no_reset.patch``, which removes the reset of the
+output framer's beat counter, and expects the bench to end in FAIL.
+out_frame is then unknown from the first clk_div5 edge after release.
+
+Not covered
+^^^^^^^^^^^
+
+- Outputs are sampled on clk only, once a cycle, so a glitch between samples
+  is not seen.
+- The ring outputs are not judged while ring_rst_n is asserted.
+- No traffic is sent, so only the idle paths after reset are exercised. X
+  that enters later with data, such as a read of an SRAM word that the
+  clearing pass missed, is left to the chip testbench.
+- The netlist run has not been made yet.
