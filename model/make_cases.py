@@ -36,6 +36,7 @@ CORE_RESET = 1
 LINK_RESET = 2
 BIST_START = 3
 LINK_PERIOD = 4
+WEIGHT_WRITE = 5
 
 # candidate kinds, for the bench's messages
 CONTIGUOUS = 0
@@ -122,12 +123,15 @@ class Script:
                 for start in range(first, last + 1) if self.slots[start].kind in ACCEPTED]
 
 
-def run_model(script, sequence, units):
+def run_model(script, sequence, units, write=None):
+    """write: (position in the sequence, address, value), a register write that lands before that frame."""
     chip = cm.Chip(units)
     for address, value in script.setup:
         chip.write_register(address, value)
     beams = []
-    for index in sequence:
+    for position, index in enumerate(sequence):
+        if write and write[0] == position:
+            chip.write_register(write[1], write[2])
         slot = script.slots[index]
         for beam in chip.feed_frame(script.rows[slot.row], slot.count):
             beams.append((beam.i, beam.q, beam.count, index))
@@ -216,7 +220,7 @@ def reset_core(units, releases=17):
         event = script.frame(next_row(), event=CORE_RESET, p1=6, p2=hold)
         close(script, first, event, 12)
         released = event + (6 * 10 + hold) // 400
-        for _ in range(72 if release < releases - 1 else 110):
+        for _ in range(84 if release < releases - 1 else 110):
             script.frame(next_row())
         first = released
     close(script, first, len(script.slots), 12)
@@ -399,25 +403,39 @@ def projection(values, period, first):
 
 
 def exponent(units, link_ps=19999):
-    """A 6 dB step on group 5 and a reference whose block exponent toggles, with the link 50 ppm fast."""
+    """A 6 dB step on group 5, a reference whose block exponent toggles, and a weight written in mid-traffic,
+    with the link 50 ppm fast."""
     script = Script('exponent', seed=0xA7, link_ps=link_ps)
     rng = random.Random(10)
-    scene = Scene(rng, reference=1)
+    scene = Scene(rng)
     frames = 24 * FRAMES_PER_BEAM + 40
     step = 300
+    written = 420
+    group, weight = 2, 0x4000
     for n in range(frames):
         # 12,000 and 20,000 straddle 2^14, so the reference's exponent moves every block of 16
         amplitude = 12000 if (n // 16) % 2 == 0 else 20000
         r = tone(amplitude, 64, n)
         scene.history = [r] + scene.history[:-1]
         words = []
-        for group in range(cm.GROUPS):
-            leak = 0.5 * sum(w * h for w, h in zip(scene.paths[group], scene.history))
-            gain = 2.0 if group == 5 and n >= step else 1.0
-            words.append(sample(leak + gain * tone(4000, 80 + 7 * group, n) + scene.noise_sample()))
+        for g in range(cm.GROUPS):
+            leak = 0.5 * sum(w * h for w, h in zip(scene.paths[g], scene.history))
+            gain = 2.0 if g == 5 and n >= step else 1.0
+            words.append(sample(leak + gain * tone(4000, 80 + 7 * g, n) + scene.noise_sample()))
         words.append(sample(r))
-        script.frame(script.row(words))
-    close(script, 0, len(script.slots), 12)
+        event = WEIGHT_WRITE if n == written else NO_EVENT
+        script.frame(script.row(words), event=event, p1=group, p2=weight)
+
+    # the write lands at the start of one of the schedules that begin a few frames after the request
+    candidates = []
+    stop = len(script.slots)
+    for start in range(12):
+        sequence = script.accepted(start, stop)
+        for position in range(0, written + 16 - start, 4):
+            if position >= written + 3 - start:
+                candidates.append((CONTIGUOUS, start, sequence,
+                                   (position, cm.ADDR_GROUP_WEIGHT + group, weight << 16)))
+    script.segment(candidates)
     return script
 
 
@@ -456,8 +474,12 @@ def write_run(script, units):
     total = 0
     for candidates in script.segments:
         beams.append(f'{len(candidates):08x}')
-        for kind, start, sequence in candidates:
-            _, expected = run_model(script, sequence, units)
+        for candidate in candidates:
+            kind, start, sequence = candidate[:3]
+            write = candidate[3] if len(candidate) > 3 else None
+            _, expected = run_model(script, sequence, units, write)
+            if write:
+                kind |= write[0] << 8
             total += len(expected)
             beams.append(f'{start:08x} {len(expected):08x} {kind:08x}')
             for i, q, count, newest in expected:
