@@ -155,3 +155,4 @@ FORCE:
 
 # the chip's stages
 -include flow/chip/chip.mk
+-include flow/checks.mk
