@@ -30,7 +30,6 @@ module cwd_cancel_ctrl (
   output logic       error_odd,
   output logic       acc_en,
   output logic       acc_first,
-  output logic       odd,
   output logic       weight_load,
 
   // error unit
@@ -43,10 +42,9 @@ module cwd_cancel_ctrl (
 
   // Cycle 0 of a sample shifts the reference slices. Filter step f reads
   // taps 2f and 2f+1 in cycle 1+f. Update slot u issues in cycle 54+2u,
-  // reads its high and low words three and four cycles later and writes them
-  // seven and eight cycles later. Groups are updated from 3 down to 0, so the
-  // first update operand is the error that the last filter product has just
-  // produced.
+  // reads its high and low words one and two cycles later and writes them
+  // five and six cycles later. Groups are updated from 3 down to 0, so the
+  // first update operand is the error of the last filter product.
   localparam logic [7:0] FILTER_LAST = 8'd47;
   localparam logic [7:0] UPDATE_FIRST = 8'd53;
   localparam logic [7:0] UPDATE_LAST = 8'd147;
@@ -57,6 +55,7 @@ module cwd_cancel_ctrl (
   logic       pending;
   logic       running;
   logic [7:0] cycle;
+  logic       odd;
   logic       adapt;
   logic       start;
   logic       finish;
@@ -131,15 +130,13 @@ module cwd_cancel_ctrl (
   assign update_word = {update_group, 4'b0000} + {1'b0, update_group, 3'b000} + {2'b00, pair, odd};
 
   // issue pipelines, bit s set in the s-th cycle after issue
-  logic [4:0] filter_stage;
-  logic [7:0] update_stage;
-  logic [4:0] first_stage;
-  logic [6:0] last_stage;
+  logic [2:0] filter_stage;
+  logic [5:0] update_stage;
+  logic [2:0] first_stage;
+  logic [4:0] last_stage;
   logic [3:0] pair_stage;
-  logic [3:0] pair_delay;
   logic [1:0] group_stage;
   logic [6:0] word_stage;
-  logic [6:0] word_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,22 +145,18 @@ module cwd_cancel_ctrl (
       first_stage <= '0;
       last_stage <= '0;
       pair_stage <= '0;
-      pair_delay <= '0;
       group_stage <= '0;
       word_stage <= '0;
-      word_delay <= '0;
     end else if (flush) begin
       filter_stage <= '0;
       update_stage <= '0;
       first_stage <= '0;
       last_stage <= '0;
     end else begin
-      filter_stage <= {filter_stage[3:0], filter_issue};
-      update_stage <= {update_stage[6:0], update_issue};
-      first_stage <= {first_stage[3:0], filter_issue & (pair == 4'd0)};
-      last_stage <= {last_stage[5:0], filter_issue & pair_last};
-      pair_delay <= pair_stage;
-      word_delay <= word_stage;
+      filter_stage <= {filter_stage[1:0], filter_issue};
+      update_stage <= {update_stage[4:0], update_issue};
+      first_stage <= {first_stage[1:0], filter_issue & (pair == 4'd0)};
+      last_stage <= {last_stage[3:0], filter_issue & pair_last};
       if (filter_issue || update_issue) begin
         pair_stage <= pair;
         group_stage <= update_group;
@@ -185,8 +178,8 @@ module cwd_cancel_ctrl (
   logic read_word;
   logic write_word;
 
-  assign read_word = (filter_issue | update_stage[2] | update_stage[3]) & ~flush;
-  assign write_word = (update_stage[6] | update_stage[7]) & ~flush;
+  assign read_word = (filter_issue | update_stage[0] | update_stage[1]) & ~flush;
+  assign write_word = (update_stage[4] | update_stage[5]) & ~flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,16 +200,16 @@ module cwd_cancel_ctrl (
         a_addr <= clear_addr;
       end else if (filter_issue) begin
         a_addr <= {cycle[6:0], 1'b0};
-      end else if (update_stage[2]) begin
-        a_addr <= {1'b0, word_delay};
-      end else if (update_stage[3]) begin
+      end else if (update_stage[0]) begin
+        a_addr <= {1'b0, word_stage};
+      end else if (update_stage[1]) begin
         a_addr <= a_addr + 8'd96;
       end
 
       b_men <= (filter_issue & ~flush) | write_word;
       b_wen <= write_word;
       b_ren <= filter_issue & ~flush;
-      b_low <= update_stage[7];
+      b_low <= update_stage[5];
       if (filter_issue) begin
         b_addr <= {cycle[6:0], 1'b1};
       end else if (write_word) begin
@@ -224,6 +217,10 @@ module cwd_cancel_ctrl (
       end
     end
   end
+
+  // The partial beam waits two cycles after the last error, so that it leaves
+  // the partition in the same cycle as with the longer multiplier pipeline.
+  logic [1:0] beam_stage;
 
   // datapath controls
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,6 +237,7 @@ module cwd_cancel_ctrl (
       error_group <= '0;
       operand_load <= 1'b0;
       operand_group <= '0;
+      beam_stage <= '0;
       beam_load <= 1'b0;
     end else if (flush) begin
       slice_shift <= clear;
@@ -251,25 +249,27 @@ module cwd_cancel_ctrl (
       error_load <= 1'b0;
       error_group <= '0;
       operand_load <= 1'b0;
+      beam_stage <= '0;
       beam_load <= 1'b0;
     end else begin
       slice_shift <= start;
-      if (filter_stage[1] || update_stage[1]) begin
-        tap_pair <= pair_delay;
+      if (filter_stage[0] || update_stage[0]) begin
+        tap_pair <= pair_stage;
       end
       use_weight <= filter_stage[1];
       error_even <= update_stage[1] & ~odd;
       error_odd <= update_stage[1] & odd;
-      acc_en <= filter_stage[4];
-      acc_first <= first_stage[4];
-      weight_load <= update_stage[5];
-      error_load <= last_stage[6];
+      acc_en <= filter_stage[2];
+      acc_first <= first_stage[2];
+      weight_load <= update_stage[3];
+      error_load <= last_stage[4];
       if (error_load) begin
         error_group <= error_group + 2'd1;
       end
       operand_load <= update_stage[0] & (pair_stage == 4'd0) & (group_stage != 2'd3);
       operand_group <= group_stage;
-      beam_load <= error_load & (error_group == 2'd3);
+      beam_stage <= {beam_stage[0], error_load & (error_group == 2'd3)};
+      beam_load <= beam_stage[1];
     end
   end
 

@@ -1,50 +1,61 @@
 module cwd_cancel_mul (
   input  logic               clk,
-  input  logic signed [16:0] a_i,
-  input  logic signed [16:0] a_q,
+  input  logic signed [15:0] a_i,
+  input  logic signed [15:0] a_q,
   input  logic signed [15:0] b_i,
   input  logic signed [15:0] b_q,
   output logic signed [32:0] p_i,
   output logic signed [32:0] p_q
 );
 
-  // Each product is split on b into a low byte (unsigned) and a high byte
-  // (signed). Stage 1 forms the eight partial products and stage 2 adds them.
-  logic signed [8:0]  bi_lo;
-  logic signed [8:0]  bq_lo;
-  logic signed [7:0]  bi_hi;
-  logic signed [7:0]  bq_hi;
+  // Three real products instead of four:
+  //   k1 = b_i*(a_i+a_q), k2 = a_i*(b_q-b_i), k3 = a_q*(b_i+b_q)
+  //   p_i = k1 - k3, p_q = k1 + k2
+  // Each b factor is split into its signed low byte and the rest, with bit 7
+  // added back to the high part. Stage 1 registers the six parts. Stage 2 is
+  // the sum below, and its register is in the unit.
+  logic signed [16:0] a_sum;
+  logic signed [16:0] b_diff;
+  logic signed [16:0] b_sum;
 
-  assign bi_lo = {1'b0, b_i[7:0]};
-  assign bq_lo = {1'b0, b_q[7:0]};
-  assign bi_hi = b_i[15:8];
-  assign bq_hi = b_q[15:8];
+  assign a_sum = 17'(a_i) + 17'(a_q);
+  assign b_diff = 17'(b_q) - 17'(b_i);
+  assign b_sum = 17'(b_i) + 17'(b_q);
+
+  // byte split
+  logic signed [7:0] k1_lo_b;
+  logic signed [7:0] k2_lo_b;
+  logic signed [7:0] k3_lo_b;
+  logic signed [8:0] k1_hi_b;
+  logic signed [9:0] k2_hi_b;
+  logic signed [9:0] k3_hi_b;
+
+  assign k1_lo_b = b_i[7:0];
+  assign k2_lo_b = b_diff[7:0];
+  assign k3_lo_b = b_sum[7:0];
+  assign k1_hi_b = 9'(signed'(b_i[15:8])) + 9'(b_i[7]);
+  assign k2_hi_b = 10'(signed'(b_diff[16:8])) + 10'(b_diff[7]);
+  assign k3_hi_b = 10'(signed'(b_sum[16:8])) + 10'(b_sum[7]);
 
   // stage 1
-  logic signed [25:0] ii_lo;
-  logic signed [25:0] qq_lo;
-  logic signed [25:0] iq_lo;
-  logic signed [25:0] qi_lo;
-  logic signed [24:0] ii_hi;
-  logic signed [24:0] qq_hi;
-  logic signed [24:0] iq_hi;
-  logic signed [24:0] qi_hi;
+  logic signed [24:0] k1_lo;
+  logic signed [23:0] k2_lo;
+  logic signed [23:0] k3_lo;
+  logic signed [24:0] k1_hi;
+  logic signed [24:0] k2_hi;
+  logic signed [24:0] k3_hi;
 
   always_ff @(posedge clk) begin
-    ii_lo <= a_i * bi_lo;
-    qq_lo <= a_q * bq_lo;
-    iq_lo <= a_i * bq_lo;
-    qi_lo <= a_q * bi_lo;
-    ii_hi <= a_i * bi_hi;
-    qq_hi <= a_q * bq_hi;
-    iq_hi <= a_i * bq_hi;
-    qi_hi <= a_q * bi_hi;
+    k1_lo <= a_sum * k1_lo_b;
+    k2_lo <= a_i * k2_lo_b;
+    k3_lo <= a_q * k3_lo_b;
+    k1_hi <= a_sum * k1_hi_b;
+    k2_hi <= a_i * k2_hi_b;
+    k3_hi <= a_q * k3_hi_b;
   end
 
   // stage 2
-  always_ff @(posedge clk) begin
-    p_i <= (33'(ii_hi) <<< 8) - (33'(qq_hi) <<< 8) + 33'(ii_lo) - 33'(qq_lo);
-    p_q <= (33'(iq_hi) <<< 8) + (33'(qi_hi) <<< 8) + 33'(iq_lo) + 33'(qi_lo);
-  end
+  assign p_i = ((33'(k1_hi) - 33'(k3_hi)) <<< 8) + 33'(k1_lo) - 33'(k3_lo);
+  assign p_q = ((33'(k1_hi) + 33'(k2_hi)) <<< 8) + 33'(k1_lo) + 33'(k2_lo);
 
 endmodule

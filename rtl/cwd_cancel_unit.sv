@@ -39,7 +39,6 @@ module cwd_cancel_unit
   input  logic [31:0] error,
   input  logic        acc_en,
   input  logic        acc_first,
-  input  logic        odd,
   input  logic [4:0]  mu,
   input  logic        weight_load,
 
@@ -131,33 +130,18 @@ module cwd_cancel_unit
     ref_odd <= odd_tap[tap_pair];
   end
 
-  // First operands: the weight in the filter pass, and in the update pass
-  // the conjugate error, because e*conj(r) = conj(conj(e)*r). The negated
-  // error needs 17 bits.
-  logic signed [16:0] weight_even_i;
-  logic signed [16:0] weight_even_q;
-  logic signed [16:0] weight_odd_i;
-  logic signed [16:0] weight_odd_q;
-  logic signed [16:0] conj_i;
-  logic signed [16:0] conj_q;
-  logic signed [16:0] op_even_i;
-  logic signed [16:0] op_even_q;
-  logic signed [16:0] op_odd_i;
-  logic signed [16:0] op_odd_q;
+  // First operands: the weight in the filter pass, and in the update pass the
+  // error with I and Q swapped, because (eQ + j eI)*r = gQ + j gI. The
+  // multiplier of the other parity gets zero in the update pass.
+  logic signed [15:0] op_even_i;
+  logic signed [15:0] op_even_q;
+  logic signed [15:0] op_odd_i;
+  logic signed [15:0] op_odd_q;
 
-  assign weight_even_i = 17'(signed'(read_a[31:16]));
-  assign weight_even_q = 17'(signed'(read_a[15:0]));
-  assign weight_odd_i = 17'(signed'(read_b[31:16]));
-  assign weight_odd_q = 17'(signed'(read_b[15:0]));
-  assign conj_i = 17'(signed'(error[31:16]));
-  assign conj_q = -17'(signed'(error[15:0]));
-
-  always_ff @(posedge clk) begin
-    op_even_i <= ({17{use_weight}} & weight_even_i) | ({17{error_even}} & conj_i);
-    op_even_q <= ({17{use_weight}} & weight_even_q) | ({17{error_even}} & conj_q);
-    op_odd_i <= ({17{use_weight}} & weight_odd_i) | ({17{error_odd}} & conj_i);
-    op_odd_q <= ({17{use_weight}} & weight_odd_q) | ({17{error_odd}} & conj_q);
-  end
+  assign op_even_i = ({16{use_weight}} & read_a[31:16]) | ({16{error_even}} & error[15:0]);
+  assign op_even_q = ({16{use_weight}} & read_a[15:0]) | ({16{error_even}} & error[31:16]);
+  assign op_odd_i = ({16{use_weight}} & read_b[31:16]) | ({16{error_odd}} & error[15:0]);
+  assign op_odd_q = ({16{use_weight}} & read_b[15:0]) | ({16{error_odd}} & error[31:16]);
 
   logic signed [32:0] prod_even_i;
   logic signed [32:0] prod_even_q;
@@ -184,15 +168,22 @@ module cwd_cancel_unit
     .p_q (prod_odd_q)
   );
 
+  // both products, added for the filter and for the update alike
+  logic signed [33:0] pair_i;
+  logic signed [33:0] pair_q;
+
+  assign pair_i = 34'(prod_even_i) + 34'(prod_odd_i);
+  assign pair_q = 34'(prod_even_q) + 34'(prod_odd_q);
+
   // filter accumulation
   always_ff @(posedge clk) begin
     if (acc_en) begin
       if (acc_first) begin
-        sum_i <= 38'(prod_even_i) + 38'(prod_odd_i);
-        sum_q <= 38'(prod_even_q) + 38'(prod_odd_q);
+        sum_i <= 38'(pair_i);
+        sum_q <= 38'(pair_q);
       end else begin
-        sum_i <= sum_i + 38'(prod_even_i) + 38'(prod_odd_i);
-        sum_q <= sum_q + 38'(prod_even_q) + 38'(prod_odd_q);
+        sum_i <= sum_i + 38'(pair_i);
+        sum_q <= sum_q + 38'(pair_q);
       end
     end
   end
@@ -203,9 +194,8 @@ module cwd_cancel_unit
   logic signed [34:0] step_i;
   logic signed [34:0] step_q;
 
-  // the product is conj(conj(e)*r), so its imaginary part is negated here
-  assign grad_i = odd ? {prod_odd_i, 2'b00} : {prod_even_i, 2'b00};
-  assign grad_q = odd ? -{prod_odd_q, 2'b00} : -{prod_even_q, 2'b00};
+  assign grad_i = {pair_q[32:0], 2'b00};
+  assign grad_q = {pair_i[32:0], 2'b00};
 
   always_ff @(posedge clk) begin
     step_i <= grad_i >>> mu;

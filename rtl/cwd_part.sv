@@ -235,7 +235,6 @@ module cwd_part
   logic       error_odd;
   logic       acc_en;
   logic       acc_first;
-  logic       odd;
   logic       weight_load;
   logic       error_load;
   logic [1:0] error_group;
@@ -269,7 +268,6 @@ module cwd_part
     .error_odd     (error_odd),
     .acc_en        (acc_en),
     .acc_first     (acc_first),
-    .odd           (odd),
     .weight_load   (weight_load),
     .error_load    (error_load),
     .error_group   (error_group),
@@ -330,7 +328,6 @@ module cwd_part
     .error       (error),
     .acc_en      (acc_en),
     .acc_first   (acc_first),
-    .odd         (odd),
     .mu          (mu),
     .weight_load (weight_load),
     .sum_i       (sum_i),
