@@ -274,7 +274,8 @@ Schedules
 A partition works in four-frame schedules. The distributor sends one frame
 as four beats on consecutive cycles, beat ``p`` to partition ``p``, with the
 reference on every beat. Each partition registers its beat and the reference
-at its ports.
+at its ports and holds both until its next beat, so the group weighting reads
+them there without a copy of its own.
 
 The halfband engine stores I and Q mantissas in one 32-bit word of u_hist
 and keeps block exponents in registers. For five streams in 200 cycles it

@@ -3,6 +3,7 @@ module cwd_group_weight
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         in_valid,
   input  logic [127:0] in_grp,
@@ -52,14 +53,11 @@ module cwd_group_weight
     return result;
   endfunction
 
-  // frame capture and step counter, steps 0 to 15 for the group products and
-  // 16 and 17 for the reference
-  logic [127:0] sample;
-  logic [31:0]  reference;
-  logic [3:0]   frame_count;
-  logic         running;
-  logic [4:0]   step;
-  logic         block_start;
+  // step counter, steps 0 to 15 for the group products and 16 and 17 for the reference
+  logic [3:0] frame_count;
+  logic       running;
+  logic [4:0] step;
+  logic       block_start;
 
   assign block_start = in_valid && frame_count == 4'd0;
 
@@ -84,12 +82,12 @@ module cwd_group_weight
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      sample <= in_grp;
-      reference <= in_ref;
-    end
-  end
+  // in_grp and in_ref are read straight from cwd_part_in, which loads them
+  // only with in_valid and so holds a frame until the next one. The last
+  // read is 20 cycles after in_valid.
+  held_until_next_frame: assert property (@(posedge clk) disable iff (!rst_n)
+    !in_valid |-> {in_grp, in_ref} === $past({in_grp, in_ref}))
+    else $error("cwd_group_weight: in_grp or in_ref changed between frames");
 
   // operands: xI*wI, xQ*wQ, xI*wQ, xQ*wI for each group
   logic [1:0]         group;
@@ -100,7 +98,7 @@ module cwd_group_weight
   logic signed [31:0] product;
 
   assign group = step[3:2];
-  assign group_sample = sample[32*group +: 32];
+  assign group_sample = in_grp[32*group +: 32];
   assign group_weight = weights[32*group +: 32];
 
   always_ff @(posedge clk) begin
@@ -108,7 +106,8 @@ module cwd_group_weight
     mult_w <= (step[1] ^ step[0]) ? group_weight[15:0] : group_weight[31:16];
   end
 
-  cwd_mult #(.A_W(16), .B_W(16)) u_mult (
+  // the sum of the multiplier's halves is registered in value
+  cwd_mult #(.A_W(16), .B_W(16), .REGISTER_SUM(1'b0)) u_mult (
     .clk (clk),
     .a   (mult_x),
     .b   (mult_w),
@@ -116,8 +115,8 @@ module cwd_group_weight
   );
 
   // step tags beside the multiplier
-  logic [2:0] tag_valid;
-  logic [4:0] tag_step [3];
+  logic [1:0] tag_valid;
+  logic [4:0] tag_step [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,80 +124,85 @@ module cwd_group_weight
     end else if (flush) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[1:0], running};
+      tag_valid <= {tag_valid[0], running};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_step[0] <= step;
     tag_step[1] <= tag_step[0];
-    tag_step[2] <= tag_step[1];
-  end
-
-  // full-precision value, the reference scaled by 2^15
-  logic [4:0]         product_step;
-  logic signed [31:0] first;
-  logic signed [32:0] value;
-  logic               value_valid;
-  logic [2:0]         value_stream;
-  logic               value_quad;
-  logic [15:0]        reference_part;
-
-  assign product_step = tag_step[2];
-  assign reference_part = product_step[0] ? reference[15:0] : reference[31:16];
-
-  always_ff @(posedge clk) begin
-    if (!product_step[0]) begin
-      first <= product;
-    end
-    if (product_step[4]) begin
-      value <= {{2{reference_part[15]}}, reference_part, 15'd0};
-    end else if (product_step[1]) begin
-      value <= first + product;
-    end else begin
-      value <= first - product;
-    end
-    value_stream <= product_step[4] ? 3'd4 : {1'b0, product_step[3:2]};
-    value_quad <= product_step[4] ? product_step[0] : product_step[1];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      value_valid <= 1'b0;
-    end else if (flush) begin
-      value_valid <= 1'b0;
-    end else begin
-      value_valid <= tag_valid[2] && (product_step[0] || product_step[4]);
-    end
   end
 
   // block exponents from the previous block's peak
   logic [STREAMS-1:0][4:0] exponent;
   logic [STREAMS-1:0][4:0] peak;
 
-  // encode: shift by the exponent, then round and saturate
-  logic signed [33:0] shifted;
-  logic [4:0]         needed;
-  logic               shifted_valid;
-  logic [2:0]         shifted_stream;
-  logic               shifted_quad;
-  logic               shifted_last;
+  // full-precision value, the reference scaled by 2^15; the second product
+  // of a pair is added to or taken from the first, which value holds
+  logic [4:0]         product_step;
+  logic signed [32:0] value;
+  logic               value_valid;
+  logic [2:0]         value_stream;
+  logic [4:0]         value_exponent;
+  logic               value_quad;
+  logic               value_last;
+  logic [15:0]        reference_part;
+
+  assign product_step = tag_step[1];
+  assign reference_part = product_step[0] ? in_ref[15:0] : in_ref[31:16];
 
   always_ff @(posedge clk) begin
-    shifted <= $signed({value, 1'b0}) >>> pick(exponent, value_stream);
-    needed <= exponent_needed(value[32] ? -value : value);
-    shifted_stream <= value_stream;
-    shifted_quad <= value_quad;
-    shifted_last <= value_stream == 3'd4 && value_quad;
+    if (product_step[4]) begin
+      value <= {{2{reference_part[15]}}, reference_part, 15'd0};
+    end else if (!product_step[0]) begin
+      value <= 33'(product);
+    end else if (product_step[1]) begin
+      value <= value + 33'(product);
+    end else begin
+      value <= value - 33'(product);
+    end
+    value_stream <= product_step[4] ? 3'd4 : {1'b0, product_step[3:2]};
+    value_exponent <= pick(exponent, product_step[4] ? 3'd4 : {1'b0, product_step[3:2]});
+    value_quad <= product_step[4] ? product_step[0] : product_step[1];
+    value_last <= product_step[4] && product_step[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shifted_valid <= 1'b0;
+      value_valid <= 1'b0;
     end else if (flush) begin
-      shifted_valid <= 1'b0;
+      value_valid <= 1'b0;
     end else begin
-      shifted_valid <= value_valid;
+      value_valid <= tag_valid[1] && (product_step[0] || product_step[4]);
+    end
+  end
+
+  // encode: shift by the exponent, then round and saturate
+  logic signed [33:0] shifted;
+  logic [4:0]         needed;
+  logic [15:0]        mantissa;
+  logic               mantissa_valid;
+  logic [2:0]         mantissa_stream;
+  logic               mantissa_quad;
+  logic               mantissa_last;
+
+  assign shifted = $signed({value, 1'b0}) >>> value_exponent;
+  assign needed = exponent_needed(value[32] ? -value : value);
+
+  always_ff @(posedge clk) begin
+    mantissa <= round_half(shifted);
+    mantissa_stream <= value_stream;
+    mantissa_quad <= value_quad;
+    mantissa_last <= value_last;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa_valid <= 1'b0;
+    end else if (flush) begin
+      mantissa_valid <= 1'b0;
+    end else begin
+      mantissa_valid <= value_valid;
     end
   end
 
@@ -206,13 +210,19 @@ module cwd_group_weight
   // wt_valid, without a copy. With frames 48 cycles apart the next frame
   // rewrites stream s no sooner than 31 + 3s cycles after wt_valid, so the
   // streams must keep this order of steps.
-  always_ff @(posedge clk) begin
-    if (shifted_valid) begin
-      if (shifted_quad) begin
-        wt_mant[32*shifted_stream +: 16] <= round_half(shifted);
-      end else begin
-        wt_mant[32*shifted_stream+16 +: 16] <= round_half(shifted);
-      end
+  for (genvar h = 0; h < 2 * STREAMS; h++) begin : g_mant
+    localparam logic QUAD = h % 2 == 0;
+    logic half_clk;
+
+    cwd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (mantissa_valid && mantissa_stream == 3'(h / 2) && mantissa_quad == QUAD),
+      .scan_en   (scan_en),
+      .gated_clk (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      wt_mant[16*h +: 16] <= mantissa;
     end
   end
 
@@ -232,8 +242,8 @@ module cwd_group_weight
         exponent[s] <= peak[s];
         peak[s] <= '0;
       end
-    end else if (shifted_valid && needed > pick(peak, shifted_stream)) begin
-      peak[shifted_stream] <= needed;
+    end else if (value_valid && needed > pick(peak, value_stream)) begin
+      peak[value_stream] <= needed;
     end
   end
 
@@ -243,7 +253,7 @@ module cwd_group_weight
     end else if (flush) begin
       wt_valid <= 1'b0;
     end else begin
-      wt_valid <= shifted_valid && shifted_last;
+      wt_valid <= mantissa_valid && mantissa_last;
     end
   end
 

@@ -3,6 +3,7 @@ module cwd_halfband
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         wt_valid,
   input  logic [159:0] wt_mant,
@@ -19,9 +20,11 @@ module cwd_halfband
 );
 
   localparam int STREAMS = PART_GROUPS + 1;
-  localparam int COEF_W = 18;
+  localparam int COEF_W = 17;
   localparam int PRODUCT_W = SAMPLE_W + COEF_W;
-  localparam int ACC_W = 52;
+  // Reachable sums stay below 2^49 in size: inputs from cwd_group_weight are
+  // under 2^31, a under 2^48.4, q under 2^31.4 and b under 2^48.9.
+  localparam int ACC_W = 50;
   localparam int LAST_SLOT = FRAME_CYCLES_MIN - 1;
   localparam logic signed [ACC_W-1:0] ROUND_17 = ACC_W'(65536);
 
@@ -38,10 +41,12 @@ module cwd_halfband
   } dest_t;
 
   typedef struct packed {
-    logic       valid;
     source_t    source;
-    logic [2:0] stream;
     logic [3:0] coef;
+  } operand_t;
+
+  typedef struct packed {
+    logic [2:0] stream;
     logic [4:0] exponent;
     logic       first;
     logic       from_partial;
@@ -50,19 +55,23 @@ module cwd_halfband
     logic       block_end;
   } term_t;
 
-  // coefficient codes: 1710, -8691, 39749, 65536, -139, 751, -2186, 5140, -11744, 40946
+  // coefficient codes: 1710, -8691, 39749, 65536, -139, 751, -2186, 5140, -11744, 40946.
+  // The centre tap 65536 is taken as 32768 with one more step of exponent,
+  // so every coefficient fits 17 bits.
+  localparam logic [3:0] CENTRE = 4'd3;
+
   function automatic logic signed [COEF_W-1:0] coefficient(input logic [3:0] code);
     case (code)
-      4'd0:    return 18'sd1710;
-      4'd1:    return -18'sd8691;
-      4'd2:    return 18'sd39749;
-      4'd3:    return 18'sd65536;
-      4'd4:    return -18'sd139;
-      4'd5:    return 18'sd751;
-      4'd6:    return -18'sd2186;
-      4'd7:    return 18'sd5140;
-      4'd8:    return -18'sd11744;
-      4'd9:    return 18'sd40946;
+      4'd0:    return 17'sd1710;
+      4'd1:    return -17'sd8691;
+      4'd2:    return 17'sd39749;
+      CENTRE:  return 17'sd32768;
+      4'd4:    return -17'sd139;
+      4'd5:    return 17'sd751;
+      4'd6:    return -17'sd2186;
+      4'd7:    return 17'sd5140;
+      4'd8:    return -17'sd11744;
+      4'd9:    return 17'sd40946;
       default: return '0;
     endcase
   endfunction
@@ -248,6 +257,9 @@ module cwd_halfband
   logic        op_write;
   logic [7:0]  op_addr;
   logic [31:0] op_data;
+  logic [4:0]  op_exponent;
+  logic        op_valid;
+  operand_t    op_operand;
   term_t       op_term;
 
   logic [2:0] pass;
@@ -275,6 +287,9 @@ module cwd_halfband
     op_write = 1'b0;
     op_addr = '0;
     op_data = '0;
+    op_exponent = '0;
+    op_valid = 1'b0;
+    op_operand = '0;
     op_term = '0;
 
     if (busy && odd_frame) begin
@@ -294,21 +309,21 @@ module cwd_halfband
       end
 
       if (pass < 3'd5 && pass_tap != 3'd7) begin
-        op_term.valid = 1'b1;
-        op_term.source = pass_tap == 3'd0 ? SOURCE_INPUT : SOURCE_MEMORY;
+        op_valid = 1'b1;
+        op_operand.source = pass_tap == 3'd0 ? SOURCE_INPUT : SOURCE_MEMORY;
+        op_operand.coef = hb1_coef(pass_tap);
         op_term.stream = pass;
-        op_term.coef = hb1_coef(pass_tap);
-        op_term.exponent = (hb1_gap <= input_index) ? pick(exponent, pass) : pick(exponent_before, pass);
+        op_exponent = (hb1_gap <= input_index) ? pick(exponent, pass) : pick(exponent_before, pass);
         op_term.first = pass_tap == 3'd0;
         op_term.last = pass_tap == 3'd6;
         op_term.dest = TO_ENCODER;
         op_term.block_end = q_index[3:0] == 4'd15;
       end else if (pass != 3'd0 && pass_tap == 3'd7 && final_frame) begin
-        op_term.valid = 1'b1;
-        op_term.source = SOURCE_Q;
+        op_valid = 1'b1;
+        op_operand.source = SOURCE_Q;
+        op_operand.coef = 4'd4;
         op_term.stream = prior_stream;
-        op_term.coef = 4'd4;
-        op_term.exponent = q_mant_exponent;
+        op_exponent = q_mant_exponent;
         op_term.first = 1'b1;
         op_term.from_partial = 1'b1;
         op_term.last = 1'b1;
@@ -321,16 +336,16 @@ module cwd_halfband
       if (even_tap < 4'd12 && (frame[1] ? even_pass < 2'd2 : even_pass < 2'd3)) begin
         op_read = 1'b1;
         op_addr = {partial_stream, newest_q - hb2_gap};
-        op_term.valid = 1'b1;
-        op_term.source = SOURCE_MEMORY;
+        op_valid = 1'b1;
+        op_operand.source = SOURCE_MEMORY;
+        op_operand.coef = hb2_coef(even_tap);
         op_term.stream = partial_stream;
-        op_term.coef = hb2_coef(even_tap);
         if (hb2_gap <= newest_q_offset) begin
-          op_term.exponent = pick(q_exponent, partial_stream);
+          op_exponent = pick(q_exponent, partial_stream);
         end else if (hb2_gap <= newest_q_offset + 5'd16) begin
-          op_term.exponent = pick(q_exponent_before, partial_stream);
+          op_exponent = pick(q_exponent_before, partial_stream);
         end else begin
-          op_term.exponent = pick(q_exponent_oldest, partial_stream);
+          op_exponent = pick(q_exponent_oldest, partial_stream);
         end
         op_term.first = even_tap == 4'd0;
         op_term.last = even_tap == 4'd11;
@@ -345,6 +360,8 @@ module cwd_halfband
         op_data = sample(wt_mant, 3'd4);
       end
     end
+
+    op_term.exponent = op_operand.coef == CENTRE ? op_exponent + 5'd1 : op_exponent;
   end
 
   // The enables are registered, so men is also gated with flush to stop an
@@ -371,18 +388,26 @@ module cwd_halfband
   end
 
   // mem_din keeps a written input for the operand two cycles later
-  always_ff @(posedge clk) begin
-    if (op_write) begin
-      mem_din <= op_data;
-    end
+  logic din_clk;
+
+  cwd_clock_gate u_din_gate (
+    .clk       (clk),
+    .enable    (op_write),
+    .scan_en   (scan_en),
+    .gated_clk (din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    mem_din <= op_data;
   end
 
   assign mem_men = mem_men_q && !flush;
 
-  // term pipeline: issue, memory, operand, two multiplier stages, shift, accumulate
-  localparam int STAGES = 7;
+  // term pipeline: issue, memory, operand, two multiplier stages, accumulate
+  localparam int STAGES = 6;
 
-  term_t term [STAGES];
+  operand_t          operand_term [2];
+  term_t             term [STAGES];
   logic [STAGES-1:0] term_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -391,11 +416,13 @@ module cwd_halfband
     end else if (flush) begin
       term_valid <= '0;
     end else begin
-      term_valid <= {term_valid[STAGES-2:0], op_term.valid};
+      term_valid <= {term_valid[STAGES-2:0], op_valid};
     end
   end
 
   always_ff @(posedge clk) begin
+    operand_term[0] <= op_operand;
+    operand_term[1] <= operand_term[0];
     term[0] <= op_term;
     for (int k = 1; k < STAGES; k++) begin
       term[k] <= term[k-1];
@@ -407,12 +434,12 @@ module cwd_halfband
   logic signed [COEF_W-1:0] operand_coef;
 
   always_ff @(posedge clk) begin
-    case (term[1].source)
+    case (operand_term[1].source)
       SOURCE_INPUT: operand <= mem_din;
       SOURCE_Q:     operand <= q_mant;
       default:      operand <= mem_dout;
     endcase
-    operand_coef <= coefficient(term[1].coef);
+    operand_coef <= coefficient(operand_term[1].coef);
   end
 
   logic signed [PRODUCT_W-1:0] product_i;
@@ -432,21 +459,10 @@ module cwd_halfband
     .p   (product_q)
   );
 
-  // scale by the block exponent
+  // accumulate the product scaled by the block exponent, starting from the
+  // rounding constant or a stored partial sum
   logic signed [ACC_W-1:0] product_i_ext;
   logic signed [ACC_W-1:0] product_q_ext;
-  logic signed [ACC_W-1:0] scaled_i;
-  logic signed [ACC_W-1:0] scaled_q;
-
-  assign product_i_ext = product_i;
-  assign product_q_ext = product_q;
-
-  always_ff @(posedge clk) begin
-    scaled_i <= product_i_ext <<< term[4].exponent;
-    scaled_q <= product_q_ext <<< term[4].exponent;
-  end
-
-  // accumulate, starting from the rounding constant or a stored partial sum
   logic signed [ACC_W-1:0] acc_i;
   logic signed [ACC_W-1:0] acc_q;
   logic signed [ACC_W-1:0] partial_i [STREAMS];
@@ -454,46 +470,62 @@ module cwd_halfband
   logic signed [ACC_W-1:0] base_i;
   logic signed [ACC_W-1:0] base_q;
 
+  assign product_i_ext = product_i;
+  assign product_q_ext = product_q;
+
   always_comb begin
     base_i = acc_i;
     base_q = acc_q;
-    if (term[5].first) begin
-      base_i = term[5].from_partial ? partial_i[0] : ROUND_17;
-      base_q = term[5].from_partial ? partial_q[0] : ROUND_17;
+    if (term[4].first) begin
+      base_i = term[4].from_partial ? partial_i[0] : ROUND_17;
+      base_q = term[4].from_partial ? partial_q[0] : ROUND_17;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (term_valid[5]) begin
-      acc_i <= base_i + scaled_i;
-      acc_q <= base_q + scaled_q;
-    end
+  logic acc_clk;
+
+  cwd_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (term_valid[4]),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_i <= base_i + (product_i_ext <<< term[4].exponent);
+    acc_q <= base_q + (product_q_ext <<< term[4].exponent);
   end
 
   logic done;
   term_t done_term;
 
-  assign done = term_valid[6] && term[6].last;
-  assign done_term = term[6];
+  assign done = term_valid[5] && term[5].last;
+  assign done_term = term[5];
 
   // The partial sums form a queue without addresses: the even frames push
   // streams 0 to 4 in order, and the fourth frame takes them in the same order.
   // A schedule cut short by flush is pushed out by the next one's five sums.
   logic partial_push;
   logic partial_pop;
+  logic partial_clk;
 
   assign partial_push = done && done_term.dest == TO_PARTIAL;
-  assign partial_pop = term_valid[5] && term[5].first && term[5].from_partial;
+  assign partial_pop = term_valid[4] && term[4].first && term[4].from_partial;
 
-  always_ff @(posedge clk) begin
-    if (partial_push || partial_pop) begin
-      for (int s = 0; s < STREAMS - 1; s++) begin
-        partial_i[s] <= partial_i[s+1];
-        partial_q[s] <= partial_q[s+1];
-      end
-      partial_i[STREAMS-1] <= acc_i;
-      partial_q[STREAMS-1] <= acc_q;
+  cwd_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (partial_push || partial_pop),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int s = 0; s < STREAMS - 1; s++) begin
+      partial_i[s] <= partial_i[s+1];
+      partial_q[s] <= partial_q[s+1];
     end
+    partial_i[STREAMS-1] <= acc_i;
+    partial_q[STREAMS-1] <= acc_q;
   end
 
   // q = rnd(a, 17) in block floating point for the second halfband, and its peak
@@ -507,19 +539,29 @@ module cwd_halfband
   logic               peak_block_end;
 
   always_ff @(posedge clk) begin
-    encode_exponent <= pick(q_exponent, term[5].stream);
+    encode_exponent <= pick(q_exponent, term[4].stream);
   end
 
   assign q_scaled_i = $signed({acc_i[ACC_W-1:17], 1'b0}) >>> encode_exponent;
   assign q_scaled_q = $signed({acc_q[ACC_W-1:17], 1'b0}) >>> encode_exponent;
-  assign q_magnitude = magnitude(acc_i[ACC_W-1:17]) | magnitude(acc_q[ACC_W-1:17]);
+  assign q_magnitude = magnitude($signed(acc_i[ACC_W-1:17])) | magnitude($signed(acc_q[ACC_W-1:17]));
+
+  logic q_clk;
+
+  cwd_clock_gate u_q_gate (
+    .clk       (clk),
+    .enable    (done && done_term.dest == TO_ENCODER),
+    .scan_en   (scan_en),
+    .gated_clk (q_clk)
+  );
+
+  always_ff @(posedge q_clk) begin
+    q_mant <= {round_half(q_scaled_i), round_half(q_scaled_q)};
+    q_mant_exponent <= encode_exponent;
+    q_needed <= exponent_needed(q_magnitude);
+  end
 
   always_ff @(posedge clk) begin
-    if (done && done_term.dest == TO_ENCODER) begin
-      q_mant <= {round_half(q_scaled_i), round_half(q_scaled_q)};
-      q_mant_exponent <= encode_exponent;
-      q_needed <= exponent_needed(q_magnitude);
-    end
     peak_stream <= done_term.stream;
     peak_block_end <= done_term.block_end;
   end
@@ -583,14 +625,24 @@ module cwd_halfband
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done && done_term.dest == TO_OUTPUT) begin
-      if (done_term.stream == 3'd4) begin
-        hb_ref <= output_word;
-      end else begin
-        hb_x[32*done_term.stream +: 32] <= output_word;
-      end
+  logic [STREAMS-1:0][31:0] held;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_out
+    logic out_clk;
+
+    cwd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (done && done_term.dest == TO_OUTPUT && done_term.stream == 3'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      held[s] <= output_word;
     end
   end
+
+  assign hb_x = held[PART_GROUPS-1:0];
+  assign hb_ref = held[STREAMS-1];
 
 endmodule

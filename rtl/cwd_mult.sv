@@ -1,6 +1,7 @@
 module cwd_mult #(
   parameter int A_W = 16,
-  parameter int B_W = 16
+  parameter int B_W = 16,
+  parameter bit REGISTER_SUM = 1'b1
 ) (
   input  logic                      clk,
   input  logic signed [A_W-1:0]     a,
@@ -23,12 +24,20 @@ module cwd_mult #(
   // second stage: sum of the aligned halves
   logic signed [A_W+B_W-1:0] low_ext;
   logic signed [A_W+B_W-1:0] high_ext;
+  logic signed [A_W+B_W-1:0] sum;
 
   assign low_ext = low_q;
   assign high_ext = high_q;
+  assign sum = (high_ext <<< LOW_W) + low_ext;
 
-  always_ff @(posedge clk) begin
-    p <= (high_ext <<< LOW_W) + low_ext;
+  // Without REGISTER_SUM the sum leaves unregistered, and the reader must
+  // register it, or what it adds to it, as the second stage.
+  if (REGISTER_SUM) begin : g_sum
+    always_ff @(posedge clk) begin
+      p <= sum;
+    end
+  end else begin : g_open
+    assign p = sum;
   end
 
 endmodule

@@ -118,6 +118,7 @@ module cwd_part
   cwd_group_weight u_weight (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .flush    (hold),
     .in_valid (in_valid),
     .in_grp   (in_grp),
@@ -141,6 +142,7 @@ module cwd_part
   cwd_halfband u_hb (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .flush    (hold),
     .wt_valid (wt_valid),
     .wt_mant  (wt_mant),

@@ -19,11 +19,11 @@ module cwd_part_in (
     end
   end
 
+  // cwd_group_weight reads in_grp and in_ref after in_valid without a copy,
+  // so both load only with an accepted beat and hold until the next one
   always_ff @(posedge clk) begin
     if (grp_valid && grp_ready) begin
       in_grp <= grp_data;
-    end
-    if (ref_valid && grp_ready) begin
       in_ref <= ref_data;
     end
   end

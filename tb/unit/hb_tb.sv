@@ -15,7 +15,7 @@ module tb;
 
   always #4 clk = ~clk;
 
-  // stimulus
+  // stimulus; in_grp and in_ref hold between frames, as the partition's input registers do
   logic         in_valid = 1'b0;
   logic [127:0] in_grp = '0;
   logic [31:0]  in_ref = '0;
@@ -39,6 +39,7 @@ module tb;
   cwd_group_weight u_weight (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .flush    (flush),
     .in_valid (in_valid),
     .in_grp   (in_grp),
@@ -52,6 +53,7 @@ module tb;
   cwd_halfband u_hb (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .flush    (flush),
     .wt_valid (wt_valid),
     .wt_mant  (wt_mant),
@@ -159,8 +161,6 @@ module tb;
     for (int e = 0; e < int'(counts[0]); e++) begin
       for (int k = 0; k < int'(events[e][299:288]); k++) begin
         in_valid <= 1'b0;
-        in_grp <= {$urandom, $urandom, $urandom, $urandom};
-        in_ref <= $urandom;
         @(posedge clk);
       end
       if (events[e][303:300] == 4'd1) begin
