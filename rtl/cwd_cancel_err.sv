@@ -52,8 +52,8 @@ module cwd_cancel_err
   // sum over the units
   logic signed [39:0] total_i;
   logic signed [39:0] total_q;
-  logic signed [39:0] y_i;
-  logic signed [39:0] y_q;
+  logic signed [25:0] y_i;
+  logic signed [25:0] y_q;
 
   always_comb begin
     total_i = '0;
@@ -64,23 +64,24 @@ module cwd_cancel_err
     end
   end
 
+  // e = sat_16(rnd(x*2^15 - y, 15)) = sat_16(x + floor((2^14 - y) / 2^15)),
+  // so only the upper part of 2^14 - y is registered
   always_ff @(posedge clk) begin
-    y_i <= total_i;
-    y_q <= total_q;
+    y_i <= 26'((41'sd16384 - 41'(total_i)) >>> 15);
+    y_q <= 26'((41'sd16384 - 41'(total_q)) >>> 15);
   end
 
-  // e = sat_16(rnd(x*2^15 - y, 15)); the rounding half is added below bit 15
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
-  logic signed [40:0] diff_i;
-  logic signed [40:0] diff_q;
+  logic signed [25:0] diff_i;
+  logic signed [25:0] diff_q;
   logic [31:0]        error_next;
 
   assign x_i = x[error_group][31:16];
   assign x_q = x[error_group][15:0];
-  assign diff_i = (41'(x_i) <<< 15) + 41'sd16384 - 41'(y_i);
-  assign diff_q = (41'(x_q) <<< 15) + 41'sd16384 - 41'(y_q);
-  assign error_next = cancel_en ? {sat16(diff_i[40:15]), sat16(diff_q[40:15])} : x[error_group];
+  assign diff_i = 26'(x_i) + y_i;
+  assign diff_q = 26'(x_q) + y_q;
+  assign error_next = cancel_en ? {sat16(diff_i), sat16(diff_q)} : x[error_group];
 
   function automatic logic [15:0] sat16(input logic signed [25:0] value);
     if (value > 26'sd32767) begin
@@ -92,20 +93,33 @@ module cwd_cancel_err
     end
   endfunction
 
-  // errors of the four groups and the update operand
-  logic [31:0] errors [PART_GROUPS];
+  // Errors of groups 0 to 2 and the update operand. Group 3 comes last, so
+  // its error stays in the operand register until the partial beam is taken
+  // and the group 2 operand is loaded.
+  logic [31:0] errors [PART_GROUPS-1];
+  logic [31:0] operand;
 
   always_ff @(posedge clk) begin
-    if (error_load) begin
-      errors[error_group] <= error_next;
+    for (int g = 0; g < PART_GROUPS - 1; g++) begin
+      if (error_load && error_group == 2'(g)) begin
+        errors[g] <= error_next;
+      end
     end
+  end
+
+  always_comb begin
+    case (operand_group)
+      2'd0: operand = errors[0];
+      2'd1: operand = errors[1];
+      default: operand = errors[2];
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (error_load) begin
       error <= error_next;
     end else if (operand_load) begin
-      error <= errors[operand_group];
+      error <= operand;
     end
   end
 
@@ -116,10 +130,12 @@ module cwd_cancel_err
   always_comb begin
     beam_i = '0;
     beam_q = '0;
-    for (int g = 0; g < PART_GROUPS; g++) begin
+    for (int g = 0; g < PART_GROUPS - 1; g++) begin
       beam_i = beam_i + PB_W'(signed'(errors[g][31:16]));
       beam_q = beam_q + PB_W'(signed'(errors[g][15:0]));
     end
+    beam_i = beam_i + PB_W'(signed'(error[31:16]));
+    beam_q = beam_q + PB_W'(signed'(error[15:0]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
