@@ -293,8 +293,10 @@ Each canceller unit follows this order in each four-frame schedule:
    cycles.
 
 About 160 of 192 cycles are used, and 144 accesses on each port. The update
-reuses a filter multiplier, so a unit has two complex multipliers (eight real
-16 x 16). The reference slice shifts once a decimated sample, after the
+reuses a filter multiplier, so a unit has two complex multipliers. Each forms
+its product from three real products, ``k1 = c(a + b)``, ``k2 = a(d - c)``
+and ``k3 = b(c + d)``, with ``re = k1 - k3`` and ``im = k1 + k2``, which is
+exact in integers and saves a quarter of the multiplier area. The reference slice shifts once a decimated sample, after the
 update pass, and cascades from unit to unit.
 
 The weight SRAM holds the high halves (I16, Q16) of group ``g``, tap
