@@ -17,7 +17,7 @@
     "files": ["tb/cwd_chip_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 8,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
@@ -28,7 +28,8 @@
       "+test=capture",
       "+test=bist",
       "+test=convergence",
-      "+test=exponent"
+      "+test=exponent",
+      "+test=control"
     ]
   },
   "spec": "doc/specification.rst",

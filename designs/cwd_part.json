@@ -44,7 +44,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 8,
+    "seconds": 12,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
@@ -56,7 +56,8 @@
       "+test=capture",
       "+test=bist",
       "+test=convergence",
-      "+test=exponent"
+      "+test=exponent",
+      "+test=control"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,6 +37,7 @@ LINK_RESET = 2
 BIST_START = 3
 LINK_PERIOD = 4
 WEIGHT_WRITE = 5
+ALIGNED_WRITE = 6
 
 # candidate kinds, for the bench's messages
 CONTIGUOUS = 0
@@ -123,15 +124,16 @@ class Script:
                 for start in range(first, last + 1) if self.slots[start].kind in ACCEPTED]
 
 
-def run_model(script, sequence, units, write=None):
-    """write: (position in the sequence, address, value), a register write that lands before that frame."""
+def run_model(script, sequence, units, writes=()):
+    """writes: (position in the sequence, address, value), register writes that land before that frame."""
     chip = cm.Chip(units)
     for address, value in script.setup:
         chip.write_register(address, value)
     beams = []
     for position, index in enumerate(sequence):
-        if write and write[0] == position:
-            chip.write_register(write[1], write[2])
+        for at, address, value in writes:
+            if at == position:
+                chip.write_register(address, value)
         slot = script.slots[index]
         for beam in chip.feed_frame(script.rows[slot.row], slot.count):
             beams.append((beam.i, beam.q, beam.count, index))
@@ -434,7 +436,33 @@ def exponent(units, link_ps=19999):
         for position in range(0, written + 16 - start, 4):
             if position >= written + 3 - start:
                 candidates.append((CONTIGUOUS, start, sequence,
-                                   (position, cm.ADDR_GROUP_WEIGHT + group, weight << 16)))
+                                   [(position, cm.ADDR_GROUP_WEIGHT + group, weight << 16)]))
+    script.segment(candidates)
+    return script
+
+
+def aligned_position(slot, start):
+    """Where the bench's aligned write applies: it waits up to three frames, so that the request lands about
+    two frames before the first beat of a schedule, and the setting applies from that schedule."""
+    delay = (start - slot - 7) % 4
+    return slot + delay - start + 7
+
+
+def control(units):
+    """MU, FREEZE and CANCEL_EN changed in mid-traffic."""
+    script = Script('control', seed=0x3D)
+    scene = Scene(random.Random(11), reference=24000, leak_gain=0.7)
+    writes = {120: (cm.ADDR_MU, 4), 200: (cm.ADDR_CTRL, cm.CTRL_CANCEL_EN | cm.CTRL_FREEZE),
+              280: (cm.ADDR_CTRL, 0), 360: (cm.ADDR_CTRL, cm.CTRL_CANCEL_EN), 440: (cm.ADDR_MU, 9)}
+    for n in range(580):
+        address, value = writes.get(n, (0, 0))
+        script.frame(script.row(scene.words()), event=ALIGNED_WRITE if n in writes else NO_EVENT,
+                     p1=address, p2=value)
+    stop = len(script.slots)
+    candidates = []
+    for start in range(12):
+        placed = [(aligned_position(slot, start), address, value) for slot, (address, value) in writes.items()]
+        candidates.append((CONTIGUOUS, start, script.accepted(start, stop), placed))
     script.segment(candidates)
     return script
 
@@ -450,6 +478,7 @@ RUNS = {
     'bist': bist,
     'convergence': convergence,
     'exponent': exponent,
+    'control': control,
 }
 
 
@@ -476,10 +505,10 @@ def write_run(script, units):
         beams.append(f'{len(candidates):08x}')
         for candidate in candidates:
             kind, start, sequence = candidate[:3]
-            write = candidate[3] if len(candidate) > 3 else None
-            _, expected = run_model(script, sequence, units, write)
-            if write:
-                kind |= write[0] << 8
+            writes = candidate[3] if len(candidate) > 3 else ()
+            _, expected = run_model(script, sequence, units, writes)
+            if writes:
+                kind |= writes[0][0] << 8
             total += len(expected)
             beams.append(f'{start:08x} {len(expected):08x} {kind:08x}')
             for i, q, count, newest in expected:
