@@ -344,54 +344,66 @@ def restart_sequence(script, kind, begin, stop, start):
     return sequence
 
 
+def target_frame(i):
+    """Input frame i of the specification's cancellation target case."""
+    reference = tone(16384, 200, i)
+    group = tone(16384, 200, i - 7) + tone(33, 2000 / 12, i)
+    return [sample(group)] + [(0, 0)] * (cm.GROUPS - 1) + [sample(reference)]
+
+
 def convergence(units, link_ps=20001):
     """The specification's cancellation target case, with the link 50 ppm slow."""
     script = Script('convergence', seed=0x40, link_ps=link_ps)
-    script.setup = [(cm.ADDR_MU, 6)]
-    period = 200
-    words = []
-    for n in range(period):
-        frame = [(0, 0)] * cm.GROUPS
-        leak = tone(16384, period, n - 7)
-        doppler = tone(33, 100, n, 0.3)
-        frame[0] = sample(leak + doppler)
-        frame.append(sample(tone(16384, period, n)))
-        words.append(script.row(frame))
-    beams = 53
-    for index in range(beams * FRAMES_PER_BEAM + 16):
-        script.frame(words[index % period])
-    close(script, 0, len(script.slots), 12)
+    script.setup = [(cm.ADDR_MU, 10)]
+    period = 1000
 
-    # the model alone must reach the target over samples 2,000 to 2,499
+    # the figure of the case itself, over decimated samples 2,000 to 2,499
     chip = cm.Chip(units)
-    chip.write_register(cm.ADDR_MU, 6)
-    for index in range(2500 * 4):
-        chip.feed_frame(script.rows[words[index % period]], index & 0xFF)
-    decimated = period // 4
-    residual = projection(chip.errors[0][2000:2500], decimated, 2000)
-    leakage = projection(chip.inputs[0][2000:2500], decimated, 2000)
-    target_db = 20 * math.log10(max(abs(residual), 1e-9) / abs(leakage))
+    chip.write_register(cm.ADDR_MU, 10)
+    for i in range(2500 * 4):
+        chip.feed_frame(target_frame(i), i & 0xFF)
+    leakage = projection(chip.errors[0][2000:2500], 50, 2000)
+    target_db = 20 * math.log10(max(abs(leakage), 1e-9) / 16384)
     if target_db > -40:
         raise SystemExit(f'convergence: the model leaves {target_db:.1f} dB, short of the 40 dB target')
-    script.notes.append(f'model residual leakage over samples 2000 to 2499: {target_db:.1f} dB')
+    script.notes.append(f'residual leakage of the case in the model: {target_db:.1f} dB')
 
-    # leakage at the output with the canceller off, for the bench's own measure
-    chip = cm.Chip(units)
-    chip.write_register(cm.ADDR_CTRL, 0)
-    outputs = []
-    for index in range(beams * FRAMES_PER_BEAM):
-        outputs += chip.feed_frame(script.rows[words[index % period]], index & 0xFF)
-    per_beam = period / FRAMES_PER_BEAM
-    window_first, window_beams = 26, 25
-    reference = projection([(b.i, b.q) for b in outputs[window_first:window_first + window_beams]],
-                           per_beam, window_first)
-    script.params[PARAM_LEAK_AMPLITUDE] = int(round(abs(reference) * 256))
+    # the same frames on the link; the partitions start on an unknown one of them
+    rows = [script.row(target_frame(i)) for i in range(period)]
+
+    # output beams with the canceller on and off, to place the bench's window past convergence
+    per_beam = 200 / FRAMES_PER_BEAM
+    window_beams = 25
+    on = cm.Chip(units)
+    on.write_register(cm.ADDR_MU, 10)
+    off = cm.Chip(units)
+    off.write_register(cm.ADDR_CTRL, 0)
+    outputs_on = []
+    outputs_off = []
+    for i in range(240 * FRAMES_PER_BEAM):
+        outputs_on += on.feed_frame(target_frame(i), i & 0xFF)
+        outputs_off += off.feed_frame(target_frame(i), i & 0xFF)
+    reference = abs(projection([(b.i, b.q) for b in outputs_off[100:100 + window_beams]], per_beam, 100))
+    window_first = None
+    for first in range(0, 240 - window_beams):
+        level = abs(projection([(b.i, b.q) for b in outputs_on[first:first + window_beams]], per_beam, first))
+        if level < reference * 10 ** (-46 / 20):
+            window_first = first
+            break
+    if window_first is None:
+        raise SystemExit('convergence: the output never settles within 240 beams')
+    for index in range((window_first + window_beams + 2) * FRAMES_PER_BEAM + 16):
+        script.frame(rows[index % period])
+    close(script, 0, len(script.slots), 12)
+
+    script.params[PARAM_LEAK_AMPLITUDE] = int(round(reference * 256))
     script.params[PARAM_WINDOW_FIRST] = window_first
     script.params[PARAM_WINDOW_BEAMS] = window_beams
     for k in range(window_beams):
         z = cmath.exp(-2j * math.pi * (window_first + k) / per_beam)
         script.params[PARAM_PHASORS + 2 * k] = int(round(z.real * 32767)) & 0xFFFFFFFF
         script.params[PARAM_PHASORS + 2 * k + 1] = int(round(z.imag * 32767)) & 0xFFFFFFFF
+    script.notes.append(f'output window from beam {window_first}')
     return script
 
 
