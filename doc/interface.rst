@@ -234,11 +234,15 @@ ring read of CAPTURE while capturing   returns the word stored at that address a
                                        previous content. The capture's write is never delayed.
 register write while the datapath      takes effect at the start of the next four-frame
 uses it                                schedule, so no schedule sees two values.
-BIST start in mid-traffic              the BIST starts at the next schedule boundary. The
-                                       partitions hold their datapath as in reset, the core
-                                       takes no frames, and the framer sends idle frames. After
-                                       the march the clearing pass runs and frames resume with
-                                       a gap flag. Weights, histories and capture are lost.
+BIST start in mid-traffic              frames flow until the partitions reach their next
+                                       schedule boundary, where they close their inputs and
+                                       start the march. The top's march starts once they have
+                                       closed. Meanwhile the distributor discards frames, as
+                                       during rst_n: no LINK_DROPS count, no LINK_GAP or
+                                       FIFO_FULL. The framer sends idle frames. After the march
+                                       the clearing pass runs, and the first beam frame after
+                                       it carries the gap flag. Weights, histories and capture
+                                       are lost.
 BIST start while BIST runs             ignored.
 ring request during rst_n              not-ready response, nothing applied.
 ring request during BIST               applied as usual; capture reads return march data.

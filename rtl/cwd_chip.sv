@@ -415,7 +415,8 @@ module cwd_chip
     .clk        (clk_core),
     .rst_n      (rst_clk_n),
     .start      (bist_start),
-    .boundary   (dec8_idle && capture_idle),
+    // the top's march waits for the partitions to stop taking frames
+    .boundary   (dec8_idle && capture_idle && !(|grp_ready_q)),
     .busy       (bist_busy),
     .done       (bist_done),
     .fail       (bist_fail),

@@ -88,7 +88,9 @@ module cwd_regs
   assign is_weight = (req_addr[15:4] == 12'h001);
   assign is_capture = (req_addr[15:9] == 7'b0000_001);
   assign bist_fail_all = {part_bist_fail, bist_fail};
-  assign core_ready = (&part_ready) && dec8_ready && !bist_running;
+  // frames keep flowing after a BIST start until the partitions close their
+  // inputs at their own schedule boundary, else they would wait for it forever
+  assign core_ready = (&part_ready) && dec8_ready;
 
   // local registers
   always_comb begin
@@ -97,7 +99,7 @@ module cwd_regs
       ADDR_ID:           local_rdata = CHIP_ID;
       ADDR_CTRL:         local_rdata = {30'd0, ctrl};
       ADDR_MU:           local_rdata = {27'd0, mu};
-      ADDR_STATUS:       local_rdata = {29'd0, fifo_full_seen, link_gap_seen, core_ready};
+      ADDR_STATUS:       local_rdata = {29'd0, fifo_full_seen, link_gap_seen, core_ready && !bist_running};
       ADDR_LINK_DROPS:   local_rdata = {16'd0, link_drops};
       ADDR_PB_INTERVAL:  local_rdata = {16'd0, pb_interval};
       ADDR_BIST_CTRL:    local_rdata = {29'd0, |bist_fail_all, bist_ran && !bist_running, bist_running};
