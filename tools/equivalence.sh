@@ -26,6 +26,13 @@ cp "$netlist" "$work/in/net.v"
 rm -rf "$work/in/stages"
 cp -r "$stages" "$work/in/stages"
 
+# where the RTL leaves a value open (x, undriven, full_case), the netlist
+# may take any value there
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
 # scan_en off: the scan muxes then pass the functional data
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
@@ -36,10 +43,11 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 reset: {rst_n: 0}
+reset_cycles: 2
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: 1800
