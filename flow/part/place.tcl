@@ -20,7 +20,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 
