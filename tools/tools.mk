@@ -9,3 +9,6 @@ SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --threads $(THREADS) --config
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# the layout tool's own options, which the flow's layout scripts ask for by step
+LAYOUT_HOOKS = tools/layout_hooks.tcl

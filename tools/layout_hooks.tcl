@@ -1,0 +1,10 @@
+# laypnr's own options, by step of the flow; the values stay in the flow's scripts
+proc tool_options {step} {
+    switch $step {
+        clock_tree {
+            # the tree builder spends skew on setup unless a limit bounds it
+            return [list -max_skew $::clock_skew_limit]
+        }
+    }
+    return {}
+}
