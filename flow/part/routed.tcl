@@ -1,0 +1,65 @@
+# capacitance of each corner against the nominal extraction rules, the spread
+# of the kit's other rule sets
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# extracted wires for every corner of the session, kept as PREFIX_CORNER.spef
+proc read_routed_parasitics {prefix corners} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $prefix.spef
+    foreach corner $corners {
+        set scale [dict get $::capacitance_scale $corner]
+        exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $prefix.spef > ${prefix}_$corner.spef
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner ${prefix}_$corner.spef
+        } else {
+            read_spef ${prefix}_$corner.spef
+        }
+    }
+    file delete $prefix.spef
+}
+
+# the routed database is saved before extraction, which drops the router's patches
+proc save_routed_stage {stage} {
+    set results $::env(RESULTS)
+    write_db $results/$stage.odb
+    write_def $results/$stage.def
+    write_verilog $results/$stage.v
+}
+
+proc report_routed_stage {stage} {
+    set reports $::env(REPORTS)
+    read_routed_parasitics $reports/$stage {slow fast}
+    foreach corner {slow fast} {
+        file delete $reports/${stage}_$corner.spef
+    }
+    write_stage_reports $stage
+}
+
+proc write_stage_reports {stage} {
+    set reports $::env(REPORTS)
+
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/$stage.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+    report_cell_usage > $reports/$stage.cells.rpt
+
+    with_output_to_variable setup_text { report_worst_slack -max -digits 3 }
+    with_output_to_variable hold_text { report_worst_slack -min -digits 3 }
+    with_output_to_variable tns_text { report_tns -digits 3 }
+    with_output_to_variable area_text { report_design_area }
+    regexp {([-0-9.]+)} $setup_text -> setup
+    regexp {([-0-9.]+)} $hold_text -> hold
+    regexp {([-0-9.]+)} $tns_text -> tns
+    regexp {area ([0-9.]+) \S+ ([0-9.]+)%} $area_text -> area utilization
+
+    set summary [open $reports/$stage.summary w]
+    puts $summary "stage $stage"
+    puts $summary "setup_wns_ns [expr {min($setup, 0.0)}]"
+    puts $summary "setup_worst_ns $setup"
+    puts $summary "setup_tns_ns $tns"
+    puts $summary "hold_worst_ns $hold"
+    puts $summary "cell_area_um2 $area"
+    puts $summary "utilization_pct $utilization"
+    puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+    close $summary
+}
