@@ -21,8 +21,26 @@ for lib in "${libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
 
-gatesyn ref --top "$top" "${lib_words[@]}" --ignore-assertions --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
-cp "$netlist" "$work/in/net.v"
+# outputs that only the netlist drives (REMOVE_PORTS, such as the stitched
+# scan outputs) leave the reference, and become plain wires in the copy
+remove_words=()
+for port in ${REMOVE_PORTS:-}; do
+    remove_words+=(--remove-port "$port")
+done
+gatesyn ref --top "$top" "${lib_words[@]}" "${remove_words[@]}" --ignore-assertions \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+python3 - "$netlist" "$work/in/net.v" ${REMOVE_PORTS:-} <<'PY'
+import re
+import sys
+source, copy, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+kept = [name.strip() for name in header[1].split(",") if name.strip() not in ports]
+text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
+for port in ports:
+    text = re.sub(rf"^(\s*)output(\s[^;]*\b{re.escape(port)};)", r"\1wire\2", text, flags=re.M)
+open(copy, "w").write(text)
+PY
 rm -rf "$work/in/stages"
 cp -r "$stages" "$work/in/stages"
 
