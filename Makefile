@@ -38,7 +38,7 @@ PART_REPORTS := $(PART)/reports
 PART_ENV := LEVEL=cwd_part RESULTS=$(CURDIR)/$(PART)/layout REPORTS=$(CURDIR)/$(PART_REPORTS) \
             NETLIST=$(CURDIR)/$(PART)/synth/cwd_part.v FLOW_SDC=$(CURDIR)/constraints/cwd_part.func.sdc
 
-part: place views
+part: stitch views
 
 synth: $(PART)/synth/cwd_part.v
 synth-unit: $(PART)/unit/cwd_cancel_unit.v
@@ -82,10 +82,13 @@ $(PART)/layout/4_place.odb: $(PART)/stamps/place
 	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/place.tcl > $(PART_REPORTS)/4_place.log 2>&1
 	@tail -n 12 $(PART_REPORTS)/4_place.summary
 
+# the newest layout: the placement with its scan chains stitched
+PART_LAST := 5_stitch
+
 # views for the chip: the abstract from the newest layout, and one Liberty
 # view per corner, each in a session of its own. The views take no driving
 # cell, since the chip's own drivers replace it.
-VIEW_FROM ?= 4_place
+VIEW_FROM ?= $(PART_LAST)
 VIEW_CORNERS := slow typ fast
 
 views: $(PART)/views/cwd_part.lef
@@ -100,44 +103,47 @@ $(PART)/views/cwd_part.lef: $(PART)/stamps/views
 	    $(LAYOUT) $(PART_FLOW)/timing_view.tcl > $(PART_REPORTS)/timing_view_$$corner.log 2>&1 || exit 1; \
 	done
 
-# checks of the placed partition
-$(eval $(call stamp,$(PART)/stamps/placed,$(PART)/layout/4_place.odb $(PART_FLOW)/kit.tcl $(PART_FLOW)/image.tcl $(PART_FLOW)/congestion.tcl $(PART_FLOW)/mode_timing.tcl $(PART_SDC),))
+# checks of the newest layout
+$(eval $(call stamp,$(PART)/stamps/checks,$(PART)/layout/$(PART_LAST).odb $(PART_FLOW)/kit.tcl $(PART_FLOW)/image.tcl $(PART_FLOW)/congestion.tcl $(PART_FLOW)/mode_timing.tcl $(PART_SDC),))
+PART_CHECK_ENV := $(PART_ENV) CHECK_FROM=$(PART_LAST)
 
-# picture of the placed partition, drawn by OpenROAD from the DEF
-image: $(PART_REPORTS)/4_place.png
-$(PART_REPORTS)/4_place.png: $(PART)/stamps/placed
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(PART)/layout/4_place.def IMAGE=$(CURDIR)/$@ \
+# picture, drawn by OpenROAD from the DEF
+image: $(PART_REPORTS)/$(PART_LAST).png
+$(PART_REPORTS)/$(PART_LAST).png: $(PART)/stamps/checks
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(PART)/layout/$(PART_LAST).def IMAGE=$(CURDIR)/$@ \
 	  openroad -no_splash -exit $(PART_FLOW)/image.tcl > $(PART_REPORTS)/image.log 2>&1
 
-# trial global route of the placement, for its overflow
-congestion: $(PART_REPORTS)/4_place.overflow
-$(PART_REPORTS)/4_place.overflow: $(PART)/stamps/placed
-	$(PART_ENV) $(LAYOUT) $(PART_FLOW)/congestion.tcl > $(PART_REPORTS)/congestion.log 2>&1
+# trial global route, for its overflow
+congestion: $(PART_REPORTS)/$(PART_LAST).overflow
+$(PART_REPORTS)/$(PART_LAST).overflow: $(PART)/stamps/checks
+	$(PART_CHECK_ENV) $(LAYOUT) $(PART_FLOW)/congestion.tcl > $(PART_REPORTS)/congestion.log 2>&1
 	@grep -h "GRT-" $(PART_REPORTS)/congestion.log > $@ || true
 	@cat $@
 
-# placed timing of every mode, each in a session of its own
+# timing of every mode, each in a session of its own
 PART_MODES := func shift bist
-modes: $(PART_REPORTS)/4_place.modes
-$(PART_REPORTS)/4_place.modes: $(PART)/stamps/placed
+modes: $(PART_REPORTS)/$(PART_LAST).modes
+$(PART_REPORTS)/$(PART_LAST).modes: $(PART)/stamps/checks
 	@rm -f $@
 	@for mode in $(PART_MODES); do \
-	  $(PART_ENV) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/cwd_part.$$mode.sdc \
-	    $(LAYOUT) $(PART_FLOW)/mode_timing.tcl > $(PART_REPORTS)/4_place.$$mode.log 2>&1 || exit 1; \
-	  grep "^mode" $(PART_REPORTS)/4_place.$$mode.log >> $@; \
+	  $(PART_CHECK_ENV) MODE=$$mode MODE_SDC=$(CURDIR)/constraints/cwd_part.$$mode.sdc \
+	    $(LAYOUT) $(PART_FLOW)/mode_timing.tcl > $(PART_REPORTS)/$(PART_LAST).$$mode.log 2>&1 || exit 1; \
+	  grep "^mode" $(PART_REPORTS)/$(PART_LAST).$$mode.log >> $@; \
 	done
 	@cat $@
 
-# the placed netlist against the RTL, scan_en held at 0
-equiv-part: $(PART)/layout/4_place.odb
-	tools/equivalence.sh cwd_part $(PART)/layout/4_place.v $(PART)/synth/stages $(PART)/equiv $(PART_RTL)
+# the newest netlist against the RTL, scan_en held at 0; the stitched scan
+# outputs have no counterpart in the RTL
+equiv-part: $(PART)/layout/$(PART_LAST).odb
+	REMOVE_PORTS=scan_out tools/equivalence.sh cwd_part $(PART)/layout/$(PART_LAST).v $(PART)/synth/stages \
+	  $(PART)/equiv $(PART_RTL)
 
 # checks
 
-flow-part: place congestion modes
+flow-part: stitch congestion modes
 
-early-part: place
-	signoff run signoff/cwd_part.toml --early $(PART)/layout/4_place.def
+early-part: stitch
+	signoff run signoff/cwd_part.toml --early $(PART)/layout/$(PART_LAST).def
 
 function-part:
 	signoff run signoff/cwd_part.toml --only lock,design,bench
@@ -156,3 +162,6 @@ FORCE:
 # the chip's stages
 -include flow/chip/chip.mk
 -include flow/checks.mk
+
+# scan chains of both levels
+-include flow/scan.mk

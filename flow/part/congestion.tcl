@@ -1,5 +1,5 @@
 set flow [file dirname [info script]]
-read_db $::env(RESULTS)/4_place.odb
+read_db $::env(RESULTS)/$::env(CHECK_FROM).odb
 source $flow/kit.tcl
 
 # a trial global route of the placement; the database is not kept
@@ -7,4 +7,4 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $::env(REPORTS)/4_place.congestion.rpt -allow_congestion
+global_route -congestion_report_file $::env(REPORTS)/$::env(CHECK_FROM).congestion.rpt -allow_congestion
