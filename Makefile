@@ -165,3 +165,7 @@ FORCE:
 
 # scan chains of both levels
 -include flow/scan.mk
+
+# the partition's back end starts from the stitched layout
+BACKEND_FROM ?= $(PART_LAST)
+-include flow/part/backend.mk
