@@ -143,31 +143,32 @@ rows (3.78 um). The die adds 7.68 um at the sides and 7.56 um at the top
 and bottom, room for the edge pins and the ends of the grid. The chip's
 channels give the room for its own wires.
 
-The first synthesis of the partition (commit 288090a, two canceller units)
-gives these figures:
+The outline follows every new netlist. The first synthesis of the partition
+(commit 288090a) and the netlist after the RTL's area cuts (commit a980b17),
+both with two canceller units, give these figures:
 
-==========================================  ==============  ==============
-figure                                      plan            measured
-==========================================  ==============  ==============
-cells (with SRAMs and clock gates)          28,000          51,175
-registers                                   about 4,400     7,041
-standard-cell area as synthesized           0.50 mm2        0.761 mm2
-standard-cell area with scan flops                          0.863 mm2
-SRAM area                                   0.242 mm2       0.242 mm2
-core at 62%                                 1.20 mm2        1.785 mm2
-core (width x height)                       1,030 x 1,160   1,259.04 x
-                                                            1,417.50 um
-die (width x height)                                        1,274.40 x
-                                                            1,432.62 um
-one canceller unit alone: cells             about 9,300     15,100
-one canceller unit alone: registers         about 1,450     1,746
-==========================================  ==============  ==============
+====================================  ==============  ==============  ==============
+figure                                plan            288090a         a980b17
+====================================  ==============  ==============  ==============
+cells (with SRAMs and clock gates)    28,000          51,175          43,468
+registers                             about 4,400     7,041           5,796
+standard-cell area as synthesized     0.50 mm2        0.761 mm2       0.643 mm2
+standard-cell area with scan flops                    0.863 mm2       0.727 mm2
+SRAM area                             0.242 mm2       0.242 mm2       0.242 mm2
+core at 62%                           1.20 mm2        1.785 mm2       1.564 mm2
+core (width x height, um)             1,030 x 1,160   1,259.04 x      1,178.88 x
+                                                      1,417.50        1,326.78
+die (width x height, um)                              1,274.40 x      1,194.24 x
+                                                      1,432.62        1,341.90
+one canceller unit: cells             about 9,300     15,100          13,293
+one canceller unit: registers         about 1,450     1,746           1,434
+====================================  ==============  ==============  ==============
 
-The measured outline is 1.49 times the planned area. Four such partitions
-(7.30 mm2 of die) no longer fit the 7 mm2 core, so the sizing rule of the
-plan's budgets chooses between the unit count and the core limit. Each unit
-removed takes 15,100 cells, 0.215 mm2 of cells and one two-port SRAM out of
-every partition.
+At a980b17 the partition is still 1.30 times its planned core. The chip's
+core stays within 7 mm2 only while a partition stays under about 1.45 mm2,
+so the sizing rule of the plan's budgets chooses between the unit count and
+the core limit. Each unit removed takes about 13,300 cells, 0.186 mm2 of
+cells and one two-port SRAM out of every partition.
 
 Partition macros
 ^^^^^^^^^^^^^^^^
@@ -193,8 +194,8 @@ Each weight SRAM stands flush with the east core edge and with its own
 north or south edge, so its pin edge faces the canceller logic in the middle.
 The history SRAM stands flush with the west edge, above the band of input
 registers, with its pins toward the group weighting and the halfband
-engine. With the outline above the lower-left corners are (563.52, 7.56),
-(563.52, 1285.20) and (7.68, 601.02). A third unit, where the package asks
+engine. With the a980b17 outline the lower-left corners are (483.36, 7.56),
+(483.36, 1194.48) and (7.68, 563.22). A third unit, where the package asks
 for one, goes at the east edge at mid-height.
 
 Every macro has a placement blockage as its halo: 30 um in front of the pin
@@ -216,7 +217,7 @@ SRAM's halo. They follow the data flow from west to east:
 #. scan_en, scan_in, scan_out, bist_start, bist_done, bist_fail
 #. pb_valid, pb_data
 
-With the outline above the ports span x = 143.04 to 412.80 um. Each port
+With the a980b17 outline the ports span x = 102.72 to 372.48 um. Each port
 has a buffer of its own, so the chip sees one known cell at each pin.
 
 Partition grid
