@@ -1,4 +1,4 @@
-# timing, area and a one-line summary of a stage, and its database as .odb and DEF
+# reports, summary and database of a stage
 proc report_stage {stage {wires ideal}} {
     set reports $::env(REPORTS)
     set results $::env(RESULTS)
