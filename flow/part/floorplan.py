@@ -79,12 +79,16 @@ def rank(port):
     return (group, base, bit)
 
 
+# Pins stand two Metal4 tracks apart, or on every track where a narrow
+# outline (fewer canceller units) leaves too little of the edge.
 ports = sorted(facts["ports"], key=rank)
-pin_pitch = 2 * site_width
 span_start = core[0] + side_channel
 span_end = south_x - 2 * side_channel
-needed = pin_pitch * (len(ports) - 1)
-if needed > span_end - span_start:
+for pin_pitch in (2 * site_width, site_width):
+    needed = pin_pitch * (len(ports) - 1)
+    if needed <= span_end - span_start:
+        break
+else:
     sys.exit(f"floorplan.py: {len(ports)} ports need {needed:.1f} um, the spine edge has {span_end - span_start:.1f} um")
 first = snap(span_start + (span_end - span_start - needed) / 2, site_width)
 
@@ -111,6 +115,7 @@ summary = {
     "die_um": [round(die[2], 2), round(die[3], 2)],
     "macros": [{"name": m["name"], "x": px, "y": py, "orientation": o} for m, px, py, o in placed],
     "ports": len(ports),
+    "pin_pitch_um": pin_pitch,
     "port_span_um": [round(first, 2), round(first + needed, 2)],
 }
 (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
