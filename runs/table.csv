@@ -8,3 +8,5 @@ part-unit-a980b17,a980b17,cwd_cancel_unit,synthesis,,,,,,282172,,part-a980b17.rs
 part-synth-a980b17,a980b17,cwd_part,synthesis,,,,,,884570,,part-a980b17.rst
 part-place-a980b17,a980b17,cwd_part,placement,0.000,0.000,-0.467,0,,997558,64,part-a980b17.rst
 part-stitch-a980b17,a980b17,cwd_part,scan stitch,0.000,0.000,-0.466,0,,997855,64,part-a980b17.rst
+part-synth-a980b17-one-unit,a980b17 with CANCEL_UNITS 1,cwd_part,synthesis,,,,,,588850,,part-a980b17-one-unit.rst
+part-stitch-a980b17-one-unit,a980b17 with CANCEL_UNITS 1,cwd_part,scan stitch,0.000,0.000,-0.473,0,,672103,64,part-a980b17-one-unit.rst
