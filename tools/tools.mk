@@ -6,7 +6,7 @@ SYNTHESIZE = gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl
 SYNTHESIZE_CHIP = gatesyn --run-record $(@D)/synth.run.json tools/synth_chip.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATE = poppy sim
-EQUIVALENCE = eqcheck --threads $(THREADS) --config
+EQUIVALENCE = tools/equivalence.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
