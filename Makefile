@@ -135,7 +135,7 @@ $(PART_REPORTS)/$(PART_LAST).modes: $(PART)/stamps/checks
 # the newest netlist against the RTL, scan_en held at 0; the stitched scan
 # outputs have no counterpart in the RTL
 equiv-part: $(PART)/layout/$(PART_LAST).odb
-	REMOVE_PORTS=scan_out tools/equivalence.sh cwd_part $(PART)/layout/$(PART_LAST).v $(PART)/synth/stages \
+	REMOVE_PORTS=scan_out $(EQUIVALENCE) cwd_part $(PART)/layout/$(PART_LAST).v $(PART)/synth/stages \
 	  $(PART)/equiv $(PART_RTL)
 
 # checks
