@@ -24,10 +24,10 @@ proc clock_edge {flop} {
     return $edge
 }
 
-proc scan_flops {twins} {
+proc scan_flops {masters} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[lsearch -exact [dict values $twins] [[$inst getMaster] getName]] >= 0} {
+        if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
             lappend flops $inst
         }
     }
@@ -114,8 +114,8 @@ proc stitch_segments {order_path segments} {
 
 # trace each segment back from its end through its flops and any buffers
 # the repair added, and fail unless every scan flop lies on one segment
-proc report_chains {path segments twins} {
-    set flops [scan_flops $twins]
+proc report_chains {path segments masters} {
+    set flops [scan_flops $masters]
     set out [open $path w]
     set on_chains 0
     foreach segment $segments {
@@ -125,6 +125,7 @@ proc report_chains {path segments twins} {
         set falling 0
         set last_edge ""
         set wrong_steps 0
+        set inversions 0
         set source ""
         while {$net ne "NULL" && $source eq ""} {
             set driver [net_source $net]
@@ -134,7 +135,7 @@ proc report_chains {path segments twins} {
             }
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
-            if {[lsearch -exact [dict values $twins] $master] >= 0} {
+            if {[lsearch -exact $masters $master] >= 0} {
                 set edge [clock_edge $inst]
                 # read from the end, a falling flop ahead of a rising one is a
                 # rising-to-falling step in shift order
@@ -147,7 +148,10 @@ proc report_chains {path segments twins} {
                 set last_edge $edge
                 incr count
                 set net [[$inst findITerm SCD] getNet]
-            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+                if {$kind eq "inv"} {
+                    incr inversions
+                }
                 set net [[$inst findITerm A] getNet]
             } else {
                 set source [$inst getName]
@@ -158,6 +162,10 @@ proc report_chains {path segments twins} {
         if {$wrong_steps > 0} {
             close $out
             error "stitch: segment $index steps from a rising to a falling flop without a lock-up latch"
+        }
+        if {$inversions % 2} {
+            close $out
+            error "stitch: segment $index passes an odd number of inverters"
         }
     }
     puts $out "[llength $segments] segments, $on_chains of [llength $flops] scan flops on them, no lock-up latch"

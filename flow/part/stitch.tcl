@@ -26,7 +26,7 @@ foreach index {0 1} {
 }
 
 # order by location outside the tool, then connect
-set flops [scan_flops $scan_twins]
+set flops [scan_flops [dict values $scan_twins]]
 set scratch $::env(SCAN_SCRATCH)
 file mkdir $scratch
 write_scan_flops $scratch/part_flops.txt $flops $segments
@@ -38,12 +38,15 @@ foreach index {0 1} {
     insert_buffer -net "scan_in\[$index\]" -buffer_cell sg13g2_buf_1 -buffer_name scan_in${index}_input
 }
 
-# buffers on the longer hops, then legal places
+# buffers on the longer hops, then legal places. The repair also reaches
+# functional nets, so setup is repaired again as after placement.
 estimate_parasitics -placement
 repair_design
 detailed_placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
 check_placement -verbose
 
-report_chains $::env(REPORTS)/5_stitch.chains $segments $scan_twins
+report_chains $::env(REPORTS)/5_stitch.chains $segments [dict values $scan_twins]
 source $flow/report.tcl
 report_stage 5_stitch placed

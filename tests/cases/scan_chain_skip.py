@@ -29,11 +29,11 @@ def main():
         master, name = match[1], match[2]
         pins = {pin: net.strip() for pin, net in PIN.findall(match[3])}
         cells[name] = (master, pins, match.span(3))
-        for pin in ("Q", "X"):
+        for pin in ("Q", "X", "Y"):
             if pin in pins:
                 driver[pins[pin]] = name
 
-    # walk up the chain from the output port through buffers and flops
+    # walk up the chain from the output port through buffers, inverters and flops
     net = f"scan_out[{args.chain}]"
     flops = []
     while net in driver and len(flops) <= args.depth + 1:
