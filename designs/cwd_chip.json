@@ -17,7 +17,7 @@
     "files": ["tb/cwd_chip_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",

@@ -44,7 +44,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 14,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",

@@ -194,16 +194,18 @@ def close(script, first, stop, window, extra=()):
 def workload(units):
     script = Script('workload', seed=0x31)
     scene = Scene(random.Random(1), reference=30000, leak_gain=0.9, doppler=1500, noise=600)
-    for row in scene_rows(script, scene, 860):
-        script.frame(row)
+    rows = scene_rows(script, scene, 256)
+    for index in range(860):
+        script.frame(rows[index % len(rows)])
     close(script, 0, len(script.slots), 12)
     script.notes.append('full-scale groups, leakage on every group, every canceller unit adapting')
     return script
 
 
-def reset_core(units, releases=17):
+def reset_core(units, releases=17, checked=6):
     script = Script('reset_core', seed=0x52)
-    scene = Scene(random.Random(2), quiet=(15,))
+    # wideband groups, so that a partition a frame out of step shows in the fifth beam after a restart
+    scene = Scene(random.Random(2), reference=30000, leak_gain=0.3, doppler=2000, noise=20000, quiet=(15,))
     rows = scene_rows(script, scene, 256)
     cycle = 0
 
@@ -213,7 +215,7 @@ def reset_core(units, releases=17):
         return rows[cycle % len(rows)]
 
     first = len(script.slots)
-    for _ in range(76):
+    for _ in range(300):
         script.frame(next_row())
     for release in range(releases):
         # 1 us low, released 24 ns later each time, so the clearing pass sweeps the frame
@@ -221,7 +223,7 @@ def reset_core(units, releases=17):
         event = script.frame(next_row(), event=CORE_RESET, p1=6, p2=hold)
         close(script, first, event, 12)
         released = event + (6 * 10 + hold) // 400
-        for _ in range(84 if release < releases - 1 else 110):
+        for _ in range((checked if release < releases - 1 else 2 * checked) * FRAMES_PER_BEAM + 44):
             script.frame(next_row())
         first = released
     close(script, first, len(script.slots), 12)
@@ -231,7 +233,7 @@ def reset_core(units, releases=17):
 def reset_link(units):
     script = Script('reset_link', seed=0x13)
     scene = Scene(random.Random(3))
-    rows = scene_rows(script, scene, 300)
+    rows = scene_rows(script, scene, 420)
     for index in range(70):
         script.frame(rows[index])
     dropped = []
@@ -243,7 +245,7 @@ def reset_link(units):
     # released one link_clk cycle before the next beat 0, which may still be inside the reset
     dropped.append(script.frame(rows[len(script.slots)], event=LINK_RESET, p1=36))
     optional = len(script.slots)
-    for _ in range(300 - len(script.slots)):
+    for _ in range(420 - len(script.slots)):
         script.frame(rows[len(script.slots)])
     stop = len(script.slots)
     taken = script.contiguous(0, 11, stop, dropped)
@@ -265,8 +267,8 @@ def reset_ring(units):
 def link_errors(units):
     script = Script('link_errors', seed=0xC4)
     scene = Scene(random.Random(5))
-    rows = scene_rows(script, scene, 560)
-    row = iter(rows)
+    rows = scene_rows(script, scene, 256)
+    row = (rows[index % len(rows)] for index in range(1000))
     for _ in range(70):
         script.frame(next(row))
     script.frame(next(row), kind=BAD_CHECK, p1=3)
@@ -310,12 +312,13 @@ def capture(units):
     return script
 
 
-def bist(units, window=(100, 240)):
+def bist(units, window=(100, 240), checked=8):
     script = Script('bist', seed=0x6B)
-    scene = Scene(random.Random(8))
+    rows = scene_rows(script, Scene(random.Random(8)), 256)
+    row = (rows[index % len(rows)] for index in range(2000))
     held = scene_rows(script, Scene(random.Random(9)), 1)[0]
     for _ in range(100):
-        script.frame(script.row(scene.words()))
+        script.frame(next(row))
     first = [(CONTIGUOUS, start) for start in range(12)]
     for cycle in range(2):
         # whichever frames the FIFO holds when the march starts carry the same words
@@ -327,9 +330,9 @@ def bist(units, window=(100, 240)):
         script.segment([(kind, begin, restart_sequence(script, kind, begin, start + 13, start))
                          for kind, begin in first])
         if cycle:
-            script.frame(script.row(scene.words()), event=LINK_RESET, p1=8)
-        while len(script.slots) < start + window[1] + 3 * FRAMES_PER_BEAM + 8:
-            script.frame(script.row(scene.words()))
+            script.frame(next(row), event=LINK_RESET, p1=8)
+        while len(script.slots) < start + window[1] + checked * FRAMES_PER_BEAM + 8:
+            script.frame(next(row))
         first = [(kind, restart) for restart in range(start + window[0], start + window[1])
                  for kind in (CONTIGUOUS, STALE_PAIR)]
     stop = len(script.slots)
@@ -464,10 +467,10 @@ def control(units):
     scene = Scene(random.Random(11), reference=24000, leak_gain=0.7)
     writes = {120: (cm.ADDR_MU, 4), 200: (cm.ADDR_CTRL, cm.CTRL_CANCEL_EN | cm.CTRL_FREEZE),
               280: (cm.ADDR_CTRL, 0), 360: (cm.ADDR_CTRL, cm.CTRL_CANCEL_EN), 440: (cm.ADDR_MU, 9)}
+    rows = scene_rows(script, scene, 256)
     for n in range(580):
         address, value = writes.get(n, (0, 0))
-        script.frame(script.row(scene.words()), event=ALIGNED_WRITE if n in writes else NO_EVENT,
-                     p1=address, p2=value)
+        script.frame(rows[n % len(rows)], event=ALIGNED_WRITE if n in writes else NO_EVENT, p1=address, p2=value)
     stop = len(script.slots)
     candidates = []
     for start in range(12):
