@@ -304,13 +304,35 @@ def area(box):
 
 # report
 
+def pending_rows():
+    # the project's own misses stand in signoff/pending under keys without a colon
+    rows = {}
+    path = ROOT / "signoff" / "pending"
+    if path.exists():
+        for line in path.read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and ":" not in fields[0] and not fields[0].startswith("#"):
+                rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
+def pending_key(level, name):
+    return "floorplan_" + level + "_" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+
+
 class Report:
     def __init__(self, level):
         self.level = level
-        self.counts = {"PASS": 0, "FAIL": 0, "INFO": 0, "NOT CHECKED": 0}
+        self.counts = {"PASS": 0, "FAIL": 0, "LISTED": 0, "INFO": 0, "NOT CHECKED": 0}
         self.failed = []
+        self.pending = pending_rows()
+        self.listed = set()
 
     def item(self, verdict, name, figure, target=""):
+        key = pending_key(self.level, name)
+        if verdict == "FAIL" and key in self.pending:
+            verdict = "LISTED"
+            self.listed.add(key)
         self.counts[verdict] += 1
         if verdict == "FAIL":
             self.failed.append(name)
@@ -332,9 +354,16 @@ class Report:
     def summary(self):
         counts = self.counts
         print(f"{LEVELS[self.level]}: {counts['PASS']} passed, {counts['FAIL']} failed, "
+              f"{counts['LISTED']} failed and listed in signoff/pending, "
               f"{counts['NOT CHECKED']} not checked, {counts['INFO']} recorded")
         for name in self.failed:
-            print(f"failed: {name}")
+            print(f"failed: {name} (pending key {pending_key(self.level, name)})")
+        # a row under which nothing fails must go
+        prefix = f"floorplan_{self.level}_"
+        for key in sorted(self.pending):
+            if key.startswith(prefix) and key not in self.listed:
+                print(f"failed: signoff/pending row {key} lists nothing that fails")
+                counts["FAIL"] += 1
         print("FAIL" if counts["FAIL"] else "PASS")
         return 1 if counts["FAIL"] else 0
 
