@@ -18,11 +18,15 @@ $(PART)/layout/5_stitch.odb: $(PART)/stamps/stitch
 	$(PART_ENV) SCAN_SCRATCH=$(CURDIR)/$(SCAN)/part $(LAYOUT) $(PART_FLOW)/stitch.tcl > $(PART_REPORTS)/5_stitch.log 2>&1
 	@cat $(PART_REPORTS)/5_stitch.chains
 
+$(PART)/layout/5_stitch.v $(PART_REPORTS)/5_stitch.chains: $(PART)/layout/5_stitch.odb ;
+
 $(eval $(call stamp,$(CHIP)/stamps/stitch,$(CHIP)/layout/4_place.odb $(CHIP_COMMON) $(CHIP_FLOW)/stitch.tcl $(SCAN_COMMON),))
 $(CHIP)/layout/5_stitch.odb: $(CHIP)/stamps/stitch
 	@mkdir -p $(SCAN)/chip
 	$(CHIP_ENV) SCAN_SCRATCH=$(CURDIR)/$(SCAN)/chip $(LAYOUT) $(CHIP_FLOW)/stitch.tcl > $(CHIP_REPORTS)/5_stitch.log 2>&1
 	@cat $(CHIP_REPORTS)/5_stitch.chains
+
+$(CHIP)/layout/5_stitch.v $(CHIP_REPORTS)/5_stitch.chains: $(CHIP)/layout/5_stitch.odb ;
 
 # shift simulation. The netlists are the stitched ones unless the make
 # variables name later ones, and the chain lengths come from the stitch
@@ -63,6 +67,11 @@ scan-shift: scan-shift-part scan-shift-chip
 scan-shift-part: $(SCAN_PART_NETLIST) $(PART_REPORTS)/5_stitch.chains
 	$(call scan_shift_run,$(SCAN_PART_NETLIST),$(SCAN)/shift_part,$(call scan_part_lengths),)
 	@test "$$(cat $(SCAN)/shift_part/status)" = 0 && test "$$(tail -n 1 $(SCAN)/shift_part/shift.log)" = PASS
+
+# the chip with its four partitions, through the shared pins
+scan-shift-chip: $(SCAN_CHIP_NETLIST) $(SCAN_PART_NETLIST) $(PART_REPORTS)/5_stitch.chains $(CHIP_REPORTS)/5_stitch.chains
+	$(call scan_shift_run,$(SCAN_CHIP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN)/shift_chip,$(call scan_chip_lengths),-DSCAN_CHIP)
+	@test "$$(cat $(SCAN)/shift_chip/status)" = 0 && test "$$(tail -n 1 $(SCAN)/shift_chip/shift.log)" = PASS
 
 # a copy of the partition netlist with one flop cut out of chain 1 must fail
 # on that chain alone
