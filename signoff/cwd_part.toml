@@ -25,6 +25,14 @@ output_ns = [0.0, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 25
 
+# the flops become scan twins after the floorplan and are stitched after
+# placement. The RTL leaves scan_in unread and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
