@@ -172,3 +172,99 @@ Not covered
   that enters later with data, such as a read of an SRAM word that the
   clearing pass missed, is left to the chip testbench.
 - The netlist run has not been made yet.
+
+Scan
+----
+
+Every flop becomes its mux-D scan twin after the floorplan. After the first
+placement the stitch stage of each level orders the flops by location and
+joins each flop's scan input (SCD) to the output of the flop before it.
+scan_en already reaches every scan enable (SCE) and the test enable of every
+clock gate. In test mode every domain shifts on clk.
+
+==========  ===============================================================  ===========================
+level       chain                                                            flops
+==========  ===============================================================  ===========================
+cwd_part    segment i: scan_in[i] to scan_out[i], i = 0, 1                   2,898 each
+cwd_chip    top segment i: the link_data[i] pad to u_part(i/2).scan_in[i%2]  402 or 403 (3,219 in all)
+cwd_chip    chain i: link_data[i] to out_data[i] through the top segment     3,300 or 3,301
+            and partition segment i%2
+==========  ===============================================================  ===========================
+
+The flops of a level are divided among its segments by recursive
+bisection. At each step the segments are split into two halves along the
+axis on which their ends lie furthest apart, and the flops along the same
+axis in proportion to the number of segments on each side. Within a segment
+the flops are taken in nearest-neighbour order from the segment's start.
+The first stage of a synchronizer is always followed by its second stage,
+so no chain ends on a first stage and its output feeds only the second
+stage. The chip has 16 such pairs.
+
+The 15 flops of the link's falling-edge capture (fall_data and fall_frame
+in u_link) lead their segments, straight after the pad. Each clock pulse
+then moves a rising-edge flop before the falling-edge flop that feeds it,
+so every change of edge runs from falling to rising and needs no lock-up
+latch. The partition's segments end on rising-edge flops, so no chain
+steps from a rising-edge flop to a falling-edge one and no latch is
+placed. The stage stops with an error if such a step appears.
+
+After the connections are made, the stage buffers the longer hops, repairs
+setup again, legalizes the placement and traces each segment back from its
+end through buffers, inverter pairs and flops. It fails unless every scan
+flop lies on a segment and each segment passes an even number of
+inverters. The trace is written to ``5_stitch.chains`` in the level's
+reports folder, beside ``5_stitch.odb``, ``5_stitch.def`` and
+``5_stitch.v``.
+
+Shift simulation
+^^^^^^^^^^^^^^^^
+
+``tb/scan_shift_tb.sv`` drives a netlist in shift mode: test_mode and
+scan_en at 1, every reset pin released, the other inputs at 0 and clk at
+40 ns. scan_in changes 8 ns after each falling edge of clk and scan_out is
+sampled 16 ns after each rising edge, so a bit leaves a chain after as many
+rising edges as the chain has flops, including the chains that begin on
+falling-edge flops. Each chain gets its own pseudo-random sequence. Once
+the chain's length has passed, the next 256 bits at its scan_out must equal
+the bits sent, and an unknown value counts as a miss. At the chip the bits
+enter on link_data[7:0] and leave on out_data[7:0].
+
+The netlist runs from X with the kit's cell, SRAM and pad models. Every
+flop takes a 1 ns clock-to-output delay from ``tb/scan_shift.sdf`` and all
+other cells have none, so data never races a clock that passes through a
+clock gate or a test multiplexer. The chain lengths come from the stitch
+reports, and a chip chain is its top segment plus partition segment i%2.
+
+=========  =================================  ======  ============
+level      netlist                            result  run time
+=========  =================================  ======  ============
+cwd_part   stitched                           PASS    38 s
+cwd_chip   stitched, with the partition's     PASS    232 s
+=========  =================================  ======  ============
+
+Running it
+^^^^^^^^^^
+
+``make stitch`` and ``make chip-stitch`` build the stitch stages.
+``make scan-shift-part`` and ``scan-shift-chip`` simulate one level and
+``make scan-shift`` both. Output goes to ``build/scan/``. The make
+variables ``SCAN_PART_NETLIST`` and ``SCAN_CHIP_NETLIST`` name other
+netlists, such as the routed ones, and ``SCAN_SDF`` another delay file.
+
+``make scan-shift-selftest`` runs ``tests/cases/scan_chain_skip.py``, which
+copies the partition's stitched netlist and makes the flop 1,000 places
+before scan_out[1] take its scan data from the flop two places up, so one
+flop drops out of chain 1. The simulation must end in FAIL with misses on
+chain 1 and none on chain 0.
+
+Not covered
+^^^^^^^^^^^
+
+- Only shifting is simulated. Capture cycles and the patterns that would
+  use them are not.
+- The delays are not the layout's. Hold on the shift paths is left to the
+  clock tree stage and its repair, and the routed netlists have not been
+  simulated with their own delays yet.
+- The floorplan check does not trace the chip's chains yet. Its trace stops
+  at the pads and takes input A1 of the output lane multiplexer, where
+  synthesis put scan_out on A0 behind an inverted select.
