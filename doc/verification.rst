@@ -204,9 +204,9 @@ The 15 flops of the link's falling-edge capture (fall_data and fall_frame
 in u_link) lead their segments, straight after the pad. Each clock pulse
 then moves a rising-edge flop before the falling-edge flop that feeds it,
 so every change of edge runs from falling to rising and needs no lock-up
-latch. The partition's segments end on rising-edge flops, so no chain
-steps from a rising-edge flop to a falling-edge one and no latch is
-placed. The stage stops with an error if such a step appears.
+latch. The partition has only rising-edge flops, so no chain steps from a
+rising-edge flop to a falling-edge one and no latch is placed. The stage
+stops with an error if such a step appears.
 
 After the connections are made, the stage buffers the longer hops, repairs
 setup again, legalizes the placement and traces each segment back from its
