@@ -5,7 +5,7 @@
 SCAN := $(BUILD)/scan
 SCAN_COMMON := flow/scan_chains.tcl flow/scan_order.py
 
-.PHONY: stitch chip-stitch scan-shift scan-shift-part scan-shift-chip scan-shift-selftest
+.PHONY: stitch chip-stitch scan-stitch-selftest scan-shift scan-shift-part scan-shift-chip scan-shift-selftest
 
 stitch: $(PART)/layout/5_stitch.odb
 chip-stitch: $(CHIP)/layout/5_stitch.odb
@@ -27,6 +27,15 @@ $(CHIP)/layout/5_stitch.odb: $(CHIP)/stamps/stitch
 	@cat $(CHIP_REPORTS)/5_stitch.chains
 
 $(CHIP)/layout/5_stitch.v $(CHIP_REPORTS)/5_stitch.chains: $(CHIP)/layout/5_stitch.odb ;
+
+# the stage's chain report must fail on the stitched chip with a rising-edge
+# flop moved ahead of falling-edge ones, with a flop left out and with an
+# inverter in a chain
+scan-stitch-selftest: $(CHIP)/layout/5_stitch.odb
+	@mkdir -p $(SCAN)/stitch_bad
+	RESULTS=$(CURDIR)/$(CHIP)/layout REPORTS=$(CURDIR)/$(SCAN)/stitch_bad \
+	  $(LAYOUT) tests/cases/scan_stitch_bad.tcl > $(SCAN)/stitch_bad/run.log 2>&1 || { tail -n 3 $(SCAN)/stitch_bad/run.log; exit 1; }
+	@grep "^scan_stitch_bad" $(SCAN)/stitch_bad/run.log
 
 # shift simulation. The netlists are the stitched ones unless the make
 # variables name later ones, and the chain lengths come from the stitch
