@@ -394,3 +394,202 @@ bypasses the reset synchronizers and puts scan_out on out_data. A chain that
 changes clock edge gets a lock-up latch, and no chain ends on a
 synchronizer's first stage. Clock gates are cwd_clock_gate (sg13g2_slgcp_1)
 with scan_en on the test enable.
+
+Budgets
+-------
+
+The plan's budgets were estimated before the first synthesis. The measured
+figures come from the partition's first synthesis and placement (commit
+288090a), the partition after the RTL's area cuts (commit a980b17) and the
+top's first synthesis and placement (commit 667e75e), each with its run
+record. Cell counts include SRAMs and clock gates, and placed counts include
+the buffers that placement adds. The partition has two canceller units in
+every column.
+
+====================================  ============  ============  ============
+partition                             plan          288090a       a980b17
+====================================  ============  ============  ============
+cells, synthesis                      28,000        51,175        43,468
+cells, placed                                                     47,565
+registers                             about 4,400   7,041         5,796
+standard-cell area, synthesis         0.50 mm2      0.761 mm2     0.643 mm2
+standard-cell area with scan flops                  0.863 mm2     0.727 mm2
+SRAM area                             0.242 mm2     0.242 mm2     0.242 mm2
+utilization, placed                   62%           64%           64%
+one canceller unit, cells             about 9,300   15,100        13,293
+one canceller unit, registers         about 1,450   1,746         1,434
+====================================  ============  ============  ============
+
+============================  ============  ===============  ================================
+chip                          plan          measured         run
+============================  ============  ===============  ================================
+top cells, synthesis          15,000        17,273           667e75e
+top cells, placed                           20,463           667e75e
+chip cells, placed            127,000       about 211,000    four partitions at a980b17,
+                                                             top at 667e75e
+SRAMs                         15            15
+core                          6.0 mm2       about 7.8 mm2    derived from the a980b17
+                                                             outline, below
+============================  ============  ===============  ================================
+
+Canceller units
+^^^^^^^^^^^^^^^
+
+The plan sets CANCEL_UNITS within 1 to 3 to come nearest 127,000 placed
+cells, provided the core stays within 7 mm2. The partition was run once
+with one unit on a copy of a980b17 (run record "Partition with one
+canceller unit"):
+
+================================  ==================  ==================
+figure                            one unit            two units
+================================  ==================  ==================
+partition cells, synthesis        28,860              43,468
+partition die (um)                982.08 x 1,103.76   1,194.24 x 1,341.90
+chip cells                        about 130,000       about 211,000
+chip core (um)                    2,265 x 2,438       2,689 x 2,914
+chip core area                    about 5.5 mm2       about 7.8 mm2
+SRAMs on the chip                 11                  15
+================================  ==================  ==================
+
+The one-unit chip count is four synthesized partitions and the top's
+planned 15,000 cells, because no placed count of the one-unit partition was
+recorded. The two-unit count is placed. The exit criteria
+require memory BIST on all 15 SRAMs, and only two units give 15, so
+CANCEL_UNITS stays at 2.
+
+This is an open deviation. With two units the chip has about 211,000
+placed cells, 1.66 times the plan's 127,000, and its core of about 7.8 mm2
+is over the 7 mm2 that the plan estimated and that the floorplan check
+holds the chip to. The core comes within 7 mm2 only when the partition's
+die is under about 1,121 x 1,261 um (1.41 mm2), which at 62% allows about
+0.61 mm2 of standard cells with scan flops, 16% less than at a980b17.
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+The outline is derived from the netlist that enters placement, at 62%
+utilization and with the height 1.125 times the width, the ratio that the
+chip's two columns and two rows set.
+
+===============================================  ==============  ==================
+step                                             plan            a980b17
+===============================================  ==============  ==================
+standard-cell area (with scan flops at a980b17)  0.50 mm2        0.727 mm2
+SRAM area, 0.0495 + 2 x 0.0963 mm2               0.242 mm2       0.242 mm2
+core area, (cells + SRAM) / 0.62                 1.20 mm2        1.564 mm2
+core width, sqrt(area / 1.125), whole sites      about 1,030 um  1,178.88 um
+core height, 1.125 x width, whole rows           about 1,160 um  1,326.78 um
+die, core + 2 x 7.68 um and + 2 x 7.56 um                        1,194.24 x
+                                                                 1,341.90 um
+===============================================  ==============  ==================
+
+Sites are 0.48 um wide and rows 3.78 um tall, and the die's edge keeps room
+for the pins and the ends of the grid.
+
+Chip core
+^^^^^^^^^
+
+The core holds two partition dies across with the 40 um column channel
+(40.32 um on the site grid) and the 260 um east column (260.16 um), and two
+partition dies up with the 230 um spine, which is rounded up so that the
+north row starts on a row.
+
+=================================================  ===============  ===============
+size                                               plan             a980b17
+=================================================  ===============  ===============
+width, 2 x partition + 40.32 + 260.16 um           about 2,360 um   2,688.96 um
+height, 2 x partition + 230 um                     about 2,550 um   about 2,914 um
+core area                                          6.0 mm2          about 7.8 mm2
+die, core + 2 x 355 um                             3,071 x 3,261    about 3,400 x
+                                                   um               3,625 um
+=================================================  ===============  ===============
+
+The a980b17 chip has not yet been placed in a recorded run, so these sizes
+are derived and not measured.
+
+SRAM read margin
+^^^^^^^^^^^^^^^^
+
+Read data goes straight into a register beside the macro. The access times
+are the kit's slow Liberty figures at the smallest load and transition. Of
+the 8 ns period, 7.76 ns remain after the 0.24 ns setup uncertainty, and
+the 5% late derate lengthens the access.
+
+=================  ==========  ===============  ==========  =================
+macro              access      access, derate   margin      margin, derate
+=================  ==========  ===============  ==========  =================
+1P 256x32          5.13 ns     5.39 ns          2.63 ns     2.37 ns
+2P 256x32          5.25 ns     5.51 ns          2.51 ns     2.25 ns
+1P 512x32          6.38 ns     6.70 ns          1.38 ns     1.06 ns
+=================  ==========  ===============  ==========  =================
+
+The margin must cover the wire to the register and its setup time. The
+capture memory's read into u_capture is the top's worst setup path in the
+placed top of commit 667e75e, at +0.295 ns with ideal clocks.
+
+Canceller schedule
+^^^^^^^^^^^^^^^^^^
+
+=========================================  ================  ==================
+step                                       plan              RTL
+=========================================  ================  ==================
+filter pass                                48 cycles         48 cycles
+last filter product to first update        at most 7         5 cycles
+operand
+update pass                                96 words in 96    96 words in 48
+                                           cycles            issue slots
+one decimated sample, sequencer running    about 160         157 cycles
+decimated sample to done                                     159 cycles
+=========================================  ================  ==================
+
+The RTL figures were measured with the partition's unit bench on the RTL of
+commit 4c2c598, with two units. A sample takes 159 cycles to its done,
+which leaves 33 of the 192 cycles of a four-frame schedule.
+
+Halfband memory load
+^^^^^^^^^^^^^^^^^^^^
+
+The plan counted 30 writes and 135 reads of u_hist for five streams, 165 of
+the 192 cycles of a four-frame schedule. The halfband unit bench measures
+150 accesses in a schedule and at most 41 between two frames, against 48,
+on the RTL of commit 4c2c598. The single port is thus free for 42 cycles of
+every schedule.
+
+Link FIFO
+^^^^^^^^^
+
+A link frame is 20 link_clk cycles. The distributor takes a frame no
+sooner than 48 clk cycles after the previous one.
+
+========================================  =================  ==============
+case                                      frame period       clk cycles
+========================================  =================  ==============
+nominal link, 50 MHz                      400 ns             50
+link 4% fast, 52 MHz                      384.6 ns           48.08
+fastest link the distributor sustains     384 ns             48
+========================================  =================  ==============
+
+The distributor keeps up with a link up to 50 / 48 of its nominal rate,
+4.17% fast. At 4% fast it still takes frames 0.08 cycles a frame sooner
+than they arrive, so the FIFO does not fill on average. Synchronizer
+quantization can make one interval 47 cycles, and the FIFO's second slot
+holds the frame that arrives early. The margin beyond the required
+4% is 0.17% of the link rate. A bench run with the link 4% fast is not
+recorded yet.
+
+IR-drop split
+^^^^^^^^^^^^^
+
+The limit is 2% per rail (24 mV of 1.2 V) at 1.25 times peak power, and
+the drops of the two levels add. Static drop scales with current, so the
+limits at the peak workload, which sign-off runs, are the shares divided by
+1.25.
+
+==========  ===============  ===============  ======================================
+level       at 1.25 x peak   at peak          measured
+==========  ===============  ===============  ======================================
+top         1.25% (15 mV)    1.0% (12 mV)     estimate at 667e75e with 45 mW assumed
+                                              a partition: 0.72% VDD, 0.80% VSS
+partition   0.75% (9 mV)     0.6% (7.2 mV)    not measured yet
+chip        2% (24 mV)       1.6% (19.2 mV)
+==========  ===============  ===============  ======================================
