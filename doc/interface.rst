@@ -4,8 +4,7 @@ Tangram-CWD interface
 This is the behaviour seen at the pins of ``cwd_chip`` and at the ports of
 ``cwd_part``: signals, frame formats, the register ring, the register map,
 resets, and what happens where requests meet on one address or resource.
-The processing behind the ports is given in the specification
-(doc/specification.rst).
+The processing behind the ports is given in the specification.
 
 Chip pins
 ---------
