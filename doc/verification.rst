@@ -229,27 +229,38 @@ the chain's length has passed, the next 256 bits at its scan_out must equal
 the bits sent, and an unknown value counts as a miss. At the chip the bits
 enter on link_data[7:0] and leave on out_data[7:0].
 
-The netlist runs from X with the kit's cell, SRAM and pad models. Every
-flop takes a 1 ns clock-to-output delay from ``tb/scan_shift.sdf`` and all
-other cells have none, so data never races a clock that passes through a
-clock gate or a test multiplexer. The chain lengths come from the stitch
-reports, and a chip chain is its top segment plus partition segment i%2.
+The netlist runs from X with the kit's cell, SRAM and pad models and their
+timing checks. A failed check makes its flop unknown, which then shows as a
+miss. On a stitched netlist every flop takes a 1 ns clock-to-output delay
+from ``tb/scan_shift.sdf`` and all other cells have none, so data never
+races a clock that passes through a clock gate or a test multiplexer. The
+routed partition runs with the delays of its hand-off netlist, written by
+the layout tool from the extracted wires of the hand-off at the slow and at
+the fast corner. The chain lengths come from the stitch reports, and a chip
+chain is its top segment plus partition segment i%2.
 
-=========  =================================  ======  ============
-level      netlist                            result  run time
-=========  =================================  ======  ============
-cwd_part   stitched                           PASS    38 s
-cwd_chip   stitched, with the partition's     PASS    232 s
-=========  =================================  ======  ============
+=========  ============================================  ======  ========
+level      netlist and delays                            result  run time
+=========  ============================================  ======  ========
+cwd_part   stitched, 1 ns flops                          PASS    38 s
+cwd_part   routed hand-off, slow corner                  PASS    27 s
+cwd_part   routed hand-off, fast corner                  PASS    32 s
+cwd_chip   stitched with the stitched partition, 1 ns    PASS    232 s
+           flops
+cwd_chip   stitched with the routed hand-off partition,  PASS    158 s
+           1 ns top flops, partition at the slow corner
+=========  ============================================  ======  ========
 
 Running it
 ^^^^^^^^^^
 
 ``make stitch`` and ``make chip-stitch`` build the stitch stages.
 ``make scan-shift-part`` and ``scan-shift-chip`` simulate one level and
-``make scan-shift`` both. Output goes to ``build/scan/``. The make
-variables ``SCAN_PART_NETLIST`` and ``SCAN_CHIP_NETLIST`` name other
-netlists, such as the routed ones, and ``SCAN_SDF`` another delay file.
+``make scan-shift`` both. ``make scan-shift-part-routed`` simulates the
+partition's hand-off netlist at both corners. Output goes to
+``build/scan/``. The make variables ``SCAN_PART_NETLIST`` and
+``SCAN_CHIP_NETLIST`` name other netlists, ``SCAN_SDF`` another delay file,
+and ``SCAN_PART_SDF`` a delay file for the four partitions of the chip.
 
 ``make scan-shift-selftest`` runs ``tests/cases/scan_chain_skip.py``, which
 copies the partition's stitched netlist and makes the flop 1,000 places
@@ -268,9 +279,9 @@ Not covered
 
 - Only shifting is simulated. Capture cycles and the patterns that would
   use them are not.
-- The delays are not the layout's. Hold on the shift paths is left to the
-  clock tree stage and its repair, and the routed netlists have not been
-  simulated with their own delays yet.
+- The stitched netlists run without the layout's delays. Only the routed
+  partition has been simulated with its own, and the routed chip has not
+  been simulated.
 - The floorplan check does not trace the chip's chains yet. Its trace stops
   at the pads and takes input A1 of the output lane multiplexer, where
   synthesis put scan_out on A0 behind an inverted select.

@@ -87,6 +87,7 @@ module scan_shift_tb;
   int          failures = 0;
 
   string sdf;
+  string part_sdf;
 
   initial begin
     // every flop's clock-to-output delay, so that data never races a clock
@@ -95,6 +96,15 @@ module scan_shift_tb;
       $fatal(1, "no +sdf");
     end
     $sdf_annotate(sdf, dut);
+`ifdef SCAN_CHIP
+    // the partitions' own delays, where the top's file leaves them out
+    if ($value$plusargs("part_sdf=%s", part_sdf)) begin
+      $sdf_annotate(part_sdf, dut.u_part0);
+      $sdf_annotate(part_sdf, dut.u_part1);
+      $sdf_annotate(part_sdf, dut.u_part2);
+      $sdf_annotate(part_sdf, dut.u_part3);
+    end
+`endif
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9e37_79b9 ^ (32'h0101_0101 * (chain + 1));
       errors[chain] = 0;
