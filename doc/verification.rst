@@ -269,10 +269,10 @@ flop drops out of chain 1. The simulation must end in FAIL with misses on
 chain 1 and none on chain 0.
 
 ``make scan-stitch-selftest`` runs ``tests/cases/scan_stitch_bad.tcl`` on
-the chip's stitched layout. It moves the first rising-edge flop of chain 0
-ahead of the chain's falling-edge flops, then leaves one flop out of chain
-3, then puts an inverter into chain 5, and the stage's chain report must
-fail each time for that reason.
+the chip's stitched layout. In the first chain that begins on
+falling-edge flops it moves the first rising-edge flop ahead of them, then
+leaves one flop out of chain 3, then puts an inverter into chain 5, and the
+stage's chain report must fail each time for that reason.
 
 Not covered
 ^^^^^^^^^^^

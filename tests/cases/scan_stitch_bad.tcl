@@ -43,14 +43,18 @@ proc expect_failure {segments masters words} {
     puts "scan_stitch_bad: failed as it must: $message"
 }
 
-# the first rising-edge flop of chain 0 moved ahead of its falling-edge flops
-set order [flops_of [lindex $segments 0 2] $masters]
+# in the first chain that begins on falling-edge flops, its first
+# rising-edge flop moved ahead of them
 set falling 0
-while {[clock_edge [lindex $order $falling]] eq "fall"} {
-    incr falling
+foreach segment $segments {
+    set order [flops_of [lindex $segment 2] $masters]
+    while {[clock_edge [lindex $order $falling]] eq "fall"} {
+        incr falling
+    }
+    if {$falling > 0} break
 }
 if {$falling == 0} {
-    error "scan_stitch_bad: chain 0 does not begin on falling-edge flops"
+    error "scan_stitch_bad: no chain begins on falling-edge flops"
 }
 set start [[[lindex $order 0] findITerm SCD] getNet]
 set first_rising [lindex $order $falling]
