@@ -245,6 +245,7 @@ class Def:
                     self.special.append({"net": net, "kind": "wire", "layer": layer, "width": width,
                                          "start": start, "end": end, "shape": shape})
         self.nets_text = section(text, "NETS", False)
+        self.special_text = section(text, "SPECIALNETS", False)
 
     def core(self, lef):
         if not self.rows:
@@ -270,7 +271,7 @@ class Def:
 
     def connections(self):
         nets = {}
-        for statement in self.nets_text.split(";"):
+        for statement in (self.nets_text + ";" + self.special_text).split(";"):
             head = re.match(r"\s*-\s+(\S+)(.*?)(?=\+|$)", statement, re.S)
             if head:
                 nets[clean(head[1])] = [(clean(inst), pin) for inst, pin in
@@ -623,6 +624,25 @@ def trace_chains(design, lef, level):
         for inst, pin in pins:
             net_of[(inst, pin)] = net
 
+    def test_input(inst):
+        # the input that test_mode selects, through any inverters on the select
+        inverted = False
+        net = net_of.get((inst, "S"))
+        while net in driver and driver[net][0] != "PIN":
+            source, _ = driver[net]
+            master = design.components[source]["master"]
+            if not re.match(r"sg13g2_(inv|buf)", master):
+                break
+            inverted ^= "inv" in master
+            net = net_of.get((source, "A"))
+        return "A0" if inverted else "A1"
+
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            master = design.components.get(inst, {}).get("master", "")
+            if pin == "pad" and master.startswith("sg13g2_IOPadOut"):
+                driver[net] = (inst, pin)
+
     if level == "part":
         outputs = [p for p in design.pins if re.match(r"scan_out\[\d+\]$", p)]
         inputs = {p for p in design.pins if re.match(r"scan_in\[\d+\]$", p)}
@@ -654,8 +674,10 @@ def trace_chains(design, lef, level):
             else:
                 macro = lef.macros[master]
                 ins = [p for p, d in macro.pins.items() if d["direction"] == "INPUT" and (inst, p) in net_of]
+                if master.startswith("sg13g2_IOPadIn"):
+                    ins = ["pad"]
                 if master.startswith("sg13g2_mux2"):
-                    ins = ["A1"]
+                    ins = [test_input(inst)]
                 net = net_of.get((inst, ins[0])) if len(ins) == 1 else None
         if start and flops:
             chains.append((output, start, len(flops)))
