@@ -390,8 +390,11 @@ Eight balanced scan chains of mux-D flops run from scan_in[7:0] (shared with
 link_data[7:0]) to scan_out[7:0] (shared with out_data[7:0]). Each partition
 holds two chain segments, and the top's flops are split over all eight
 chains. test_mode selects clk for every domain through cwd_clock_mux,
-bypasses the reset synchronizers and puts scan_out on out_data. A chain that
-changes clock edge gets a lock-up latch, and no chain ends on a
+bypasses the reset synchronizers and puts scan_out on out_data. The 15
+falling-edge flops of the link capture stand first in their chains, right
+after the pad, so every change of edge goes from falling to rising and needs
+no lock-up latch. A chain that stepped from a rising-edge to a falling-edge
+flop would need one, and the stitch refuses such a step. No chain ends on a
 synchronizer's first stage. Clock gates are cwd_clock_gate (sg13g2_slgcp_1)
 with scan_en on the test enable.
 
