@@ -27,6 +27,7 @@ TRUNCATED = 2
 IDLE = 3
 JUMP = 4
 BAD_DATA = 5
+STRAY_MARK = 6
 ACCEPTED = (NORMAL, JUMP)
 
 # events, started by the bench at a beat of the frame
@@ -281,6 +282,10 @@ def link_errors(units):
     for _ in range(40):
         script.frame(next(row))
     script.frame(next(row), kind=BAD_DATA, p1=200)
+    for _ in range(40):
+        script.frame(next(row))
+    # link_frame also high on a falling edge inside the frame
+    script.frame(next(row), kind=STRAY_MARK, p1=17)
     for _ in range(40):
         script.frame(next(row))
     # 4% fast from here on
