@@ -1,22 +1,54 @@
 {
   "top": "cwd_chip",
-  "files": ["rtl/cwd_pkg.sv", "rtl/cwd_[!p]*.sv", "rtl/cwd_p[!k]*.sv"],
+  "files": [
+    "rtl/cwd_pkg.sv",
+    "rtl/cwd_[!p]*.sv",
+    "rtl/cwd_p[!k]*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8, "target_ns": 8},
-    {"port": "link_clk", "period_ns": 20, "target_ns": 20},
-    {"port": "ring_clk", "period_ns": 50, "target_ns": 50}
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50,
+      "target_ns": 50
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cwd_chip_tb",
-    "files": ["tb/cwd_chip_tb.sv"],
+    "files": [
+      "tb/cwd_chip_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 14,
     "plusargs": [
       "+test=workload",
@@ -41,7 +73,20 @@
     "cwd_part"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
-  "goal": {"figure": "bench_beam_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cwd_chip.func.sdc",
+      "constraints/cwd_chip.shift.sdc",
+      "constraints/cwd_chip.bist.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beam_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

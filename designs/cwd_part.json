@@ -20,9 +20,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8, "target_ns": 8}
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cwd_chip_tb",
     "files": [
@@ -43,7 +51,9 @@
       "tb/cwd_chip_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 14,
     "instance": "dut.u_part0",
     "plusargs": [
@@ -67,7 +77,20 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
-  "goal": {"figure": "bench_partial_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cwd_part.func.sdc",
+      "constraints/cwd_part.shift.sdc",
+      "constraints/cwd_part.bist.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_partial_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
