@@ -26,8 +26,8 @@ what has been run on the design as it stands.
      - The write pointer moves only on a whole checked frame and clears only
        at power-up. After rst_n the read side takes the synchronized write
        pointer and starts at the next whole frame.
-     - bench run ``test=resets``: link_rst_n at each pointer value, FIFO empty
-       and full, and rst_n mid-traffic
+     - bench runs ``test=reset_link`` (link_rst_n at each pointer value, FIFO
+       empty and full) and ``test=reset_core`` (rst_n mid-traffic)
      - see below
    * - 2
      - ring_rst_n 4 ns after the core's first synchronizer flop sees a
@@ -36,8 +36,8 @@ what has been run on the design as it stands.
      - serious
      - ring_rst_n clears only the request flag and framing. Address, data and
        direction load only while request and acknowledge are both low.
-     - bench run ``test=resets``: ring_rst_n 0 to 3 clk cycles after the
-       request
+     - bench run ``test=reset_ring``: ring_rst_n from 50 ns before to 262 ns
+       after a write's last bit
      - see below
    * - 3
      - Gate simulation starts the SRAMs all ones, every weight reads
@@ -46,7 +46,7 @@ what has been run on the design as it stands.
      - Clearing pass of weights and histories after rst_n and after BIST. A
        partition counts as in reset until it ends.
      - sign-off gate simulation from random and all-ones starts; bench run
-       with rst_n mid-traffic
+       ``test=reset_core``
      - see below
    * - 4
      - A BIST start at a random cycle changes A_BIST_EN while u_hist is busy,
@@ -64,7 +64,7 @@ what has been run on the design as it stands.
      - minor
      - out_clk, out_frame and out_data are held low during rst_n, and idle
        frames follow release.
-     - bench run ``test=resets`` on the output pins; four-state reset
+     - bench run ``test=reset_core`` on the output pins; the four-state reset
        simulation
      - see below
    * - 6
@@ -73,7 +73,7 @@ what has been run on the design as it stands.
      - serious
      - The second halfband's output is converted to fixed point with a stated
        width and saturation. The canceller and the beam work in fixed point.
-     - bench run ``test=converge`` with a 6 dB step on one group and a
+     - bench run ``test=exponent`` with a 6 dB step on one group and a
        reference whose exponent toggles, bit-exact against the model
      - see below
    * - 7
@@ -82,7 +82,7 @@ what has been run on the design as it stands.
      - serious
      - 32-bit weights in high and low halves, update on alternating halves of
        the taps, and a cancellation target in the specification.
-     - model check of the cancellation target; bench run ``test=converge``
+     - model check of the cancellation target; bench run ``test=convergence``
      - see below
    * - 8
      - Vertical Metal5 straps run parallel to the SRAMs' vertical Metal4
@@ -137,7 +137,7 @@ what has been run on the design as it stands.
      - Each partition reports grp_ready. The distributor sends a frame only
        when all partitions and the decimator are ready, and a partition
        never drops a single beat.
-     - bench run ``test=resets``: rst_n released at several phases against
+     - bench run ``test=reset_core``: rst_n released at 17 phases against
        the frame, beams bit-exact
      - see below
    * - 14
@@ -148,8 +148,8 @@ what has been run on the design as it stands.
      - The divider's phase is brought into the clk domain. The decimator
        changes beam data only in the last clk cycle of a clk_div5 period and
        holds it for exactly one period.
-     - bench run ``test=drift`` with the link clock 50 ppm off; assertion on
-       the hand-off
+     - bench runs ``test=convergence`` (link 50 ppm slow) and ``test=exponent``
+       (50 ppm fast); assertion on the hand-off in the decimator
      - see below
    * - 15
      - Scan capture (test_mode 1, scan_en 0) is timed in no mode, so a hold
@@ -164,24 +164,37 @@ what has been run on the design as it stands.
 State
 -----
 
-The state of each row is kept with the run that covers it.
+The state of each row on the design as it stands. The bench runs name the
+chip testbench's runs, all of which pass in both simulators; the sign-off
+runs are recorded in runs/.
 
-==  ==============================================================
+==  ======================================================================
 #   state
-==  ==============================================================
-1   open: bench run not yet passing on the full RTL
-2   open: bench run not yet passing on the full RTL
-3   open: gate simulation not yet run
-4   open: bench run not yet passing on the full RTL
-5   open: bench run not yet passing on the full RTL
-6   open: bench run not yet passing on the full RTL
-7   open: model check and bench run pending
-8   open: the grid is drawn, sign-off not yet run
-9   open: bench run not yet passing on the full RTL
-10  open: trial synthesis pending
-11  open: first synthesis pending
-12  open: floorplan check pending
-13  open: bench run not yet passing on the full RTL
-14  open: bench run not yet passing on the full RTL
-15  open: shift-mode timing not yet run at the fast corner
-==  ==============================================================
+==  ======================================================================
+1   closed: ``reset_link`` and ``reset_core`` pass
+2   closed: ``reset_ring`` passes
+3   bench part closed (``reset_core`` passes); gate simulation from random
+    and all-ones starts is part of the partition's first full sign-off run
+4   closed: ``bist`` passes, and the wrappers' assertions never fire; the
+    BIST start first deadlocked (the distributor stopped frames before the
+    partitions reached their boundary) and was fixed at the cause
+5   closed: ``reset_core`` and the four-state reset simulation pass
+6   closed: ``exponent`` passes bit-exact
+7   closed: the model reaches -109.3 dB bit-exact against the -40 dB
+    target, and ``convergence`` measures -46.1 dB at the output pins
+8   the floorplan check passes at both levels (strap directions, a Via4 at
+    every crossing of a Metal5 strap with an SRAM supply bar); sign-off's
+    macros, grid and lvs come with the full runs
+9   closed: ``link_errors`` passes with the link 4% fast
+10  open: the fix holds (two complex multipliers a unit, each of three
+    real products), but a unit measures 13,293 cells against about 9,300
+11  open: two units are kept for the 15 SRAMs of the exit criteria; the
+    chip comes to about 211,000 placed cells and a core of 7.35 mm2, over
+    the plan's 7 mm2 (specification, section Budgets)
+12  closed: the floorplan check prints the partition's 62% entering
+    placement, the top's own and the flat figures
+13  closed: ``reset_core`` passes at 17 release phases
+14  closed: ``convergence`` and ``exponent`` pass with the link 50 ppm off
+15  the shift mode times capture paths (scan_en free); its fast-corner hold
+    result comes with the full sign-off runs
+==  ======================================================================
