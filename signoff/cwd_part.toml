@@ -67,3 +67,9 @@ sdc = ["constraints/cwd_part.shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/cwd_part.bist.sdc"]
+
+# two ports of the plan's list that the partition needs no logic for
+[[allow]]
+what = "unread_input"
+names = ["ref_valid", "test_mode"]
+reason = "ref_valid is 1 with every grp_valid (the interface description, section Partition ports), so the reference loads with the accepted beat and an RTL assertion holds the rule; the partition has no clock mux or reset bypass of its own, since the top's test muxes and reset bypass already serve its clk and rst_n, so test_mode is unread"
