@@ -4,6 +4,15 @@ proc report_stage {stage {wires ideal}} {
     set results $::env(RESULTS)
     if {$wires eq "placed"} {
         estimate_parasitics -placement
+    } elseif {$wires eq "global"} {
+        estimate_parasitics -global_routing
+    } elseif {$wires eq "routed"} {
+        # extraction drops the router's patches, so the database is saved first
+        write_db $results/$stage.odb
+        write_def $results/$stage.def
+        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+        write_spef $results/$stage.spef
+        read_spef $results/$stage.spef
     }
 
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/$stage.setup.rpt
@@ -36,6 +45,8 @@ proc report_stage {stage {wires ideal}} {
     puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
     close $summary
 
-    write_db $results/$stage.odb
-    write_def $results/$stage.def
+    if {$wires ne "routed"} {
+        write_db $results/$stage.odb
+        write_def $results/$stage.def
+    }
 }

@@ -1,5 +1,4 @@
-# back end of the partition: clock tree, routing, fill, ECO, GDS and the
-# routed views. The Makefile's partition variables and stamp macro come first.
+# included after the Makefile's partition variables and its stamp macro
 
 BACKEND_FROM ?= 4_place
 BACKEND_MODES := func shift bist

@@ -1,0 +1,144 @@
+set flow [file dirname [info script]]
+read_db $::env(RESULTS)/$::env(CTS_FROM).odb
+source $flow/kit.tcl
+read_sdc $::env(FLOW_SDC)
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# the SRAMs' clock pins leave the clock nets while the tree is built, since
+# the tree builder would give them a macro tree of their own that runs ahead
+# of the registers. Each then joins the leaf net of the nearest register
+# that shared its clock net.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach pin {A_CLK A_BIST_CLK} {
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        set flops {}
+        foreach load [[$term getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
+                lappend flops [[$load getInst] getName]
+            }
+        }
+        lappend sram_clock_pins [list [$inst getName] $pin $flops]
+        $term disconnect
+    }
+}
+
+# Each clock gets a tree of its own: the core clock from its pad, and
+# link_clk, ring_clk and clk_div5 from their test muxes. Left to itself the
+# tree builder follows clk through the muxes' test inputs and balances every
+# domain to the core clock's latency, which ruins the link's pin timing.
+# Inverters for the falling-edge registers get trees of their own too.
+proc clock_nets {net} {
+    set nets [list $net]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set master [[$term getInst] getMaster]
+        if {![string match sg13g2_inv_* [$master getName]] && ![string match sg13g2_buf_* [$master getName]]} continue
+        set output [[$term getInst] findITerm Y]
+        if {$output eq "NULL"} { set output [[$term getInst] findITerm X] }
+        if {[$output getNet] ne "NULL"} {
+            lappend nets {*}[clock_nets [$output getNet]]
+        }
+    }
+    return $nets
+}
+
+# Every picosecond of clock latency at the link's port registers must be
+# matched by delay cells on the link data for hold at the fast corner, and
+# those cells then take the setup window at the slow corner. So the
+# rising-edge port registers, the inverter of the falling-edge ones and the
+# rest of the domain each hang from the test mux by a cell of their own, and
+# only the nets behind these cells get trees.
+set link_clock [get_nets -of_objects [get_pins u_clkrst.u_mux_link.u_mux/X]]
+set rise_pins [get_pins -of_objects [get_cells -filter "name =~ u_link.rise_data*"] -filter "name == CLK"]
+set fall_inverters [get_cells -of_objects [get_pins -of_objects $link_clock -filter "direction == input"] \
+    -filter "ref_name =~ sg13g2_inv_*"]
+set apart [lmap pin $rise_pins {get_full_name $pin}]
+foreach cell $fall_inverters {
+    lappend apart [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+}
+set core_pins {}
+foreach pin [get_pins -of_objects $link_clock -filter "direction == input"] {
+    if {[get_full_name $pin] ni $apart} {
+        lappend core_pins $pin
+    }
+}
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $rise_pins -buffer_name link_rise_clk -net_name link_rise_clk
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $core_pins -buffer_name link_core_clk -net_name link_core_clk
+set link_root [[[$block findInst u_clkrst.u_mux_link.u_mux] findITerm X] getNet]
+
+set tree_nets {}
+foreach root [list [[[$block findInst u_pads.u_pad_clk] findITerm p2c] getNet] $link_root \
+    [[[$block findInst u_clkrst.u_mux_ring.u_mux] findITerm X] getNet] \
+    [[[$block findInst u_clkrst.u_mux_div5.u_mux] findITerm X] getNet]] {
+    foreach net [clock_nets $root] {
+        if {$net ne $link_root} {
+            lappend tree_nets [$net getName]
+        }
+    }
+}
+
+# leaf clusters stay one under the kit's fanout limit of 8, which leaves
+# room for an SRAM pin
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 7 -max_skew 0.15
+
+foreach entry $sram_clock_pins {
+    lassign $entry name pin flops
+    set sram [$block findInst $name]
+    set box [$sram getBBox]
+    set sram_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sram_y [expr {[$sram getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+    set best ""
+    foreach flop $flops {
+        set flop [$block findInst $flop]
+        set net [[$flop findITerm CLK] getNet]
+        set loads [llength [lsearch -all [lmap other [$net getITerms] {$other isInputSignal}] 1]]
+        if {$loads >= 8} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "clock tree: no leaf net with room for $name/$pin"
+    }
+    lassign $best net distance
+    [$sram findITerm $pin] connect $net
+    puts [format "clock tree: %s/%s on %s, %.1f um from its register" $name $pin \
+        [$net getName] [expr {double($distance) / [$block getDefUnits]}]]
+}
+
+# The divider flop's output is the source of clk_div5 and also the scan
+# input of the next flop in its chain. Hold repair leaves a clock net alone,
+# so a delay cell takes that scan input off the net first.
+set divider_net [get_nets -of_objects [get_pins u_clkrst.u_mux_div5.u_mux/A0]]
+set divider_scan_pins [get_pins -of_objects $divider_net -filter "direction == input && name == SCD"]
+if {[llength $divider_scan_pins]} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $divider_scan_pins -buffer_name divider_scan_delay \
+        -net_name divider_scan
+}
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $::env(REPORTS)/6_cts.skew.rpt
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# the framer takes the decimator's beam on the clk edge on which clk_div5
+# rises, with clk_div5 behind the divider flop and its mux
+report_checks -path_delay min -from [get_clocks clk] -to [get_clocks clk_div5] -group_path_count 5 -digits 3 \
+    > $::env(REPORTS)/6_cts.div5_hold.rpt
+
+source $flow/report.tcl
+report_stage 6_cts placed
