@@ -49,7 +49,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 19,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",

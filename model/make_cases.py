@@ -38,6 +38,7 @@ BIST_START = 3
 LINK_PERIOD = 4
 WEIGHT_WRITE = 5
 ALIGNED_WRITE = 6
+TIMED_JUMP = 7
 
 # candidate kinds, for the bench's messages
 CONTIGUOUS = 0
@@ -269,7 +270,7 @@ def link_errors(units):
     script = Script('link_errors', seed=0xC4)
     scene = Scene(random.Random(5))
     rows = scene_rows(script, scene, 256)
-    row = (rows[index % len(rows)] for index in range(1000))
+    row = (rows[index % len(rows)] for index in range(2500))
     for _ in range(70):
         script.frame(next(row))
     script.frame(next(row), kind=BAD_CHECK, p1=3)
@@ -286,8 +287,13 @@ def link_errors(units):
         script.frame(next(row))
     # link_frame also high on a falling edge inside the frame
     script.frame(next(row), kind=STRAY_MARK, p1=17)
-    for _ in range(40):
+    for _ in range(140):
         script.frame(next(row))
+    # count steps that the bench meets with clearing writes, one a trial
+    for _ in range(22):
+        script.frame(next(row), kind=JUMP, jump=2, event=TIMED_JUMP)
+        for _ in range(49):
+            script.frame(next(row))
     # 4% fast from here on
     script.frame(next(row), event=LINK_PERIOD, p2=19230)
     for _ in range(320):
@@ -310,8 +316,8 @@ def ring(units):
 def capture(units):
     script = Script('capture', seed=0xE0)
     scene = Scene(random.Random(7))
-    rows = scene_rows(script, scene, 760)
-    for index in range(760):
+    rows = scene_rows(script, scene, 1800)
+    for index in range(1800):
         script.frame(rows[index])
     close(script, 0, len(script.slots), 12)
     return script
@@ -320,7 +326,7 @@ def capture(units):
 def bist(units, window=(100, 240), checked=8):
     script = Script('bist', seed=0x6B)
     rows = scene_rows(script, Scene(random.Random(8)), 256)
-    row = (rows[index % len(rows)] for index in range(2000))
+    row = (rows[index % len(rows)] for index in range(2500))
     held = scene_rows(script, Scene(random.Random(9)), 1)[0]
     for _ in range(100):
         script.frame(next(row))
