@@ -285,3 +285,255 @@ Not covered
 - The floorplan check does not trace the chip's chains yet. Its trace stops
   at the pads and takes input A1 of the output lane multiplexer, where
   synthesis put scan_out on A0 behind an inverted select.
+
+Chip testbench
+--------------
+
+``tb/cwd_chip_tb.sv`` drives cwd_chip at its pins only: the link with its
+forwarded clock, the register ring, the three resets and clk at 8 ns. It
+receives the output link on rising out_clk and checks every output frame
+(check byte, beat 6, idle content, sequence count, gap flag) and every beam
+against the reference model, bit for bit. Each run is one plusarg
+``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. The sign-off command's
+bench check builds it with the RTL, the kit's SRAM, standard-cell and pad
+models, and runs the twelve or fewer runs that ``designs/cwd_chip.json``
+lists. The simulator's own command line is in ``tools/README.rst``.
+
+Expected beams
+^^^^^^^^^^^^^^
+
+``model/make_cases.py`` writes four files a run into ``tests/cases``
+(``NAME_frames.hex``, ``NAME_rows.hex``, ``NAME_beams.hex`` and
+``NAME_params.hex``). The frames file gives each link frame its row of
+samples, its frame count, its kind (normal, bad check, truncated, idle,
+count jump, bad data, stray frame marker) and an event that the bench starts
+at a given beat (rst_n, link_rst_n, BIST start, link period, register
+write). The model runs the accepted frames and gives the beams with the
+link frame count that each output frame must carry.
+
+After every restart the partitions begin on a frame that the bench cannot
+know in advance, so a segment of beams holds one candidate sequence for each
+possible start frame (and, where a restart can take a stale FIFO slot, for
+that case too). The bench keeps the candidates that match every beam so far
+and fails when none is left. A segment ends at the next restart; beams whose
+newest frame ended more than 1,600 clk cycles before the restart must have
+been seen. Every dropped frame must show as a gap flag in a later beam
+frame, within 1 us of the next beam, and no gap flag may come without one.
+
+The files are generated. ``python3 model/make_cases.py [RUN ...]`` writes
+them again and prints the frame and beam counts of each run.
+
+Runs
+^^^^
+
+==============  =================================================================  ==============
+run             checks                                                             review rows
+==============  =================================================================  ==============
+workload        860 frames of full-scale groups with leakage on every group and    3
+                every canceller unit adapting; a beam every 1,600 clk cycles,
+                PB_INTERVAL 200, no gap
+reset_core      rst_n for about 1 us at 17 phases against the frame in             1, 3, 5, 13
+                mid-traffic; out pins low during reset, bit-exact beams after
+                each restart, a write during reset not ready and not applied,
+                a write in the first ring cycle after release
+reset_link      link_rst_n for one link_clk cycle at four FIFO pointer values      1
+                and one just before a frame; the gap flagged, LINK_DROPS 5
+reset_ring      ring_rst_n at 40 times from 50 ns before to 262 ns after the       2
+                last bit of a write; the write applied whole or not at all, a
+                read in the first cycle after release
+link_errors     bad check, truncated, count jump, bad data and a stray frame       9
+                marker, each counted once; the link 4% fast for 320 frames;
+                clearing writes in the step of a gap event (below)
+ring            reset values, read and write of every register, read-only and
+                unmapped addresses, W1C, overlapping requests, the end of a
+                response (below), requests during rst_n
+capture         a group alone does not arm, a second arm restarts, reads during
+                the capture, reads in the cycle of the capture's write (below),
+                groups 3, 9, 6 and 14 (one from each partition), all 512 words
+                of the last capture
+bist            two BIST starts in mid-traffic, a second start during the march    4
+                ignored, link_rst_n during the march; BUSY, DONE and FAIL, no
+                beam and no gap count during the march, capture reads during
+                the march return march data, bit-exact beams after it
+convergence     the cancellation target case of the specification with the link   7, 14
+                50 ppm slow; residual leakage at the output pins
+exponent        a 6 dB step on group 5, a reference whose block exponent toggles,  6, 14
+                a weight written in mid-traffic, the link 50 ppm fast
+control         MU, FREEZE and CANCEL_EN changed in mid-traffic, each landing
+                two frames before a schedule starts
+==============  =================================================================  ==============
+
+The review rows are those of the design review table. The cases of the
+interface's table of requests that meet are covered as follows:
+
+=====================================  ==========================================================
+case                                   run
+=====================================  ==========================================================
+ring read of CAPTURE while capturing   capture, including a read in the cycle of the write
+register write while in use            exponent, control
+BIST start in mid-traffic              bist
+BIST start while BIST runs             bist
+ring request during rst_n              reset_core, ring
+ring request during BIST               bist
+two ring requests overlapping          ring
+a link frame while the FIFO is full    not checked (below)
+clearing write with a new gap event    link_errors
+request as the previous response ends  ring
+=====================================  ==========================================================
+
+Timed requests
+^^^^^^^^^^^^^^
+
+Three checks need a ring request applied in a chosen clk cycle. The bench
+stretches one low phase of ring_clk so that a rising edge falls exactly
+where the request must start, which only slows that cycle, and places the
+request's last bit at a time after beat 0 of a chosen frame. The link, clk
+and ring_clk then keep the same phase relation from frame to frame, so one
+clk period (8 ns) more moves the step in which the core applies the request
+by exactly one cycle.
+
+A read returns the register as it stood at the start of its step. A binary
+search over 256 clk periods, one frame with a count jump a trial, finds the
+first time whose read of LINK_DROPS shows the count step. A write placed one
+clk period earlier lands in the event's own step. LINK_DROPS is cleared one
+step before, in and after that step and must then read 1, 1 and 0. The
+same is done for STATUS with a W1C write of LINK_GAP, which must read 1, 1
+and 0. Both registers show the event from 336 ns after beat 0 on the
+current RTL.
+
+In the capture run each read takes the word that the next frame writes. A
+search finds the first time whose read returns the new word (320 ns after
+beat 0), and six reads from three cycles before to two after must return
+the old or the new word, never a later read the old word, and include the
+change. The six words are read again after the capture and must hold the new
+samples, so no read held up or lost the capture's write.
+
+The end of a response is settled as follows. The last response bit is
+launched on one rising edge and taken on the next. A request whose first bit
+is driven after the first of these edges arrives while the response is still
+on the pins and is ignored, and one whose first bit is driven after the
+second edge is accepted. The interface's "accepted one edge later" is read
+as the edge after the one on which the last response bit is taken.
+
+Results
+^^^^^^^
+
+All runs pass on the RTL of this commit in the simulator of the sign-off
+bench check and in the team's simulator. Run times are those of the bench
+check (wall time, one run at a time):
+
+==============  ===============  ===============  ===========
+run             simulated time   sign-off check   team's
+                                                  simulator
+==============  ===============  ===============  ===========
+workload        355 us           0.7 s            3.6 s
+reset_core      about 2 ms       3.6 s            18.1 s
+reset_link      194 us           0.4 s            2.1 s
+reset_ring      479 us           0.9 s            5.4 s
+link_errors     718 us           1.4 s            12.4 s
+ring            721 us           1.2 s            6.6 s
+capture         about 3 ms       5.8 s            38.5 s
+bist            456 us           0.9 s            5.6 s
+convergence     about 2 ms       2.8 s            17.0 s
+exponent        326 us           0.7 s            3.8 s
+control         236 us           0.5 s            3.0 s
+total                            18.9 s           116.1 s
+==============  ===============  ===============  ===========
+
+The figures that the runs print are a beam every 1,600 clk cycles
+(bench_beam_interval_cycles), PB_INTERVAL 200 and a residual leakage of
+-46.1 dB at the output pins against the -40 dB target.
+
+Self-test
+^^^^^^^^^
+
+Each timed check was seen to fail on a copy of the RTL with one patch from
+``tests/cases`` applied:
+
+=================================  ==============  ===================================================
+patch                              run             first error
+=================================  ==============  ===================================================
+chip_tb_clear_wins.patch           link_errors     LINK_DROPS cleared 0 clk cycles from a count step
+                                                   reads 0, expected 1 (and the same for LINK_GAP)
+chip_tb_capture_read_wins.patch    capture         capture word 208 holds 097e3926 after the capture,
+                                                   the frame sent 243ef13b
+chip_tb_capture_group.patch        capture         capture word 0 d5b733e3 is no group 6 sample near
+                                                   frame 1069
+chip_tb_one_quiet_cycle.patch      ring            a request whose first bit arrived during response
+                                                   bit 49 was accepted
+=================================  ==============  ===================================================
+
+The first keeps the clearing write over an event in the same step, the
+second lets a read that meets the capture's write take the port and drop the
+write, the third ignores bit 2 of the capture's group, and the fourth leaves
+one quiet ring cycle after a response instead of two.
+
+Mutants and coverage
+^^^^^^^^^^^^^^^^^^^^
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic. Proved equivalents are replaced by new draws.
+
+==================  ===============  ===============
+draw                before           after
+==================  ===============  ===============
+all                 28 of 30 caught  28 of 30 caught
+control             16 of 20 caught  16 of 20 caught
+==================  ===============  ===============
+
+"Before" is the bench of the commit ahead of the timed checks. The draw
+depends on the RTL alone and was the same both times, and the new checks
+catch none of its six survivors, which no test at the pins can catch:
+
+==========================================  =======================================================
+mutant                                      reason
+==========================================  =======================================================
+u_cancel_ctrl: ``cycle[3]`` stuck at 0 in   No cycle value changes the comparison: clearing bit 3
+``cycle <= FILTER_LAST``                    of a value above 47 leaves it above 47. Equivalent.
+u_hb: ``mem_ren`` stuck at 1 at the         The macro then writes through to its output on every
+history SRAM's A_REN                        write. The halfband takes the output only for operands
+                                            that it read, so no output changes. Equivalent.
+u_cancel[0]: ``acc_en`` stuck at 1 for      The filter sum keeps adding after the last product of a
+``sum_q``                                   sample, but the error has taken it one cycle earlier
+                                            and the next sample starts the sum afresh. Equivalent.
+u_err: ``hb_valid`` stuck at 1 for          slice_in then follows the halfband's held reference
+``slice_in``                                output, which changes only with hb_valid, and the
+                                            slices shift only after a sample. Equivalent.
+u_in: ``in_valid`` never reset              grp_ready is reset, so the first clk edge of any reset
+                                            clears in_valid while the partition is still held.
+                                            Equivalent while clk runs during reset.
+u_part0.u_bist: ``addr == 0`` inverted in   The descending march elements stop after one word.
+``at_end``                                  With fault-free SRAMs BIST_FAIL stays 0, and the top's
+                                            longer march hides the partition's shorter one, so
+                                            only a faulty macro shows it (not checked, below).
+==========================================  =======================================================
+
+The sign-off coverage check reaches 99.1% of the RTL's lines (1,566 of
+1,580) and 97.2% of its branches (555 of 571), against 99.0% and 96.8%
+before. What stays unreached is the test_mode side of the reset and output
+multiplexers, a BIST mismatch, the partitions' own read-back of CTRL and MU
+(register reads return the top's copy), default case items and two ring
+paths: a request decided while the previous handshake is still returning,
+and rst_n falling while a request waits for the core.
+
+Not checked
+^^^^^^^^^^^
+
+- LINK_DROPS saturation at 0xFFFF. Each break needs an accepted frame, so
+  65,535 breaks take at least 65,535 frames (26 ms), about 50 s in the
+  sign-off simulator, beyond the 40 s that all runs together may take. No
+  shorter route exists at the pins.
+- A link frame that meets a full FIFO. Only a link faster than 50 / 48 of
+  its rate fills the FIFO, and which frames are lost then depends on the
+  synchronizers, so the expected beams would need a candidate for every loss
+  pattern.
+- The march of each SRAM. BIST_FAIL is the only result of a march, and the
+  kit's models have no faults, so every run sees 0 in all 15 bits. The bench
+  checks BUSY, DONE, FAIL, the march's least length (5,120 clk cycles, the
+  capture memory's march) and march data in capture reads, but no pin can
+  make a macro fail, so a march that skips words or a macro goes unseen.
+- The order in which reads and clearing writes take effect within one step
+  is inferred: the timed checks take a read in the event's step to show the
+  old value. The capture's write is checked not to be lost, but a write
+  delayed by one cycle would not be seen.
+- Scan shift and capture, which have benches of their own.
