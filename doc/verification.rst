@@ -355,8 +355,8 @@ bist            two BIST starts in mid-traffic, a second start during the march 
                 ignored, link_rst_n during the march; BUSY, DONE and FAIL, no
                 beam and no gap count during the march, capture reads during
                 the march return march data, bit-exact beams after it
-convergence     the cancellation target case of the specification with the link   7, 14
-                50 ppm slow; residual leakage at the output pins
+convergence     the cancellation target case of the specification with the         7, 14
+                link 50 ppm slow; residual leakage at the output pins
 exponent        a 6 dB step on group 5, a reference whose block exponent toggles,  6, 14
                 a weight written in mid-traffic, the link 50 ppm fast
 control         MU, FREEZE and CANCEL_EN changed in mid-traffic, each landing
