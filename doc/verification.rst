@@ -297,7 +297,8 @@ against the reference model, bit for bit. Each run is one plusarg
 ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. The sign-off command's
 bench check builds it with the RTL, the kit's SRAM, standard-cell and pad
 models, and runs the twelve or fewer runs that ``designs/cwd_chip.json``
-lists. The simulator's own command line is in ``tools/README.rst``.
+lists. The team's simulator runs it too, and the tools' notes (section
+Chip testbench) give its command line.
 
 Expected beams
 ^^^^^^^^^^^^^^
@@ -363,8 +364,9 @@ control         MU, FREEZE and CANCEL_EN changed in mid-traffic, each landing
                 two frames before a schedule starts
 ==============  =================================================================  ==============
 
-The review rows are those of the design review table. The cases of the
-interface's table of requests that meet are covered as follows:
+The review rows are those of the Design review. The cases of the
+interface description's section Where requests meet are covered as
+follows:
 
 =====================================  ==========================================================
 case                                   run
