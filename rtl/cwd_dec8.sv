@@ -417,7 +417,7 @@ module cwd_dec8
 
   held_one_period: assert property (@(posedge clk) disable iff (!rst_n) !$past(div5_phase) |-> $stable(out_valid) && $stable(out_beam) && $stable(out_count) && $stable(out_gap))
     else $error("cwd_dec8: output changed away from the clk_div5 phase");
-  no_beam_overrun: assert property (@(posedge clk) disable iff (flush) beam_valid && ready |-> !beam_held || (state == RUN))
+  no_beam_overrun: assert property (@(posedge clk) disable iff (!rst_n || flush) beam_valid && ready |-> !beam_held || (state == RUN))
     else $error("cwd_dec8: beam arrived while the previous one still waits");
 
 endmodule

@@ -245,7 +245,7 @@ module cwd_mbist #(
     end
   end
 
-  no_access_around_enable_change: assert property (@(posedge clk)
+  no_access_around_enable_change: assert property (@(posedge clk) disable iff (!rst_n)
       (bist_en != enable_next) |-> ((bist_a_men == '0) && (bist_b_men == '0) && !access))
     else $error("cwd_mbist: macro access next to a BIST enable change");
 

@@ -62,21 +62,20 @@ module cwd_sram_dp256x32 (
     .B_BIST_BM   ({32{1'b1}})
   );
 
-  // the datasheet forbids any access in the cycle before and after a BIST enable change
-  logic bist_en_q;
-  logic any_enable_q;
+  // the datasheet forbids any access in the cycle before and after a BIST
+  // enable change; sequences of the pins alone, so a random start state
+  // before reset cannot trip them
   logic any_enable;
 
   assign any_enable = a_men | b_men | bist_a_men | bist_b_men;
 
-  always_ff @(posedge clk) begin
-    bist_en_q <= bist_en;
-    any_enable_q <= any_enable;
-  end
-
-  quiet_before_bist_change: assert property (@(posedge clk) (bist_en != bist_en_q) |-> !any_enable_q)
-    else $error("cwd_sram_dp256x32: access in the cycle before a BIST enable change");
-  quiet_after_bist_change: assert property (@(posedge clk) (bist_en != bist_en_q) |-> !any_enable)
-    else $error("cwd_sram_dp256x32: access in the cycle of a BIST enable change");
+  quiet_before_bist_rise: assert property (@(posedge clk) (!bist_en && any_enable) |=> !bist_en)
+    else $error("cwd_sram_dp256x32: access in the cycle before BIST_EN rises");
+  quiet_before_bist_fall: assert property (@(posedge clk) (bist_en && any_enable) |=> bist_en)
+    else $error("cwd_sram_dp256x32: access in the cycle before BIST_EN falls");
+  quiet_at_bist_rise: assert property (@(posedge clk) !bist_en |=> (!bist_en || !any_enable))
+    else $error("cwd_sram_dp256x32: access in the cycle that BIST_EN rises");
+  quiet_at_bist_fall: assert property (@(posedge clk) bist_en |=> (bist_en || !any_enable))
+    else $error("cwd_sram_dp256x32: access in the cycle that BIST_EN falls");
 
 endmodule
