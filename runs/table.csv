@@ -10,3 +10,9 @@ part-place-a980b17,a980b17,cwd_part,placement,0.000,0.000,-0.467,0,,997558,64,pa
 part-stitch-a980b17,a980b17,cwd_part,scan stitch,0.000,0.000,-0.466,0,,997855,64,part-a980b17.rst
 part-synth-a980b17-one-unit,a980b17 with CANCEL_UNITS 1,cwd_part,synthesis,,,,,,588850,,part-a980b17-one-unit.rst
 part-stitch-a980b17-one-unit,a980b17 with CANCEL_UNITS 1,cwd_part,scan stitch,0.000,0.000,-0.473,0,,672103,64,part-a980b17-one-unit.rst
+part-cts-6f2b138,6f2b138,cwd_part,clock tree,0.000,0.000,0.100,,,1019458,65,part-6f2b138.rst
+part-groute-6f2b138,6f2b138,cwd_part,global route,0.000,0.000,0.099,0,,1020817,65,part-6f2b138.rst
+part-route-6f2b138,6f2b138,cwd_part,detailed route,0.000,0.000,0.055,,0,1020817,65,part-6f2b138.rst
+part-final-6f2b138,6f2b138,cwd_part,fill,0.000,0.000,0.055,,0,1020817,65,part-6f2b138.rst
+part-eco-6f2b138,6f2b138,cwd_part,eco,0.000,0.000,0.055,,0,1020817,65,part-6f2b138.rst
+part-signoff-6f2b138,6f2b138,cwd_part,sign-off,0.000,0.000,0.051,,0,1020817,65,part-6f2b138.rst
