@@ -21,7 +21,7 @@ With a partition of width *W* and height *H*, the core and die are:
 size                     value
 =======================  ==========================================================
 column channel           40 um (40.32 um on the 0.48 um site grid)
-spine                    230 um, rounded up so the north row starts on a row
+spine                    300 um, rounded up so the north row starts on a row
 east column              260 um (260.16 um)
 core width               2 *W* + channel + east column
 core height              2 *H* + spine
@@ -34,18 +34,27 @@ The core's lower left corner lies at (355.20, 355.32) um, a whole number of
 sites and rows from the die's origin, so that the routing tracks of the core
 and of the partitions line up.
 
+The plan's spine of 230 um left too few horizontal tracks where an SRAM
+stands in it, because an SRAM blocks Metal1 to Metal4 and leaves Metal5 and
+TopMetal2 above it. With the SRAMs of the first cut, global routing found
+1,330 nets that had to cross a stretch of the spine with room for 943, and
+overflowed on 26,000 tracks. At 300 um, with the SRAMs placed as below, the
+chip routes without a violation. The wider spine costs 0.19 mm2 of core.
+
 ===========================  =====================  =======================
 figure                       planned partition      current abstract
 ===========================  =====================  =======================
-partition (um)               1,030 x 1,160          1,265.28 x 1,421.28
-core (um)                    2,360 x 2,550          2,831.04 x 3,073.14
-core area (mm2)              6.02                   8.70
-die (um)                     3,071 x 3,261          3,542 x 3,784
+partition (um)               1,030 x 1,160          1,194.24 x 1,341.90
+spine (um)                   230                    302.40
+core (um)                    2,360 x 2,550          2,688.96 x 2,986.20
+core area (mm2)              6.02                   8.03
+die (um)                     3,071 x 3,261          3,400 x 3,697
 ===========================  =====================  =======================
 
 The requirement of a core within 7 mm2 holds while the partition stays
-under about 1.45 mm2. The current abstract is 1.80 mm2, so the core is over
-the limit until the partition shrinks.
+under about 1.45 mm2 with the plan's spine, or 1.37 mm2 with the wider one.
+The current abstract is 1.60 mm2, so the core is over the limit until the
+partition shrinks.
 
 Partitions
 ^^^^^^^^^^
@@ -62,16 +71,40 @@ Spine and SRAMs
 ^^^^^^^^^^^^^^^
 
 The spine holds, from west to east, u_link beside the link pads, u_dist,
-u_capture, the bus repeaters, u_sum and u_dec8, which meets u_out in the
+the bus repeaters, u_dec8, u_sum and u_capture, which meets u_out in the
 east column. The top's three SRAMs stand against the spine's edges with
 their pin edge toward its middle: placed upright against the north edge, or
-mirrored against the south edge. Each keeps 20 um clear of the x range that
-the partitions' ports take on that edge, and 10 um from the next SRAM.
-u_capture.u_mem is placed from the west, after 250 um kept for u_link and
-u_dist. The two histories of u_dec8 are placed from the east end of the
-spine, which runs on into the east column. The 512 x 32 capture memory is
-191.34 um tall, so the spine keeps 39 um of rows beside its pins, and the
-256 x 32 histories (118.78 um) keep 112 um.
+mirrored against the south edge, each 2 um off the partition behind it.
+They keep clear of three stretches of the spine:
+
+- the x range of the partitions' ports on that edge, widened by 20 um,
+- the mouths of the column channel, widened by 10 um, through which the
+  ring and south test pads reach the spine,
+- the east column, whose junction with the spine carries the wires of
+  u_out, u_regs, u_ring and u_bist.
+
+That leaves 791 um between the two columns of partition ports and 786 um
+between the east partitions' ports and the east column. The tallest SRAM,
+the 512 x 32 capture memory (191.34 um), is placed first, at the east end of
+the east stretch. The two 256 x 32 histories of u_dec8 (118.78 um) need
+843 um side by side, so they take opposite edges of the middle stretch and
+share the least x range that the stretch allows (41.76 um at present). SRAMs
+on opposite edges may share an x range only where each keeps 30 um in front
+of its pins. Each keeps 10 um from the next SRAM.
+
+===========================  ========  ============================
+SRAM                         orient    lower left corner (um)
+===========================  ========  ============================
+u_capture.u_mem.u_mem        MX        (2,367.36, 1,699.32)
+u_dec8.u_hist_i.u_mem        MX        (747.84, 1,699.32)
+u_dec8.u_hist_q.u_mem        R0        (1,122.72, 1,878.66)
+===========================  ========  ============================
+
+Rows stop 12 um short of the sides of every block, and 1 um short of its top
+and bottom. Where a TopMetal1 strap crosses the side of an SRAM, the grid
+would otherwise place vias from the cell rails and from the SRAM's Metal5
+straps at the same places. The column channel carries a placement blockage
+outside the spine, because cells there drew wires across its 40 um.
 
 Keep-out
 ^^^^^^^^

@@ -6,9 +6,10 @@ from pathlib import Path
 
 import pads
 
-# the plan's sizes, in microns
+# the plan's sizes, in microns, but for the spine: at the plan's 230 um the
+# wires along it found too few tracks above the SRAMs
 CHANNEL = 40.0
-SPINE = 230.0
+SPINE = 300.0
 EAST_COLUMN = 260.0
 KEEPOUT = 250.0
 CORE_GAP = 35.0
@@ -19,9 +20,13 @@ SEAL_RING = 70.0
 PIN_CLEARANCE = 20.0
 WEST_RESERVE = 250.0
 SRAM_SPACING = 10.0
+# room in front of an SRAM's pins where another SRAM faces it
+SRAM_ROOM = 30.0
+# gap to the partition behind an SRAM, over the spacing of their edge metal
+SRAM_STANDOFF = 2.0
 
 # units along the spine, west to east
-SPINE_ORDER = ["u_link", "u_dist", "u_capture", "u_sum", "u_dec8"]
+SPINE_ORDER = ["u_link", "u_dist", "u_dec8", "u_sum", "u_capture"]
 
 # vertical TopMetal1 straps, a VDD and VSS pair a pitch
 STRAP_WIDTH = 10.0
@@ -101,17 +106,19 @@ def partition_pin_span(facts):
 
 
 def free_spans(plan, facts):
-    # stretches of each spine edge that no partition pin needs
+    # stretches of each spine edge that no partition pin and no mouth of the
+    # column channel needs, west of the east column
     first, last = partition_pin_span(facts)
-    core_width = plan["core"][0]
-    taken = sorted((column + first - PIN_CLEARANCE, column + last + PIN_CLEARANCE) for column in plan["columns"])
+    width = plan["partition"][0]
+    taken = [(column + first - PIN_CLEARANCE, column + last + PIN_CLEARANCE) for column in plan["columns"]]
+    taken.append((width - SRAM_SPACING, plan["columns"][1] + SRAM_SPACING))
     spans = []
     start = 0.0
-    for low, high in taken:
+    for low, high in sorted(taken):
         if low > start:
             spans.append((start, low))
         start = max(start, high)
-    spans.append((start, core_width))
+    spans.append((start, plan["east_column"]))
     return spans
 
 
@@ -120,13 +127,21 @@ def overlaps(box, others):
 
 
 def place_srams(plan, facts):
-    # each SRAM against a spine edge, pins into the spine, clear of the partitions' pins
+    # Each SRAM stands against a spine edge with its pins toward the middle,
+    # clear of the partitions' pins, the channel's mouths and the east
+    # column, whose junction with the spine carries the east units' wires.
+    # SRAMs on opposite edges may share an x range only where both keep
+    # SRAM_ROOM in front of their pins, and the least shared range wins,
+    # because every wire along the spine must pass above them on Metal5.
     site_width = facts["site"][0]
     bottom, top = plan["spine"]
     spans = free_spans(plan, facts)
+
     srams = [inst for inst in facts["instances"] if inst["master"].startswith("RM_IHPSG13_")]
     order = {name: index for index, name in enumerate(SPINE_ORDER)}
-    srams.sort(key=lambda inst: (order.get(owner(inst["name"]), len(SPINE_ORDER)), inst["name"]))
+    # the tallest first, since it has the fewest places
+    srams.sort(key=lambda inst: (-facts["masters"][inst["master"]]["height"],
+                                 order.get(owner(inst["name"]), len(SPINE_ORDER)), inst["name"]))
 
     placed = []
     boxes = []
@@ -135,28 +150,20 @@ def place_srams(plan, facts):
         width, height = master["width"], master["height"]
         from_east = order.get(owner(inst["name"]), 0) >= order["u_sum"]
         candidates = []
-        for orient, y in (("R0", down(top - height, 0.42)), ("MX", up(bottom, 0.42))):
+        for orient, y in (("R0", down(top - height - SRAM_STANDOFF, 0.42)), ("MX", up(bottom + SRAM_STANDOFF, 0.42))):
+            reach = (y - SRAM_ROOM, y + height) if orient == "R0" else (y, y + height + SRAM_ROOM)
             for low, high in spans:
-                if from_east:
-                    x = down(high - width, site_width)
-                    while x >= low:
-                        box = (x - SRAM_SPACING, y, x + width + SRAM_SPACING, y + height)
-                        if not overlaps(box, boxes):
-                            candidates.append((-x, orient, x, y))
-                            break
-                        x = down(x - site_width * 10, site_width)
-                else:
-                    x = up(max(low, WEST_RESERVE), site_width)
-                    while x + width <= high:
-                        box = (x - SRAM_SPACING, y, x + width + SRAM_SPACING, y + height)
-                        if not overlaps(box, boxes):
-                            candidates.append((x, orient, x, y))
-                            break
-                        x = up(x + site_width * 10, site_width)
+                x = up(max(low, WEST_RESERVE), site_width)
+                while x + width <= high:
+                    box = (x - SRAM_SPACING, reach[0], x + width + SRAM_SPACING, reach[1])
+                    if not overlaps(box, boxes):
+                        shared = sum(max(0.0, min(x + width, other[2]) - max(x, other[0])) for other in boxes)
+                        candidates.append((round(shared, 3), -x if from_east else x, orient, x, y, box))
+                    x = up(x + site_width, site_width)
         if not candidates:
             raise SystemExit(f"floorplan: no room in the spine for {inst['name']}")
-        _, orient, x, y = min(candidates)
-        boxes.append((x, y, x + width, y + height))
+        _, _, orient, x, y, box = min(candidates)
+        boxes.append(box)
         placed.append((inst["name"], orient, x, y))
     return placed
 

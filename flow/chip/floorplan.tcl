@@ -89,7 +89,17 @@ remove_io_rows
 
 # partitions, SRAMs and the keep-out
 source $::env(RESULTS)/floorplan_macros.tcl
-cut_rows -halo_width_x 2.0 -halo_width_y 1.0 -row_min_width 20.0
+# Rows stop 12 um short of a block's side. A TopMetal1 strap that crosses an
+# SRAM's side would otherwise take vias from the cell rails and from the
+# SRAM's Metal5 straps at the same places.
+cut_rows -halo_width_x 12.0 -halo_width_y 1.0 -row_min_width 20.0
+
+# the column channel carries wires between the pads and the spine, so it
+# holds no cells outside the spine
+lassign $channel channel_x1 channel_y1 channel_x2 channel_y2
+lassign $spine spine_x1 spine_y1 spine_x2 spine_y2
+create_blockage -region [list $channel_x1 $channel_y1 $channel_x2 $spine_y1]
+create_blockage -region [list $channel_x1 $spine_y2 $channel_x2 $channel_y2]
 
 # the keep-out holds no cells and no wires on Metal1 to Metal5, since a
 # process monitor goes there later. Rows beside it end at the east column's

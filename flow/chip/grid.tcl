@@ -27,11 +27,12 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -macro -name partitions -cells {cwd_part} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# local Metal5 straps across the SRAMs' vertical Metal4 supply bars, up to
-# the TopMetal1 straps of the spine
+# Local Metal5 straps across the SRAMs' vertical Metal4 supply bars, up to
+# the TopMetal1 straps of the spine. Above an SRAM Metal5 is the spine's only
+# free horizontal layer below TopMetal2, so the pairs stand 33.6 um apart.
 define_pdn_grid -macro -name srams -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} \
     -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -spacing 2.0 -pitch 16.8 -offset 4.2
+add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -spacing 2.0 -pitch 33.6 -offset 4.2
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 

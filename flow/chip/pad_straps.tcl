@@ -26,6 +26,8 @@ $params setNumCutCols 5
 set pad_via [odb::dbVia_create $block pad_strap_via]
 $pad_via setViaParams $params
 set via_size [[$pad_via getBBox] getDX]
+# arrays side by side keep the cut spacing between their outer cuts
+set via_pitch [expr {5 * round((0.9 + 1.06) * $dbu)}]
 
 proc net_boxes {net layer {shape_type ""}} {
     set boxes {}
@@ -90,15 +92,47 @@ proc clear_pieces {strap across others} {
     return $boxes
 }
 
+# TopVia2 cuts that the grid has drawn, which the arrays keep clear of
+proc grid_vias {} {
+    set boxes {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {[[$via getBottomLayer] getName] ne "TopMetal1"} continue
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+set grid_vias [grid_vias]
+
 proc tile_vias {swire box} {
     lassign $box x1 y1 x2 y2
-    set columns [expr {($x2 - $x1) / $::via_size}]
-    set rows [expr {($y2 - $y1) / $::via_size}]
+    set columns [expr {($x2 - $x1 - $::via_size) / $::via_pitch + 1}]
+    set rows [expr {($y2 - $y1 - $::via_size) / $::via_pitch + 1}]
+    set half [expr {$::via_size / 2}]
+    set clearance [expr {round(1.06 * $::dbu)}]
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$x1 + $::via_size / 2 + $column * $::via_size}]
-            set y [expr {$y1 + $::via_size / 2 + $row * $::via_size}]
-            odb::dbSBox_create $swire $::pad_via $x $y STRIPE
+            set x [expr {$x1 + $half + $column * $::via_pitch}]
+            set y [expr {$y1 + $half + $row * $::via_pitch}]
+            set reach [list [expr {$x - $half - $clearance}] [expr {$y - $half - $clearance}] \
+                [expr {$x + $half + $clearance}] [expr {$y + $half + $clearance}]]
+            set clear 1
+            foreach other $::grid_vias {
+                if {[overlap $reach $other] ne ""} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                odb::dbSBox_create $swire $::pad_via $x $y STRIPE
+            }
         }
     }
 }
