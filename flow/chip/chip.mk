@@ -7,28 +7,37 @@ ifeq ($(strip $(CHIP_RTL)),)
 CHIP_RTL := rtl/cwd_pkg.sv $(filter-out rtl/cwd_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-# the partition enters as its abstract and timing views. They are read as
-# they stand, so their sums go into the floorplan's stamp but the chip's
-# targets never rebuild them.
-CHIP_PART_LEF := $(BUILD)/cwd_part/views/cwd_part.lef
-CHIP_PART_SUMS = $(shell cat $(BUILD)/cwd_part/views/cwd_part*.lef $(BUILD)/cwd_part/views/cwd_part_*.lib 2>/dev/null | sha256sum)
+# the partition enters as its abstract and timing views: the routed hand-off
+# views where they exist, else the placed ones, whose clock pin carries the
+# whole untreed clock net. They are read as they stand, so their sums go
+# into the floorplan's stamp but the chip's targets never rebuild them.
+CHIP_PART_VIEWS ?= $(if $(wildcard $(BUILD)/cwd_part/handoff/cwd_part.lef),$(BUILD)/cwd_part/handoff,$(BUILD)/cwd_part/views)
+CHIP_PART_LEF := $(CHIP_PART_VIEWS)/cwd_part.lef
+CHIP_PART_SUMS = $(shell cat $(CHIP_PART_VIEWS)/cwd_part.lef $(CHIP_PART_VIEWS)/cwd_part_*.lib 2>/dev/null | sha256sum)
 
 CHIP_REPORTS := $(CHIP)/reports
-CHIP_ENV := RESULTS=$(CURDIR)/$(CHIP)/layout REPORTS=$(CURDIR)/$(CHIP_REPORTS) \
+CHIP_ENV := LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) RESULTS=$(CURDIR)/$(CHIP)/layout REPORTS=$(CURDIR)/$(CHIP_REPORTS) \
             NETLIST=$(CURDIR)/$(CHIP)/synth/cwd_chip.v FLOW_SDC=$(CURDIR)/constraints/cwd_chip.func.sdc \
             PART_LEF=$(CURDIR)/$(CHIP_PART_LEF)
-CHIP_COMMON := $(CHIP_FLOW)/kit.tcl $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/supplies.tcl $(CHIP_SDC)
+CHIP_COMMON := $(CHIP_FLOW)/kit.tcl $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/supplies.tcl $(CHIP_SDC) $(LAYOUT_HOOKS)
 
-.PHONY: chip chip-synth chip-floorplan chip-scan chip-grid chip-place chip-image chip-drop flow-chip early-chip
+.PHONY: chip chip-synth chip-floorplan chip-scan chip-grid chip-place chip-image chip-drop flow-chip early-chip \
+        chip-cts chip-groute chip-route chip-final chip-eco chip-gds chip-timing chip-signoff
 
-chip: chip-place chip-image
+chip: chip-gds chip-image
 
 chip-synth: $(CHIP)/synth/cwd_chip.v
 chip-floorplan: $(CHIP)/layout/1_floorplan.odb
 chip-scan: $(CHIP)/layout/2_scan.odb
 chip-grid: $(CHIP)/layout/3_grid.odb
 chip-place: $(CHIP)/layout/4_place.odb
-chip-image: $(CHIP_REPORTS)/4_place.png
+chip-cts: $(CHIP)/layout/6_cts.odb
+chip-groute: $(CHIP)/layout/7_groute.odb
+chip-route: $(CHIP)/layout/8_route.odb
+chip-final: $(CHIP)/layout/9_final.odb
+chip-eco: $(CHIP)/layout/10_eco.odb
+chip-gds: $(CHIP)/layout/final.gds
+chip-image: $(CHIP_REPORTS)/4_place.png $(CHIP_REPORTS)/final.png
 
 # synthesis of the top, with the partition as a black box
 $(eval $(call stamp,$(CHIP)/stamps/synth,$(CHIP_RTL) tools/synth_chip.tcl $(CHIP_SDC),))
@@ -61,16 +70,90 @@ $(CHIP)/layout/4_place.odb: $(CHIP)/stamps/place
 	  echo "$$mode: `tr '\n' ' ' < $(CHIP_REPORTS)/4_place.$$mode.summary`"; \
 	done
 
-# picture of the placed chip, drawn by OpenROAD from the DEF
+# the back end starts from the stitched placement where the scan stitch
+# stage exists, else from the placement
+CHIP_CTS_FROM ?= $(if $(wildcard $(CHIP_FLOW)/stitch.tcl),5_stitch,4_place)
+
+# Clock tree with setup and hold repaired in the functional mode at the slow
+# corner, then hold in the shift mode and at the fast corner, a session each.
+CHIP_HOLD_PASSES := shift:slow func:fast shift:fast
+
+$(eval $(call stamp,$(CHIP)/stamps/cts,$(CHIP)/layout/$(CHIP_CTS_FROM).odb $(CHIP_COMMON) $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/hold.tcl,$(CHIP_CTS_FROM) $(CHIP_HOLD_PASSES)))
+$(CHIP)/layout/6_cts.odb: $(CHIP)/stamps/cts
+	$(CHIP_ENV) CTS_FROM=$(CHIP_CTS_FROM) $(LAYOUT) $(CHIP_FLOW)/cts.tcl > $(CHIP_REPORTS)/6_cts.log 2>&1
+	@for pass in $(CHIP_HOLD_PASSES); do \
+	  mode=$${pass%:*}; corner=$${pass#*:}; \
+	  $(CHIP_ENV) STAGE=6_cts MODE=$$mode CORNER=$$corner $(LAYOUT) $(CHIP_FLOW)/hold.tcl \
+	    > $(CHIP_REPORTS)/6_cts.$$mode.$$corner.log 2>&1 || exit 1; \
+	  echo "$$mode $$corner `cat $(CHIP_REPORTS)/6_cts.$$mode.$$corner.summary`"; \
+	done
+	@cat $(CHIP_REPORTS)/6_cts.summary
+
+$(eval $(call stamp,$(CHIP)/stamps/groute,$(CHIP)/layout/6_cts.odb $(CHIP_COMMON) $(CHIP_FLOW)/groute.tcl,))
+$(CHIP)/layout/7_groute.odb: $(CHIP)/stamps/groute
+	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/groute.tcl > $(CHIP_REPORTS)/7_groute.log 2>&1
+	@grep -h "GRT-9010\|GRT-0018" $(CHIP_REPORTS)/7_groute.log | tail -n 2; cat $(CHIP_REPORTS)/7_groute.summary
+
+$(eval $(call stamp,$(CHIP)/stamps/route,$(CHIP)/layout/7_groute.odb $(CHIP_COMMON) $(CHIP_FLOW)/route.tcl,))
+$(CHIP)/layout/8_route.odb: $(CHIP)/stamps/route
+	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/route.tcl > $(CHIP_REPORTS)/8_route.log 2>&1
+	@cat $(CHIP_REPORTS)/8_route.summary
+
+$(eval $(call stamp,$(CHIP)/stamps/final,$(CHIP)/layout/8_route.odb $(CHIP_COMMON) $(CHIP_FLOW)/final.tcl,))
+$(CHIP)/layout/9_final.odb: $(CHIP)/stamps/final
+	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/final.tcl > $(CHIP_REPORTS)/9_final.log 2>&1
+	@cat $(CHIP_REPORTS)/9_final.summary
+
+# ECO on the finished layout, with the parasitics of a sign-off run where
+# CHIP_ECO_PARASITICS names that run's parasitics folder
+CHIP_ECO_PARASITICS ?=
+$(eval $(call stamp,$(CHIP)/stamps/eco,$(CHIP)/layout/9_final.odb $(CHIP_COMMON) $(CHIP_FLOW)/eco.tcl $(wildcard $(CHIP_ECO_PARASITICS)/*.spef),$(CHIP_ECO_PARASITICS) $(CHIP_ECO_PASSES)))
+CHIP_ECO_PASSES := func:fast shift:fast shift:slow func:slow
+
+$(CHIP)/layout/10_eco.odb: $(CHIP)/stamps/eco
+	@from=9_final; for pass in $(CHIP_ECO_PASSES); do \
+	  mode=$${pass%:*}; corner=$${pass#*:}; \
+	  $(CHIP_ENV) ECO_FROM=$$from ECO_PARASITICS=$(CHIP_ECO_PARASITICS) MODE=$$mode CORNER=$$corner \
+	    $(LAYOUT) $(CHIP_FLOW)/eco.tcl > $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log 2>&1 || exit 1; \
+	  grep -h "^eco:" $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log; from=10_eco; \
+	done
+	@cat $(CHIP_REPORTS)/10_eco.summary
+
+# the layout that sign-off reads, and its GDS with the partitions', the
+# kit's cells, SRAMs, pads and bond pads, the seal ring and metal fill
+CHIP_PART_GDS ?= $(BUILD)/cwd_part/layout/final.gds
+$(CHIP)/layout/final.def: $(CHIP)/layout/10_eco.odb
+	cp $(CHIP)/layout/10_eco.def $@
+
+$(eval $(call stamp,$(CHIP)/stamps/gds,$(CHIP)/layout/final.def $(CHIP_FLOW)/stream.py $(CHIP_FLOW)/fill.py,$(shell sha256sum $(CHIP_PART_GDS) 2>/dev/null)))
+$(CHIP)/layout/final.gds: $(CHIP)/stamps/gds
+	PART_LEF=$(CURDIR)/$(CHIP_PART_LEF) PART_GDS=$(CURDIR)/$(CHIP_PART_GDS) \
+	  $(PYTHON_EXE) $(CHIP_FLOW)/stream.py $(CHIP)/layout/final.def $(CHIP)/gds $@ > $(CHIP_REPORTS)/gds.log 2>&1 || \
+	  { tail -n 5 $(CHIP_REPORTS)/gds.log; exit 1; }
+	@tail -n 4 $(CHIP_REPORTS)/gds.log
+
+# pictures of the placed and the finished chip, drawn by OpenROAD from the DEF
 $(CHIP_REPORTS)/4_place.png: $(CHIP)/layout/4_place.odb $(CHIP_FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(CHIP)/layout/4_place.def IMAGE=$(CURDIR)/$@ \
 	  PART_LEF=$(CURDIR)/$(CHIP_PART_LEF) openroad -no_splash -exit $(CHIP_FLOW)/image.tcl > $(CHIP_REPORTS)/image.log 2>&1
 
+$(CHIP_REPORTS)/final.png: $(CHIP)/layout/final.def $(CHIP_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(CHIP)/layout/final.def IMAGE=$(CURDIR)/$@ \
+	  PART_LEF=$(CURDIR)/$(CHIP_PART_LEF) openroad -no_splash -exit $(CHIP_FLOW)/image.tcl > $(CHIP_REPORTS)/image.log 2>&1
+
 # checks
 
-# in a fresh build the partition's views come first
-flow-chip: views
-	$(MAKE) --no-print-directory chip-place
+# in a fresh build the partition's routed views come first
+flow-chip: handoff
+	$(MAKE) --no-print-directory chip-route
+
+# sign-off of the chip: timing and electrical between layouts, and the full
+# run once the layout is complete
+chip-timing: $(CHIP)/layout/final.def
+	signoff run signoff/cwd_chip.toml --only slack,electrical --out $(CHIP)/so_timing
+
+chip-signoff: $(CHIP)/layout/final.gds
+	signoff run signoff/cwd_chip.toml --out $(CHIP)/so_full
 
 early-chip: chip-place
 	signoff run signoff/cwd_chip.toml --early $(CHIP)/layout/4_place.def

@@ -83,7 +83,8 @@ foreach root [list [[[$block findInst u_pads.u_pad_clk] findITerm p2c] getNet] $
 
 # leaf clusters stay one under the kit's fanout limit of 8, which leaves
 # room for an SRAM pin
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 7 -max_skew 0.15
+set clock_skew_limit 0.15
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 7 {*}[tool_options clock_tree]
 
 foreach entry $sram_clock_pins {
     lassign $entry name pin flops
@@ -129,7 +130,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_skew > $::env(REPORTS)/6_cts.skew.rpt
-repair_design
+repair_design {*}[tool_options design_repair]
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

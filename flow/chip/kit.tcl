@@ -39,3 +39,9 @@ set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_s
 
 # wire estimates of the kit's own flow
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# options of the layout tool's own, where the tools folder gives some
+proc tool_options {step} { return {} }
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

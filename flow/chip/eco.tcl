@@ -1,0 +1,76 @@
+set flow [file dirname [info script]]
+set eco_from $::env(ECO_FROM)
+set mode $::env(MODE)
+read_db $::env(RESULTS)/$eco_from.odb
+source $flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc [file dirname $::env(FLOW_SDC)]/cwd_chip.$mode.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# parasitics of a sign-off run where one is named, else our own extraction
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set signoff_spef [glob -nocomplain $::env(ECO_PARASITICS)/${cell_corner}*.spef]
+if {[llength $signoff_spef]} {
+    read_spef [lindex $signoff_spef 0]
+} else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS)/10_eco.before.spef
+    read_spef $::env(RESULTS)/10_eco.before.spef
+}
+proc placed_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+set before_cells [placed_cells]
+with_output_to_variable setup_before { report_worst_slack -max -digits 3 }
+with_output_to_variable hold_before { report_worst_slack -min -digits 3 }
+
+# One round in a session for each mode and corner, the functional mode at
+# the slow corner last: the fill cells make way, limits are repaired, setup
+# at the slow corner of the functional mode and hold in this session's, and
+# only the nets that the repairs touched are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design {*}[tool_options design_repair]
+if {$corner eq "slow" && $mode eq "func"} {
+    repair_timing -setup -setup_margin 0.0
+}
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/10_eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 \
+    -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $::env(REPORTS)/10_eco.antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $::env(REPORTS)/10_eco.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 \
+        -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $::env(REPORTS)/10_eco.antenna.rpt]
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $::env(RESULTS)/10_eco.v
+
+regexp {([-0-9.]+)$} [string trim $setup_before] -> setup_before
+regexp {([-0-9.]+)$} [string trim $hold_before] -> hold_before
+puts "eco: $mode mode, $corner corner, from $eco_from: [expr {[placed_cells] - $before_cells}] cells added,\
+    worst setup before $setup_before ns, worst hold before $hold_before ns, $violations router violations, $antennas antenna violations"
+
+source $flow/report.tcl
+report_stage 10_eco routed
+set summary [open $::env(REPORTS)/10_eco.summary a]
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations $antennas"
+close $summary
+if {$corner ne "slow" || $mode ne "func"} {
+    file rename -force $::env(REPORTS)/10_eco.summary $::env(REPORTS)/10_eco.$mode.$corner.summary
+}
