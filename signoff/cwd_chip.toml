@@ -2,6 +2,12 @@ include = "signoff/cwd_chip.limits.toml"
 design = "designs/cwd_chip.json"
 patience = 6
 
+# the kit's platform views, with the pads and bond pads that the pad ring
+# places, so that the layout's DEF reads whole
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [files]
 synth = "build/cwd_chip/synth/cwd_chip.v"
 def = "build/cwd_chip/layout/final.def"
@@ -16,11 +22,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the partition's routed hand-off views, which the chip's layout is made with
 [[macro]]
 name = "cwd_part"
-lef = "build/cwd_part/views/cwd_part.lef"
+lef = "build/cwd_part/handoff/cwd_part.lef"
 gds = "build/cwd_part/layout/final.gds"
-lib = { slow = "build/cwd_part/views/cwd_part_slow.lib", typical = "build/cwd_part/views/cwd_part_typ.lib", fast = "build/cwd_part/views/cwd_part_fast.lib" }
+lib = { slow = "build/cwd_part/handoff/cwd_part_slow.lib", typical = "build/cwd_part/handoff/cwd_part_typ.lib", fast = "build/cwd_part/handoff/cwd_part_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -77,7 +84,7 @@ reason = "an output pad drives the board's load, which its Liberty tables cover 
 # them to the ones that the grid stage finds.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 289.0, 1982.0], ["TopMetal2", 3253.0, 1982.0], ["TopMetal2", 1816.0, 3495.0],
-               ["TopMetal2", 1816.0, 289.0], ["TopMetal2", 2338.0, 289.0]]
-sources.VSS = [["TopMetal2", 309.0, 1805.32], ["TopMetal2", 3233.0, 1805.32], ["TopMetal1", 1726.0, 3475.0],
-               ["TopMetal1", 1726.0, 309.0], ["TopMetal1", 2248.0, 309.0]]
+sources.VDD = [["TopMetal2", 3111.0, 1938.0], ["TopMetal2", 1745.0, 3408.0], ["TopMetal2", 1745.0, 289.0],
+               ["TopMetal2", 2232.0, 289.0], ["TopMetal2", 289.0, 1938.0]]
+sources.VSS = [["TopMetal2", 3091.0, 1755.32], ["TopMetal1", 1655.0, 3388.0], ["TopMetal1", 1655.0, 309.0],
+               ["TopMetal1", 2142.0, 309.0], ["TopMetal2", 309.0, 1755.32]]
