@@ -127,8 +127,12 @@ runs as RTL around the partition's netlist::
     access in the cycle before a BIST enable change
 
 It fails in the same way on the synthesized netlist, with random and
-all-ones start states alike, so the layout is not its cause. Memory BIST on
-the final netlist stays unchecked until the assertion holds there.
+all-ones start states alike, so the layout is not its cause. With the
+wrappers' assertions of 51779e7 (the partition's netlist unchanged), a
+gatesim run on the same layout still failed 22 of 22, now at 12 ns on
+u_dec8.u_hist_i.quiet_before_bist_fall from random start states and at
+4 ns on u_sum.count_queued_before_beam from all ones. Memory BIST on the
+final netlist stays unchecked until these hold.
 
 The ECO stage read the second run's parasitics and found setup +0.349 ns
 and hold +0.051 ns, within 2 ps of sign-off, so it passed the layout
