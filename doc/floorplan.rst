@@ -153,6 +153,110 @@ about a fifth of the free core, so the placer works at a target density of
 serves. The flops are exchanged for their scan twins after the floorplan,
 ahead of the grid.
 
+Clock trees
+^^^^^^^^^^^
+
+Each clock gets a tree of its own, built from the net named below. Left to
+itself the tree builder follows clk through the test muxes' test inputs and
+balances every domain to the core clock's latency, which leaves the link's
+port registers 3 ns late against their pins.
+
+=========  =============================================  ==========================
+clock      tree root                                      sinks
+=========  =============================================  ==========================
+clk        clock pad output                               registers, SRAM clock pins,
+                                                          partition clk pins
+link_clk   three cells after the test mux                 rising-edge port registers,
+                                                          falling-edge port registers
+                                                          (inverter), the rest
+ring_clk   test mux output                                ring registers
+clk_div5   test mux output                                output framer, out_clk pad
+=========  =============================================  ==========================
+
+Leaf clusters hold at most 7 sinks, one under the kit's fanout limit of 8.
+The SRAMs' clock pins leave the clock net while the tree is built and then
+join the leaf net of the nearest register that shared their net, so they
+are clocked with the registers that read them and not on a macro tree
+ahead of them. The partitions' clk pins are sinks that carry the latency of
+the partition's own tree, which the routed timing views give (1.58 to 2.06
+ns at the slow corner), so the top's registers are balanced against the
+partitions' registers.
+
+The link's port registers capture on both edges of link_clk, and every
+picosecond of their clock latency must be matched by delay cells on the
+link data for hold at the fast corner. Those cells then take the setup
+window at the slow corner. So the rising-edge port registers, the inverter
+of the falling-edge ones and the rest of the domain each hang from the test
+mux by a cell of their own, and the port registers see about 0.3 ns (rising)
+and 0.6 ns (falling) of tree. In test mode the link's test mux takes clk
+from the clock pad's net ahead of the core tree, for the same reason.
+
+u_dec8 hands each beam to u_out on the clk edge on which clk_div5 rises,
+and clk_div5 comes later, through the divider flop and its mux. That
+hold check is repaired with delay cells on the beam bits, within the one
+clk period that the hand-off's setup allows. The divider flop's output is
+also the scan input of the next flop in its chain, and hold repair leaves a
+clock net alone, so a delay cell takes that scan input off the net first.
+
+After the tree the constraints are read again, with the clocks propagated,
+and setup and hold are repaired in the functional mode at the slow corner.
+Hold is then repaired in the shift mode at the slow corner and in both
+modes at the fast corner, a session each, because within one session a
+generated clock's latency mixes the corners. The hold margin is 0.1 ns.
+
+Routing
+^^^^^^^
+
+Signals and clocks route on Metal2 to TopMetal2. Over the partitions the
+abstract blocks Metal1 to TopMetal1, so the top crosses them on TopMetal2
+alone, and the keep-out blocks Metal1 to Metal5. Global routing counts
+85% of each layer's tracks.
+
+The partition's abstract states no antenna areas, so a top net that ends at
+one of its pins looks safe to the router whatever its length. Before global
+routing a diode (sg13g2_antennanp) is placed beside every partition input,
+just outside the port edge, and beside every top gate that a partition
+output drives, 1,128 diodes at present. The diodes are left untouched by
+the repairs. Antennas on the global routes are repaired with a 30% margin,
+and those left after detailed routing get diodes and a second route.
+
+Limits of slew and load are repaired on placement estimates alone, with a
+fifth of each limit in hand for the routes. On global and detailed routes
+the repair also buffers thousands of nets over the blocks that no limit
+asks for, which crowds the spine.
+
+Finishing
+^^^^^^^^^
+
+Fill cells (sg13g2_fill_1 to sg13g2_fill_8) close every gap in the rows.
+The kit's decap cells are not used, because they break its Metal1 spacing
+rule. The scripted ECO stage then runs one round in a session for each
+mode and corner: hold in the functional and shift modes at the fast
+corner, hold in the shift mode at the slow corner, and setup and hold in
+the functional mode at the slow corner last. Each round takes the fill
+cells out, repairs, routes only the nets that changed and fills again.
+
+The GDS is streamed from the final DEF with the kit's layer map, which puts
+pins on datatype 2 and their labels on datatype 25. Cells take their
+layouts from the partition's GDS, then the kit's standard cells, pads and
+SRAMs, and a 70 um bond pad made by the kit's generator, whose origin is
+moved to the abstract's lower left corner. The kit's seal ring generator
+draws the ring for the whole die, and its shapes go into the top cell.
+Fill in tiles of 200 um then adds boxes on the filler datatype (22) of
+every layer, inside the seal ring, off the pads, bond pads, SRAMs and the
+keep-out:
+
+===========  ==============  ==========  ======================
+layer        box (um)        gap (um)    space to drawn (um)
+===========  ==============  ==========  ======================
+Activ        3.4 x 3.4       1.6         1.1, off every cell
+GatPoly      5.0 x 1.4       3.6         1.1, off every cell
+Metal1 to 5  2.0 x 5.0       1.2         1.0
+TopMetal1/2  5.0 x 10.0      3.0         4.9
+===========  ==============  ==========  ======================
+
+The long side of a metal box runs along its layer's routing direction.
+
 Partition
 ---------
 

@@ -26,6 +26,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# In test mode the link's registers take clk through the test mux. Its test
+# input hangs from the clock pad's net ahead of the core tree, because at a
+# leaf of that tree the tester's link data would need 4 ns of delay cells
+# for hold, more than the link's setup window in the functional mode spares.
+set link_test_pin [[$block findInst u_clkrst.u_mux_link.u_mux] findITerm A1]
+set clock_root [$link_test_pin getNet]
+$link_test_pin disconnect
+
 # Each clock gets a tree of its own: the core clock from its pad, and
 # link_clk, ring_clk and clk_div5 from their test muxes. Left to itself the
 # tree builder follows clk through the muxes' test inputs and balances every
@@ -113,6 +121,8 @@ foreach entry $sram_clock_pins {
         [$net getName] [expr {double($distance) / [$block getDefUnits]}]]
 }
 
+$link_test_pin connect $clock_root
+
 # The divider flop's output is the source of clk_div5 and also the scan
 # input of the next flop in its chain. Hold repair leaves a clock net alone,
 # so a delay cell takes that scan input off the net first.
@@ -130,7 +140,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_skew > $::env(REPORTS)/6_cts.skew.rpt
-repair_design {*}[tool_options design_repair]
+
+# Limits are repaired here alone, with a fifth of each limit in hand for the
+# routes to come: on routed wires the repair also buffers thousands of nets
+# that no limit asks for.
+repair_design -slew_margin 20 -cap_margin 20 {*}[tool_options design_repair]
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement

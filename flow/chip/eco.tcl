@@ -30,12 +30,11 @@ with_output_to_variable setup_before { report_worst_slack -max -digits 3 }
 with_output_to_variable hold_before { report_worst_slack -min -digits 3 }
 
 # One round in a session for each mode and corner, the functional mode at
-# the slow corner last: the fill cells make way, limits are repaired, setup
-# at the slow corner of the functional mode and hold in this session's, and
-# only the nets that the repairs touched are routed again.
+# the slow corner last: the fill cells make way, setup is repaired at the
+# slow corner of the functional mode and hold in this session's, and only
+# the nets that the repairs touched are routed again.
 remove_fillers
 global_route -start_incremental
-repair_design {*}[tool_options design_repair]
 if {$corner eq "slow" && $mode eq "func"} {
     repair_timing -setup -setup_margin 0.0
 }

@@ -13,7 +13,7 @@ set_dont_use $dont_use
 # own session repairs setup at the slow corner in the functional mode; the
 # shift mode's 40 ns leaves setup room for any hold cell.
 estimate_parasitics -placement
-repair_design {*}[tool_options design_repair]
+repair_design -slew_margin 20 -cap_margin 20 {*}[tool_options design_repair]
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -60,7 +60,8 @@ def main():
     kit_script("bondpad.py", folder, diameter=BOND_PAD, shape="square", output=folder / "bondpad_70x70.gds")
     outline = outline_values(def_path)
     die = outline["die_area"]
-    kit_script("sealring.py", folder, width=die[2] - die[0], height=die[3] - die[1], output=folder / "sealring.gds")
+    # the generator's width runs along y and its height along x
+    kit_script("sealring.py", folder, width=die[3] - die[1], height=die[2] - die[0], output=folder / "sealring.gds")
 
     layout = read_design(def_path)
     top = layout.top_cell()
@@ -104,6 +105,9 @@ def main():
     seal.read(str(folder / "sealring.gds"))
     seal_top = seal.top_cell()
     seal_top.flatten(True)
+    die_box = db.Box(round(die[0] / seal.dbu), round(die[1] / seal.dbu), round(die[2] / seal.dbu), round(die[3] / seal.dbu))
+    if seal_top.bbox() != die_box:
+        raise SystemExit(f"seal ring {seal_top.bbox()} is not the die {die_box}")
     for index in seal.layer_indexes():
         target = layout.layer(seal.get_info(index))
         top.shapes(target).insert(seal_top.shapes(index))
