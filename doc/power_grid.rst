@@ -12,18 +12,18 @@ are its supply pins.
 Supply pads
 ^^^^^^^^^^^
 
-Centres for the current outline (die 3,542 x 3,784 um). The positions follow
+Centres for the current outline (die 3,400 x 3,697 um). The positions follow
 from the pad order in the floorplan, so they move with the partition's
 outline.
 
 =========  ===================  ===================
 side       VDD (um)             VSS (um)
 =========  ===================  ===================
-west       (230, 1982)          (230, 1802)
-east       (3312, 1982)         (3312, 1802)
-north      (1816, 3554)         (1726, 3554)
-south      (1816, 230)          (1726, 230)
-south      (2338, 230)          (2248, 230)
+west       (230, 1938)          (230, 1758)
+east       (3170, 1938)         (3170, 1758)
+north      (1745, 3467)         (1655, 3467)
+south      (1745, 230)          (1655, 230)
+south      (2232, 230)          (2142, 230)
 =========  ===================  ===================
 
 Ring and pad straps
@@ -62,13 +62,13 @@ The TopMetal1 pitch is derived from the partition's width. One VDD and VSS
 pair is centred in the 40 um column channel, as many pairs as fit stand in
 the east column (five at present), and no pair lies astride a partition's
 edge. The pitch is the one between 50 and 60 um that meets these rules with
-the most pairs in the east column (50.40 um at present). The TopMetal1
+the most pairs in the east column (51.36 um at present). The TopMetal1
 straps are kept off the partitions by an obstruction over each partition
 while the grid is drawn, because a top strap there would overlap the
 partition's own supply pins.
 
 Every crossing of a TopMetal2 strap with a partition's TopMetal1 supply pin
-gets a TopVia2 array, 700 on VDD and 725 on VSS for each partition at
+gets a TopVia2 array, 636 on VDD and 636 on VSS for each partition at
 present. The top's rows take vias from their Metal1 rails up to the
 TopMetal1 straps of the spine, channel and east column. Each top SRAM gets Metal5 straps across its
 vertical Metal4 bars (VDD!, VDDARRAY! and VSS!), with vias down to the bars
