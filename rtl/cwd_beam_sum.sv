@@ -104,14 +104,14 @@ module cwd_beam_sum
     end
   end
 
-  count_queued_before_beam: assert property (@(posedge clk) disable iff (!rst_n)
-      (complete && !flush) |-> (queue_write != queue_read))
+  count_queued_before_beam: assert property (@(posedge clk)
+      (rst_n && complete && !flush) |-> (queue_write != queue_read))
     else $error("cwd_beam_sum: beam complete before the count of its newest frame");
-  count_queue_overrun: assert property (@(posedge clk) disable iff (!rst_n)
-      (push && !flush) |-> ((queue_write - queue_read) != 3'd4))
+  count_queue_overrun: assert property (@(posedge clk)
+      (rst_n && push && !flush) |-> ((queue_write - queue_read) != 3'd4))
     else $error("cwd_beam_sum: frame count queue overrun");
 
-  no_partial_overrun: assert property (@(posedge clk) disable iff (!rst_n) (!flush && !complete) |-> ((pb_valid & arrived) == '0))
+  no_partial_overrun: assert property (@(posedge clk) (rst_n && !flush && !complete) |-> ((pb_valid & arrived) == '0))
     else $error("cwd_beam_sum: second partial beam from a partition before the others arrived");
 
   // interval between the two newest partial beams of partition 0

@@ -2,6 +2,7 @@ module cwd_cancel_unit
   import cwd_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // weight memory
@@ -55,6 +56,7 @@ module cwd_cancel_unit
 
   cwd_sram_dp256x32 u_wgt (
     .clk         (clk),
+    .rst_n       (rst_n),
     .a_men       (a_men),
     .a_wen       (a_wen),
     .a_ren       (a_ren),

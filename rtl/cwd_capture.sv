@@ -105,6 +105,7 @@ module cwd_capture (
 
   cwd_sram_sp512x32 u_mem (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (mem_men),
     .wen       (mem_wen),
     .ren       (mem_ren),

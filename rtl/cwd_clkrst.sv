@@ -80,10 +80,12 @@ module cwd_clkrst (
   end
 
   // the divided clock is stopped while the core reset is asserted, so this
-  // synchronizer releases two clk_div5 edges after the divider starts
+  // synchronizer releases two clk_div5 edges after the divider starts. It is
+  // cleared by the pin itself, which asserts exactly when the core reset does,
+  // so that its stages are known in simulation even when they start at zero.
   cwd_sync u_sync_div5 (
     .clk   (clk_div5),
-    .rst_n (rst_clk_n),
+    .rst_n (rst_n),
     .d     (1'b1),
     .q     (div5_sync_n)
   );

@@ -184,6 +184,7 @@ module cwd_dec8
   // histories
   cwd_sram_sp256x32 u_hist_i (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (hist_men),
     .wen       (hist_wen),
     .ren       (hist_ren),
@@ -200,6 +201,7 @@ module cwd_dec8
 
   cwd_sram_sp256x32 u_hist_q (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (hist_men),
     .wen       (hist_wen),
     .ren       (hist_ren),

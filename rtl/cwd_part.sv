@@ -206,6 +206,7 @@ module cwd_part
   // halfband history, zeroed by the clearing pass
   cwd_sram_sp256x32 u_hist (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (clear | hb_men),
     .wen       (clear | hb_wen),
     .ren       (hb_ren),
@@ -301,6 +302,7 @@ module cwd_part
 
   cwd_cancel_unit u_cancel [CANCEL_UNITS-1:0] (
     .clk         (clk),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .a_men       (a_men),
     .a_wen       (a_wen),

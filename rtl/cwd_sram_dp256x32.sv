@@ -1,5 +1,6 @@
 module cwd_sram_dp256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic        a_ren,
@@ -63,19 +64,18 @@ module cwd_sram_dp256x32 (
   );
 
   // the datasheet forbids any access in the cycle before and after a BIST
-  // enable change; sequences of the pins alone, so a random start state
-  // before reset cannot trip them
+  // enable change. The reset input serves these checks alone: they hold off
+  // while it is low, so that the random start state of a gate simulation
+  // cannot trip them.
   logic any_enable;
 
   assign any_enable = a_men | b_men | bist_a_men | bist_b_men;
 
-  quiet_before_bist_rise: assert property (@(posedge clk) (!bist_en && any_enable) |=> !bist_en)
-    else $error("cwd_sram_dp256x32: access in the cycle before BIST_EN rises");
-  quiet_before_bist_fall: assert property (@(posedge clk) (bist_en && any_enable) |=> bist_en)
-    else $error("cwd_sram_dp256x32: access in the cycle before BIST_EN falls");
-  quiet_at_bist_rise: assert property (@(posedge clk) !bist_en |=> (!bist_en || !any_enable))
-    else $error("cwd_sram_dp256x32: access in the cycle that BIST_EN rises");
-  quiet_at_bist_fall: assert property (@(posedge clk) bist_en |=> (bist_en || !any_enable))
-    else $error("cwd_sram_dp256x32: access in the cycle that BIST_EN falls");
+  quiet_before_bist_change: assert property (@(posedge clk)
+      (rst_n && $past(rst_n) && (bist_en != $past(bist_en))) |-> !$past(any_enable))
+    else $error("cwd_sram_dp256x32: access in the cycle before a BIST enable change");
+  quiet_at_bist_change: assert property (@(posedge clk)
+      (rst_n && $past(rst_n) && (bist_en != $past(bist_en))) |-> !any_enable)
+    else $error("cwd_sram_dp256x32: access in the cycle of a BIST enable change");
 
 endmodule

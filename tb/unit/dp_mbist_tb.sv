@@ -52,6 +52,7 @@ module dp_mbist_tb;
   for (genvar m = 0; m < 2; m++) begin : g_top_small
     cwd_sram_sp256x32 u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (1'b0),
       .wen       (1'b0),
       .ren       (1'b0),
@@ -69,6 +70,7 @@ module dp_mbist_tb;
 
   cwd_sram_sp512x32 u_top_large (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (1'b0),
     .wen       (1'b0),
     .ren       (1'b0),
@@ -120,6 +122,7 @@ module dp_mbist_tb;
 
   cwd_sram_sp256x32 u_part_hist (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (1'b0),
     .wen       (1'b0),
     .ren       (1'b0),
@@ -139,6 +142,7 @@ module dp_mbist_tb;
   for (genvar m = 1; m < 3; m++) begin : g_part_wgt
     cwd_sram_dp256x32 u_sram (
       .clk         (clk),
+      .rst_n       (rst_n),
       .a_men       (1'b0),
       .a_wen       (1'b0),
       .a_ren       (1'b0),

@@ -75,6 +75,7 @@ module tb;
 
   cwd_sram_sp256x32 u_hist (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (flush ? clear_men : hb_men),
     .wen       (flush ? clear_men : hb_wen),
     .ren       (flush ? 1'b0 : hb_ren),

@@ -1,6 +1,7 @@
 module sram_quiet_tb;
 
   logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
   logic        men = 1'b0;
   logic        bist_en = 1'b0;
   logic        bist_men = 1'b0;
@@ -11,6 +12,7 @@ module sram_quiet_tb;
 
   cwd_sram_sp256x32 u_sram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (men),
     .wen       (1'b0),
     .ren       (men),
