@@ -132,24 +132,30 @@ $(PART_REPORTS)/$(PART_LAST).modes: $(PART)/stamps/checks
 	done
 	@cat $@
 
-# the newest netlist against the RTL, scan_en held at 0; the stitched scan
-# outputs have no counterpart in the RTL
-equiv-part: $(PART)/layout/$(PART_LAST).odb
-	REMOVE_PORTS=scan_out $(EQUIVALENCE) cwd_part $(PART)/layout/$(PART_LAST).v $(PART)/synth/stages \
+# the last netlist of the flow (routed, after the ECO stage) against the
+# RTL, scan_en held at 0; the stitched scan outputs have no counterpart in
+# the RTL
+equiv-part: $(PART)/layout/10_eco.odb
+	REMOVE_PORTS=scan_out $(EQUIVALENCE) cwd_part $(PART)/layout/10_eco.v $(PART)/synth/stages \
 	  $(PART)/equiv $(PART_RTL)
 
 # checks
 
-flow-part: stitch congestion modes
+flow-part: stitch congestion modes backend
 
 early-part: stitch
-	signoff run signoff/cwd_part.toml --early $(PART)/layout/$(PART_LAST).def
+	signoff run signoff/cwd_part.toml --early $(PART)/layout/$(PART_LAST).def --out $(BUILD)/signoff/cwd_part.early
+
+# the testbench, coverage and mutants of each level, each in a folder of its
+# own so that no other sign-off run is emptied
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_CORES ?= 4
 
 function-part:
-	signoff run signoff/cwd_part.toml --only lock,design,bench
+	signoff run signoff/cwd_part.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cwd_part.function
 
 function-chip:
-	signoff run signoff/cwd_chip.toml --only lock,design,bench
+	signoff run signoff/cwd_chip.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cwd_chip.function
 
 model-test:
 	python3 -m pytest -q model
