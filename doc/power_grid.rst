@@ -42,6 +42,8 @@ TopMetal1 rail over the full pad less 5 um each side (70 um). It crosses
 the VDD ring on TopMetal2 on the east and west sides and on TopMetal1 on the
 north and south, and drops onto the VSS ring through TopVia2 arrays. A strap
 narrows where a wire of the other net crosses its path, 5 um clear of it.
+TopMetal wider than 30 um needs slits, so each strap is drawn as parallel
+bars of at most 30 um, 5 um apart, three to a pad.
 The pads' own rails join all pads, so signal pads need no strap.
 
 Straps
@@ -124,3 +126,44 @@ VSS         0.80%       74.6 mA
 At 120 mW a partition the VSS drop was 2.18%, so the grid has room for
 about 55 mW a partition within the top's share. Sign-off's own analysis after
 routing, with the partitions' power from their runs, decides.
+
+Scan shift
+^^^^^^^^^^
+
+Sign-off runs the functional workload only. Shift power is estimated at the
+typical corner from the sign-off run's layout and extracted parasitics
+(``make scan-power``, ``flow/scan_power.tcl``). The shift mode's
+constraints set the 25 MHz test clock, scan_en is held at 1, and every flop
+output and every input toggles with a rate of 0.5 per shift cycle, the
+usual worst case for random scan data. Combinational logic takes its
+activity from these by propagation, without glitch filtering, so the
+figure is an upper estimate. The functional figure is sign-off's power_mw.
+
+==========================  ==========  =========  =====  =============================
+level                       functional  shift      ratio  runs
+==========================  ==========  =========  =====  =============================
+cwd_part                    46.1 mW     75.7 mW    1.64   build/cwd_part/so_full2
+top's own cells, no pads    18.6 mW     21.1 mW    1.14   build/cwd_chip/so_full
+cwd_chip, four partitions   202.9 mW    323.9 mW   1.60   sum of the two rows above
+==========================  ==========  =========  =====  =============================
+
+Of the partition's shift power, 49.1 mW is combinational, against 9.7 mW
+in the functional workload, because every flop changes each shift cycle.
+The pads add 6.7 mW in shift and 2.2 mW in the workload, which the drop
+analysis leaves out. Scan shift therefore draws more than full load and
+sets the grid.
+
+Static drop and current scale with power, so the shift figures below are
+the sign-off figures scaled by the ratio and by 1.25. They are estimates.
+
+==========================  ==================  ===========================  ========
+partition figure            sign-off, workload  shift at 1.25 times (scaled)  limit
+==========================  ==================  ===========================  ========
+VDD drop                    0.43 mV (0.035%)    0.87 mV (0.073%)             9 mV
+VSS drop                    0.40 mV (0.033%)    0.81 mV (0.067%)             9 mV
+worst current share         11.4% (VSS Metal1)  23.5%                        70%
+==========================  ==================  ===========================  ========
+
+The chip's drop and currents at either power are not
+known until a chip run loads the partitions (Verification, section Current
+density).

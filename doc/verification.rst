@@ -539,3 +539,115 @@ Not checked
   old value. The capture's write is checked not to be lost, but a write
   delayed by one cycle would not be seen.
 - Scan shift and capture, which have benches of their own.
+
+Current density
+---------------
+
+Sign-off solves the static drop of each supply net and writes the current
+of every grid segment (``ir/NET.current.csv``, in amperes), but does not
+judge it. ``flow/check_current.py`` holds each segment to the technology
+LEF's DC limit (DCCURRENTDENSITY AVERAGE, mA per um of width on a metal,
+mA per cut on a via layer). The target is 70% of that limit at 1.25 times
+the peak workload that sign-off runs, so every current is multiplied by
+1.25 before it is compared.
+
+The check reads the run folder's current files and its DEF
+(``layout/final.def``), the technology LEF of the flow's platform copy of
+the kit, and the LEF of every cell, pad, SRAM and partition that the
+level's sign-off configuration names. A segment within one layer is a wire
+piece. Its width is the width of the net's metal across the current's
+direction, taken from the special wiring, the via pads and the supply pins
+of the cells, and the narrowest of three points along the piece counts. A
+segment between two layers is a via. The solver merges nodes that lie
+closer than half of 10 um or ten track pitches, whichever is less, so a
+via segment is joined to the DEF vias within that distance, and vias that
+close to each other are judged as one array, by their summed current over
+their summed cuts.
+
+Pad connections are the elements that cross the edge of each feed: at the
+chip the metal under each of the configuration's ``power.sources``, at the
+partition each TopMetal1 supply pin. Their summed current is the pad's or
+pin's share of the load.
+
+The check fails on any element over 70%, and also when it cannot judge: a
+missing file, a line that cannot be read, a layer without a limit, a wire
+piece with no metal under it, a via segment with no DEF via near it, or a
+hardened block (LEF class BLOCK) that draws no power in the run's power
+table, or less than 90% of the power_mw of its own sign-off run
+(``build/signoff/NAME``), since the currents then lack that block's load. It prints the ten worst elements, the worst element of each layer
+and net, and the pad connections.
+
+Running it
+^^^^^^^^^^
+
+``make current-part`` and ``make current-chip`` check the sign-off folders
+``build/signoff/cwd_part`` and ``build/signoff/cwd_chip`` and write
+``build/power/current-part.txt`` and ``current-chip.txt``. Another run
+folder is given with ``CURRENT_PART_RUN`` or ``CURRENT_CHIP_RUN``, and
+``CURRENT_SCALE`` changes the factor of 1.25. A partition run takes about
+35 s.
+
+``make current-selftest`` runs ``tests/test_check_current.py`` on a block
+of one Metal5 strap, one TopMetal1 supply pin and one TopVia1 array
+(``tests/cases/current_block.def``). The good currents pass with the array
+at 59.5%. The test expects a failure for a Metal5 piece at 78.1%, for a
+piece off the metal and a via with no DEF via, for a line cut short, and for
+a run folder without current files.
+
+Results
+^^^^^^^
+
+At 1.25 times the workload of each run:
+
+==========  ====================  ========  ===========  =====================  =======
+level       run                   elements  worst share  worst element          verdict
+==========  ====================  ========  ===========  =====================  =======
+cwd_part    build/cwd_part/       499,328   14.3%        VSS Metal1 cell pin,   PASS
+            so_full2, and                                0.26 um, 0.037 mA
+            build/signoff/
+            cwd_part
+cwd_chip    build/cwd_chip/       533,980   21.7%        VSS Metal1 cell pin,   FAIL
+            so_full                                      0.26 um, 0.056 mA
+==========  ====================  ========  ===========  =====================  =======
+
+Worst share on each layer, over VDD and VSS:
+
+=========  ========  ========
+layer      cwd_part  cwd_chip
+=========  ========  ========
+Metal1     14.3%     21.7%
+Via1-Via3  1.5%      0.6%
+Metal2     (none)    1.6%
+Metal3     (none)    0.4%
+Metal4     0.8%      1.6%
+Via4       1.5%      0.7%
+Metal5     0.8%      1.9%
+TopVia1    1.1%      1.3%
+TopMetal1  0.0%      1.5%
+TopVia2    (none)    1.0%
+TopMetal2  (none)    2.8%
+=========  ========  ========
+
+The two partition runs hold the same layout and the same currents. Each
+supply pin feeds about 155 TopVia1 arrays and carries at most 2.3 mA, and
+no array exceeds 1.1% of its limit. The partition's TopMetal1 pins show no
+current because sign-off feeds the whole pin.
+
+The chip run fails because its currents carry the top's own cells only.
+The four partitions draw 0.0 mW in that run's power table (the partition's
+own run gives 46.1 mW), so the solver was loaded with 18.6 mW instead of
+about 203 mW. Every pad connection stays under 2.8% (9.3 mA at the east
+VSS pad), and the figures above are those of the top's own load.
+
+Not checked
+^^^^^^^^^^^
+
+- The chip's currents with the partitions' load. Until a chip run gives the
+  partitions their power, the current density of the top's grid over the
+  partitions (TopMetal2 straps and the TopVia2 arrays on the partition
+  pins) is not known.
+- The current inside one via array. Cuts are judged by the array's average,
+  and a cut at the array's edge can carry more.
+- Scan shift, which draws more than the functional workload (Power grid,
+  section Scan shift). Its current density is only estimated, by scaling.
+- Signal and clock wires, which carry AC current.
