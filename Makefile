@@ -168,6 +168,7 @@ FORCE:
 # the chip's stages
 -include flow/chip/chip.mk
 -include flow/checks.mk
+-include flow/power.mk
 
 # scan chains of both levels
 -include flow/scan.mk
