@@ -56,7 +56,8 @@ TopMetal2    horizontal  10 um, pairs at 50 um  the whole core, partitions and k
                                                 included, out to the ring
 TopMetal1    vertical    10 um, pairs at about  spine, column channel and east column, out
                          50 um                  to the ring; never over a partition
-Metal5       horizontal  2 um, pairs at 33.6 um across each top SRAM only
+Metal5       horizontal  2 um, pairs at         across each top SRAM only
+                         33.6 um
 Metal1       horizontal  0.44 um rails          the top's rows
 ===========  ==========  =====================  ===========================================
 
