@@ -157,13 +157,13 @@ sets the grid.
 Static drop and current scale with power, so the shift figures below are
 the sign-off figures scaled by the ratio and by 1.25. They are estimates.
 
-==========================  ==================  ===========================  ========
+==========================  ==================  ============================  ========
 partition figure            sign-off, workload  shift at 1.25 times (scaled)  limit
-==========================  ==================  ===========================  ========
-VDD drop                    0.43 mV (0.035%)    0.87 mV (0.073%)             9 mV
-VSS drop                    0.40 mV (0.033%)    0.81 mV (0.067%)             9 mV
-worst current share         11.4% (VSS Metal1)  23.5%                        70%
-==========================  ==================  ===========================  ========
+==========================  ==================  ============================  ========
+VDD drop                    0.43 mV (0.035%)    0.87 mV (0.073%)              9 mV
+VSS drop                    0.40 mV (0.033%)    0.81 mV (0.067%)              9 mV
+worst current share         11.4% (VSS Metal1)  23.5%                         70%
+==========================  ==================  ============================  ========
 
 The chip's drop and currents at either power are not
 known until a chip run loads the partitions (Verification, section Current
