@@ -12,17 +12,17 @@ the commit.
 Size
 ----
 
-==========================  ============  ============
-figure                      plan          measured
-==========================  ============  ============
-top cells, synthesis        15,000        17,273
-top registers               about 2,600   3,219
-top cell area, synthesis    0.29 mm2      0.284 mm2
-top cells, placed                         20,463
-top cell area, placed                     0.357 mm2
-core                        6.02 mm2      8.70 mm2
-die (um)                    3,071 x 3,261 3,542 x 3,784
-==========================  ============  ============
+==========================  ==============  ==============
+figure                      plan            measured
+==========================  ==============  ==============
+top cells, synthesis        15,000          17,273
+top registers               about 2,600     3,219
+top cell area, synthesis    0.29 mm2        0.284 mm2
+top cells, placed                           20,463
+top cell area, placed                       0.357 mm2
+core                        6.02 mm2        8.70 mm2
+die (um)                    3,071 x 3,261   3,542 x 3,784
+==========================  ==============  ==============
 
 The core is over the 7 mm2 that the specification allows, because each
 partition is 1.80 mm2 against the 1.20 mm2 planned. The top's own cells
@@ -77,13 +77,13 @@ stands. A second fault cut the east and west VSS straps short of their ring
 instead of narrowing them. The drop estimate from the ten pads, with an
 assumed 45 mW a partition:
 
-==========================  ==========  ==========
-grid                        VDD         VSS
-==========================  ==========  ==========
-generator's pad connections  1.21%      0.78%
-own straps, cut short        0.80%      1.42%
-own straps, narrowed         0.72%      0.80%
-==========================  ==========  ==========
+============================  ==========  ==========
+grid                          VDD         VSS
+============================  ==========  ==========
+generator's pad connections   1.21%       0.78%
+own straps, cut short         0.80%       1.42%
+own straps, narrowed          0.72%       0.80%
+============================  ==========  ==========
 
 The first two rows were taken on a smaller partition abstract
 (1,253.28 x 1,409.94 um) and the last at this commit. Every partition
