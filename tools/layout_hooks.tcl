@@ -13,3 +13,8 @@ proc tool_options {step} {
     }
     return {}
 }
+
+# opens, dead ends and rings of the routed wires, by metal alone
+proc wiring_faults {} {
+    return [check_wiring]
+}
