@@ -160,6 +160,10 @@ function-chip:
 model-test:
 	python3 -m pytest -q model
 
+# the project's own checks, each run on its bad inputs
+own-selftest: checks-selftest current-selftest
+	python3 -m pytest -q tests
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
@@ -167,6 +171,7 @@ FORCE:
 
 # the chip's stages
 -include flow/chip/chip.mk
+-include flow/gate.mk
 -include flow/checks.mk
 -include flow/power.mk
 

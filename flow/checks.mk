@@ -5,7 +5,7 @@ CHECKS := $(BUILD)/checks
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
-FLOORPLAN_STAGE ?= place
+FLOORPLAN_STAGE ?= stitch
 
 # both levels run, so that a miss in one does not hide the other
 floorplan-check:
