@@ -7,6 +7,7 @@ SYNTHESIZE_CHIP = gatesyn --run-record $(@D)/synth.run.json tools/synth_chip.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATE = poppy sim
 EQUIVALENCE = tools/equivalence.sh
+EQUIVALENCE_NETLISTS = tools/equivalence_netlists.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
