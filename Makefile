@@ -133,11 +133,15 @@ $(PART_REPORTS)/$(PART_LAST).modes: $(PART)/stamps/checks
 	@cat $@
 
 # the last netlist of the flow (routed, after the ECO stage) against the
-# RTL, scan_en held at 0; the stitched scan outputs have no counterpart in
-# the RTL
+# RTL, in two proofs: the synthesized netlist against the RTL with the
+# synthesis stages as hints, then the routed netlist against the synthesized
+# one. scan_en is held at 0, and the stitched scan outputs have no
+# counterpart in the RTL.
 equiv-part: $(PART)/layout/10_eco.odb
-	REMOVE_PORTS=scan_out $(EQUIVALENCE) cwd_part $(PART)/layout/10_eco.v $(PART)/synth/stages \
+	REMOVE_PORTS=scan_out $(EQUIVALENCE) cwd_part $(PART)/synth/cwd_part.v $(PART)/synth/stages \
 	  $(PART)/equiv $(PART_RTL)
+	REMOVE_PORTS=scan_out $(EQUIVALENCE_NETLISTS) cwd_part $(PART)/synth/cwd_part.v $(PART)/layout/10_eco.v \
+	  $(PART)/equiv_routed
 
 # checks
 
