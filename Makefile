@@ -161,6 +161,22 @@ function-part:
 function-chip:
 	signoff run signoff/cwd_chip.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cwd_chip.function
 
+# every level from the sources to GDS, the sign-off command at both levels,
+# then the project's own checks; each step runs whatever the ones before
+# gave, and the target fails if any of them failed
+SIGNOFF_FULL_CORES ?= 8
+OWN_CHECKS := floorplan-check reset-x scan-shift gate-part gate-chip equiv-part equiv-chip \
+              current-part current-chip scan-power
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory backend || status=1; \
+	signoff run signoff/cwd_part.toml --record -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/cwd_part || status=1; \
+	$(MAKE) --no-print-directory chip-gds || status=1; \
+	signoff run signoff/cwd_chip.toml --record -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/cwd_chip || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
+	exit $$status
+
 model-test:
 	python3 -m pytest -q model
 
