@@ -2,7 +2,7 @@ include tools/tools.mk
 
 BUILD := build
 
-.PHONY: all part chip ci synth synth-unit floorplan scan grid place views image congestion modes \
+.PHONY: all part chip ci signoff own-selftest synth synth-unit floorplan scan grid place views image congestion modes \
         flow-part early-part equiv-part function-part function-chip model-test tool-versions FORCE
 .DELETE_ON_ERROR:
 
