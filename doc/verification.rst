@@ -651,3 +651,116 @@ Not checked
 - Scan shift, which draws more than the functional workload (Power grid,
   section Scan shift). Its current density is only estimated, by scaling.
 - Signal and clock wires, which carry AC current.
+
+Flat timing
+-----------
+
+Sign-off times the chip with the partition's Liberty view, so the slack it
+reports leaves out the paths inside the partitions, and a view that differs
+from its layout goes unseen. The flat run times the chip's routed netlist
+with the routed netlist of the partition linked under each of ``u_part0``
+to ``u_part3``. Every net is annotated from the extracted parasitics of its
+own level: the chip's SPEF for the top, and the partition's SPEF, read once
+for each instance (``read_spef -path``), for the nets inside. A path that
+crosses a partition pin is therefore timed on real wires on both sides,
+with the clock tree of each level propagated.
+
+``flow/flat_timing.tcl`` runs in the layout tool, one session for each
+corner and mode. It reads the kit's standard-cell, pad and SRAM Liberty of
+one corner (the partition's Liberty is not read), both netlists, the chip's
+mode SDC and the three SPEF files. It writes, for ``CORNER.MODE``:
+
+=========================  =======================================================
+file                       contents
+=========================  =======================================================
+``.summary``               setup and hold WNS and TNS in ns
+``.setup.rpt``             five worst setup paths of each path group
+``.hold.rpt``              five worst hold paths of each path group
+``.setup.boundary.rpt``    worst setup path of each group through a partition pin
+``.hold.boundary.rpt``     worst hold path of each group through a partition pin
+``.setup.misses``          every setup endpoint with negative slack
+``.hold.misses``           every hold endpoint with negative slack
+``.annotation.rpt``        drivers that have no parasitics
+``.log``                   the session's log
+=========================  =======================================================
+
+Running it
+^^^^^^^^^^
+
+``make flat-timing`` runs the slow and fast corners in the func, shift and
+bist modes and writes its files to ``build/flat``. It fails when a WNS or
+TNS is negative, and also when a netlist, a SPEF or an SDC is missing or
+the session writes no summary. The run folders are ``FLAT_CHIP_RUN``
+(``build/cwd_chip/so_full`` by default) and ``FLAT_PART_RUN``
+(``build/signoff/cwd_part``), and ``FLAT_SDC_DIR`` holds the mode SDC
+files (``constraints``). One session takes about 8 s, and ``make -j 3``
+runs three of them side by side.
+
+``make flat-timing-selftest`` copies the func SDC with the core clock
+tightened from 8.0 to 4.0 ns and times the fast corner with it. The same
+layout meets setup there at 8 ns by 3.153 ns. With the 4 ns clock setup
+fails (WNS -1.731 ns, TNS -14.417 ns), and the self-test passes only if the
+check reports that failure.
+
+Results
+^^^^^^^
+
+The figures below come from ``make flat-timing
+FLAT_PART_RUN=build/cwd_part/so_full2`` on the chip run
+``build/cwd_chip/so_full``, with the mode SDC files of commit fde6af1.
+They rest on mixed layouts. The chip run was made on a later partition
+layout than that partition run (partition GDS sha256 ``580879...`` in the
+chip run's inputs, ``678766...`` in the partition run's), and
+``build/signoff/cwd_part`` held no run folder at the time. The design
+links without a port mismatch, but the partition nets and cells of the
+flat run are those of ``so_full2``.
+
+=====  ======  ==============  ==============  =============  =============
+mode   corner  setup WNS (ns)  setup TNS (ns)  hold WNS (ns)  hold TNS (ns)
+=====  ======  ==============  ==============  =============  =============
+func   slow    -0.142          -0.495          0.167          0.000
+func   fast    3.153           0.000           0.033          0.000
+shift  slow    2.495           0.000           0.167          0.000
+shift  fast    8.220           0.000           0.027          0.000
+bist   slow    -0.142          -0.495          0.167          0.000
+bist   fast    3.153           0.000           0.033          0.000
+=====  ======  ==============  ==============  =============  =============
+
+The check fails on slow-corner setup in the func and bist modes. Seven
+endpoints miss, all on the chip's own logic: the read data of
+``u_dec8.u_hist_i.u_mem`` into ``u_bist.dout_q`` (six endpoints) and
+``u_dec8.sample_i[3]``. These are the paths that fail sign-off, which saw
+five endpoints and a WNS of -0.098 ns. The flat run is 44 ps worse on the
+same endpoint::
+
+    Startpoint: u_dec8.u_hist_i.u_mem
+    Endpoint: u_bist.dout_q[0][12]$_DFFE_PP_
+                                  -0.142   slack (VIOLATED)
+
+Paths across the partition boundary meet at both corners. The worst setup
+path of the core clock through a partition pin runs from
+``u_regs.cfg_wdata[9]`` to ``u_part0/u_cfg.req_wdata[9]`` with 3.046 ns at
+the slow corner. The worst hold path through a partition pin runs from
+``u_dist.grp_data[67]`` to ``u_part3/u_in.in_grp[67]`` with 0.151 ns at the
+fast corner.
+
+Hold inside the partitions reads worse flat than in the partition's own
+run. The worst hold path of the fast corner is the same in both:
+
+============================================  =============  ==================
+path (func, fast corner)                      partition run  flat run (u_part2)
+============================================  =============  ==================
+``u_bist.bist_din[25]`` to ``u_hist.u_mem``   0.051 ns       0.033 ns
+============================================  =============  ==================
+
+Not checked
+^^^^^^^^^^^
+
+- The typical corner, which the flat run does not time.
+- 41 drivers have no parasitics: the 25 input ports, the 12 output pad
+  pins toward their bond pads, and one net inside each partition
+  (``rebuffer284/X``), which has no entry in the partition run's SPEF and
+  is timed without wire load.
+- The bond pads, which have no Liberty view and link as empty cells.
+- A flat run on one partition layout throughout. It needs a partition
+  sign-off run of the layout that the chip run was made on.
