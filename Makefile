@@ -165,7 +165,7 @@ function-chip:
 # then the project's own checks; each step runs whatever the ones before
 # gave, and the target fails if any of them failed
 SIGNOFF_FULL_CORES ?= 8
-OWN_CHECKS := floorplan-check reset-x scan-shift gate-part gate-chip equiv-part equiv-chip \
+OWN_CHECKS := floorplan-check reset-x scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
               current-part current-chip scan-power
 
 signoff:
@@ -192,6 +192,7 @@ FORCE:
 # the chip's stages
 -include flow/chip/chip.mk
 -include flow/gate.mk
+-include flow/flat.mk
 -include flow/checks.mk
 -include flow/power.mk
 
