@@ -981,7 +981,7 @@ def default_lefs(level, build, part_lef=None):
     files += sorted((kit / "sg13g2_sram" / "lef").glob("RM_IHPSG13_*_bm_bist.lef"))
     if level == "chip":
         files += [platform / "sg13g2_io.lef", platform / "bondpad_70x70.lef"]
-        files.append(Path(part_lef or Path(build) / "cwd_part" / "views" / "cwd_part.lef"))
+        files.append(Path(part_lef or Path(build) / "cwd_part" / "handoff" / "cwd_part.lef"))
     return files
 
 

@@ -21,7 +21,7 @@ LANES = [
         ("gate cwd_part", "gate-part", ["flow cwd_part"]),
         ("early cwd_part", "early-part", ["flow cwd_part"]),
         ("equivalence cwd_part", "equiv-part", ["flow cwd_part"]),
-        ("flow cwd_chip", "flow-chip", ["flow cwd_part"]),
+        ("flow cwd_chip", "flow-chip chip-eco", ["flow cwd_part"]),
         ("gate cwd_chip", "gate-chip", ["flow cwd_chip"]),
         ("early cwd_chip", "early-chip", ["flow cwd_chip"]),
         ("equivalence cwd_chip", "equiv-chip", ["flow cwd_chip"]),
@@ -57,13 +57,13 @@ def run_lane(steps):
             verdict = "FAIL"
             detail = "not run: needs " + ", ".join(missing)
         else:
-            log = LOGS / (target + ".log")
+            log = LOGS / (target.split()[0] + ".log")
             start = time.time()
             with open(log, "w") as handle:
-                code = subprocess.call(["make", "--no-print-directory", target],
+                code = subprocess.call(["make", "--no-print-directory"] + target.split(),
                                        cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
             verdict = "PASS" if code == 0 else "FAIL"
-            detail = f"{time.time() - start:.0f} s, log build/ci/{target}.log"
+            detail = f"{time.time() - start:.0f} s, log build/ci/{target.split()[0]}.log"
             if verdict == "FAIL" and target in LISTED:
                 verdict = "LISTED"
                 detail += f"; listed in signoff/pending: {LISTED[target]}"
