@@ -175,7 +175,8 @@ runs are recorded in runs/.
 2   closed: ``reset_ring`` passes
 3   closed at the partition: ``reset_core`` passes, and the sign-off gate
     simulation passes all runs from three random and an all-ones start
-    (runs/, partition sign-off of 065edaf); the chip's run is pending
+    (runs/, partition sign-off of 065edaf); the chip's first full run
+    passes its gate simulation too (runs/, chip-2bf4eb3)
 4   closed: ``bist`` passes, and the wrappers' assertions never fire; the
     BIST start first deadlocked (the distributor stopped frames before the
     partitions reached their boundary) and was fixed at the cause
@@ -185,8 +186,9 @@ runs are recorded in runs/.
     target, and ``convergence`` measures -46.1 dB at the output pins
 8   the floorplan check passes at both levels (strap directions, a Via4 at
     every crossing of a Metal5 strap with an SRAM supply bar); sign-off's
-    macros, grid and lvs pass at the partition (065edaf); the chip's run is
-    pending
+    macros, grid and lvs pass at the partition (065edaf); at the chip
+    macros and grid pass, and lvs fails only on the bond pad's abstract
+    (listed in the pending list)
 9   closed: ``link_errors`` passes with the link 4% fast
 10  open: the fix holds (two complex multipliers a unit, each of three
     real products), but a unit measures 13,293 cells against about 9,300
@@ -198,6 +200,6 @@ runs are recorded in runs/.
 13  closed: ``reset_core`` passes at 17 release phases
 14  closed: ``convergence`` and ``exponent`` pass with the link 50 ppm off
 15  the shift mode times capture paths (scan_en free); the partition's
-    sign-off reads +0.051 ns of hold at the fast corner in shift (065edaf);
-    the chip's run is pending
+    sign-off reads +0.051 ns of hold at the fast corner in shift (065edaf),
+    and flat timing of the chip +0.027 ns
 ==  ======================================================================
