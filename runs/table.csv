@@ -16,3 +16,5 @@ part-route-6f2b138,6f2b138,cwd_part,detailed route,0.000,0.000,0.055,,0,1020817,
 part-final-6f2b138,6f2b138,cwd_part,fill,0.000,0.000,0.055,,0,1020817,65,part-6f2b138.rst
 part-eco-6f2b138,6f2b138,cwd_part,eco,0.000,0.000,0.055,,0,1020817,65,part-6f2b138.rst
 part-signoff-6f2b138,6f2b138,cwd_part,sign-off,0.000,0.000,0.051,,0,1020817,65,part-6f2b138.rst
+part-signoff-065edaf,065edaf,cwd_part,sign-off PASS,0.000,0.000,0.051,,0,1020817,65,part-065edaf-signoff.rst
+chip-signoff-2bf4eb3,2bf4eb3,cwd_chip,sign-off FAIL (listed),-0.098,-0.283,0.038,,0,7082995,96,chip-2bf4eb3.rst
