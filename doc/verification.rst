@@ -764,3 +764,32 @@ Not checked
 - The bond pads, which have no Liberty view and link as empty cells.
 - A flat run on one partition layout throughout. It needs a partition
   sign-off run of the layout that the chip run was made on.
+
+Known weaknesses
+----------------
+
+These were found by the model, the checks or by reasoning, and are open.
+
+* The block floating point encoder puts the previous block's peak in the top
+  bit of the mantissa, with no headroom bit, so a block that grows saturates.
+  In the cancellation case about 0.9% of the mantissas of group 0 and the
+  reference saturate, and the canceller's input differs from floating point
+  by up to 18 LSB. The arithmetic is the specified one and the model matches
+  it bit for bit; one bit of headroom would remove most of the saturation.
+* The chip's first full sign-off run drew no power for the partitions, so
+  its IR drop (0.10%) and the current density check at the chip cover the
+  top's own cells only. The partitions' load on the TopMetal2 straps and
+  TopVia2 arrays is not measured.
+* Flat timing rests on a chip run and a partition run of different partition
+  layouts.
+* Four repair buffers stand in the northeast keep-out, and the stitched chip
+  layout carries no Metal1 to Metal5 blockage there; the top's Metal1 rails
+  and Metal5 straps cross it.
+* The chip's equivalence with its RTL is not proven: the resets reach the
+  logic only through input pad cells, which the checker takes as black
+  boxes. The partition's routed netlist is proved equal to its RTL.
+* The partition's fast-corner hold margin is 51 ps after extraction, against
+  the 100 ps that repair aims at.
+* Nets around the partition's history SRAM detour through the channel east
+  of it, because its pins face down while the halfband logic is placed both
+  above and below it.
