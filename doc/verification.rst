@@ -793,3 +793,10 @@ These were found by the model, the checks or by reasoning, and are open.
 * Nets around the partition's history SRAM detour through the channel east
   of it, because its pins face down while the halfband logic is placed both
   above and below it.
+* The partition's mutant draw (sign-off run of 065edaf) passes its bars
+  with six survivors that have no better test yet: cwd_mbist.sv lines 60,
+  91 and 123 (march word and phase control), cwd_part_in.sv line 25 (the
+  beat register's load condition stuck at 1), cwd_part_ctrl.sv line 98 (the
+  BIST request without reset) and cwd_cancel_ctrl.sv line 150 (the update
+  stage's flush). The march faults show only with a faulty SRAM, which the
+  kit's models cannot give.
