@@ -305,10 +305,9 @@ def area(box):
 
 # report
 
-def pending_rows():
+def pending_rows(path):
     # the project's own misses stand in signoff/pending under keys without a colon
     rows = {}
-    path = ROOT / "signoff" / "pending"
     if path.exists():
         for line in path.read_text().splitlines():
             fields = line.split(None, 1)
@@ -322,11 +321,11 @@ def pending_key(level, name):
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, pending):
         self.level = level
         self.counts = {"PASS": 0, "FAIL": 0, "LISTED": 0, "INFO": 0, "NOT CHECKED": 0}
         self.failed = []
-        self.pending = pending_rows()
+        self.pending = pending_rows(pending)
         self.listed = set()
 
     def item(self, verdict, name, figure, target=""):
@@ -995,13 +994,15 @@ def main():
     parser.add_argument("--part-lef", help="the partition abstract that the chip was placed with")
     parser.add_argument("--stitched", help="the layout with stitched chains")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="the list of open items; the self-test's small layouts use a list of their own")
     args = parser.parse_args()
 
     level = LEVELS[args.level]
     args.layout = Path(args.build) / level / "layout"
     args.part_def = args.part_def or Path(args.build) / "cwd_part" / "layout" / STAGE_DEF["place"]
     stage_index = STAGES.index(args.stage)
-    report = Report(args.level)
+    report = Report(args.level, Path(args.pending))
     print(f"floorplan check of {level} at stage {args.stage}")
 
     lef = Lef()
