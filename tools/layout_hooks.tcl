@@ -5,6 +5,11 @@ proc tool_options {step} {
             # the tree builder spends skew on setup unless a limit bounds it
             return [list -max_skew $::clock_skew_limit]
         }
+        setup_repair {
+            # before detailed routing the repair otherwise sizes and buffers
+            # paths that meet too
+            return [list -few_cells]
+        }
         design_repair {
             # nets of ports under case analysis (scan_en, test_mode) keep all
             # their loads unless asked for
