@@ -48,11 +48,13 @@ set_input_delay -clock link_clk -clock_fall -min 0.0 -add_delay $link_inputs
 # link_data[7:0] carry scan_in in test mode, so each feeds the scan input of
 # the first flop of a chain. scan_en holds those scan muxes on their
 # functional inputs here, but the timer still applies the link crossing's
-# bound to the scan inputs' setup checks. These are no functional paths.
-# Synthesis reads this file before the flops have scan inputs.
+# 8 ns bound to the scan inputs' setup checks, which the pad and the wire to
+# a chain's head exceed. These are no functional paths, so the bound on the
+# link clock's paths to scan inputs is one link period. Synthesis reads this
+# file before the flops have scan inputs.
 set scan_inputs [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name == SCD"]
 if {[llength $scan_inputs]} {
-    set_false_path -from [get_ports {link_data[*]}] -to $scan_inputs
+    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks link_clk] -to $scan_inputs
 }
 
 # the receiver takes out_data and out_frame on the rising edge of out_clk with 20 ns of setup

@@ -175,9 +175,10 @@ clk_div5   test mux output                                output framer, out_clk
 
 Leaf clusters hold at most 7 sinks, one under the kit's fanout limit of 8.
 The SRAMs' clock pins leave the clock net while the tree is built and then
-join the leaf net of the nearest register that shared their net, so they
-are clocked with the registers that read them and not on a macro tree
-ahead of them. The partitions' clk pins are sinks that carry the latency of
+join the net two buffers above the leaf of the nearest register that shared
+their net. An SRAM is thus clocked about 0.4 ns ahead of the registers that
+read it, on the register tree and not on a macro tree of its own: its read
+takes most of the period, and the hold of its inputs gains as much. The partitions' clk pins are sinks that carry the latency of
 the partition's own tree, which the routed timing views give (1.58 to 2.06
 ns at the slow corner), so the top's registers are balanced against the
 partitions' registers.
@@ -188,8 +189,17 @@ link data for hold at the fast corner. Those cells then take the setup
 window at the slow corner. So the rising-edge port registers, the inverter
 of the falling-edge ones and the rest of the domain each hang from the test
 mux by a cell of their own, and the port registers see about 0.3 ns (rising)
-and 0.6 ns (falling) of tree. In test mode the link's test mux takes clk
-from the clock pad's net ahead of the core tree, for the same reason.
+and 0.6 ns (falling) of tree. In test mode the link's and the ring's test
+muxes take clk from a buffer at the clock pad, ahead of the core tree. At a
+leaf of the core tree the tester's link data would need 4 ns of delay cells
+for hold, and the ring's registers would be clocked 2 ns after the core's,
+behind the release of its reset synchroniser.
+
+An SRAM's read data pin may drive 64 fF and a partition's output 300 fF,
+less than the routed wire to a far reader such as the BIST's compare
+registers or the beam sum. Every SRAM read data pin, and every partition
+output whose loads lie over 400 um away, drives a buffer placed at the pin,
+which the repairs leave in place.
 
 u_dec8 hands each beam to u_out on the clk edge on which clk_div5 rises,
 and clk_div5 comes later, through the divider flop and its mux. That
@@ -210,7 +220,10 @@ Routing
 Signals and clocks route on Metal2 to TopMetal2. Over the partitions the
 abstract blocks Metal1 to TopMetal1, so the top crosses them on TopMetal2
 alone, and the keep-out blocks Metal1 to Metal5. Global routing counts
-85% of each layer's tracks.
+85% of each layer's tracks. A TopMetal2 wire must keep 5 um from a line
+wider than 2.5 um where they run side by side for over 50 um, which the
+router's LEF does not state, so a band of 3.4 um round every supply shape
+on TopMetal2 is closed to signals.
 
 The partition's abstract states no antenna areas, so a top net that ends at
 one of its pins looks safe to the router whatever its length. Before global
@@ -220,10 +233,11 @@ output drives, 1,128 diodes at present. The diodes are left untouched by
 the repairs. Antennas on the global routes are repaired with a 30% margin,
 and those left after detailed routing get diodes and a second route.
 
-Limits of slew and load are repaired on placement estimates alone, with a
-fifth of each limit in hand for the routes. On global and detailed routes
-the repair also buffers thousands of nets over the blocks that no limit
-asks for, which crowds the spine.
+Limits of slew and load are repaired on placement estimates, with a fifth
+of each limit in hand for the routes. On global routes the repair of
+limits also buffers thousands of nets over the blocks that no limit asks
+for, which crowds the spine, so it waits for the ECO stage, and setup
+repair there is held to the failing paths.
 
 Finishing
 ^^^^^^^^^
@@ -231,31 +245,43 @@ Finishing
 Fill cells (sg13g2_fill_1 to sg13g2_fill_8) close every gap in the rows.
 The kit's decap cells are not used, because they break its Metal1 spacing
 rule. The scripted ECO stage then runs one round in a session for each
-mode and corner: hold in the functional and shift modes at the fast
-corner, hold in the shift mode at the slow corner, and setup and hold in
-the functional mode at the slow corner last. Each round takes the fill
-cells out, repairs, routes only the nets that changed and fills again.
+mode and corner, in this order: the functional and the shift mode at the
+fast corner (hold), the shift mode at the slow corner (setup and hold) and
+the functional mode at the slow corner (setup and hold) last. Hold cells
+added after that round took the link's setup window. Each
+round takes the fill cells out, repairs, routes only the nets that changed
+and fills again. Limits of slew and load are repaired in the functional
+round at the slow corner, ahead of its setup repair.
 
 The GDS is streamed from the final DEF with the kit's layer map, which puts
 pins on datatype 2 and their labels on datatype 25. Cells take their
 layouts from the partition's GDS, then the kit's standard cells, pads and
-SRAMs, and a 70 um bond pad made by the kit's generator, whose origin is
-moved to the abstract's lower left corner. The kit's seal ring generator
-draws the ring for the whole die, and its shapes go into the top cell.
-Fill in tiles of 200 um then adds boxes on the filler datatype (22) of
-every layer, inside the seal ring, off the pads, bond pads, SRAMs and the
-keep-out:
+SRAMs, and the flow platform's copy of the kit's 70 um bond pad, whose
+layers match its abstract. The kit's seal ring generator draws the ring for
+the whole die, and its shapes go into the top cell. Fill in tiles of 200 um
+then adds boxes on the filler datatype (22) of every layer, inside the seal
+ring and off the pads, bond pads, SRAMs and the keep-out. Activ and GatPoly
+follow the kit's own fill pattern and keep 1.1 um from every cell, and the
+GatPoly boxes cross the Activ ones as in the kit's pattern. They stand
+closer along x than the kit's, because the partitions take no fill and
+GatPoly would otherwise stay under its global density. Metal2 to Metal5
+take the kit's squares of 3.5 um and then, in what is left, of 1 um, at
+the kit's closest spacing.
 
-===========  ==============  ==========  ======================
-layer        box (um)        gap (um)    space to drawn (um)
-===========  ==============  ==========  ======================
-Activ        3.4 x 3.4       1.6         1.1, off every cell
-GatPoly      5.0 x 1.4       3.6         1.1, off every cell
-Metal1 to 5  2.0 x 5.0       1.2         1.0
-TopMetal1/2  5.0 x 10.0      3.0         4.9
-===========  ==============  ==========  ======================
+===========  ====================  ==============  ===================
+layer        box (um)              pitch (um)      space to drawn (um)
+===========  ====================  ==============  ===================
+Activ        3.4 x 3.4             5.0 x 5.0       1.1
+GatPoly      5.0 x 1.4             7.0 x 2.5       1.1
+Metal1       2.0 x 5.0             3.2 x 6.2       1.0
+Metal2 to 5  3.5 x 3.5, 1.0 x 1.0  5.0, 2.5        0.45
+TopMetal1    5.0 x 10.0            8.0 x 13.0      4.9
+TopMetal2    10.0 x 5.0            13.0 x 8.0      4.9
+===========  ====================  ==============  ===================
 
-The long side of a metal box runs along its layer's routing direction.
+The partitions' own Metal2 covers 14% of their area in short pieces that
+leave few holes for fill, so Metal2 stays under its global density of 35%
+(about 20% with fill).
 
 Partition
 ---------

@@ -41,6 +41,60 @@ sdc = ["constraints/cwd_chip.shift.sdc"]
 name = "bist"
 sdc = ["constraints/cwd_chip.bist.sdc"]
 
+# scan flops, their chains and the partitions' chain links come in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["u_part*/scan_in*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"
+
+# The link's DDR port registers hang from the link's test mux on short trees
+# of their own, ahead of the rest of the domain: each picosecond of their
+# clock latency costs as much delay on the link data for hold, which the
+# 5.5 ns setup window at the pins cannot spare. Their pins are timed against
+# link_clk at the pin.
+[[timing.offset]]
+name = ["u_link.rise_data*", "u_link.fall_data*", "u_link.rise_frame*", "u_link.fall_frame*"]
+reason = "the link's DDR capture registers are clocked ahead of the domain for the pin window"
+
+# clock domain crossings; test modes first
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["link_rst_n", "ring_rst_n", "rst_n"]
+reason = "test mode bypasses the reset synchronisers, so the resets reach the registers straight from their pins; the tester holds them still around the test clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.core_active", "u_link.full_toggle", "u_link.gap_toggle", "u_link.rptr", "u_link.wptr", "u_ring.ack", "u_ring.request"]
+reason = "the link FIFO's Gray pointers and toggles, and the ring's request and acknowledge flags, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n", "ring_rst_n", "rst_n", "u_clkrst.u_sync_clk.stage2"]
+reason = "each reset asserts at once and is released by a synchroniser of its own domain; the released core reset also clears the clk_div5 domain's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.slot"]
+to = ["u_capture.mem_din", "u_dist.frame_count", "u_dist.grp_data", "u_dist.ref_data"]
+reason = "FIFO words, read in the core only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_addr", "u_ring.held_data", "u_ring.held_write", "u_ring.read_hold"]
+reason = "ring request and response words, held still while the request or acknowledge flag crosses"
+
+# The partitions are macros here, so the scan enable inside them is not seen
+# and a chain's link from a link FIFO word into a partition reads as a
+# crossing. In the functional and BIST modes scan_en holds the partition's
+# scan muxes on their functional inputs.
+[[crossing]]
+scheme = "other"
+from = ["u_link.slot"]
+to = ["u_part*.scan_in"]
+reason = "scan chain links into the partitions' scan inputs, which shift only in test mode on one clock"
+
 # the kit's corners, with the pads' timing views at the same core supply
 [[corner]]
 name = "slow_1p08V_125C"
@@ -84,7 +138,7 @@ reason = "an output pad drives the board's load, which its Liberty tables cover 
 # them to the ones that the grid stage finds.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 3111.0, 1938.0], ["TopMetal2", 1745.0, 3408.0], ["TopMetal2", 1745.0, 289.0],
-               ["TopMetal2", 2232.0, 289.0], ["TopMetal2", 289.0, 1938.0]]
-sources.VSS = [["TopMetal2", 3091.0, 1755.32], ["TopMetal1", 1655.0, 3388.0], ["TopMetal1", 1655.0, 309.0],
-               ["TopMetal1", 2142.0, 309.0], ["TopMetal2", 309.0, 1755.32]]
+sources.VDD = [["TopMetal2", 3111.0, 1920.5], ["TopMetal2", 1727.5, 3408.0], ["TopMetal2", 1727.5, 289.0],
+               ["TopMetal2", 2214.5, 289.0], ["TopMetal2", 289.0, 1920.5]]
+sources.VSS = [["TopMetal2", 3091.0, 1755.32], ["TopMetal1", 1630.0, 3388.0], ["TopMetal1", 1630.0, 309.0],
+               ["TopMetal1", 2117.0, 309.0], ["TopMetal2", 309.0, 1755.32]]

@@ -89,12 +89,12 @@ $(CHIP)/layout/6_cts.odb: $(CHIP)/stamps/cts
 	done
 	@cat $(CHIP_REPORTS)/6_cts.summary
 
-$(eval $(call stamp,$(CHIP)/stamps/groute,$(CHIP)/layout/6_cts.odb $(CHIP_COMMON) $(CHIP_FLOW)/groute.tcl,))
+$(eval $(call stamp,$(CHIP)/stamps/groute,$(CHIP)/layout/6_cts.odb $(CHIP_COMMON) $(CHIP_FLOW)/groute.tcl $(CHIP_FLOW)/bands.tcl,))
 $(CHIP)/layout/7_groute.odb: $(CHIP)/stamps/groute
 	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/groute.tcl > $(CHIP_REPORTS)/7_groute.log 2>&1
 	@grep -h "GRT-9010\|GRT-0018" $(CHIP_REPORTS)/7_groute.log | tail -n 2; cat $(CHIP_REPORTS)/7_groute.summary
 
-$(eval $(call stamp,$(CHIP)/stamps/route,$(CHIP)/layout/7_groute.odb $(CHIP_COMMON) $(CHIP_FLOW)/route.tcl,))
+$(eval $(call stamp,$(CHIP)/stamps/route,$(CHIP)/layout/7_groute.odb $(CHIP_COMMON) $(CHIP_FLOW)/route.tcl $(CHIP_FLOW)/bands.tcl,))
 $(CHIP)/layout/8_route.odb: $(CHIP)/stamps/route
 	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/route.tcl > $(CHIP_REPORTS)/8_route.log 2>&1
 	@cat $(CHIP_REPORTS)/8_route.summary
@@ -107,7 +107,7 @@ $(CHIP)/layout/9_final.odb: $(CHIP)/stamps/final
 # ECO on the finished layout, with the parasitics of a sign-off run where
 # CHIP_ECO_PARASITICS names that run's parasitics folder
 CHIP_ECO_PARASITICS ?=
-$(eval $(call stamp,$(CHIP)/stamps/eco,$(CHIP)/layout/9_final.odb $(CHIP_COMMON) $(CHIP_FLOW)/eco.tcl $(wildcard $(CHIP_ECO_PARASITICS)/*.spef),$(CHIP_ECO_PARASITICS) $(CHIP_ECO_PASSES)))
+$(eval $(call stamp,$(CHIP)/stamps/eco,$(CHIP)/layout/9_final.odb $(CHIP_COMMON) $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/bands.tcl $(wildcard $(CHIP_ECO_PARASITICS)/*.spef),$(CHIP_ECO_PARASITICS) $(CHIP_ECO_PASSES)))
 CHIP_ECO_PASSES := func:fast shift:fast shift:slow func:slow
 
 $(CHIP)/layout/10_eco.odb: $(CHIP)/stamps/eco
@@ -117,7 +117,7 @@ $(CHIP)/layout/10_eco.odb: $(CHIP)/stamps/eco
 	    $(LAYOUT) $(CHIP_FLOW)/eco.tcl > $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log 2>&1 || exit 1; \
 	  grep -h "^eco:" $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log; from=10_eco; \
 	done
-	@cat $(CHIP_REPORTS)/10_eco.summary
+	@cat $(CHIP_REPORTS)/10_eco.func.slow.summary
 
 # the layout that sign-off reads, and its GDS with the partitions', the
 # kit's cells, SRAMs, pads and bond pads, the seal ring and metal fill

@@ -4,11 +4,14 @@ source $flow/kit.tcl
 read_sdc $::env(FLOW_SDC)
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
-# the SRAMs' clock pins leave the clock nets while the tree is built, since
+# The SRAMs' clock pins leave the clock nets while the tree is built, since
 # the tree builder would give them a macro tree of their own that runs ahead
-# of the registers. Each then joins the leaf net of the nearest register
-# that shared its clock net.
+# of the registers. Each then joins the net two levels above the leaf of the
+# nearest register that shared its clock net, so the SRAM is clocked two
+# buffers ahead of its registers: its read takes most of the period, and the
+# hold of its inputs gains as much.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -26,13 +29,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# In test mode the link's registers take clk through the test mux. Its test
-# input hangs from the clock pad's net ahead of the core tree, because at a
-# leaf of that tree the tester's link data would need 4 ns of delay cells
-# for hold, more than the link's setup window in the functional mode spares.
-set link_test_pin [[$block findInst u_clkrst.u_mux_link.u_mux] findITerm A1]
-set clock_root [$link_test_pin getNet]
-$link_test_pin disconnect
+# In test mode the link's and the ring's registers take clk through their
+# test muxes. The muxes' test inputs hang from the clock pad's net ahead of
+# the core tree. At a leaf of that tree the tester's link data would need
+# 4 ns of delay cells for hold, more than the link's setup window in the
+# functional mode spares, and the ring's registers would be clocked 2 ns
+# after the core's, behind its reset synchroniser's release.
+set test_pins {}
+foreach mux {u_mux_link u_mux_ring} {
+    set pin [[$block findInst u_clkrst.$mux.u_mux] findITerm A1]
+    set clock_root [$pin getNet]
+    lappend test_pins $pin
+    $pin disconnect
+}
 
 # Each clock gets a tree of its own: the core clock from its pad, and
 # link_clk, ring_clk and clk_div5 from their test muxes. Left to itself the
@@ -94,6 +103,7 @@ foreach root [list [[[$block findInst u_pads.u_pad_clk] findITerm p2c] getNet] $
 set clock_skew_limit 0.15
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 7 {*}[tool_options clock_tree]
 
+set sram_clock_lead 2
 foreach entry $sram_clock_pins {
     lassign $entry name pin flops
     set sram [$block findInst $name]
@@ -116,12 +126,34 @@ foreach entry $sram_clock_pins {
         error "clock tree: no leaf net with room for $name/$pin"
     }
     lassign $best net distance
+    # up through buffers only, never an inverter, while the net has room
+    for {set level 0} {$level < $sram_clock_lead} {incr level} {
+        set parent ""
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set driver [$term getInst]
+            if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                set parent [[$driver findITerm A] getNet]
+            }
+        }
+        if {$parent eq "" || [llength [lsearch -all [lmap other [$parent getITerms] {$other isInputSignal}] 1]] >= 8} break
+        set net $parent
+    }
     [$sram findITerm $pin] connect $net
-    puts [format "clock tree: %s/%s on %s, %.1f um from its register" $name $pin \
+    puts [format "clock tree: %s/%s on %s, %.1f um from the register whose leaf it follows" $name $pin \
         [$net getName] [expr {double($distance) / [$block getDefUnits]}]]
 }
 
-$link_test_pin connect $clock_root
+foreach pin $test_pins {
+    $pin connect $clock_root
+}
+# a buffer at the pad drives the wire to the test muxes, which would
+# otherwise slow the pad's own edge past its limit
+set pad_pin [[$block findInst u_pads.u_pad_clk] findITerm p2c]
+set pad_box [$pad_pin getBBox]
+insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name test_clock_buffer -net_name test_clock \
+    -load_pins [lmap pin $test_pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}] \
+    -location [list [expr {double([$pad_box xMin] + [$pad_box xMax]) / 2 / $dbu}] [expr {double([$pad_box yMax]) / $dbu + 20.0}]]
 
 # The divider flop's output is the source of clk_div5 and also the scan
 # input of the next flop in its chain. Hold repair leaves a clock net alone,
@@ -132,6 +164,43 @@ if {[llength $divider_scan_pins]} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $divider_scan_pins -buffer_name divider_scan_delay \
         -net_name divider_scan
 }
+
+# An SRAM's read data pins may drive 64 fF and a partition's outputs 300 fF,
+# less than the routed wire to a far reader such as the BIST's compare
+# registers or the beam sum. So every SRAM read data pin, and every
+# partition output whose loads lie over 400 um away, drives a buffer placed
+# at the pin.
+proc far_loads {term limit} {
+    set pin [$term getBBox]
+    foreach load [[$term getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set box [[$load getInst] getBBox]
+        if {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin]) > $limit} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set pin_buffers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match RM_IHPSG13_* $master] && $master ne "cwd_part"} continue
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        if {$master eq "cwd_part" && ![far_loads $term [expr {400 * $dbu}]]} continue
+        set pin [$term getBBox]
+        set name [string map {. _ [ _ ] _} [$inst getName]_[[$term getMTerm] getName]]
+        set net [get_nets [string map {[ \\[ ] \\]} [[$term getNet] getName]]]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${name}_buffer -net_name ${name}_driven \
+            -location [list [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}] [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]]]
+        lappend pin_buffers $buffer
+    }
+}
+
+# the repairs would move these buffers toward their loads
+detailed_placement
+set_dont_touch $pin_buffers
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

@@ -29,14 +29,23 @@ set before_cells [placed_cells]
 with_output_to_variable setup_before { report_worst_slack -max -digits 3 }
 with_output_to_variable hold_before { report_worst_slack -min -digits 3 }
 
-# One round in a session for each mode and corner, the functional mode at
-# the slow corner last: the fill cells make way, setup is repaired at the
-# slow corner of the functional mode and hold in this session's, and only
-# the nets that the repairs touched are routed again.
+# One round in a session for each mode and corner, the fast corner first
+# and the functional mode at the slow corner last, since hold cells added
+# after that round took the link's setup window:
+# the fill cells make way, setup is repaired at the slow corner and hold in
+# this session's, and only the nets that the repairs touched are routed
+# again. Limits are repaired in the functional mode's round alone, ahead of
+# its setup repair, because on routed wires the repair also buffers nets
+# that no limit asks for.
+source $flow/bands.tcl
+close_supply_bands
 remove_fillers
 global_route -start_incremental
 if {$corner eq "slow" && $mode eq "func"} {
-    repair_timing -setup -setup_margin 0.0
+    repair_design {*}[tool_options design_repair]
+}
+if {$corner eq "slow"} {
+    repair_timing -setup -setup_margin 0.0 {*}[tool_options setup_repair]
 }
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -54,6 +63,7 @@ if {$antennas > 0} {
     set antennas [check_antennas -report_file $::env(REPORTS)/10_eco.antenna.rpt]
 }
 
+open_supply_bands
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -70,6 +80,4 @@ set summary [open $::env(REPORTS)/10_eco.summary a]
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
 close $summary
-if {$corner ne "slow" || $mode ne "func"} {
-    file rename -force $::env(REPORTS)/10_eco.summary $::env(REPORTS)/10_eco.$mode.$corner.summary
-}
+file rename -force $::env(REPORTS)/10_eco.summary $::env(REPORTS)/10_eco.$mode.$corner.summary

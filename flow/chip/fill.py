@@ -4,19 +4,23 @@ import klayout.db as db
 
 FILL_DATATYPE = 22
 
-# box width and height, gap between boxes and space to drawn shapes, in um,
-# from the kit's fill rules; the metal spaces are those that the kit's own
-# fill keeps to shapes other than fill
+# Boxes of each layer as width, height and pitch in x and y, in um, in
+# passes (the second fills what the first leaves), and their space to drawn
+# shapes. Activ and GatPoly follow the kit's own fill pattern, whose GatPoly
+# boxes may cross Activ fill, with GatPoly boxes closer along x than the
+# kit's, since the partitions take no fill and GatPoly fell short of its
+# global density. Metal2 to Metal5 take the kit's squares of 3.5 and 1 um at
+# its closest spacing, and keep its 0.42 um from metal with a little in hand.
 LAYERS = [
-    ("Activ", 1, 3.4, 3.4, 1.6, 1.1),
-    ("GatPoly", 5, 5.0, 1.4, 3.6, 1.1),
-    ("Metal1", 8, 2.0, 5.0, 1.2, 1.0),
-    ("Metal2", 10, 5.0, 2.0, 1.2, 1.0),
-    ("Metal3", 30, 2.0, 5.0, 1.2, 1.0),
-    ("Metal4", 50, 5.0, 2.0, 1.2, 1.0),
-    ("Metal5", 67, 2.0, 5.0, 1.2, 1.0),
-    ("TopMetal1", 126, 5.0, 10.0, 3.0, 4.9),
-    ("TopMetal2", 134, 10.0, 5.0, 3.0, 4.9),
+    ("Activ", 1, [(3.4, 3.4, 5.0, 5.0)], 1.1),
+    ("GatPoly", 5, [(5.0, 1.4, 7.0, 2.5)], 1.1),
+    ("Metal1", 8, [(2.0, 5.0, 3.2, 6.2)], 1.0),
+    ("Metal2", 10, [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], 0.45),
+    ("Metal3", 30, [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], 0.45),
+    ("Metal4", 50, [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], 0.45),
+    ("Metal5", 67, [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], 0.45),
+    ("TopMetal1", 126, [(5.0, 10.0, 8.0, 13.0)], 4.9),
+    ("TopMetal2", 134, [(10.0, 5.0, 13.0, 8.0)], 4.9),
 ]
 
 # front-end fill keeps this far from NWell and from the cells, whose
@@ -42,9 +46,9 @@ def box_region(layout, boxes):
     return region
 
 
-def grid(layout, area, width, height, gap):
+def grid(layout, area, width, height, pitch_x, pitch_y):
     # boxes on a fixed grid over the area
-    pitch_x, pitch_y = um(layout, width + gap), um(layout, height + gap)
+    pitch_x, pitch_y = um(layout, pitch_x), um(layout, pitch_y)
     box_w, box_h = um(layout, width), um(layout, height)
     boxes = db.Region()
     bbox = area.bbox()
@@ -96,28 +100,28 @@ def add_fill(layout, top, outline):
     blocked = (no_fill + keepout).merged()
     front_end_blocked = (blocked + cells.sized(um(layout, CELL_SPACE))).merged()
 
-    placed_active = db.Region()
-    for name, number, width, height, gap, space in LAYERS:
+    for name, number, passes, space in LAYERS:
         target = layout.layer(number, FILL_DATATYPE)
-        inputs = {"drawn": layout.layer(number, 0), "candidates": grid(layout, frame, width, height, gap)}
         clearance = um(layout, space)
         if name in ("Activ", "GatPoly"):
-            inputs["blocked"] = front_end_blocked + placed_active.sized(clearance)
-            inputs["active"] = layout.layer(1, 0)
-            inputs["nwell"] = layout.layer(NWELL, 0)
+            base = front_end_blocked
             near = "(drawn + active + nwell).sized(%d)" % clearance
         else:
-            inputs["blocked"] = blocked
+            base = blocked
             near = "drawn.sized(%d)" % clearance
-        reach = space + max(width, height) + 1.0
-        # each tile keeps the boxes that touch it; a box on a tile's edge comes
-        # from both tiles and merges into one
-        script = ("var area = Region.new(_tile.bbox.enlarged(%d, %d)) - blocked - %s; "
-                  "_output(result, candidates.inside(area).interacting(_tile), false)"
-                  % (um(layout, reach), um(layout, reach), near))
-        fill = tiled(layout, top, script, inputs, reach)
-        if name == "Activ":
-            placed_active = fill
+        fill = db.Region()
+        for width, height, pitch_x, pitch_y in passes:
+            # a later pass keeps the gap of its own pattern to the boxes before it
+            gap = um(layout, min(pitch_x - width, pitch_y - height))
+            inputs = {"drawn": layout.layer(number, 0), "active": layout.layer(1, 0), "nwell": layout.layer(NWELL, 0),
+                      "blocked": base + fill.sized(gap), "candidates": grid(layout, frame, width, height, pitch_x, pitch_y)}
+            reach = space + max(pitch_x, pitch_y) + 1.0
+            # each tile keeps the boxes that touch it; a box on a tile's edge
+            # comes from both tiles and merges into one
+            script = ("var area = Region.new(_tile.bbox.enlarged(%d, %d)) - blocked - %s; "
+                      "_output(result, candidates.inside(area).interacting(_tile), false)"
+                      % (um(layout, reach), um(layout, reach), near))
+            fill += tiled(layout, top, script, inputs, reach)
         top.shapes(target).insert(fill)
         print(f"fill {name}: {fill.count()} boxes, {fill.area() * layout.dbu ** 2 / 1e6:.3f} mm2, "
               f"{time.time() - start:.0f} s")

@@ -89,10 +89,38 @@ remove_io_rows
 
 # partitions, SRAMs and the keep-out
 source $::env(RESULTS)/floorplan_macros.tcl
-# Rows stop 12 um short of a block's side. A TopMetal1 strap that crosses an
-# SRAM's side would otherwise take vias from the cell rails and from the
+cut_rows -halo_width_x 2.0 -halo_width_y 1.0 -row_min_width 20.0
+
+# Rows stop 12 um short of an SRAM's sides. A TopMetal1 strap that crosses
+# an SRAM's side would otherwise take vias from the cell rails and from the
 # SRAM's Metal5 straps at the same places.
-cut_rows -halo_width_x 12.0 -halo_width_y 1.0 -row_min_width 20.0
+proc cut_row_span {x1 y1 x2 y2} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set west [expr {($x1 - [$box xMin]) / $site_width}]
+        set east_start [expr {[$box xMin] + (($x2 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set east [expr {([$box xMax] - $east_start) / $site_width}]
+        if {$west * $site_width >= 20 * $::dbu} {
+            odb::dbRow_create $::block [$row getName]_west $site [$box xMin] [$box yMin] \
+                [$row getOrient] [$row getDirection] $west $site_width
+        }
+        if {$east * $site_width >= 20 * $::dbu} {
+            odb::dbRow_create $::block [$row getName]_east $site $east_start [$box yMin] \
+                [$row getOrient] [$row getDirection] $east $site_width
+        }
+        odb::dbRow_destroy $row
+    }
+}
+set side [expr {round(12.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    cut_row_span [expr {[$box xMin] - $side}] [$box yMin] [$box xMin] [$box yMax]
+    cut_row_span [$box xMax] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]
+}
 
 # the column channel carries wires between the pads and the spine, so it
 # holds no cells outside the spine

@@ -53,6 +53,10 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# bands beside the TopMetal2 straps stay closed until detailed routing ends
+source $flow/bands.tcl
+close_supply_bands
+
 # signals up to TopMetal2
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 set_global_routing_layer_adjustment Metal2-TopMetal2 0.15
@@ -65,7 +69,9 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS)/
 # limit asks for, which crowds the spine, so it is left out.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
+# The repair sizes and buffers every path before detailed routing, met ones
+# too, unless held to the failing ones; it once added 8,000 buffers for 2 ps.
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp {*}[tool_options setup_repair]
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

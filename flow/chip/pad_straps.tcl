@@ -137,6 +137,25 @@ proc tile_vias {swire box} {
     }
 }
 
+# TopMetal wider than 30 um needs slits, so a wide strap is drawn as
+# parallel bars of at most 30 um, 5 um apart
+proc slit {piece along_y} {
+    lassign $piece x1 y1 x2 y2
+    set low [expr {$along_y ? $y1 : $x1}]
+    set high [expr {$along_y ? $y2 : $x2}]
+    set limit [expr {round(30.0 * $::dbu)}]
+    set gap [expr {round(5.0 * $::dbu)}]
+    set count [expr {int(ceil(double($high - $low + $gap) / ($limit + $gap)))}]
+    set bar [expr {($high - $low - ($count - 1) * $gap) / $count}]
+    set bars {}
+    for {set k 0} {$k < $count} {incr k} {
+        set a [expr {$low + $k * ($bar + $gap)}]
+        set b [expr {$a + $bar}]
+        lappend bars [expr {$along_y ? [list $x1 $a $x2 $b] : [list $a $y1 $b $y2]}]
+    }
+    return $bars
+}
+
 set pad_sources {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -210,6 +229,7 @@ foreach inst [$block getInsts] {
     if {![llength $pieces]} {
         error "pad straps: no room for a strap from [$inst getName]"
     }
+    set pieces [concat {*}[lmap piece $pieces {slit $piece $vertical_edge}]]
     foreach piece $pieces {
         lassign $piece x1 y1 x2 y2
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE

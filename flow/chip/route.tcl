@@ -20,6 +20,8 @@ if {$antennas > 0} {
     set violations [detailed_route_num_drvs]
     set antennas [check_antennas -report_file $::env(REPORTS)/8_route.antenna.rpt]
 }
+source $flow/bands.tcl
+open_supply_bands
 puts "route: $violations router violations, $antennas antenna violations"
 
 source $flow/report.tcl

@@ -13,7 +13,6 @@ KIT = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
 KIT_SCRIPTS = KIT / "libs.tech" / "klayout" / "tech" / "scripts"
 PLATFORM = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
 SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
-BOND_PAD = 70.0
 
 
 def kit_script(script, folder, **values):
@@ -56,8 +55,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     start = time.time()
 
-    # bond pad and seal ring from the kit's generators
-    kit_script("bondpad.py", folder, diameter=BOND_PAD, shape="square", output=folder / "bondpad_70x70.gds")
+    # seal ring from the kit's generator
     outline = outline_values(def_path)
     die = outline["die_area"]
     # the generator's width runs along y and its height along x
@@ -67,9 +65,10 @@ def main():
     top = layout.top_cell()
     print(f"design {top.name}: {top.child_instances()} instances read from the DEF")
 
-    # Cell layouts: the partition first, then the kit's cells, pads and
-    # SRAMs. The partition's GDS carries copies of the kit's cells, which
-    # later files must not add to a second time.
+    # Cell layouts: the partition first, then the kit's cells, pads, bond
+    # pad (the platform's copy, which matches its abstract) and SRAMs. The
+    # partition's GDS carries copies of the kit's cells, which later files
+    # must not add to a second time.
     part_gds = Path(os.environ["PART_GDS"])
     cells = []
     if part_gds.exists():
@@ -78,19 +77,12 @@ def main():
         print(f"no partition GDS at {part_gds}: cwd_part stays an empty cell")
     cells += [KIT / "libs.ref" / "sg13g2_stdcell" / "gds" / "sg13g2_stdcell.gds",
               KIT / "libs.ref" / "sg13g2_io" / "gds" / "sg13g2_io.gds",
-              folder / "bondpad_70x70.gds"]
+              PLATFORM / "gds" / "bondpad_70x70.gds"]
     cells += [KIT / "libs.ref" / "sg13g2_sram" / "gds" / f"{sram}.gds" for sram in SRAMS]
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in cells:
         layout.read(str(path), options)
-
-    # the generator centres the bond pad on its origin, and the abstract has
-    # its origin at the lower left corner
-    bond_pad = layout.cell("bondpad_70x70")
-    offset = db.Trans(db.Vector(round(BOND_PAD / 2 / layout.dbu), round(BOND_PAD / 2 / layout.dbu)))
-    for instance in list(bond_pad.each_inst()):
-        instance.transform(offset)
 
     # only the design's own hierarchy is kept
     for cell in list(layout.top_cells()):
