@@ -64,7 +64,12 @@ module cwd_clkrst (
     .q     (clk_sync_n)
   );
 
-  assign rst_clk_n = test_mode ? rst_n : clk_sync_n;
+  cwd_reset_mux u_bypass_clk (
+    .func_rst_n (clk_sync_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_clk_n)
+  );
 
   // divide by 5, high for two clk cycles of five
   always_ff @(posedge clk or negedge rst_clk_n) begin
@@ -90,7 +95,12 @@ module cwd_clkrst (
     .q     (div5_sync_n)
   );
 
-  assign rst_div5_n = test_mode ? rst_n : div5_sync_n;
+  cwd_reset_mux u_bypass_div5 (
+    .func_rst_n (div5_sync_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_div5_n)
+  );
 
   // link and ring resets
   cwd_sync u_sync_link (
@@ -100,7 +110,12 @@ module cwd_clkrst (
     .q     (link_sync_n)
   );
 
-  assign rst_link_n = test_mode ? link_rst_n : link_sync_n;
+  cwd_reset_mux u_bypass_link (
+    .func_rst_n (link_sync_n),
+    .test_rst_n (link_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_link_n)
+  );
 
   cwd_sync u_sync_ring (
     .clk   (ring_clk),
@@ -109,7 +124,12 @@ module cwd_clkrst (
     .q     (ring_sync_n)
   );
 
-  assign rst_ring_n = test_mode ? ring_rst_n : ring_sync_n;
+  cwd_reset_mux u_bypass_ring (
+    .func_rst_n (ring_sync_n),
+    .test_rst_n (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_ring_n)
+  );
 
   // fifo pointer clear, only while rst_n and link_rst_n are both asserted
   assign clear_pins_n = rst_n | link_rst_n;
@@ -128,7 +148,17 @@ module cwd_clkrst (
     .q     (clear_clk_sync_n)
   );
 
-  assign clear_link_n = test_mode ? clear_pins_n : clear_link_sync_n;
-  assign clear_clk_n = test_mode ? clear_pins_n : clear_clk_sync_n;
+  cwd_reset_mux u_bypass_clear_link (
+    .func_rst_n (clear_link_sync_n),
+    .test_rst_n (clear_pins_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (clear_link_n)
+  );
+  cwd_reset_mux u_bypass_clear_clk (
+    .func_rst_n (clear_clk_sync_n),
+    .test_rst_n (clear_pins_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (clear_clk_n)
+  );
 
 endmodule
