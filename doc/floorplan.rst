@@ -246,11 +246,12 @@ Fill cells (sg13g2_fill_1 to sg13g2_fill_8) close every gap in the rows.
 The kit's decap cells are not used, because they break its Metal1 spacing
 rule. The scripted ECO stage then runs one round in a session for each
 mode and corner, in this order: the functional and the shift mode at the
-fast corner (hold), the shift mode at the slow corner (setup and hold) and
-the functional mode at the slow corner (setup and hold) last. Hold cells
-added after that round took the link's setup window. Each
-round takes the fill cells out, repairs, routes only the nets that changed
-and fills again. Limits of slew and load are repaired in the functional
+fast corner (hold), the functional mode at the slow corner (setup and
+hold) and the shift mode at the slow corner (setup and hold) last. The
+functional round rebuffers the test clock and the scan enable, which only
+the shift mode times, so the shift round follows it. Each round takes the
+fill cells out, repairs, routes only the nets that changed and fills
+again. Limits of slew and load are repaired in the functional
 round at the slow corner, ahead of its setup repair.
 
 The GDS is streamed from the final DEF with the kit's layer map, which puts

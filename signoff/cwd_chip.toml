@@ -86,12 +86,12 @@ from = ["u_ring.held_addr", "u_ring.held_data", "u_ring.held_write", "u_ring.rea
 reason = "ring request and response words, held still while the request or acknowledge flag crosses"
 
 # The partitions are macros here, so the scan enable inside them is not seen
-# and a chain's link from a link FIFO word into a partition reads as a
+# and a chain's link from a link register into a partition reads as a
 # crossing. In the functional and BIST modes scan_en holds the partition's
 # scan muxes on their functional inputs.
 [[crossing]]
 scheme = "other"
-from = ["u_link.slot"]
+from = ["u_link.*"]
 to = ["u_part*.scan_in"]
 reason = "scan chain links into the partitions' scan inputs, which shift only in test mode on one clock"
 

@@ -107,8 +107,8 @@ $(CHIP)/layout/9_final.odb: $(CHIP)/stamps/final
 # ECO on the finished layout, with the parasitics of a sign-off run where
 # CHIP_ECO_PARASITICS names that run's parasitics folder
 CHIP_ECO_PARASITICS ?=
+CHIP_ECO_PASSES := func:fast shift:fast func:slow shift:slow
 $(eval $(call stamp,$(CHIP)/stamps/eco,$(CHIP)/layout/9_final.odb $(CHIP_COMMON) $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/bands.tcl $(wildcard $(CHIP_ECO_PARASITICS)/*.spef),$(CHIP_ECO_PARASITICS) $(CHIP_ECO_PASSES)))
-CHIP_ECO_PASSES := func:fast shift:fast shift:slow func:slow
 
 $(CHIP)/layout/10_eco.odb: $(CHIP)/stamps/eco
 	@from=9_final; for pass in $(CHIP_ECO_PASSES); do \
@@ -117,7 +117,7 @@ $(CHIP)/layout/10_eco.odb: $(CHIP)/stamps/eco
 	    $(LAYOUT) $(CHIP_FLOW)/eco.tcl > $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log 2>&1 || exit 1; \
 	  grep -h "^eco:" $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log; from=10_eco; \
 	done
-	@cat $(CHIP_REPORTS)/10_eco.func.slow.summary
+	@cat $(CHIP_REPORTS)/10_eco.shift.slow.summary
 
 # the layout that sign-off reads, and its GDS with the partitions', the
 # kit's cells, SRAMs, pads and bond pads, the seal ring and metal fill

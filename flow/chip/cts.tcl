@@ -70,7 +70,8 @@ proc clock_nets {net} {
 # rest of the domain each hang from the test mux by a cell of their own, and
 # only the nets behind these cells get trees.
 set link_clock [get_nets -of_objects [get_pins u_clkrst.u_mux_link.u_mux/X]]
-set rise_pins [get_pins -of_objects [get_cells -filter "name =~ u_link.rise_data*"] -filter "name == CLK"]
+set rise_cells [concat [get_cells -filter "name =~ u_link.rise_data*"] [get_cells -filter "name =~ u_link.rise_frame*"]]
+set rise_pins [get_pins -of_objects $rise_cells -filter "name == CLK"]
 set fall_inverters [get_cells -of_objects [get_pins -of_objects $link_clock -filter "direction == input"] \
     -filter "ref_name =~ sg13g2_inv_*"]
 set apart [lmap pin $rise_pins {get_full_name $pin}]
@@ -147,13 +148,34 @@ foreach entry $sram_clock_pins {
 foreach pin $test_pins {
     $pin connect $clock_root
 }
-# a buffer at the pad drives the wire to the test muxes, which would
-# otherwise slow the pad's own edge past its limit
-set pad_pin [[$block findInst u_pads.u_pad_clk] findITerm p2c]
-set pad_box [$pad_pin getBBox]
-insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name test_clock_buffer -net_name test_clock \
+
+# The clock pad's wire runs up the column channel to the tree's root buffer
+# at the spine, and no rows lie nearer the pad. The test clock leaves that
+# wire beside the root buffer, and a buffer beside each test mux drives the
+# mux. A far or unbuffered test clock delays the link's port registers in
+# test mode, and every picosecond of that needs delay cells on the link
+# inputs for hold, which the functional setup window pays for.
+set root_box ""
+foreach term [$clock_root getITerms] {
+    if {[$term isInputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+        set root_box [[$term getInst] getBBox]
+    }
+}
+if {$root_box eq ""} {
+    error "clock tree: no root buffer on the clock pad's net"
+}
+proc box_centre {box} {
+    list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]
+}
+set test_buffers [list [insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name test_clock_buffer -net_name test_clock \
     -load_pins [lmap pin $test_pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}] \
-    -location [list [expr {double([$pad_box xMin] + [$pad_box xMax]) / 2 / $dbu}] [expr {double([$pad_box yMax]) / $dbu + 20.0}]]
+    -location [box_centre $root_box]]]
+foreach pin $test_pins {
+    set mux [$pin getInst]
+    set name [lindex [split [$mux getName] .] 1]
+    lappend test_buffers [insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name test_clock_$name -net_name test_clock_$name \
+        -load_pins [get_pins [$mux getName]/A1] -location [box_centre [$mux getBBox]]]
+}
 
 # The divider flop's output is the source of clk_div5 and also the scan
 # input of the next flop in its chain. Hold repair leaves a clock net alone,
@@ -201,6 +223,11 @@ foreach inst [$block getInsts] {
 # the repairs would move these buffers toward their loads
 detailed_placement
 set_dont_touch $pin_buffers
+set_dont_touch $test_buffers
+
+# The link mux's output net is no tree net, so the repairs would buffer it
+# for wire length and delay the port registers' clock past the pin window.
+set_dont_touch [get_nets -of_objects [get_pins u_clkrst.u_mux_link.u_mux/X]]
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

@@ -30,13 +30,13 @@ with_output_to_variable setup_before { report_worst_slack -max -digits 3 }
 with_output_to_variable hold_before { report_worst_slack -min -digits 3 }
 
 # One round in a session for each mode and corner, the fast corner first
-# and the functional mode at the slow corner last, since hold cells added
-# after that round took the link's setup window:
-# the fill cells make way, setup is repaired at the slow corner and hold in
-# this session's, and only the nets that the repairs touched are routed
-# again. Limits are repaired in the functional mode's round alone, ahead of
-# its setup repair, because on routed wires the repair also buffers nets
-# that no limit asks for.
+# and the shift mode at the slow corner last, since the functional round's
+# repairs rebuffer the test clock and the scan enable, which only the shift
+# mode times: the fill cells make way, setup is repaired at the slow corner
+# and hold in this session's, and only the nets that the repairs touched are
+# routed again. Limits are repaired in the functional mode's round alone,
+# ahead of its setup repair, because on routed wires the repair also buffers
+# nets that no limit asks for.
 source $flow/bands.tcl
 close_supply_bands
 remove_fillers
