@@ -18,3 +18,5 @@ part-eco-6f2b138,6f2b138,cwd_part,eco,0.000,0.000,0.055,,0,1020817,65,part-6f2b1
 part-signoff-6f2b138,6f2b138,cwd_part,sign-off,0.000,0.000,0.051,,0,1020817,65,part-6f2b138.rst
 part-signoff-065edaf,065edaf,cwd_part,sign-off PASS,0.000,0.000,0.051,,0,1020817,65,part-065edaf-signoff.rst
 chip-signoff-2bf4eb3,2bf4eb3,cwd_chip,sign-off FAIL (listed),-0.098,-0.283,0.038,,0,7082995,96,chip-2bf4eb3.rst
+chip-groute-cd268e2,cd268e2,cwd_chip,global route,-5.469,-66.285,0.199,0,,6991397,87,chip-637a1c4.rst
+chip-groute-637a1c4,637a1c4,cwd_chip,global route,0.113,0.000,0.182,0,,6978700,87,chip-637a1c4.rst
