@@ -782,9 +782,10 @@ These were found by the model, the checks or by reasoning, and are open.
   TopVia2 arrays is not measured.
 * Flat timing rests on a chip run and a partition run of different partition
   layouts.
-* Four repair buffers stand in the northeast keep-out, and the stitched chip
-  layout carries no Metal1 to Metal5 blockage there; the top's Metal1 rails
-  and Metal5 straps cross it.
+* The keep-out items of the floorplan check pass on the chip layout of
+  d3e38fc (stitched and final): no cell inside, and Metal1 to Metal5
+  blocked. The check reads the blockage and the cells, not the wires, so a
+  supply or signal wire over the keep-out would not show.
 * The chip's equivalence with its RTL is not proven: the resets reach the
   logic only through input pad cells, which the checker takes as black
   boxes. The partition's routed netlist is proved equal to its RTL.
