@@ -346,8 +346,16 @@ def bist(units, window=(100, 240), checked=8):
             script.frame(next(row))
         first = [(kind, restart) for restart in range(start + window[0], start + window[1])
                  for kind in (CONTIGUOUS, STALE_PAIR)]
-    stop = len(script.slots)
-    script.segment([(kind, begin, restart_sequence(script, kind, begin, stop, start)) for kind, begin in first])
+
+    # a start that rst_n meets before the partitions begin their march, 1 us low
+    script.frame(next(row), event=BIST_START)
+    hold = 1000
+    event = script.frame(next(row), event=CORE_RESET, p1=6, p2=hold)
+    script.segment([(kind, begin, restart_sequence(script, kind, begin, event, start)) for kind, begin in first])
+    released = event + (6 * 10 + hold) // 400
+    for _ in range(checked * FRAMES_PER_BEAM + 44):
+        script.frame(next(row))
+    close(script, released, len(script.slots), 12)
     return script
 
 
