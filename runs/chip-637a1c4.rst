@@ -77,3 +77,19 @@ Not run
 No full chip sign-off has run on 637a1c4 yet, so DRC (fill density, Pad.fR),
 LVS of the bond pad, power and IR drop with the partitions' load, levels
 and the record stay as the first full run left them in signoff/pending.
+
+Timing-only sign-off on the layout of 637a1c4
+----------------------------------------------
+
+After the ECO (flow figures: func slow setup +0.167 ns, shift slow +1.913
+ns, hold +0.099 ns at the fast corner), the same timing-only sign-off run
+passes crossings, clocks, constrained and electrical, and leaves setup at
+the slow corner in func and bist:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -1.0602 ns (at least 0), link_data[6]
+    to u_link.fall_data[6]$_DFF_NN0_/D; 4 of 7508 endpoints miss
+
+The falling-edge port registers' inputs are the next work, with a full
+chip sign-off run after them.

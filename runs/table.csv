@@ -20,3 +20,4 @@ part-signoff-065edaf,065edaf,cwd_part,sign-off PASS,0.000,0.000,0.051,,0,1020817
 chip-signoff-2bf4eb3,2bf4eb3,cwd_chip,sign-off FAIL (listed),-0.098,-0.283,0.038,,0,7082995,96,chip-2bf4eb3.rst
 chip-groute-cd268e2,cd268e2,cwd_chip,global route,-5.469,-66.285,0.199,0,,6991397,87,chip-637a1c4.rst
 chip-groute-637a1c4,637a1c4,cwd_chip,global route,0.113,0.000,0.182,0,,6978700,87,chip-637a1c4.rst
+chip-timing-637a1c4,637a1c4,cwd_chip,sign-off timing only,-1.060,-2.306,0.050,0,,7016437,87,chip-637a1c4.rst
