@@ -355,7 +355,10 @@ capture         a group alone does not arm, a second arm restarts, reads during
 bist            two BIST starts in mid-traffic, a second start during the march    4
                 ignored, link_rst_n during the march; BUSY, DONE and FAIL, no
                 beam and no gap count during the march, capture reads during
-                the march return march data, bit-exact beams after it
+                the march return march data, bit-exact beams after it; a third
+                start met by rst_n 1 us after it is applied, before the
+                partitions begin their march, leaves no march: READY within
+                the clearing pass, BIST_CTRL 0 and bit-exact beams after it
 convergence     the cancellation target case of the specification with the         7, 14
                 link 50 ppm slow; residual leakage at the output pins
 exponent        a 6 dB step on group 5, a reference whose block exponent toggles,  6, 14
@@ -421,25 +424,26 @@ Results
 ^^^^^^^
 
 All runs pass on the RTL of this commit in the simulator of the sign-off
-bench check and in the team's simulator. Run times are those of the bench
-check (wall time, one run at a time):
+bench check (run ``mutants_part`` below) and in the team's simulator. Run
+times are wall times, one run at a time. The sign-off figure is the
+simulation alone, and the team's simulator includes its compilation:
 
 ==============  ===============  ===============  ===========
 run             simulated time   sign-off check   team's
                                                   simulator
 ==============  ===============  ===============  ===========
-workload        355 us           0.7 s            3.6 s
-reset_core      about 2 ms       3.6 s            18.1 s
-reset_link      194 us           0.4 s            2.1 s
-reset_ring      479 us           0.9 s            5.4 s
-link_errors     718 us           1.4 s            12.4 s
-ring            721 us           1.2 s            6.6 s
-capture         about 3 ms       5.8 s            38.5 s
-bist            456 us           0.9 s            5.6 s
-convergence     about 2 ms       2.8 s            17.0 s
-exponent        326 us           0.7 s            3.8 s
-control         236 us           0.5 s            3.0 s
-total                            18.9 s           116.1 s
+workload        355 us           0.4 s            0.7 s
+reset_core      about 2 ms       1.9 s            2.7 s
+reset_link      194 us           0.2 s            0.4 s
+reset_ring      479 us           0.5 s            0.7 s
+link_errors     718 us           0.9 s            1.2 s
+ring            721 us           0.7 s            0.9 s
+capture         about 3 ms       3.0 s            2.4 s
+bist            575 us           0.6 s            0.9 s
+convergence     about 2 ms       2.0 s            1.7 s
+exponent        326 us           0.4 s            0.6 s
+control         236 us           0.2 s            0.6 s
+total                            10.8 s           12.9 s
 ==============  ===============  ===============  ===========
 
 The figures that the runs print are a beam every 1,600 clk cycles
@@ -474,7 +478,8 @@ Mutants and coverage
 ^^^^^^^^^^^^^^^^^^^^
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic. Proved equivalents are replaced by new draws.
+control logic at each level. Proved equivalents are replaced by new draws.
+The figures below are those of the chip's draw.
 
 ==================  ===============  ===============
 draw                before           after
@@ -509,6 +514,75 @@ u_part0.u_bist: ``addr == 0`` inverted in   The descending march elements stop a
                                             longer march hides the partition's shorter one, so
                                             only a faulty macro shows it (not checked, below).
 ==========================================  =======================================================
+
+The partition's draw runs the same bench with the mutant in every
+partition. The sign-off run ``mutants_part`` of this commit and the run of
+commit 065edaf drew the same mutants with the same result:
+
+==================  ===============  ===============
+draw                065edaf          this commit
+==================  ===============  ===============
+all                 29 of 30 caught  29 of 30 caught
+control             15 of 20 caught  15 of 20 caught
+==================  ===============  ===============
+
+Two mutants of the all draw were proved equivalent and one of the control
+draw was set aside by rule. Of the six survivors, five change nothing at
+the chip's pins in functional mode, and one changes only the time at which
+the march ends:
+
+============================================  ==============================================================
+mutant                                        outcome
+============================================  ==============================================================
+u_bist: ``phase[1]`` inverted in the ENTER    mem is cleared in the last cycle of LEAVE instead of the last
+compare of ``mem`` (cwd_mbist.sv, line 91)    cycle of ENTER. mem is used only in MARCH and by the compare of
+                                              reads issued in MARCH, which ends before that cycle, and every
+                                              march begins with mem at 0. Equivalent.
+u_in: ``grp_valid && grp_ready`` stuck at 1   in_ref loads ref_data in every cycle. The distributor changes
+for ``in_ref`` (cwd_part_in.sv, line 25)      ref_data only with beat 0 of a frame and holds it to the next
+                                              frame, at least 48 cycles later. The group weighting reads
+                                              in_ref at most 20 cycles after its beat, and a beat refused
+                                              while grp_ready is low is never read. Equivalent. The RTL
+                                              assertion in cwd_group_weight would report it, but mutants run
+                                              without assertions.
+u_bist: ``wait_count`` bit 0 stuck at 1 in    ENTER lasts 3 cycles instead of 4, so a partition's march ends
+IDLE (cwd_mbist.sv, line 123)                 one cycle early. The partition's march (8,200 cycles) starts
+                                              at most about 230 cycles after the top's (10,248 cycles) and
+                                              ends more than 1,800 cycles before it. BUSY, DONE, READY and
+                                              the first frame after the march follow the top's march.
+                                              Equivalent at the pins, seen only at the partition's bist_done.
+u_ctrl: ``bist_request`` never reset          bist_request copies bist_start in every cycle, and u_regs
+(cwd_part_ctrl.sv, line 98)                   clears bist_start with the same core reset. The reset
+                                              synchronizer holds the partitions for at least two clk edges
+                                              after rst_n rises, and the first of them loads 0. Equivalent in
+                                              functional mode. Only in test mode, where the synchronizer is
+                                              bypassed, with clk stopped through the whole reset, would a
+                                              start of the last cycle before rst_n survive it.
+u_cancel_ctrl: ``flush`` stuck at 0 for       update_stage keeps shifting while flush is high. flush is the
+``update_stage`` (cwd_cancel_ctrl.sv,         partition's hold, which rises only with rst_n, which clears
+line 150)                                     update_stage itself, or with its BIST's busy. Busy rises only
+                                              at the partition's boundary, where no sample is outstanding.
+                                              done follows the last update write by 4 cycles, so
+                                              update_stage is then 0 and stays 0 while running is low.
+                                              Equivalent. The same fault in word_stage was proved
+                                              equivalent by the check.
+u_bist: ``!read_write`` stuck at 0 in         The single-access march elements take two cycles a word, so a
+``word_done`` (cwd_mbist.sv, line 60)         partition's march takes 10,248 cycles, as long as the top's.
+                                              A partition waits for its last sample to leave the canceller
+                                              and starts about 230 cycles after the top, so DONE, READY
+                                              and the first accepted frame come later: 237 cycles in the
+                                              first march of the bist run, measured on a mutated copy of
+                                              the RTL. The specification gives the march as about 10
+                                              accesses a word and leaves open when each controller starts
+                                              after the request, so no check derived from it tells the two
+                                              apart. Open.
+============================================  ==============================================================
+
+The bist run checks that a reset drops a pending start, as the interface
+description's rst_n row implies. On a copy of the RTL whose partitions keep
+their BIST waiting flag through rst_n, the run fails with ``STATUS.READY
+never rose`` after that reset (run from an all-zero start). The check does
+not catch the ``bist_request`` mutant, for the reason given above.
 
 The sign-off coverage check reaches 99.1% of the RTL's lines (1,566 of
 1,580) and 97.2% of its branches (555 of 571), against 99.0% and 96.8%
@@ -794,10 +868,11 @@ These were found by the model, the checks or by reasoning, and are open.
 * Nets around the partition's history SRAM detour through the channel east
   of it, because its pins face down while the halfband logic is placed both
   above and below it.
-* The partition's mutant draw (sign-off run of 065edaf) passes its bars
-  with six survivors that have no better test yet: cwd_mbist.sv lines 60,
-  91 and 123 (march word and phase control), cwd_part_in.sv line 25 (the
-  beat register's load condition stuck at 1), cwd_part_ctrl.sv line 98 (the
-  BIST request without reset) and cwd_cancel_ctrl.sv line 150 (the update
-  stage's flush). The march faults show only with a faulty SRAM, which the
-  kit's models cannot give.
+* The partition's mutant draw (sign-off run ``mutants_part``) passes its
+  bars with six survivors. Five change nothing at the chip's pins in
+  functional mode (Mutants and coverage). The sixth, cwd_mbist.sv line 60,
+  makes a partition's march as long as the top's and delays DONE and READY
+  by about 230 cycles, which no stated timing bounds. A partition-level
+  bench or an exact BIST timing in the specification would be needed to
+  catch it and the line 123 fault, which shows only at the partition's
+  bist_done. The march faults that need a faulty SRAM stay unchecked.
