@@ -34,8 +34,29 @@ box_words=()
 for box in ${BLACKBOXES:-}; do
     box_words+=(--blackbox "$box")
 done
+
+# Verilog models of library cells that the checker would take as boxes
+# (CELL_MODELS, the pads at the chip) are read with the RTL and with the
+# netlist, so that a reset or a constant at a port reaches the core. The
+# netlist's copy leaves out the cells that the job drops (IGNORED_CELLS),
+# because the checker refuses a module of such a name.
+model_paths=""
+for model in ${CELL_MODELS:-}; do
+    copy=in/$(basename "$model")
+    python3 - "$model" "$work/$copy" ${IGNORED_CELLS:-} <<'PY'
+import re
+import sys
+source, copy, ignored = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+for cell in ignored:
+    text = re.sub(rf"^module\s+{re.escape(cell)}\b.*?^endmodule\s*", "", text, flags=re.M | re.S)
+open(copy, "w").write(text)
+PY
+    model_paths+=", '$copy'"
+done
+
 gatesyn ref --top "$top" "${lib_words[@]}" "${remove_words[@]}" "${box_words[@]}" --ignore-assertions \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" ${CELL_MODELS:-}
 python3 - "$netlist" "$work/in/net.v" ${REMOVE_PORTS:-} <<'PY'
 import re
 import sys
@@ -95,7 +116,7 @@ fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes'$model_paths]
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]

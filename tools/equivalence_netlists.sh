@@ -14,9 +14,12 @@ mkdir -p "$work/in"
 work=$(realpath "$work")
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-lib_words=(--lib "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist; do
-    lib_words+=(--lib "$srams/${macro}_slow_1p08V_125C.lib")
+    libs+=("$srams/${macro}_slow_1p08V_125C.lib")
+done
+for lib in ${EXTRA_LIBS:-}; do
+    libs+=("$(realpath "$lib")")
 done
 
 # outputs that only the layout's netlist drives (REMOVE_PORTS) become plain
@@ -36,7 +39,71 @@ for source, copy in pairs:
     open(copy, "w").write(text)
 PY
 
+# box inputs that the box's own proof shows unread (UNREAD_BOX_PINS, as
+# MODULE/PIN) are left open in both copies, as in equivalence.sh
+if [ -n "${UNREAD_BOX_PINS:-}" ]; then
+    python3 - "$work/in/golden.v" "$work/in/candidate.v" $UNREAD_BOX_PINS <<'PY'
+import re
+import sys
+files, pins = sys.argv[1:3], [word.split("/") for word in sys.argv[3:]]
+for name in files:
+    text = open(name).read()
+    for module, pin in pins:
+        def open_pin(match):
+            return re.sub(rf"\.{re.escape(pin)}\s*\([^)]*\)", f".{pin}()", match[0])
+        text, count = re.subn(rf"^\s*{re.escape(module)}\s+\S+\s*\(.*?\);", open_pin, text, flags=re.M | re.S)
+        print(f"{name}: {pin} left open on {count} instances of {module}")
+    open(name, "w").write(text)
+PY
+fi
+
+# cell models (CELL_MODELS) go to both sides, without the cells that the job
+# drops (IGNORED_CELLS)
+model_paths=""
+for model in ${CELL_MODELS:-}; do
+    copy=in/$(basename "$model")
+    python3 - "$model" "$work/$copy" ${IGNORED_CELLS:-} <<'PY'
+import re
+import sys
+source, copy, ignored = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+for cell in ignored:
+    text = re.sub(rf"^module\s+{re.escape(cell)}\b.*?^endmodule\s*", "", text, flags=re.M | re.S)
+open(copy, "w").write(text)
+PY
+    model_paths+=", '$copy'"
+done
+
+# CLOCKS, RESETS and CONSTANTS as in equivalence.sh
+clocks=(${CLOCKS:-clk})
+join_map() { local words=(); for name in "$@"; do words+=("$name: 0"); done; local IFS=,; echo "{${words[*]}}"; }
+extra_keys=""
+if [ ${#clocks[@]} -gt 1 ]; then
+    extra_keys="control_rule: off"
+fi
+if [ -n "${IGNORED_CELLS:-}" ]; then
+    ignored=$(printf "'%s', " $IGNORED_CELLS)
+    extra_keys+="${extra_keys:+$'\n'}ignored_cells: [${ignored%, }]"
+fi
+quoted=$(printf "'%s', " "${libs[@]}")
+clock_list=$(printf "'%s', " "${clocks[@]}")
+cat > "$work/job_netlists.yaml" <<JOB
+input_paths:
+  - ['in/golden.v'$model_paths]
+  - ['in/candidate.v'$model_paths]
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+mode: replace
+clock: [${clock_list%, }]
+reset: $(join_map ${RESETS:-rst_n})
+reset_cycles: 2
+constants: $(join_map ${CONSTANTS:-scan_en})
+${extra_keys:+$extra_keys
+}budget_wall_s: 900
+threads: ${THREADS:-4}
+report_json: 'report_netlists.json'
+log_file: 'eqcheck_netlists.log'
+JOB
 cd "$work"
-eqcheck in/golden.v in/candidate.v --top "$top" "${lib_words[@]}" --mode replace --reset-cycles 2 \
-    --const scan_en=0 --clock clk --reset rst_n=0 --threads "${THREADS:-4}" --wall 900 \
-    --report report_netlists.json --log eqcheck_netlists.log
+eqcheck --config job_netlists.yaml
