@@ -112,16 +112,27 @@ gate-selftest:
 	$(call gate_verdict,cwd_part,$(GATE_SELFTEST)/part_sdc,$(GATE_SELFTEST)/pending)
 	@echo "gate self-test: passed"
 
-# The chip's last netlist against its RTL, with the partitions compared at
-# their pins and scan_en held at 0. The top's scan segments end on the
-# partitions' scan_in, which the partition's own proof shows unread at
-# scan_en 0, so those pins are left out on both sides.
+# The chip's last netlist against its RTL, in the partition's two proofs:
+# the synthesized netlist against the RTL, then the last netlist of the layout
+# against the synthesized one. The partitions and SRAMs are compared at their
+# pins, which the second proof takes from the partition's Liberty view. The pads enter as their Liberty functions, because the checker reads
+# them as boxes otherwise, and then neither the resets nor scan_en reach the
+# core. The top's scan segments end on the partitions' scan_in, which the
+# partition's own proof shows unread at scan_en 0, so those pins are left out
+# on both sides.
 CHIP_EQUIV_LAST ?= $(CHIP)/layout/10_eco.v
-CHIP_PAD_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-CHIP_LAYOUT_ONLY := bondpad_70x70 sg13g2_Corner sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss \
+CHIP_PAD_MODELS := flow/pad_cells.v
+CHIP_LAYOUT_ONLY := sg13g2_Corner sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss \
                     $(foreach size,200 400 1000 2000 4000 10000,sg13g2_Filler$(size))
 
+# scan_en is held at 0, its value in functional mode, because the scan flops
+# of the layout select their scan data otherwise. test_mode stays free: the
+# reset muxes then pass an asserted reset on either arm.
+CHIP_EQUIV_WORDS := CELL_MODELS=$(CHIP_PAD_MODELS) IGNORED_CELLS="$(CHIP_LAYOUT_ONLY)" UNREAD_BOX_PINS=cwd_part/scan_in \
+                    CLOCKS="clk link_clk ring_clk" RESETS="rst_n link_rst_n ring_rst_n" CONSTANTS=scan_en
+
 equiv-chip:
-	BLACKBOXES=cwd_part UNREAD_BOX_PINS=cwd_part/scan_in EXTRA_LIBS=$(CHIP_PAD_LIB) IGNORED_CELLS="$(CHIP_LAYOUT_ONLY)" \
-	  CLOCKS="clk link_clk ring_clk" RESETS="rst_n link_rst_n ring_rst_n" \
-	  $(EQUIVALENCE) cwd_chip $(CHIP_EQUIV_LAST) $(CHIP)/synth/stages $(GATE)/cwd_chip_equiv $(CHIP_RTL)
+	$(CHIP_EQUIV_WORDS) BLACKBOXES=cwd_part \
+	  $(EQUIVALENCE) cwd_chip $(CHIP)/synth/cwd_chip.v $(CHIP)/synth/stages $(GATE)/cwd_chip_equiv $(CHIP_RTL)
+	$(CHIP_EQUIV_WORDS) EXTRA_LIBS=$(CHIP_PART_VIEWS)/cwd_part_slow.lib \
+	  $(EQUIVALENCE_NETLISTS) cwd_chip $(CHIP)/synth/cwd_chip.v $(CHIP_EQUIV_LAST) $(GATE)/cwd_chip_equiv_routed
