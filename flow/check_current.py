@@ -720,35 +720,71 @@ def feed_elements(elements, net, layer, region):
     return found
 
 
-# a hardened block at no power leaves its share of the load out of the currents
-def block_loads(config, run, layout):
+# the drop analysis's own list of watts, one name and value a pair
+def listed_watts(path):
+    lines = [line for line in path.read_text().splitlines() if line.startswith("set ::so::watts ")]
+    if len(lines) != 1:
+        raise CheckError(f"{path} holds {len(lines)} lists of watts instead of one")
+    body = re.fullmatch(r'set ::so::watts \[list((?:\s+"(?:[^"\\]|\\.)*")*)\s*\]\s*', lines[0])
+    if body is None:
+        raise CheckError(f"{path}: the list of watts is not read")
+    words = [re.sub(r"\\(.)", r"\1", word) for word in re.findall(r'"((?:[^"\\]|\\.)*)"', body[1])]
+    if len(words) % 2:
+        raise CheckError(f"{path}: the list of watts has a name without a value")
+    watts = {}
+    for name, value in zip(words[0::2], words[1::2]):
+        try:
+            watts[name] = float(value)
+        except ValueError:
+            raise CheckError(f"{path}: the watts of {name} read '{value}'")
+    return watts
+
+
+# the shift session's table of the loads it gave the solver
+def table_watts(path):
+    watts = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            try:
+                watts[row["instance"].replace("\\", "")] = float(row["total_w"])
+            except (TypeError, ValueError):
+                raise CheckError(f"{path}: the row of {row.get('instance')} is not read")
+    return watts
+
+
+# A hardened block left out of the solver's loads leaves its share of the
+# load out of the currents. Sign-off's power table gives a block none, so at
+# a sign-off run only the drop analysis's list of each net counts.
+def block_loads(config, run, layout, nets, source):
     blocks = {name for name, macro in layout.masters.items() if macro["class"] == "BLOCK"}
-    placed = {master for master, *_ in layout.components.values()} & blocks
+    placed = {name: master for name, (master, *_) in layout.components.items() if master in blocks}
     if not placed:
         return []
-    power_table = run / "power" / "instances.tsv"
-    if not power_table.exists():
-        return [f"{power_table} is missing, so the load of {', '.join(sorted(placed))} is not known"]
     reports = {macro["name"]: ROOT / macro["report"] for macro in config.get("macro", []) if "report" in macro}
-    # The drop analysis takes each block's power from the block's own run
-    # and lists it, instance by instance, in its script; where that list
-    # names an instance, it is the load that the currents carry.
-    analysed = {}
-    for script in sorted((run / "ir").glob("*.tcl")):
-        for name, value in re.findall(r'"([^"\s]+)" "([0-9.eE+-]+)"', script.read_text()):
-            analysed[name] = float(value)
+    if source == "table":
+        lists = {"power/instances.tsv": run / "power" / "instances.tsv"}
+    else:
+        lists = {f"ir/{net}.tcl": run / "ir" / f"{net}.tcl" for net in nets}
     problems = []
-    with open(power_table) as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            if row["cell"] not in placed:
+    for label, path in lists.items():
+        if not path.exists():
+            problems.append(f"{path} is missing, so the load of {len(placed)} blocks is not known")
+            continue
+        watts = table_watts(path) if source == "table" else listed_watts(path)
+        if not watts:
+            problems.append(f"{label} lists no load, so the currents lack every block's")
+            continue
+        for instance, master in sorted(placed.items()):
+            if instance not in watts:
+                problems.append(f"{label} does not name {instance} ({master}), so the currents lack its load")
                 continue
-            watts = analysed.get(row["instance"], float(row["total_w"]))
-            report = reports.get(row["cell"], ROOT / "build" / "signoff" / row["cell"] / "report.json")
+            report = reports.get(master, ROOT / "build" / "signoff" / master / "report.json")
             own_mw = json.loads(report.read_text())["figures"]["power_mw"] if report.exists() else None
-            if watts <= 0 or (own_mw and watts * 1000 < 0.9 * own_mw):
+            if watts[instance] <= 0 or (own_mw and watts[instance] * 1000 < 0.9 * own_mw):
                 own = f", its own run {own_mw:.1f} mW" if own_mw else ""
-                problems.append(f"{row['instance']} ({row['cell']}) draws {watts * 1000:.1f} mW in the run's "
-                                f"power{own}, so the currents lack its load")
+                problems.append(f"{label} gives {instance} ({master}) {watts[instance] * 1000:.1f} mW{own}, "
+                                f"so the currents lack its load")
+    print(f"block loads from {', '.join(lists)}: {len(placed)} blocks placed")
     return problems
 
 
@@ -822,8 +858,8 @@ def run_check(args):
     current_files = sorted((run / "ir").glob("*.current.csv"))
     if not current_files:
         raise CheckError(f"no ir/NET.current.csv in {run}")
+    nets = [path.name.split(".")[0] for path in current_files]
     if args.sources:
-        nets = [path.name.split(".")[0] for path in current_files]
         config.setdefault("power", {})["sources"] = read_sources(args.sources, nets)
 
     print(f"run {run}, DEF {def_path}")
@@ -831,7 +867,7 @@ def run_check(args):
           f"currents scaled by {args.scale:g}")
     layout = Layout(def_path, read_tech(tech_path), macro_lefs(config))
     checker = Checker(layout, args.scale)
-    checker.failures.extend(block_loads(config, run, layout))
+    checker.failures.extend(block_loads(config, run, layout, nets, args.loads))
     feeds = {}
     for path in current_files:
         net = path.name.split(".")[0]
@@ -891,6 +927,8 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--share", type=float, default=0.70)
+    parser.add_argument("--loads", choices=("drop", "table"), default="drop",
+                        help="blocks' loads from the drop analysis's ir/NET.tcl (sign-off) or power/instances.tsv")
     parser.add_argument("--sources", help="folder with the grid stage's sources_NET.txt, in place of power.sources")
     parser.add_argument("--macro-lef", action="append", default=[], metavar="NAME=PATH",
                         help="LEF of a macro in place of the configuration's")

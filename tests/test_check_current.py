@@ -68,3 +68,63 @@ def test_missing_feed_file_fails(tmp_path):
     result = run_case("current_good.csv", tmp_path, ["--sources", str(tmp_path)])
     assert result.returncode == 1
     assert "sources_VDD.txt" in result.stdout
+
+
+# two hardened blocks; the power table gives both their load, so only the
+# drop analysis's list decides
+def run_blocks(tmp_path, watts_name, options=(), table=True):
+    (tmp_path / "ir").mkdir()
+    (tmp_path / "power").mkdir()
+    shutil.copy(CASES / "current_good.csv", tmp_path / "ir" / "VDD.current.csv")
+    if table:
+        shutil.copy(CASES / "current_instances.tsv", tmp_path / "power" / "instances.tsv")
+    if watts_name:
+        shutil.copy(CASES / watts_name, tmp_path / "ir" / "VDD.tcl")
+    command = [sys.executable, str(SCRIPT), "--run", str(tmp_path), "--config", str(CASES / "current_blocks.toml"),
+               "--def", str(CASES / "current_blocks.def"), *options]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    assert result.stdout.splitlines()[-1] in ("PASS", "FAIL")
+    return result
+
+
+def test_block_loads_listed_pass(tmp_path):
+    result = run_blocks(tmp_path, "current_watts_both.tcl")
+    assert result.returncode == 0, result.stdout
+    assert "block loads from ir/VDD.tcl: 2 blocks placed" in result.stdout
+
+
+def test_missing_watts_list_fails(tmp_path):
+    result = run_blocks(tmp_path, None)
+    assert result.returncode == 1
+    assert "VDD.tcl is missing, so the load of 2 blocks is not known" in result.stdout
+
+
+def test_empty_watts_list_fails(tmp_path):
+    result = run_blocks(tmp_path, "current_watts_empty.tcl")
+    assert result.returncode == 1
+    assert "ir/VDD.tcl lists no load" in result.stdout
+
+
+def test_block_left_out_of_the_list_fails(tmp_path):
+    result = run_blocks(tmp_path, "current_watts_one.tcl")
+    assert result.returncode == 1
+    assert "ir/VDD.tcl does not name u_part1 (current_part)" in result.stdout
+    assert "u_part0 (current_part)" not in result.stdout
+
+
+def test_garbled_watts_list_fails(tmp_path):
+    result = run_blocks(tmp_path, "current_watts_garbled.tcl")
+    assert result.returncode == 1
+    assert "the list of watts is not read" in result.stdout
+
+
+def test_table_loads_of_the_shift_run(tmp_path):
+    result = run_blocks(tmp_path, None, ["--loads", "table"])
+    assert result.returncode == 0, result.stdout
+    assert "block loads from power/instances.tsv" in result.stdout
+
+
+def test_missing_table_of_the_shift_run_fails(tmp_path):
+    result = run_blocks(tmp_path, "current_watts_both.tcl", ["--loads", "table"], table=False)
+    assert result.returncode == 1
+    assert "instances.tsv is missing" in result.stdout
