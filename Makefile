@@ -166,7 +166,7 @@ function-chip:
 # then the project's own checks; each step runs whatever the ones before
 # gave, and the target fails if any of them failed
 SIGNOFF_FULL_CORES ?= 8
-OWN_CHECKS := floorplan-check reset-x scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
+OWN_CHECKS := floorplan-check keepout-check reset-x scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
               current-part current-chip scan-power shift-drop-part shift-drop-chip bist-gate handoff
 
 signoff:

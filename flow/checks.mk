@@ -1,7 +1,7 @@
 CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
-        reset-x reset-x-selftest bench-bist-selftest checks-selftest
+        keepout-check keepout-check-selftest reset-x reset-x-selftest bench-bist-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
@@ -22,6 +22,32 @@ floorplan-check-part floorplan-check-chip: floorplan-check-%:
 
 floorplan-check-selftest:
 	python3 -m pytest -q tests/test_check_floorplan.py
+
+# every shape and cell of the final chip GDS against the keep-out, which is
+# taken from the DEF's rows and held against the floorplan's outline
+KEEPOUT_GDS ?= $(BUILD)/cwd_chip/layout/final.gds
+KEEPOUT_DEF ?= $(dir $(KEEPOUT_GDS))final.def
+KEEPOUT_OUTLINE ?= $(dir $(KEEPOUT_DEF))floorplan_outline.tcl
+KEEPOUT_REPORT ?= $(CHECKS)/keepout.txt
+
+keepout-check:
+	@mkdir -p $(dir $(KEEPOUT_REPORT))
+	$(PYTHON_EXE) flow/check_keepout.py --gds $(KEEPOUT_GDS) --def $(KEEPOUT_DEF) --outline $(KEEPOUT_OUTLINE) \
+	  > $(KEEPOUT_REPORT); status=$$?; cat $(KEEPOUT_REPORT); exit $$status
+
+# the target itself on the small chip of tests/cases, then with a Metal3 wire
+# drawn inside its keep-out, which must fail
+KEEPOUT_CASE := KEEPOUT_DEF=tests/cases/keepout_chip.def KEEPOUT_OUTLINE=tests/cases/keepout_outline.tcl
+
+keepout-check-selftest:
+	$(MAKE) --no-print-directory keepout-check $(KEEPOUT_CASE) KEEPOUT_GDS=tests/cases/keepout_good.gds \
+	  KEEPOUT_REPORT=$(CHECKS)/keepout_selftest/good.txt > /dev/null
+	@if $(MAKE) --no-print-directory keepout-check $(KEEPOUT_CASE) KEEPOUT_GDS=tests/cases/keepout_metal3.gds \
+	     KEEPOUT_REPORT=$(CHECKS)/keepout_selftest/metal3.txt > /dev/null 2>&1; then \
+	  echo "keepout-check-selftest: a Metal3 wire in the keep-out passed"; exit 1; fi
+	grep "^  Metal3 30/0 shape" $(CHECKS)/keepout_selftest/metal3.txt
+	python3 -m pytest -q tests/test_check_keepout.py
+	@echo "keepout-check-selftest: the Metal3 wire in the keep-out failed, as it must"
 
 # four-state reset of the whole chip. RESET_X_FILES is the design under
 # test, the RTL by default; for a netlist give the netlist and the kit's
@@ -78,4 +104,4 @@ bench-bist-selftest:
 	  grep -q "BIST_CTRL read 10256 cycles after the start gave 001, expected 010" $(BENCH_BIST)/bench.log
 	@echo "bench-bist-selftest: the bist run failed on the partitions' slow march, as it must"
 
-checks-selftest: floorplan-check-selftest reset-x-selftest bench-bist-selftest
+checks-selftest: floorplan-check-selftest keepout-check-selftest reset-x-selftest bench-bist-selftest
