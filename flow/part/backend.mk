@@ -6,7 +6,7 @@ BACKEND_ENV = $(PART_ENV) LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS)
 BACKEND_COMMON := $(PART_FLOW)/corners.tcl $(PART_FLOW)/report.tcl $(PART_FLOW)/routed.tcl $(PART_SDC) $(LAYOUT_HOOKS)
 ROUTED_VIEWS := $(PART)/handoff
 
-.PHONY: cts groute route final eco gds routed-views backend backend-modes
+.PHONY: cts groute route final eco gds routed-views routed-image backend backend-modes
 
 cts: $(PART)/layout/6_cts.odb
 groute: $(PART)/layout/7_groute.odb
@@ -52,6 +52,14 @@ $(PART)/layout/final.def: $(PART)/layout/10_eco.odb
 $(PART)/layout/final.gds: $(PART)/layout/final.def $(PART_FLOW)/gds.py
 	$(PYTHON_EXE) $(PART_FLOW)/gds.py $< $@ > $(PART_REPORTS)/gds.log 2>&1
 	@tail -n 1 $(PART_REPORTS)/gds.log
+
+# picture of the routed partition, drawn by OpenROAD from the final DEF
+ROUTED_IMAGE_DEF ?= $(PART)/layout/final.def
+routed-image: $(PART_REPORTS)/routed.png
+$(PART_REPORTS)/routed.png: $(ROUTED_IMAGE_DEF) $(PART_FLOW)/routed_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(ROUTED_IMAGE_DEF)) IMAGE=$(abspath $@) \
+	  openroad -threads $(THREADS) -no_splash -exit $(PART_FLOW)/routed_image.tcl > $(PART_REPORTS)/routed_image.log 2>&1
 
 # timing of each stage in every mode, each mode in a session of its own
 define stage_modes
