@@ -32,43 +32,21 @@
     "sync": false
   },
   "bench": {
-    "top": "cwd_chip_tb",
+    "top": "cwd_part_tb",
     "files": [
-      "rtl/cwd_chip.sv",
-      "rtl/cwd_pads.sv",
-      "rtl/cwd_clkrst.sv",
-      "rtl/cwd_clock_mux.sv",
-      "rtl/cwd_sync.sv",
-      "rtl/cwd_link_rx.sv",
-      "rtl/cwd_distrib.sv",
-      "rtl/cwd_beam_sum.sv",
-      "rtl/cwd_dec8.sv",
-      "rtl/cwd_capture.sv",
-      "rtl/cwd_sram_sp512x32.sv",
-      "rtl/cwd_ring.sv",
-      "rtl/cwd_regs.sv",
-      "rtl/cwd_out_tx.sv",
-      "tb/cwd_chip_tb.sv"
+      "tb/cwd_part_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
-    "instance": "dut.u_part0",
+    "seconds": 1,
     "plusargs": [
-      "+test=workload",
-      "+test=reset_core",
-      "+test=reset_link",
-      "+test=reset_ring",
-      "+test=link_errors",
-      "+test=ring",
-      "+test=capture",
-      "+test=bist",
-      "+test=convergence",
-      "+test=exponent",
-      "+test=control",
-      "+test=block_step"
+      "+test=part_workload",
+      "+test=part_reset",
+      "+test=part_bist",
+      "+test=part_control",
+      "+test=part_exponent"
     ]
   },
   "spec": "doc/specification.rst",

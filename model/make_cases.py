@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Link frames and expected beams for the runs of the chip testbench."""
+"""Link frames and expected beams for the runs of the chip testbench, and beats and expected partial beams
+for the runs of the partition testbench."""
 
 import argparse
 import cmath
@@ -610,12 +611,365 @@ def write_run(script, units):
     return total
 
 
+# partition runs, for the partition's own testbench
+
+# Steps: a 64-bit word each, op in [63:60], a in [59:52], b in [51:32] and data in [31:0]. OP_SEGMENT carries
+# the segment's index in b, its first row in data[15:0] and its row count in data[31:16].
+OP_END = 0
+OP_SEGMENT = 1
+OP_FRAMES = 2
+OP_WRITE = 3
+OP_READ = 4
+OP_WAIT = 5
+OP_RESET = 6
+OP_OFFER = 7
+OP_BIST = 8
+OP_FIGURE = 9
+
+# OP_FRAMES a: the first beat goes in the first cycle that grp_ready is 1
+FIRST_READY = 0x1
+# OP_RESET a: a write while rst_n is low, a BIST start in the last cycle of the reset
+WRITE_IN_RESET = 0x1
+START_IN_RESET = 0x2
+# OP_BIST a: a second start during the march, rst_n during the march
+SECOND_START = 0x1
+RESET_IN_MARCH = 0x2
+
+# partition configuration addresses and the register each one stands for
+CFG_CTRL = 4
+CFG_MU = 5
+CFG_REGISTERS = {0: cm.ADDR_GROUP_WEIGHT, 1: cm.ADDR_GROUP_WEIGHT + 1, 2: cm.ADDR_GROUP_WEIGHT + 2,
+                 3: cm.ADDR_GROUP_WEIGHT + 3, CFG_CTRL: cm.ADDR_CTRL, CFG_MU: cm.ADDR_MU}
+CFG_RESET = {0: cm.GROUP_WEIGHT_RESET, 1: cm.GROUP_WEIGHT_RESET, 2: cm.GROUP_WEIGHT_RESET,
+             3: cm.GROUP_WEIGHT_RESET, CFG_CTRL: cm.CTRL_RESET, CFG_MU: cm.MU_RESET}
+CFG_MASK = {CFG_CTRL: 0x3, CFG_MU: 0x1F}
+
+# a write applies from the schedule whose first beat comes at least this many cycles after the request
+WRITE_LEAD = 2
+# beats that a BIST segment keeps in hand beyond the start, for the rest of the schedule
+BIST_SPARE_ROWS = 8
+
+
+class PartScript:
+    """Steps for the partition testbench, and the partial beams that the model expects of each segment.
+
+    A segment runs from a clearing pass to the next rst_n or BIST start. Its frames are numbered from 0 with
+    the partition's sample index.
+    """
+
+    def __init__(self, name):
+        self.name = name
+        self.rows = []
+        self.steps = []
+        self.segments = []
+        self.registers = dict(CFG_RESET)
+        self.notes = []
+        self.open = None
+
+    def step(self, op, a=0, b=0, data=0):
+        self.steps.append((op << 60) | ((a & 0xFF) << 52) | ((b & 0xFFFFF) << 32) | (data & 0xFFFFFFFF))
+
+    def segment(self):
+        self.close()
+        self.open = {'first': len(self.rows), 'rows': [], 'writes': [], 'setup': dict(self.registers), 'sent': 0,
+                     'step': len(self.steps)}
+        self.step(OP_SEGMENT)
+
+    def close(self):
+        """The segment's step gets its index, first row and row count."""
+        if self.open is not None:
+            self.steps[self.open['step']] = 0
+            self.step(OP_SEGMENT, b=len(self.segments), data=self.open['first'] | (len(self.open['rows']) << 16))
+            self.steps[self.open['step']] = self.steps.pop()
+            self.segments.append(self.open)
+            self.open = None
+
+    def frames(self, rows, first_ready=False):
+        rows = list(rows)
+        self.open['rows'] += rows
+        self.rows += rows
+        self.open['sent'] += len(rows)
+        self.step(OP_FRAMES, a=FIRST_READY if first_ready else 0, data=len(rows))
+
+    def spare(self, rows):
+        """Rows that the bench may send after a BIST start until the input closes."""
+        rows = list(rows)
+        self.open['rows'] += rows
+        self.rows += rows
+
+    def write(self, address, value, lead=0):
+        """lead: cycles before the next beat, 0 for at once."""
+        value &= 0xFFFFFFFF
+        sent = self.open['sent']
+        position = sent + 1 if (lead and lead < WRITE_LEAD and sent % 4 == 0) else sent
+        if address in CFG_REGISTERS:
+            self.registers[address] = value & CFG_MASK.get(address, 0xFFFFFFFF)
+            self.open['writes'].append((position, CFG_REGISTERS[address], value))
+        self.step(OP_WRITE, a=address, b=lead, data=value)
+
+    def read(self, address):
+        self.step(OP_READ, a=address, data=self.registers.get(address, 0))
+
+    def wait(self, cycles):
+        self.step(OP_WAIT, data=cycles)
+
+    def reset(self, delay, hold, flags=0):
+        self.step(OP_RESET, a=flags, b=delay, data=hold)
+        self.registers = dict(CFG_RESET)
+        self.segment()
+
+    def offer(self, count):
+        self.step(OP_OFFER, data=count)
+
+    def bist(self, delay, rows, flags=0, reset_at=0, hold=0):
+        self.spare(rows)
+        self.step(OP_BIST, a=flags, b=delay, data=(reset_at << 16) | hold)
+        if flags & RESET_IN_MARCH:
+            self.registers = dict(CFG_RESET)
+        self.segment()
+
+    def figure(self):
+        self.step(OP_FIGURE)
+
+    def finish(self):
+        self.close()
+        self.step(OP_END)
+
+
+def part_partial_beams(units, segment):
+    chip = cm.Chip(units)
+    for address, value in segment['setup'].items():
+        chip.write_register(CFG_REGISTERS[address], value)
+    writes = sorted(segment['writes'], key=lambda write: write[0])
+    for position, words in enumerate(segment['rows']):
+        for at, address, value in writes:
+            if at == position:
+                chip.write_register(address, value)
+        chip.feed_frame(list(words[:cm.PART_GROUPS]) + [(0, 0)] * (cm.GROUPS - cm.PART_GROUPS) + [words[-1]], 0)
+    return chip.partial_beams[0]
+
+
+def part_rows(scene, count):
+    """Groups 0 to 3 and the reference of a scene's frames."""
+    rows = []
+    for _ in range(count):
+        words = scene.words()
+        rows.append(words[:cm.PART_GROUPS] + [words[-1]])
+    return rows
+
+
+def part_workload(units):
+    script = PartScript('part_workload')
+    scene = Scene(random.Random(21), reference=30000, leak_gain=0.9, doppler=1500, noise=600)
+    script.segment()
+    for address in range(8):
+        script.read(address)
+    script.frames(part_rows(scene, 880))
+    script.figure()
+    script.finish()
+    script.notes.append('full-scale groups, leakage on every group, both canceller units adapting')
+    return script
+
+
+def part_reset(units):
+    script = PartScript('part_reset')
+    scene = Scene(random.Random(22), reference=30000, leak_gain=0.4, doppler=2000, noise=12000)
+    script.segment()
+    script.write(CFG_MU, 4)
+    script.write(CFG_CTRL, cm.CTRL_CANCEL_EN)
+    script.frames(part_rows(scene, 58))
+
+    # mid-schedule, a write while held; the first cycle after release writes, the next reads
+    script.reset(delay=7, hold=3, flags=WRITE_IN_RESET)
+    script.write(1, 0x5A3C_C3A5)
+    script.read(1)
+    script.read(2)
+    script.read(CFG_MU)
+    script.offer(3)
+    script.frames(part_rows(scene, 49), first_ready=True)
+
+    # a BIST start in the last cycle of the reset must not survive it
+    script.reset(delay=31, hold=1, flags=START_IN_RESET)
+    script.read(CFG_CTRL)
+    script.frames(part_rows(scene, 47), first_ready=True)
+
+    # in the cycle of a beat
+    script.reset(delay=0, hold=5)
+    script.write(3, 0x2000_E000)
+    script.frames(part_rows(scene, 44))
+
+    # during the clearing pass
+    script.wait(100)
+    script.reset(delay=0, hold=2)
+    script.frames(part_rows(scene, 4), first_ready=True)
+
+    # right after a schedule's last beat, with its sample still in the canceller
+    script.frames(part_rows(scene, 36))
+    script.reset(delay=2, hold=8, flags=WRITE_IN_RESET)
+    for address in range(6):
+        script.read(address)
+    script.frames(part_rows(scene, 45), first_ready=True)
+
+    # one cycle before a beat
+    script.reset(delay=49, hold=4)
+    script.frames(part_rows(scene, 44), first_ready=True)
+    script.finish()
+    return script
+
+
+def part_bist(units):
+    script = PartScript('part_bist')
+    scene = Scene(random.Random(23), reference=28000, leak_gain=0.8, doppler=1200, noise=900)
+    script.segment()
+    script.frames(part_rows(scene, 40))
+    script.wait(400)
+
+    # idle at a schedule boundary, with a second start during the march
+    script.bist(delay=0, rows=[], flags=SECOND_START)
+    script.frames(part_rows(scene, 41), first_ready=True)
+
+    # mid-schedule: the input closes after the schedule's last beat
+    script.bist(delay=10, rows=part_rows(scene, BIST_SPARE_ROWS))
+    script.write(CFG_MU, 8)
+    script.write(2, 0x6000_2000)
+    script.frames(part_rows(scene, 44), first_ready=True)
+
+    # right after a schedule's last beat, so the march waits for the canceller; the settings stay
+    script.bist(delay=1, rows=part_rows(scene, BIST_SPARE_ROWS))
+    script.read(CFG_MU)
+    script.read(2)
+    script.frames(part_rows(scene, 40), first_ready=True)
+
+    # two cycles before the next schedule's first beat, which is taken as the input closes
+    script.bist(delay=48, rows=part_rows(scene, BIST_SPARE_ROWS))
+    script.frames(part_rows(scene, 40), first_ready=True)
+
+    # three cycles before it, so that beat is refused
+    script.bist(delay=47, rows=part_rows(scene, BIST_SPARE_ROWS))
+    script.frames(part_rows(scene, 36), first_ready=True)
+
+    # rst_n during the march: no done, and the settings return to their reset values
+    script.write(CFG_CTRL, 0)
+    script.bist(delay=5, rows=part_rows(scene, BIST_SPARE_ROWS), flags=RESET_IN_MARCH, reset_at=1500, hold=6)
+    script.read(CFG_CTRL)
+    script.frames(part_rows(scene, 44), first_ready=True)
+    script.finish()
+    return script
+
+
+def part_control(units):
+    script = PartScript('part_control')
+    scene = Scene(random.Random(24), reference=24000, leak_gain=0.7)
+    script.segment()
+    script.frames(part_rows(scene, 40))
+    # each change requested two cycles before a schedule's first beat, or one cycle before and so a schedule
+    # later
+    for setting, value, lead in ((CFG_MU, 4, 2), (CFG_CTRL, cm.CTRL_CANCEL_EN | cm.CTRL_FREEZE, 1),
+                                 (CFG_CTRL, 0, 2), (CFG_CTRL, cm.CTRL_CANCEL_EN, 1), (CFG_MU, 9, 2),
+                                 (0, 0x4000_C000, 1), (1, 0x8000_7FFF, 2), (CFG_MU, 0, 2), (CFG_MU, 31, 2),
+                                 (CFG_MU, 2, 1)):
+        script.write(setting, value, lead=lead)
+        script.frames(part_rows(scene, 3))
+        script.read(setting)
+        script.frames(part_rows(scene, 33))
+    # unused bits and addresses
+    script.write(CFG_CTRL, 0xFFFF_FFFE, lead=20)
+    script.read(CFG_CTRL)
+    script.write(CFG_MU, 0xFFFF_FFE7, lead=20)
+    script.read(CFG_MU)
+    script.write(6, 0x1234_5678)
+    script.write(7, 0xFFFF_FFFF)
+    script.read(6)
+    script.read(7)
+    script.frames(part_rows(scene, 40))
+    script.write(CFG_CTRL, 0xFFFF_FFFD, lead=30)
+    script.frames(part_rows(scene, 40))
+    script.finish()
+    return script
+
+
+def part_exponent_rows(count, rng):
+    """Block floating point edges for groups 0 to 3 and the reference, in blocks of 16 frames.
+
+    Group 0 and the reference sit a block at a weighted peak of 2^15 to 2^16 - 1 (exponent 2) before a block
+    far above it, so the second block saturates at the limit that exponent 2 sets. Group 1 sweeps its peak
+    up and down by a power of two a block, group 2 sits at full scale with block 0 saturating, and group 3
+    grows by 6 dB a block from one LSB.
+    """
+    rows = []
+    for n in range(count):
+        block = n // cm.BLOCK
+        phase = 2 * math.pi * n / 23
+        if block % 4 == 1:
+            group0 = (2 if n % 3 else -2, 1 - (n % 2) * 3)
+            reference = (1 if n % 2 else -1, -1 if n % 5 else 1)
+        elif block % 4 == 2:
+            group0 = sample(tone(30000, 37, n))
+            reference = sample(tone(32000, 41, n))
+        else:
+            group0 = sample(tone(300 * (1 + block % 3), 29, n))
+            reference = sample(tone(9000, 64, n))
+        level = (block % 30) if (block % 30) < 15 else 29 - (block % 30)
+        group1 = sample(complex(rng.uniform(-1, 1), rng.uniform(-1, 1)) * (2 ** level))
+        group2 = (FULL_SCALE if n % 2 else -FULL_SCALE - 1, -FULL_SCALE - 1 if n % 3 else FULL_SCALE)
+        group3 = sample(tone(min(2 ** (block % 16), 32767), 17, n, phase))
+        rows.append([group0, group1, group2, group3, reference])
+    return rows
+
+
+def part_exponent(units):
+    script = PartScript('part_exponent')
+    rng = random.Random(25)
+    script.segment()
+    # weights of both signs at full scale, so products reach their largest magnitudes
+    script.write(1, 0x8000_8000)
+    script.write(2, 0x8000_7FFF)
+    script.write(3, 0x7FFF_7FFF)
+    script.frames(part_exponent_rows(640, rng))
+    script.finish()
+    return script
+
+
+PART_RUNS = {
+    'part_workload': part_workload,
+    'part_reset': part_reset,
+    'part_bist': part_bist,
+    'part_control': part_control,
+    'part_exponent': part_exponent,
+}
+
+
+# Rows: one line a frame with groups 0 to 3 and the reference. Steps: a word a step (OP_* above). Partial
+# beams: the segment count, then for each segment its beam count and a word a beam ({I, Q}, 18 bits each).
+def write_part_run(script, units):
+    CASES.mkdir(parents=True, exist_ok=True)
+    write_lines(CASES / f'{script.name}_steps.hex', [f'{word:016x}' for word in script.steps])
+    write_lines(CASES / f'{script.name}_rows.hex',
+                [' '.join(f'{cm.unsigned(i, 16) << 16 | cm.unsigned(q, 16):08x}' for i, q in words)
+                 for words in script.rows])
+    lines = [f'{len(script.segments):09x}']
+    total = 0
+    for segment in script.segments:
+        beams = part_partial_beams(units, segment)
+        total += len(beams)
+        lines.append(f'{len(beams):09x}')
+        lines += [f'{cm.unsigned(i, cm.PB_BITS) << cm.PB_BITS | cm.unsigned(q, cm.PB_BITS):09x}' for i, q in beams]
+    write_lines(CASES / f'{script.name}_pbs.hex', lines)
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('runs', nargs='*', help='runs to write (all by default)')
     args = parser.parse_args()
     units = cancel_units()
-    for name in args.runs or RUNS:
+    for name in args.runs or list(RUNS) + list(PART_RUNS):
+        if name in PART_RUNS:
+            script = PART_RUNS[name](units)
+            total = write_part_run(script, units)
+            print(f'{name}: {len(script.rows)} frames, {len(script.segments)} segments, {total} partial beams'
+                  + ''.join(f'; {note}' for note in script.notes))
+            continue
         script = RUNS[name](units)
         total = write_run(script, units)
         print(f'{name}: {len(script.slots)} frames, {len(script.segments)} segments, '
