@@ -123,6 +123,77 @@ Not covered
 - The SRAM supply check counts vias at crossings and does not judge their
   size or cut count.
 
+Keep-out in the chip GDS
+------------------------
+
+The floorplan check judges the keep-out by the DEF's blockages and cells.
+``flow/check_keepout.py`` judges the final chip GDS as the stream step
+wrote it, with the cells' own layouts, the fill, the supply straps and the
+pins. The keep-out is derived, not read: it is the northeast 250 x 250 um
+of the core, and the core is the bounding box of the rows of the DEF that
+the GDS was streamed from. The floorplan's outline file beside that DEF
+(``floorplan_outline.tcl``) must give the same core and keep-out, so a
+floorplan that moves the keep-out fails too. The layer numbers are taken
+from the kit's LEF/DEF layer map.
+
+==============  ===========================================================
+item            target
+==============  ===========================================================
+outline         core and keep-out of the outline file equal the rows' core
+                and its northeast 250 um, within 1 nm
+GDS             one top cell, named as the DEF's design, whose extent is
+                the DEF's die
+metal shapes    no shape or text of Metal1 to Metal5 (layers 8, 10, 30, 50
+                and 67, every datatype) in the keep-out's interior, with the
+                hierarchy flattened
+cell instances  no instance of the top cell overlaps the keep-out's
+                interior, except cells that hold only TopMetal1, TopVia2 and
+                TopMetal2 (the vias of the straps that cross it)
+==============  ===========================================================
+
+The check prints the square, one line for each metal layer and datatype
+with its shapes as stored, those within 20 um of the keep-out and those
+inside it, then the strap vias and the first 20 shapes and cells inside.
+A missing GDS, DEF, outline, cell LEF or layer map, a metal that the map
+or the GDS lacks, and a line that cannot be read fail the check.
+
+Running it
+^^^^^^^^^^
+
+``make keepout-check`` reads ``build/cwd_chip/layout/final.gds`` and the
+``final.def`` and ``floorplan_outline.tcl`` beside it (``KEEPOUT_GDS``,
+``KEEPOUT_DEF`` and ``KEEPOUT_OUTLINE`` name others), writes
+``build/checks/keepout.txt`` and takes about 6 s. ``make signoff`` runs it
+among the project's own checks.
+
+``make keepout-check-selftest``, part of ``make checks-selftest``, runs the
+target on a chip of 1 x 1 mm whose GDS files are written by
+``tests/cases/keepout_case.py``. ``keepout_good.gds`` must pass, and
+``keepout_metal3.gds``, the same chip with one Metal3 wire drawn inside the
+keep-out, must fail on that wire. ``tests/test_check_keepout.py`` also
+expects a failure for a cell inside (``keepout_cell.gds``), for an outline
+whose keep-out lies 50 um west of the core's corner, for an outline that
+cannot be read, for a layer map without Metal3, and for a missing GDS or
+layer map.
+
+Results
+^^^^^^^
+
+The keep-out of the chip is (2,794.16, 3,091.52) to (3,044.16, 3,341.52) um
+in both GDS files below, whose DEF is that of the release run of 8189eca.
+
+=================================================  ======  =====  ==========  =======
+GDS                                                shapes  cells  strap vias  verdict
+=================================================  ======  =====  ==========  =======
+release run of 8189eca                             0       0      50          PASS
+``build/cwd_chip``, streamed with the fill of      0       0      50          PASS
+7125358
+=================================================  ======  =====  ==========  =======
+
+The 50 strap vias are TopVia2 arrays where the TopMetal1 and TopMetal2
+straps cross. Apart from them the keep-out holds only the straps, the die
+boundary and the seal ring's boundary marker.
+
 Four-state reset
 ----------------
 
@@ -811,7 +882,14 @@ missing file, a line that cannot be read, a layer without a limit, a wire
 piece with no metal under it, a via segment with no DEF via near it, or a
 hardened block (LEF class BLOCK) that draws no power in the run's power
 table, or less than 90% of the power_mw of its own sign-off run
-(``build/signoff/NAME``), since the currents then lack that block's load. It prints the ten worst elements, the worst element of each layer
+(``build/signoff/NAME``), since the currents then lack that block's load.
+Each block's load is read from the drop analysis's own list of watts in
+the script of each net (``ir/NET.tcl``), because sign-off's power table
+gives a hardened block none. A missing script, an empty list, a list that
+cannot be read or one that does not name every placed block fails. The
+shift runs of the next section load the solver themselves and list the
+loads in their ``power/instances.tsv``, which ``--loads table`` reads
+instead. It prints the ten worst elements, the worst element of each layer
 and net, and the pad connections.
 
 Running it
@@ -829,7 +907,11 @@ of one Metal5 strap, one TopMetal1 supply pin and one TopVia1 array
 (``tests/cases/current_block.def``). The good currents pass with the array
 at 59.5%. The test expects a failure for a Metal5 piece at 78.1%, for a
 piece off the metal and a via with no DEF via, for a line cut short, and for
-a run folder without current files.
+a run folder without current files. On a layout with two blocks
+(``tests/cases/current_blocks.def``), whose power table gives both their
+load, the list naming both passes, and a missing list, an empty one, one
+that names a single block and one cut short must fail. The check before
+this rule passed all four, because it fell back to the power table.
 
 Results
 ^^^^^^^
@@ -1017,9 +1099,15 @@ Every figure is positive. The flat run is 26 ps short of the chip's own
 sign-off setup slack (+0.079 ns) and 17 ps short of its hold slack
 (+0.052 ns), since it also times the paths inside the partitions.
 
+The ten worst setup and hold paths of the release's run are read one by
+one in the run record "Flat timing of release 1.0 (8189eca): the ten worst
+paths". Nine of the ten setup paths are history SRAM reads into the BIST
+compare registers, and one is a reset recovery path into u_part2 that
+loses 0.31 ns to clock skew across the boundary. Every hold path of the
+ten ends on an SRAM input within one level.
+
 The rest of this section describes the earlier flat run on mixed layouts
-(chip run of fde6af1's mode files, partition run ``so_full2``), whose
-paths were read in detail; the release's run was not read path by path.
+(chip run of fde6af1's mode files, partition run ``so_full2``).
 Paths across the partition boundary meet at both corners. The worst setup
 path of the core clock through a partition pin runs from
 ``u_regs.cfg_wdata[9]`` to ``u_part0/u_cfg.req_wdata[9]`` with 3.046 ns at
@@ -1114,7 +1202,8 @@ These were found by the model, the checks or by reasoning, and are open.
   release run of 8189eca because it took the partitions' power from
   sign-off's instance table, which gives a hardened block none. It now
   takes each block's load from the drop analysis's own list, and passes on
-  that run's files (31.6% worst). Its self-tests do not yet cover that list.
+  that run's files (31.6% worst, the partition 14.6%). The list is read
+  from sign-off's drop script, whose form sign-off may change.
 * The shift analysis gives the partition about 0.065 mV of worst drop per
   milliwatt (4.99 mV at 76.3 mW on VDD), and the same session in the
   functional mode at the default activity gives about the same ratio (5.77
@@ -1129,10 +1218,10 @@ These were found by the model, the checks or by reasoning, and are open.
   windows under 25% in the release run, all over the partitions, whose
   routing leaves few gaps for fill, and GFil.j at 55,772 GatPoly fill boxes
   (fill pattern, changed after the release).
-* The keep-out items of the floorplan check pass on the chip layout of
-  d3e38fc (stitched and final): no cell inside, and Metal1 to Metal5
-  blocked. The check reads the blockage and the cells, not the wires, so a
-  supply or signal wire over the keep-out would not show.
+* The keep-out check of the chip GDS judges Metal1 to Metal5 and the top
+  cell's instances. A shape drawn in the top cell on a layer below
+  TopMetal1 other than these metals (Activ or GatPoly fill, for example)
+  is not judged. The chip GDS of the release holds none.
 * The partition's fast-corner hold margin is 63 ps after extraction in its
   sign-off run on 037e3b6, against the 100 ps that repair aims at.
 * Nets around the partition's history SRAM detour through the channel east
