@@ -30,6 +30,35 @@ def read_summary(path):
     return figures
 
 
+def lef_resistances(path):
+    ohms = {}
+    layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer and words == ["END", layer]:
+            layer = None
+        elif layer and words[:1] == ["RESISTANCE"] and words[-1] == ";":
+            ohms[layer] = float(words[-2])
+    if not ohms:
+        raise CheckError(f"{path} gives no layer resistances")
+    return ohms
+
+
+# The solver must see the kit's resistances, not the wire estimates that the
+# layout flow stores in the database.
+def resistance_faults(figures, path):
+    faults = []
+    for layer, ohms in lef_resistances(path).items():
+        solved = figures.get(f"ohms_{layer}")
+        if solved is None:
+            faults.append(f"{layer}: no resistance in the summary")
+        elif abs(solved - ohms) > 1e-6 * ohms:
+            faults.append(f"{layer} solved at {solved:g} ohm, the technology LEF gives {ohms:g}")
+    return faults
+
+
 # The sign-off limits hold the workload at 1.0 times, the level's share
 # divided by 1.25; the shift figure at 1.25 times is held to the share itself.
 def limit_pct(path, scale):
@@ -54,6 +83,7 @@ def run_check(args):
         if figures.get("partitions", 0) <= 0 or figures.get("partition_mw", 0) <= 0:
             raise CheckError(f"{args.summary}: the partitions draw no power, so the top's currents lack their load")
 
+    ohms_faults = resistance_faults(figures, args.tech_lef)
     share = limit_pct(args.limits, args.scale)
     limit_mv = share / 100 * args.supply * 1000
     print(f"{level}: scan shift, {figures['registers']:.0f} registers toggling at {figures['toggle']:g} a shift cycle")
@@ -80,6 +110,9 @@ def run_check(args):
     for row in [header] + rows:
         print("  ".join(str(cell).ljust(widths[i]) for i, cell in enumerate(row)).rstrip())
     print()
+    if not ohms_faults:
+        print(f"layer resistances as in {Path(args.tech_lef).name}")
+    failures += ohms_faults
     for failure in failures:
         print(f"FAIL {failure}")
     return not failures
@@ -89,6 +122,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--supply", type=float, default=1.2)
     args = parser.parse_args()

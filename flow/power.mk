@@ -82,7 +82,8 @@ shift-analysis-part:
 # both checks run, so that a miss in one does not hide the other
 define shift_checks
 	@status=0; \
-	python3 flow/check_shift_drop.py --summary $(SHIFT)/$(1)/summary.txt --limits $(2) --scale $(SHIFT_SCALE) \
+	python3 flow/check_shift_drop.py --summary $(SHIFT)/$(1)/summary.txt --limits $(2) --tech-lef $(KIT_LEF)/sg13g2_tech.lef \
+	  --scale $(SHIFT_SCALE) \
 	  > $(SHIFT)/$(1)/drop.txt || status=1; cat $(SHIFT)/$(1)/drop.txt; \
 	python3 flow/check_current.py --run $(SHIFT)/$(1) --config signoff/$(1).toml --def $(3)/10_eco.def --loads table \
 	  --scale $(SHIFT_SCALE) $(4) > $(SHIFT)/$(1)/current.txt || status=1; \

@@ -87,6 +87,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $loads
 
+# The layout flow's wire estimates store the resistance of a minimum-width
+# signal wire in each layer, which puts Metal1 at ten times the kit's sheet
+# resistance and every via at a tenth of its own. The grid is solved with the
+# technology LEF's values instead, and the summary keeps them for the check.
+set tech [ord::get_db_tech]
+set layer ""
+set in [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+foreach line [split [read $in] \n] {
+    set line [lindex [split $line #] 0]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+        set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?(\S+)\s*;} $line -> ohms]} {
+        [$tech findLayer $layer] setResistance $ohms
+        puts $summary "ohms_$layer [[$tech findLayer $layer] getResistance]"
+    }
+}
+close $in
+
 # The chip is fed at the points that the grid stage wrote, the partition
 # over its supply pins. The solution holds the shift power itself; the grid
 # is a linear network, so the checks multiply its drops and currents by 1.25.
