@@ -160,14 +160,33 @@ Static drop at 1.25 times the load, worst point of each rail:
 =========================  ===================  ==================  ===================  ============
 load and rail              top                  partition           sum                  limit
 =========================  ===================  ==================  ===================  ============
-scan shift, VDD            11.75 mV (0.98%)     6.80 mV (0.57%)     18.55 mV (1.55%)     24 mV (2%)
-scan shift, VSS            10.71 mV (0.89%)     6.19 mV (0.52%)     16.90 mV (1.41%)     24 mV (2%)
+scan shift, VDD            12.75 mV (1.06%)     2.61 mV (0.22%)     15.36 mV (1.28%)     24 mV (2%)
+scan shift, VSS            12.36 mV (1.03%)     2.64 mV (0.22%)     15.00 mV (1.25%)     24 mV (2%)
 workload, worst rail       8.93 mV (0.74%)      0.52 mV (0.04%)     9.45 mV (0.79%)      24 mV (2%)
 =========================  ===================  ==================  ===================  ============
 
-The workload's rows are sign-off's ir_drop_mv (7.15 mV at the chip, 0.42 mV
+The shift rows come from ``make shift-drop-part shift-drop-chip`` of
+2b716ec on the layouts of the release run of 8189eca. The workload's rows
+are sign-off's ir_drop_mv in that release run (7.15 mV at the chip, 0.42 mV
 in the partition) times 1.25. The sum adds each level's worst point, which
 need not lie under the same partition pin.
+
+Both analyses feed the partition over the full length of its TopMetal1
+supply pins and use the technology LEF's layer resistances. The real feed
+is the 636 TopVia2 arrays of each net, about every 50 um along the pins, and
+sources at 648 such points move the partition's drop by less than 1%. A
+drop per milliwatt holds for one load only, because it follows where the
+current is drawn: in the partition the shift load gives 0.027 mV/mW and
+the workload 0.011 mV/mW in the same analysis. The workload's drop is
+therefore taken from sign-off, and the shift drop from the shift analysis.
+
+The shift analysis solves a coarser network than sign-off's solver
+(73,000 against 255,000 resistors per net in the partition, with the
+Metal1 rails not split at every cell). Given the instance powers of
+sign-off's release run, the analysis of 2b716ec puts the workload's drop at
+0.51 mV on VDD and 0.59 mV on VSS where sign-off gives 0.41 and 0.42 mV, so
+its partition figures lie 25% to 40% above sign-off's on the same load (Runs, "Shift drop against sign-off's
+workload drop").
 
 Current density
 ^^^^^^^^^^^^^^^
@@ -189,25 +208,29 @@ pad bar, TopMetal2, 30 um   480 mA        336 mA
 TopVia2 cut                 10 mA         7 mA
 ==========================  ============  ====================
 
-Worst element of each kind in shift at 1.25 times, from the same runs, against
-its own limit:
+Worst element of each kind in shift at 1.25 times, from the runs of the
+drop table, against its own limit:
 
 ================  =========================================  =========================================
 kind              top                                        partition
 ================  =========================================  =========================================
-strap             22.7%, VDD channel strap (TopMetal1,       15.1%, Metal5 landing of a via stack
-                  10 um), 34.0 mA                            (0.62 um), 0.19 mA
-via               11.3%, TopVia2 array of 30 cuts, 34.0 mA   10.6%, Via1 to Via4 stack of 7 cuts,
-                                                             0.30 mA
-pad connection    12.5%, VDD east pad strap (TopMetal2)      7.1%, TopVia1 under a VDD supply pin
+wire              21.8%, Metal5 landing of a via stack       23.7%, Metal1 rail of the cells
+                  (0.62 um), 0.27 mA                         (0.44 um), 0.10 mA
+via               9.4%, TopVia2 array of 30 cuts, 28.3 mA    6.5%, Via1 to Via4 stack of 7 cuts,
+                                                             0.18 mA
+pad connection    15.3%, VSS east pad strap (TopMetal2),     4.3%, TopVia1 under a VSS supply pin
+                  110.4 mA
 ================  =========================================  =========================================
 
 The pad connections of the top are the elements that leave each pad
 strap's feed point; those of the partition are the elements under each
-supply pin. The pad ring's rails reach 10.7% (Metal4, 15.8 um). The table
-above is from the layouts of 4c32b17 with the grid of a582cca; in the
-release run the worst shift element is 22.8% at the top and 13.2% in the
-partition. The workload's current density, checked on the release run's
+supply pin. The top's TopMetal1 straps reach 18.9% (28.3 mA) and the pad
+ring's rails 13.0% (Metal4, 15.8 um). Against the values that the
+database holds, the kit's resistances make the Metal1 rails ten times
+cheaper and the vias ten times dearer, so more of the rows' current runs
+along the rails to the next via stack, and the partition's worst element
+is a rail.
+The workload's current density, checked on the release run's
 current files by ``make current-part`` and ``make current-chip``
 (Verification, section Current density), is 14.6% in the partition and
 31.6% at the top, both on a Metal1 rail of the cells.
@@ -223,7 +246,14 @@ partition is fed over its TopMetal1 supply pins, the chip at the grid
 stage's feed points, and at the chip each partition instance draws the
 partition's shift power, which the solver spreads over its supply pins.
 The grid is a linear network, so the solution at the shift power is
-multiplied by 1.25 for the drop and for every current. Each target writes
+multiplied by 1.25 for the drop and for every current.
+
+Every layer's resistance is set from the technology LEF before the grid
+is solved. The layout flow's wire estimates store the resistance of a
+minimum-width signal wire in the database, which puts Metal1 at 1.37 ohm
+per square against the kit's 0.135 and each via at a tenth of the kit's
+value. The summary lists the resistances that were solved with, and the
+drop check fails where one differs from the LEF. Each target writes
 ``build/power/shift/LEVEL/drop.txt`` (drop per rail against the level's
 share), ``current.txt`` (the current check of Verification, section Current
 density, on this run's currents) and ``summary.txt``, and fails if either
@@ -232,4 +262,4 @@ check fails. Both levels take under a minute together.
 ``make chip-drop`` estimates the placed top's drop earlier in the flow,
 with an assumed 45 mW for each partition (``CHIP_PARTITION_MW``) at 1.0
 times and the top's cells at their Liberty power. Its figures are
-estimates.
+estimates, and it still solves with the database's resistances.
