@@ -987,7 +987,8 @@ to the level's share of the specification's 2%, which it takes from the
 limits file's ``ir_drop_pct`` times 1.25 (0.75% at the partition, 1.25% at
 the top). It fails on a drop over the share, on a summary line that cannot
 be read, on a missing net or figure, and at the chip when the partitions
-draw no power. The current density check of the section above then judges
+draw no power, or where a layer's resistance in the summary is not the
+technology LEF's. The current density check of the section above then judges
 the run's currents at 1.25 times, with the chip's feed points taken from the
 grid stage's files (``--sources``).
 
@@ -1006,8 +1007,9 @@ budget and Current density.
 ``tests/test_check_shift_drop.py`` runs the drop check on stored summaries:
 the partition's passes, and it must fail with a limit below its figure
 (``tests/cases/shift_drop_tight.limits.toml``), with the chip over its
-share, with partitions that draw nothing, with a line cut short and with a
-net missing. ``make shift-drop-selftest`` runs both levels on the flow's
+share, with partitions that draw nothing, with a line cut short, with a
+net missing, with the database's resistances, with none and with a LEF
+that gives none. ``make shift-drop-selftest`` runs both levels on the flow's
 databases with that tight limit, where each must fail on its VDD drop, and
 the chip's session with a partition summary that gives no power
 (``tests/cases/shift_drop_no_power.txt``), where it must stop. It needs both
@@ -1204,12 +1206,20 @@ These were found by the model, the checks or by reasoning, and are open.
   takes each block's load from the drop analysis's own list, and passes on
   that run's files (31.6% worst, the partition 14.6%). The list is read
   from sign-off's drop script, whose form sign-off may change.
-* The shift analysis gives the partition about 0.065 mV of worst drop per
-  milliwatt (4.99 mV at 76.3 mW on VDD), and the same session in the
-  functional mode at the default activity gives about the same ratio (5.77
-  mV at 77.7 mW). The last partition sign-off run (065edaf) reported 0.43 mV
-  at 46.1 mW for the workload, about a seventh of that ratio. The cause is not
-  known, so the workload's drop cannot be read off from the shift figures.
+* The shift analysis had solved the grid with the layout flow's wire
+  estimates, which the database holds as layer resistances (Metal1 ten
+  times the kit's, the vias a tenth). That made a factor of 3 of the
+  eightfold gap to sign-off's workload drop per milliwatt, and the default
+  activity's current map 2.4 of it. Since 2b716ec it solves with
+  the technology LEF's values and its check fails on any other. Given the
+  workload of sign-off's release run it then gives 0.51 and 0.59 mV where
+  sign-off gives 0.41 and 0.42 mV, a residue of 1.24 to 1.40 from its
+  coarser network that was not followed further. The workload's drop
+  stands as sign-off's and the shift drop as the analysis's (partition
+  2.61/2.64 mV, top 12.75/12.36 mV at 1.25 times). A drop per milliwatt does
+  not carry from one load to the other (Runs, "Shift drop against sign-off's
+  workload drop"). ``make chip-drop`` still solves with the database's
+  resistances.
 * Flat timing failed in the release run of 8189eca because the script
   looked for the chip's run in the flow's own folder. On the release's two
   runs, which share the partition's layout, it passes (setup +0.053 ns,
