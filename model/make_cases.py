@@ -625,6 +625,7 @@ OP_RESET = 6
 OP_OFFER = 7
 OP_BIST = 8
 OP_FIGURE = 9
+OP_SPACING = 10
 
 # OP_FRAMES a: the first beat goes in the first cycle that grp_ready is 1
 FIRST_READY = 0x1
@@ -731,6 +732,10 @@ class PartScript:
     def figure(self):
         self.step(OP_FIGURE)
 
+    def spacing(self, least, spread=0):
+        """Beats least to least + spread cycles apart, 48 at the least as the distributor sends them."""
+        self.step(OP_SPACING, b=spread, data=least)
+
     def finish(self):
         self.close()
         self.step(OP_END)
@@ -774,6 +779,7 @@ def part_workload(units):
 def part_reset(units):
     script = PartScript('part_reset')
     scene = Scene(random.Random(22), reference=30000, leak_gain=0.4, doppler=2000, noise=12000)
+    script.spacing(49)
     script.segment()
     script.write(CFG_MU, 4)
     script.write(CFG_CTRL, cm.CTRL_CANCEL_EN)
@@ -860,6 +866,7 @@ def part_bist(units):
 def part_control(units):
     script = PartScript('part_control')
     scene = Scene(random.Random(24), reference=24000, leak_gain=0.7)
+    script.spacing(48, 3)
     script.segment()
     script.frames(part_rows(scene, 40))
     # each change requested two cycles before a schedule's first beat, or one cycle before and so a schedule
@@ -920,6 +927,7 @@ def part_exponent_rows(count, rng):
 def part_exponent(units):
     script = PartScript('part_exponent')
     rng = random.Random(25)
+    script.spacing(48)
     script.segment()
     # weights of both signs at full scale, so products reach their largest magnitudes
     script.write(1, 0x8000_8000)
