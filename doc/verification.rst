@@ -1195,6 +1195,229 @@ Q -49 against -50. The output is the sum of 16 groups over 16 and passes
 the decimation lowpass, so the step's clipping shows at the pins only by a
 few LSB.
 
+Partition testbench
+-------------------
+
+``tb/cwd_part_tb.sv`` drives cwd_part at its own ports, as the top drives
+u_part0, and is the bench of the partition's sign-off configuration
+(``designs/cwd_part.json``). clk runs at 8 ns. Inputs change a quarter
+period after the rising edge and outputs are sampled at the falling edge.
+rst_n falls 1 ns after time zero, so the asynchronous resets act before the
+first edge whatever state the registers start in, and every release comes
+just after a rising edge, as the top's synchronizer gives it.
+
+==============================  =============================================================
+port                            driven as
+==============================  =============================================================
+grp_data, grp_valid,            one beat a frame with the frame's four groups and reference,
+ref_data, ref_valid             ref_valid with grp_valid. The beat is decided from grp_ready
+                                two cycles before it, as the spine register and the
+                                distributor decide for u_part0. After a restart the first beat
+                                goes in the first cycle that grp_ready is 1. Between beats
+                                grp_data and ref_data carry random words, as the broadcast
+                                spine carries the other partitions' beats and the next frame's
+                                reference.
+beat spacing                    50 cycles, 49 in part_reset, 48 in part_exponent (the closest
+                                the distributor sends) and 48 to 51 at random in part_control
+cfg_valid, cfg_write,           one cycle a request. cfg_write, cfg_addr and cfg_wdata carry
+cfg_addr, cfg_wdata             random values while cfg_valid is 0.
+bist_start                      one cycle
+scan_en, test_mode, scan_in     0
+==============================  =============================================================
+
+A run is a list of steps that ``model/make_cases.py`` writes with the
+expected partial beams. The steps send frames, place a configuration write
+a given number of cycles before the next beat, read a register, wait, and
+apply rst_n or a BIST start a given number of cycles after the last beat.
+Each rst_n or BIST start ends a segment, and the model runs each segment
+from a clearing pass with the settings that the partition then holds:
+reset values after rst_n, the settings last written after a BIST. Sample
+index 0 is the first beat of the segment, so a segment has one expected
+sequence. The generator writes three files a run into ``tests/cases``
+(``part_NAME_steps.hex``, ``part_NAME_rows.hex`` and ``part_NAME_pbs.hex``)
+with ``python3 model/make_cases.py part_workload part_reset part_bist
+part_control part_exponent``.
+
+Checks
+^^^^^^
+
+==============================  =============================================================
+item                            must be
+==============================  =============================================================
+partial beams                   pb_data on every pb_valid equal to the model's partial beam,
+                                in order, and no more partial beams than whole schedules
+                                taken
+pb_valid                        one cycle; every partial beam the same number of cycles (138)
+                                after the beat that completes its schedule, and at most 239,
+                                so 200 cycles apart with a beat every 50
+before rst_n                    every partial beam of a schedule whose last beat was taken 239
+                                or more cycles before
+outputs during rst_n            grp_ready, pb_valid, bist_done and bist_fail 0
+grp_ready                       rises only at the end of a clearing pass, within 300 cycles of
+                                the release or of the march's end, and falls only after a BIST
+                                start. A beat offered while it is 0 is not taken.
+cfg_rdata                       two cycles after a read, the value last written (CTRL[1:0],
+                                MU[4:0]), the reset value after rst_n and 0 at addresses 6 and
+                                7. A write while rst_n is 0 is not applied.
+settings                        a write requested two cycles before a schedule's first beat
+                                applies to that schedule, one cycle before to the next
+input at a BIST start           closes after a whole schedule. Idle at a boundary, grp_ready
+                                falls at S+3.
+bist_done                       rises at S+8,205 with the partition idle at a boundary, and
+                                in traffic 8,201 cycles after the march start, which is one
+                                cycle after the input closes or 239 cycles after the last
+                                beat is taken, whichever is later. It stays 1 until the next
+                                start and is 0 from S+3.
+bist_fail                       0
+other BIST starts               one during the march and one in the last cycle of rst_n are
+                                ignored, and rst_n during the march leaves no bist_done
+==============================  =============================================================
+
+S is the rising edge at which bist_start is first 1, as in the interface
+description (section Memory BIST), and cycle S+k is the one that starts k
+edges later. The controller starts at S+4 and raises done 8,200 cycles
+later (specification, section Memory BIST), and bist_done follows one
+cycle later through its port register. In traffic the interface description
+gives the march start as 238 cycles after the schedule's last beat is
+registered (78 to the decimated sample, 159 in the canceller, one to
+start). The RTL takes 239, because the count of outstanding samples falls
+one cycle after the canceller's done and the boundary follows from it, and
+the bench expects 239 (Known weaknesses).
+
+Runs
+^^^^
+
+==============  ===========================================================================
+run             steps
+==============  ===========================================================================
+part_workload   reads of every register in the first cycles after the first reset, then 880
+                frames of full-scale groups with leakage on every group and both canceller
+                units adapting; prints the partial beam interval
+part_reset      rst_n in mid-traffic six times: in mid-schedule with a write while held, a
+                write in the first cycle after release and three refused beats in the
+                clearing pass; with a BIST start in its last cycle; in the cycle of a beat;
+                during the clearing pass; two cycles after a schedule's last beat, with
+                that sample still in the canceller; one cycle before a beat
+part_bist       a timed start idle at a boundary with a second start during the march;
+                starts in mid-schedule, right after a schedule's last beat, two cycles
+                before a schedule's first beat (taken as the input closes, so the schedule
+                completes) and three cycles before it (refused); rst_n during the march;
+                settings written before a start hold after it
+part_control    MU, FREEZE, CANCEL_EN and group weights changed ten times, each requested
+                two cycles or one cycle before a schedule's first beat, read back; bits
+                above CTRL[1:0] and MU[4:0], addresses 6 and 7
+part_exponent   block floating point edges: group 0 and the reference a block at exponent 2
+                before a block far above it, which saturates at exponent 2's limit; a peak
+                that sweeps up and down a power of two a block; full-scale samples with
+                block 0 saturating, full-scale weights of both signs
+==============  ===========================================================================
+
+Results
+^^^^^^^
+
+The five runs pass on the RTL of 8af08d0 in the sign-off bench check (run
+``so_part``), 0.69 s of simulation together, which the design file records
+as the bench's time. The workload prints a partial beam every 200 cycles
+(bench_partial_interval_cycles). The same runs pass on the synthesized and
+final netlists of the partition from the build folder in sign-off's gate
+simulation (run ``so_gate``), from three random starts and from all ones.
+
+Mutants and coverage
+^^^^^^^^^^^^^^^^^^^^
+
+The partition's sign-off draw now runs this bench, in place of the chip
+testbench with the mutant in every partition (section Chip testbench,
+Mutants and coverage). The draw depends on the RTL alone and is that of the
+release run. Run ``so_part`` on 8af08d0 gives:
+
+=============  ===============  ===============
+draw           chip testbench   partition
+               (release run)    testbench
+=============  ===============  ===============
+all            28 of 30 caught  29 of 30 caught
+control        16 of 20 caught  19 of 20 caught
+lines          99.3%            99.8%
+branches       98.3%            99.7%
+=============  ===============  ===============
+
+Two mutants of the all draw were proved equivalent and one of the control
+draw was set aside by rule, as before. Coverage misses only a BIST read
+that mismatches, which the kit's fault-free models never give. The reads of
+CTRL and MU from the partition's own registers, which the chip never makes,
+are now covered.
+
+Survivors of the release run's draw:
+
+============================================  ==============================================================
+mutant                                        outcome
+============================================  ==============================================================
+u_weight: bit 0 of ``5'(k)`` inverted in      caught by part_exponent (partial beam 14 I 11616 Q 11616,
+``exponent_needed`` (cwd_group_weight.sv,     expected Q 11617). A block at exponent 2 followed by one far
+line 51)                                      above it saturates at 32,767 x 2^2 with the RTL and at
+                                              32,767 x 2^3 with the mutant.
+u_in: ``grp_valid && grp_ready`` stuck at 1   caught by part_workload and part_control (partial beam 13
+for ``in_ref`` (cwd_part_in.sv, line 25)      one LSB off), because ref_data carries other words between
+                                              beats and in_ref then changes before the group weighting has
+                                              read it
+u_bist: ``wait_count`` bit 0 stuck at 1 in    caught by part_bist (bist_done rose 8,204 cycles after the
+IDLE (cwd_mbist.sv, line 123)                 start, expected 8,205)
+u_ctrl: ``bist_request`` never reset          caught by part_reset (grp_ready still low 300 cycles after the
+(cwd_part_ctrl.sv, line 98)                   clearing pass began), since the start of the last cycle of
+                                              rst_n survives it and a march follows
+u_weight: ``mantissa_stream == 3'(h / 2)``    caught by part_control (partial beam 13 one LSB off). Not a
+stuck at 1 for the gate of ``g_mant[9]``      survivor of the release run, but it survived this bench's
+(cwd_group_weight.sv, line 220)               first draw with every beat 50 cycles apart. The reference's
+                                              I mantissa is then overwritten by the next frame's group 0
+                                              while the halfband still reads it, which takes beats closer
+                                              than 50.
+u_bist: ``phase[1]`` inverted in the ENTER    survives. mem is cleared in the last cycle of LEAVE instead of
+compare of ``mem`` (cwd_mbist.sv, line 91)    the last cycle of ENTER. It is read only in MARCH and by the
+                                              compare of reads issued in MARCH, every march begins with mem
+                                              at 0 after either a reset or a LEAVE, and an interrupted
+                                              march ends in rst_n, which clears it. Equivalent at the
+                                              partition's ports. mem changes as often as before, at the end
+                                              of a run instead of the start of the next, so it costs
+                                              nothing in power.
+u_cancel_ctrl: ``flush`` stuck at 0 for       survives. update_stage shifts in update_issue instead of
+``update_stage`` (cwd_cancel_ctrl.sv,         clearing while flush is high. flush is the partition's hold,
+line 150)                                     which rises with rst_n, which clears update_stage itself, or
+                                              with the BIST's busy, which rises only at a boundary where no
+                                              sample is outstanding. update_stage is empty six cycles after
+                                              the last update issue, before the canceller's done, and
+                                              update_issue needs running, which flush holds at 0. Both stay
+                                              0 through the hold, so the ports see no change, and no bit of
+                                              update_stage toggles more than in the RTL, so it costs
+                                              nothing in power. Its twin in word_stage was proved
+                                              equivalent by the check.
+============================================  ==============================================================
+
+Self-test
+^^^^^^^^^
+
+Each of the five caught mutants above is kept as a patch
+(``tests/cases/part_mutant_N.patch``, N the draw's number) and was applied
+by hand to a copy of the RTL (``patch -p1`` in a copy of the project), where
+the named run fails with the error given. The patch of mutant 91 also
+removes the RTL assertion that in_grp and in_ref hold between frames, which
+sign-off's mutants run without and which would otherwise stop the run
+first.
+
+Not checked
+^^^^^^^^^^^
+
+- scan_en, test_mode and scan_in stay at 0. Shift and capture have benches
+  of their own.
+- The ready lag of u_part0 alone. The top decides partitions 1 to 3 three
+  to five cycles ahead of their beats (Known weaknesses).
+- BIST in traffic with FREEZE or CANCEL_EN 0, whose shorter canceller pass
+  starts the march about 100 cycles sooner. The timed starts in traffic run
+  with the canceller adapting.
+- A BIST mismatch. The kit's models have no faults, so bist_fail is 0 in
+  every run.
+- The clearing pass is held only to 300 cycles. Its words are checked
+  through the bit-exact partial beams after each restart.
+- cfg_rdata is checked in the cycle its read gives, not held afterwards.
+
 Known weaknesses
 ----------------
 
@@ -1238,18 +1461,34 @@ These were found by the model, the checks or by reasoning, and are open.
   of it, because its pins face down while the halfband logic is placed both
   above and below it.
 * The partition's march is hidden behind the top's longer march, so the
-  pins hold it only to at most 10,247 cycles against the specified 8,200.
-  A partition march that is shorter than specified, such as the mutant of
-  cwd_mbist.sv line 123 (one cycle short), or off by less than 2,047
-  cycles, shows only at the partition's bist_done, and the two-port march
-  is never seen alone. The BIST run on the final netlist sees such a march
-  at the macros (make bist-timing-selftest on the RTL), but no pin does.
-  The march faults that need a faulty SRAM are checked there only for one
-  stuck read data bit.
-* The partition's mutant draw (run ``so_part_mut`` on 4c32b17) passes its
-  bars with six survivors. Five change nothing at the chip's pins in
-  functional mode, and the sixth, in the group weighting's exponent, is
-  open (Mutants and coverage).
+  chip's pins hold it only to at most 10,247 cycles against the specified
+  8,200. The partition testbench times it to the cycle at the partition's
+  bist_done, and catches the mutant of cwd_mbist.sv line 123 (one cycle
+  short) there. The two-port march is still never seen alone, and the
+  march faults that need a faulty SRAM are checked only for one stuck read
+  data bit, by the BIST run on the final netlist.
+* The partition's mutant draw on the partition testbench (run ``so_part``
+  on 8af08d0) leaves two survivors, both equivalent at the partition's
+  ports by the reasoning of Partition testbench, Mutants and coverage.
+* The interface description (section Memory BIST) puts a partition's march
+  start 238 cycles after it registered the schedule's last beat. The RTL
+  starts it 239 cycles after, because the count of outstanding samples
+  falls one cycle after the canceller's done. The partition testbench
+  expects the RTL's 239, and the description's sum needs one more cycle.
+* A BIST start that meets a frame can leave the partitions out of phase and
+  the BIST busy until rst_n. Found by reasoning about the partition's ports,
+  not simulated at the chip. The distributor decides a frame from the
+  spine's copy of grp_ready, one cycle old, and partition p takes its beat
+  p + 1 cycles after that decision. With the partitions at a schedule
+  boundary, a frame decided in one of the three cycles from S-1 to S+1
+  reaches u_part0 while its grp_ready is still 1 and u_part3 (u_part1 as
+  well at S+1) after its grp_ready has fallen at S+3. u_part0 then reopens
+  to complete its schedule while the others close, the distributor sends
+  nothing more, and the top's controller waits for all four partitions to
+  close. The three cycles are about 1.5% of the start times in traffic.
+  The partition testbench shows both halves at u_part0's port: a beat two
+  cycles after the start is taken and completes its schedule, one a cycle
+  later is refused.
 * The interface description's table of BIST cycles counts the controller's
   steps. It does not say that each access reaches its macro two clk edges
   later, which the BIST run on the final netlist takes as given.
