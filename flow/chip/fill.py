@@ -1,3 +1,4 @@
+import multiprocessing
 import time
 
 import klayout.db as db
@@ -29,16 +30,35 @@ LAYERS = [
     ("TopMetal2", 134, [(10.0, 5.0, 13.0, 8.0)], 4.9),
 ]
 
+# Metal2 and Metal3 fill over the partitions stood under 25% in up to 16
+# of the 800 um windows, while pieces of free area at least 1 um wide were
+# left between the wires, because a box on the fixed grid is dropped where
+# it crosses a wire. After the grid passes, boxes of these sizes are fitted
+# into each free piece on an origin of its own, the shape along the layer's
+# routing direction first.
+FITTED = {
+    "Metal2": [(2.0, 2.0), (1.0, 4.4), (4.4, 1.0), (1.0, 1.0)],
+    "Metal3": [(2.0, 2.0), (4.4, 1.0), (1.0, 4.4), (1.0, 1.0)],
+}
+FITTED_GAP = 0.61
+FITTED_TILE = 400.0
+GRID = 0.005
+
 # front-end fill keeps this far from NWell and from the cells, whose
 # outlines stand in for their own Activ, GatPoly and Cont
 NWELL = 31
 CELL_SPACE = 1.1
 
-# fill stays off the pads, bond pads and SRAMs, whose layouts are the kit's.
+# Fill stays off the pads, bond pads and SRAMs, whose layouts are the kit's.
+# The SRAMs draw Metal1 to Metal4 only, so fill above them may stand on
+# Metal5 and the top metals, as the partition's Metal5 straps do. The
+# partitions' SRAMs are found inside the partition's cell.
 # Metal2 alone may fill the pad ring's cells: their Metal2 is 0 to 31% of
 # each cell and carries no fill marker, while Metal1 and Metal3 to Metal5
 # cover most of it already.
-NO_FILL_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_", "RM_IHPSG13_")
+NO_FILL_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
+SRAM_CELLS = "RM_IHPSG13_"
+SRAM_LAYERS = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4")
 RING_FILL_LAYERS = ("Metal2",)
 RING_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
 
@@ -94,6 +114,78 @@ def tiled(layout, top, script, inputs, reach):
     return result
 
 
+def snapped(layout, box):
+    # the fitted origin may fall off the manufacturing grid
+    step = um(layout, GRID)
+    return box.moved(round(box.left / step) * step - box.left, round(box.bottom / step) * step - box.bottom)
+
+
+def fit_tile(job):
+    # boxes fitted into the free pieces of one tile, which keeps half the
+    # gap from its edges so that neighbouring tiles keep the whole gap
+    layout, top, number, blocked, shapes, space, tile = _FIT
+    box = tile[job]
+    gap = um(layout, FITTED_GAP)
+    reach = box.enlarged(um(layout, space) + gap, um(layout, space) + gap)
+    drawn = db.Region()
+    for datatype in (0, 2):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            drawn += db.Region(db.RecursiveShapeIterator(layout, top, index, reach, False))
+    placed = db.Region(top.begin_shapes_rec_overlapping(layout.layer(number, FILL_DATATYPE), reach))
+    free = (db.Region(box.enlarged(-gap // 2, -gap // 2)) - blocked - drawn.sized(um(layout, space))
+            - placed.sized(gap))
+    scratch = db.Layout()
+    scratch.dbu = layout.dbu
+    holder = scratch.create_cell("fitted")
+    target = scratch.layer(1, 0)
+    boxes = []
+    for width, height in shapes:
+        cell = scratch.create_cell("box_%g_%g" % (width, height))
+        shape = db.Box(0, 0, um(layout, width), um(layout, height))
+        cell.shapes(target).insert(shape)
+        while not free.is_empty():
+            holder.clear_insts()
+            holder.fill_region(free, cell.cell_index(), shape, db.Vector(shape.width() + gap, 0),
+                               db.Vector(0, shape.height() + gap), None)
+            new = db.Region([snapped(layout, instance.bbox()) for instance in holder.each_inst()])
+            if new.is_empty():
+                break
+            # Each free piece takes an origin of its own, so boxes of two
+            # pieces that meet at a corner can stand closer than the gap.
+            # Those are dropped with their surroundings.
+            new.merged_semantics = False
+            crowded = db.Region([b.bbox().enlarged(gap // 2 - 1, gap // 2 - 1) for b in new.each()]).merged()
+            crowded = crowded.interacting(new, 2)
+            kept = new.not_interacting(crowded)
+            free -= kept.sized(gap) + crowded
+            boxes += [polygon.bbox() for polygon in kept.each()]
+    return [(b.left, b.bottom, b.right, b.top) for b in boxes]
+
+
+def fitted_fill(layout, top, number, blocked, shapes, space, frame):
+    global _FIT
+    step = um(layout, FITTED_TILE)
+    bbox = frame.bbox()
+    tiles = []
+    for x in range(bbox.left, bbox.right, step):
+        for y in range(bbox.bottom, bbox.top, step):
+            tiles.append(db.Box(x, y, min(x + step, bbox.right), min(y + step, bbox.top)))
+    _FIT = (layout, top, number, blocked, shapes, space, tiles)
+    # sort the shape trees once, before the workers share them
+    for datatype in (0, 2, FILL_DATATYPE):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            db.Region(top.begin_shapes_rec_overlapping(index, tiles[0])).count()
+    with multiprocessing.get_context("fork").Pool(THREADS) as pool:
+        results = pool.map(fit_tile, range(len(tiles)))
+    fill = db.Region()
+    for boxes in results:
+        for left, bottom, right, top_edge in boxes:
+            fill.insert(db.Box(left, bottom, right, top_edge))
+    return fill
+
+
 def add_fill(layout, top, outline):
     start = time.time()
     die = outline["die_area"]
@@ -104,6 +196,7 @@ def add_fill(layout, top, outline):
     cells = db.Region()
     no_fill = db.Region()
     ring_no_fill = db.Region()
+    srams = db.Region()
     for instance in top.each_inst():
         box = instance.bbox()
         cells.insert(box)
@@ -111,7 +204,14 @@ def add_fill(layout, top, outline):
             no_fill.insert(box)
             if not instance.cell.name.startswith(RING_CELLS):
                 ring_no_fill.insert(box)
+        if instance.cell.name.startswith(SRAM_CELLS):
+            srams.insert(box)
+        for inner in instance.cell.each_inst():
+            if inner.cell.name.startswith(SRAM_CELLS):
+                srams.insert(inner.bbox().transformed(instance.trans))
     cells.merge()
+    srams.merge()
+    print(f"fill stays off {srams.count()} SRAMs below Metal5")
     blocked = (no_fill + keepout).merged()
     ring_blocked = (ring_no_fill + keepout).merged()
     front_end_blocked = (blocked + cells.sized(um(layout, CELL_SPACE))).merged()
@@ -125,6 +225,8 @@ def add_fill(layout, top, outline):
         else:
             base = ring_blocked if name in RING_FILL_LAYERS else blocked
             near = "drawn.sized(%d)" % clearance
+        if name in SRAM_LAYERS:
+            base = (base + srams).merged()
         fill = db.Region()
         for width, height, pitch_x, pitch_y, *offset in passes:
             # a later pass keeps the gap of its own pattern to the boxes before it
@@ -139,6 +241,10 @@ def add_fill(layout, top, outline):
                       % (um(layout, reach), um(layout, reach), near))
             fill += tiled(layout, top, script, inputs, reach)
         top.shapes(target).insert(fill)
+        if name in FITTED:
+            fitted = fitted_fill(layout, top, number, base, FITTED[name], space, frame)
+            top.shapes(target).insert(fitted)
+            print(f"fill {name}: {fitted.count()} fitted boxes, {fitted.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
         print(f"fill {name}: {fill.count()} boxes, {fill.area() * layout.dbu ** 2 / 1e6:.3f} mm2, "
               f"{time.time() - start:.0f} s")
     print(f"fill done in {time.time() - start:.0f} s")
