@@ -164,18 +164,27 @@ function-chip:
 
 # every level from the sources to GDS, the sign-off command at both levels,
 # then the project's own checks; each step runs whatever the ones before
-# gave, and the target fails if any of them failed
-SIGNOFF_FULL_CORES ?= 8
+# gave, and the target fails if any of them failed. The thread counts are
+# pinned, since the layout's result depends on them: a release repeats only
+# with the same counts. The partition's sign-off runs beside the chip's
+# layout, which needs only the partition's views and GDS.
+SIGNOFF_THREADS := 8
+SIGNOFF_PART_CORES := 6
+SIGNOFF_FULL_CORES := 8
 OWN_CHECKS := floorplan-check keepout-check reset-x scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
               current-part current-chip scan-power shift-drop-part shift-drop-chip bist-gate handoff
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory backend || status=1; \
-	signoff run signoff/cwd_part.toml --record -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/cwd_part || status=1; \
-	$(MAKE) --no-print-directory chip-gds || status=1; \
+	$(MAKE) --no-print-directory backend THREADS=$(SIGNOFF_THREADS) || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/cwd_part.toml --record -j $(SIGNOFF_PART_CORES) --out $(BUILD)/signoff/cwd_part \
+	  > $(BUILD)/signoff/cwd_part.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory chip-gds THREADS=$(SIGNOFF_THREADS) || status=1; \
+	wait $$part || status=1; \
+	cat $(BUILD)/signoff/cwd_part.log; \
 	signoff run signoff/cwd_chip.toml --record -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/cwd_chip || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; status=1; }; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check THREADS=$(SIGNOFF_THREADS) || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
 
 model-test:
