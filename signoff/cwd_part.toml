@@ -39,11 +39,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the chip's testbench runs the partition where it stands, so the top's
-# capture SRAM and pads need their models here too
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
