@@ -1404,7 +1404,28 @@ by hand to a copy of the RTL (``patch -p1`` in a copy of the project), where
 the named run fails with the error given. The patch of mutant 91 also
 removes the RTL assertion that in_grp and in_ref hold between frames, which
 sign-off's mutants run without and which would otherwise stop the run
-first.
+first. The port checks that no mutant of the draw reached first were seen
+to fail the same way:
+
+==================================  =============  ===================================================
+patch or input                      run            first error
+==================================  =============  ===================================================
+part_tb_pb_valid_long.patch         part_workload  pb_valid high for two cycles
+part_tb_ready_drop.patch            part_workload  grp_ready fell with no BIST start and no reset
+part_tb_done_reset_high.patch       part_reset     outputs during rst_n: grp_ready 0 pb_valid 0
+                                                   bist_done 1 bist_fail 000
+a read of MU expecting 5, not 4     part_control   cfg read of address 5 gave 00000004, expected
+                                                   00000005
+==================================  =============  ===================================================
+
+The first patch stretches pb_valid to two cycles, the second drops
+grp_ready for a cycle after the third beat of each schedule, the third
+resets bist_done to 1, and the last input is the control run's steps file
+with one expected read value changed, given with ``+cases=FOLDER``. In the
+sign-off draw the caught mutants stopped on wrong partial beams (33), a
+partial beam with no whole schedule behind it (5), bist_done off its cycle
+(4), partial beams missing at rst_n (2), grp_ready late after a clearing
+pass (2) and bist_fail (2).
 
 Not checked
 ^^^^^^^^^^^
