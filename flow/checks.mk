@@ -1,7 +1,7 @@
 CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
-        keepout-check keepout-check-selftest reset-x reset-x-selftest bench-bist-selftest checks-selftest
+        keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
@@ -48,6 +48,28 @@ keepout-check-selftest:
 	grep "^  Metal3 30/0 shape" $(CHECKS)/keepout_selftest/metal3.txt
 	python3 -m pytest -q tests/test_check_keepout.py
 	@echo "keepout-check-selftest: the Metal3 wire in the keep-out failed, as it must"
+
+# fill of the final chip GDS inside the outlines of the SRAMs, the top's
+# three and the twelve within the partitions
+SRAM_FILL_GDS ?= $(BUILD)/cwd_chip/layout/final.gds
+SRAM_FILL_REPORT ?= $(CHECKS)/sram_fill.txt
+
+sram-fill-check:
+	@mkdir -p $(dir $(SRAM_FILL_REPORT))
+	$(PYTHON_EXE) flow/check_fill_srams.py --gds $(SRAM_FILL_GDS) > $(SRAM_FILL_REPORT); status=$$?; \
+	  cat $(SRAM_FILL_REPORT); exit $$status
+
+# the target on the small chip of tests/cases, then with a Metal3 fill box in
+# the outline of a partition's SRAM, which must fail
+sram-fill-check-selftest:
+	$(MAKE) --no-print-directory sram-fill-check SRAM_FILL_GDS=tests/cases/sram_fill_good.gds \
+	  SRAM_FILL_REPORT=$(CHECKS)/sram_fill_selftest/good.txt > /dev/null
+	@if $(MAKE) --no-print-directory sram-fill-check SRAM_FILL_GDS=tests/cases/sram_fill_metal3.gds \
+	     SRAM_FILL_REPORT=$(CHECKS)/sram_fill_selftest/metal3.txt > /dev/null 2>&1; then \
+	  echo "sram-fill-check-selftest: a Metal3 fill box in an SRAM passed"; exit 1; fi
+	grep "^FAIL Metal3 fill inside" $(CHECKS)/sram_fill_selftest/metal3.txt
+	python3 -m pytest -q tests/test_check_fill_srams.py
+	@echo "sram-fill-check-selftest: the Metal3 fill box in the SRAM failed, as it must"
 
 # four-state reset of the whole chip. RESET_X_FILES is the design under
 # test, the RTL by default; for a netlist give the netlist and the kit's
@@ -104,4 +126,4 @@ bench-bist-selftest:
 	  grep -q "BIST_CTRL read 10256 cycles after the start gave 001, expected 010" $(BENCH_BIST)/bench.log
 	@echo "bench-bist-selftest: the bist run failed on the partitions' slow march, as it must"
 
-checks-selftest: floorplan-check-selftest keepout-check-selftest reset-x-selftest bench-bist-selftest
+checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest
