@@ -1,7 +1,7 @@
 Release 1.0: make signoff from a clean clone of 8189eca
 =======================================================
 
-Commit 8189eca (tag v1.0) was cloned into an empty folder with an empty
+Commit 8189eca (release 1.0, named by its commit) was cloned into an empty folder with an empty
 build tree, and ``make signoff THREADS=8`` was run once, whole: both levels
 from their sources to GDS with the ECO, the sign-off command with
 ``--record`` at both levels, then the project's own checks. The run took
