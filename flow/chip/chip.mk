@@ -22,7 +22,7 @@ CHIP_ENV := LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) RESULTS=$(CURDIR)/$(CHIP)/lay
 CHIP_COMMON := $(CHIP_FLOW)/kit.tcl $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/supplies.tcl $(CHIP_SDC) $(LAYOUT_HOOKS)
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-grid chip-place chip-image chip-drop flow-chip early-chip \
-        chip-cts chip-groute chip-route chip-final chip-eco chip-gds chip-timing chip-signoff
+        chip-cts chip-groute chip-route chip-final chip-eco chip-gds chip-timing chip-signoff fill-report
 
 chip: chip-gds chip-image
 
@@ -136,6 +136,25 @@ $(CHIP)/layout/final.gds: $(CHIP)/stamps/gds
 	  $(PYTHON_EXE) $(CHIP_FLOW)/stream.py $(CHIP)/layout/final.def $(CHIP)/gds $@ > $(CHIP_REPORTS)/gds.log 2>&1 || \
 	  { tail -n 5 $(CHIP_REPORTS)/gds.log; exit 1; }
 	@tail -n 4 $(CHIP_REPORTS)/gds.log
+
+# Metal2 and Metal3 coverage of 800 um windows of the chip GDS, split into
+# the partitions' wires, the SRAMs, the top's wires and the fill, with the
+# free area that the fill leaves. The windows are those that the release's
+# DRC found under 25%; FILL_MARKERS adds those of a sign-off run's
+# density report (drc/density.lyrdb).
+FILL_REPORT_GDS ?= $(CHIP)/layout/final.gds
+FILL_REPORT ?= $(CHIP_REPORTS)/fill_report.txt
+FILL_WINDOWS ?= 400,400 400,800 400,2000 400,2400 800,800 800,2400 1600,400 1600,800 1600,1200 1600,1600 \
+                1600,2000 1600,2400 2000,400 2000,800 2000,2000 2000,2400
+FILL_MARKERS ?=
+FILL_REPORT_THREADS ?= 3
+
+fill-report:
+	@mkdir -p $(dir $(FILL_REPORT))
+	$(PYTHON_EXE) $(CHIP_FLOW)/fill_report.py --gds $(FILL_REPORT_GDS) --layers Metal2,Metal3 \
+	  $(addprefix --window ,$(FILL_WINDOWS)) $(if $(FILL_MARKERS),--markers $(FILL_MARKERS)) \
+	  --threads $(FILL_REPORT_THREADS) > $(FILL_REPORT)
+	@cat $(FILL_REPORT)
 
 # pictures of the placed and the finished chip, drawn by OpenROAD from the DEF
 $(CHIP_REPORTS)/4_place.png: $(CHIP)/layout/4_place.odb $(CHIP_FLOW)/image.tcl
