@@ -1315,13 +1315,13 @@ part_exponent   block floating point edges: group 0 and the reference a block at
 Results
 ^^^^^^^
 
-The five runs pass on the RTL of 8af08d0 in the sign-off bench check (run
-``so_part``), 0.69 s of simulation together, which the design file records
+The five runs pass on the RTL of 63d6b65 in the sign-off bench check (run
+``so_part``), 0.64 s of simulation together, which the design file records
 as the bench's time. The workload prints a partial beam every 200 cycles
 (bench_partial_interval_cycles). The same runs pass on the synthesized and
 final netlists of the partition in the build folder in sign-off's gate
-simulation (run ``so_gate`` on 8af08d0), from three random starts and from
-all ones, in 99 s against 928 s for the chip testbench's runs in the
+simulation (run ``so_gate`` on 63d6b65), from three random starts and from
+all ones, in 95 s against 928 s for the chip testbench's runs in the
 release run. The gate simulation no longer needs the model of the top's
 capture SRAM, so the partition's sign-off configuration names only its own
 two macros.
@@ -1332,7 +1332,7 @@ Mutants and coverage
 The partition's sign-off draw now runs this bench, in place of the chip
 testbench with the mutant in every partition (section Chip testbench,
 Mutants and coverage). The draw depends on the RTL alone and is that of the
-release run. Run ``so_part`` on 8af08d0 gives:
+release run. Run ``so_part`` on 63d6b65 gives:
 
 =============  ===============  ===============
 draw           chip testbench   partition
@@ -1493,7 +1493,7 @@ These were found by the model, the checks or by reasoning, and are open.
   march faults that need a faulty SRAM are checked only for one stuck read
   data bit, by the BIST run on the final netlist.
 * The partition's mutant draw on the partition testbench (run ``so_part``
-  on 8af08d0) leaves two survivors, both equivalent at the partition's
+  on 63d6b65) leaves two survivors, both equivalent at the partition's
   ports by the reasoning of Partition testbench, Mutants and coverage.
 * The interface description (section Memory BIST) puts a partition's march
   start 238 cycles after it registered the schedule's last beat. The RTL
