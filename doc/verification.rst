@@ -1316,13 +1316,13 @@ Results
 ^^^^^^^
 
 The five runs pass on the RTL of 63d6b65 in the sign-off bench check (run
-``so_part``), 0.64 s of simulation together, which the design file records
-as the bench's time. The workload prints a partial beam every 200 cycles
-(bench_partial_interval_cycles). The same runs pass on the synthesized and
-final netlists of the partition in the build folder in sign-off's gate
-simulation (run ``so_gate`` on 63d6b65), from three random starts and from
-all ones, in 95 s against 928 s for the chip testbench's runs in the
-release run. The gate simulation no longer needs the model of the top's
+``so_part``) in 0.64 s of simulation together, which the design file rounds
+up to 1 s as the bench's time. The workload prints a partial beam every 200
+cycles (bench_partial_interval_cycles). The same runs pass on the
+synthesized and final netlists of the partition in the build folder in
+sign-off's gate simulation (run ``so_gate`` on 63d6b65), from three random
+starts and from all ones, in 95 s against 928 s for the chip testbench's
+runs in the release run. The gate simulation no longer needs the model of the top's
 capture SRAM, so the partition's sign-off configuration names only its own
 two macros.
 
