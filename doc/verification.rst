@@ -1500,18 +1500,27 @@ These were found by the model, the checks or by reasoning, and are open.
   starts it 239 cycles after, because the count of outstanding samples
   falls one cycle after the canceller's done. The partition testbench
   expects the RTL's 239, and the description's sum needs one more cycle.
-* A BIST start that meets a frame can leave the partitions out of phase and
-  the BIST busy until rst_n. Found by reasoning about the partition's ports,
-  not simulated at the chip. The distributor decides a frame from the
+* A BIST start that meets a frame parts the partitions' phase, and can
+  leave the BIST busy until rst_n. The distributor decides a frame from the
   spine's copy of grp_ready, one cycle old, and partition p takes its beat
   p + 1 cycles after that decision. With the partitions at a schedule
   boundary, a frame decided in one of the three cycles from S-1 to S+1
-  reaches u_part0 while its grp_ready is still 1 and u_part3 (u_part1 as
-  well at S+1) after its grp_ready has fallen at S+3. u_part0 then reopens
-  to complete its schedule while the others close, the distributor sends
-  nothing more, and the top's controller waits for all four partitions to
-  close. The three cycles are about 1.5% of the start times in traffic.
-  The partition testbench shows both halves at u_part0's port: a beat two
+  reaches u_part0 while its grp_ready is still 1 and u_part3 (from S on
+  u_part2 as well, at S+1 u_part1 too) after its grp_ready has fallen at
+  S+3. The partitions that took the beat reopen to complete their schedule
+  while the others close and march, so they never stand closed together
+  for the top's controller, except for one cycle when the frame is decided
+  at S+1, and when frames flow again their sample counts differ by a frame.
+  The three cycles are about 1.5% of the start times in traffic.
+  ``tests/cases/part_distrib_bist_tb.sv`` runs the distributor's and four
+  partitions' RTL with frames always waiting and thirteen starts, one a
+  cycle, around the decision on a schedule's first frame. Built with the
+  kit's SRAM models as the sign-off bench check builds the partition
+  testbench (top part_distrib_bist_tb), it reports the decisions at S-1 and
+  S never closed together and the three from S-1 to S+1 out of phase
+  after, every other start clean. Not simulated at the chip's pins, where
+  the chip testbench's two starts in traffic miss these cycles. The
+  partition testbench shows both halves at u_part0's port: a beat two
   cycles after the start is taken and completes its schedule, one a cycle
   later is refused.
 * The interface description's table of BIST cycles counts the controller's
