@@ -1247,9 +1247,9 @@ item                            must be
 partial beams                   pb_data on every pb_valid equal to the model's partial beam,
                                 in order, and no more partial beams than whole schedules
                                 taken
-pb_valid                        one cycle; every partial beam the same number of cycles (138)
-                                after the beat that completes its schedule, and at most 239,
-                                so 200 cycles apart with a beat every 50
+pb_valid                        one cycle. Every partial beam comes the same number of cycles
+                                (138) after the beat that completes its schedule, at most 239,
+                                so 200 cycles apart with a beat every 50.
 before rst_n                    every partial beam of a schedule whose last beat was taken 239
                                 or more cycles before
 outputs during rst_n            grp_ready, pb_valid, bist_done and bist_fail 0
@@ -1292,7 +1292,7 @@ run             steps
 ==============  ===========================================================================
 part_workload   reads of every register in the first cycles after the first reset, then 880
                 frames of full-scale groups with leakage on every group and both canceller
-                units adapting; prints the partial beam interval
+                units adapting, and the partial beam interval printed
 part_reset      rst_n in mid-traffic six times: in mid-schedule with a write while held, a
                 write in the first cycle after release and three refused beats in the
                 clearing pass; with a BIST start in its last cycle; in the cycle of a beat;
@@ -1322,9 +1322,9 @@ cycles (bench_partial_interval_cycles). The same runs pass on the
 synthesized and final netlists of the partition in the build folder in
 sign-off's gate simulation (run ``so_gate`` on 63d6b65), from three random
 starts and from all ones, in 95 s against 928 s for the chip testbench's
-runs in the release run. The gate simulation no longer needs the model of the top's
-capture SRAM, so the partition's sign-off configuration names only its own
-two macros.
+runs in the release run. The gate simulation no longer needs the model of
+the top's capture SRAM, so the partition's sign-off configuration names
+only its own two macros.
 
 Mutants and coverage
 ^^^^^^^^^^^^^^^^^^^^
