@@ -1290,26 +1290,27 @@ Runs
 ==============  ===========================================================================
 run             steps
 ==============  ===========================================================================
-part_workload   reads of every register in the first cycles after the first reset, then 880
+part_workload   Reads of every register in the first cycles after the first reset, then 880
                 frames of full-scale groups with leakage on every group and both canceller
-                units adapting, and the partial beam interval printed
-part_reset      rst_n in mid-traffic six times: in mid-schedule with a write while held, a
-                write in the first cycle after release and three refused beats in the
-                clearing pass; with a BIST start in its last cycle; in the cycle of a beat;
-                during the clearing pass; two cycles after a schedule's last beat, with
-                that sample still in the canceller; one cycle before a beat
-part_bist       a timed start idle at a boundary with a second start during the march;
-                starts in mid-schedule, right after a schedule's last beat, two cycles
+                units adapting. The partial beam interval is printed.
+part_reset      rst_n in mid-traffic six times. The first comes in mid-schedule, with a
+                write while held, a write in the first cycle after release and three
+                refused beats in the clearing pass. The others come with a BIST start in
+                the reset's last cycle, in the cycle of a beat, during the clearing pass,
+                two cycles after a schedule's last beat (its sample still in the
+                canceller) and one cycle before a beat.
+part_bist       A timed start idle at a boundary, with a second start during the march.
+                Starts in mid-schedule, right after a schedule's last beat, two cycles
                 before a schedule's first beat (taken as the input closes, so the schedule
-                completes) and three cycles before it (refused); rst_n during the march;
-                settings written before a start hold after it
+                completes) and three cycles before it (refused). rst_n during the march.
+                Settings written before a start hold after it.
 part_control    MU, FREEZE, CANCEL_EN and group weights changed ten times, each requested
-                two cycles or one cycle before a schedule's first beat, read back; bits
-                above CTRL[1:0] and MU[4:0], addresses 6 and 7
-part_exponent   block floating point edges: group 0 and the reference a block at exponent 2
-                before a block far above it, which saturates at exponent 2's limit; a peak
-                that sweeps up and down a power of two a block; full-scale samples with
-                block 0 saturating, full-scale weights of both signs
+                two cycles or one cycle before a schedule's first beat and read back. Bits
+                above CTRL[1:0] and MU[4:0], and addresses 6 and 7.
+part_exponent   Block floating point edges. Group 0 and the reference stay a block at
+                exponent 2 before a block far above it, which saturates at exponent 2's
+                limit. A peak sweeps up and down a power of two a block. Full-scale
+                samples saturate block 0, with full-scale weights of both signs.
 ==============  ===========================================================================
 
 Results
