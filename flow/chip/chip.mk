@@ -22,7 +22,7 @@ CHIP_ENV := LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) RESULTS=$(CURDIR)/$(CHIP)/lay
 CHIP_COMMON := $(CHIP_FLOW)/kit.tcl $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/supplies.tcl $(CHIP_SDC) $(LAYOUT_HOOKS)
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-grid chip-place chip-image chip-drop flow-chip early-chip \
-        chip-cts chip-groute chip-route chip-final chip-eco chip-gds chip-timing chip-signoff fill-report
+        chip-cts chip-groute chip-route chip-final chip-eco chip-gds chip-timing chip-signoff fill-report fill-image
 
 chip: chip-gds chip-image
 
@@ -139,9 +139,10 @@ $(CHIP)/layout/final.gds: $(CHIP)/stamps/gds
 
 # Metal2 and Metal3 coverage of 800 um windows of the chip GDS, split into
 # the partitions' wires, the SRAMs, the top's wires and the fill, with the
-# free area that the fill leaves. The windows are those that the release's
-# DRC found under 25%; FILL_MARKERS adds those of a sign-off run's
-# density report (drc/density.lyrdb).
+# free area that the fill leaves, and the partitions' signal wires that run
+# within 0.5 um of fill. The windows are those that the release's DRC found
+# under 25%; FILL_MARKERS adds those of a sign-off run's density report
+# (drc/density.lyrdb).
 FILL_REPORT_GDS ?= $(CHIP)/layout/final.gds
 FILL_REPORT ?= $(CHIP_REPORTS)/fill_report.txt
 FILL_WINDOWS ?= 400,400 400,800 400,2000 400,2400 800,800 800,2400 1600,400 1600,800 1600,1200 1600,1600 \
@@ -153,8 +154,15 @@ fill-report:
 	@mkdir -p $(dir $(FILL_REPORT))
 	$(PYTHON_EXE) $(CHIP_FLOW)/fill_report.py --gds $(FILL_REPORT_GDS) --layers Metal2,Metal3 \
 	  $(addprefix --window ,$(FILL_WINDOWS)) $(if $(FILL_MARKERS),--markers $(FILL_MARKERS)) \
-	  --threads $(FILL_REPORT_THREADS) > $(FILL_REPORT)
+	  --beside-fill 0.5 --threads $(FILL_REPORT_THREADS) > $(FILL_REPORT)
 	@cat $(FILL_REPORT)
+
+# Metal2 drawn and fill of a crop of the chip GDS, for the run records
+FILL_IMAGE_BOX ?= 2370,2770,2430,2830
+FILL_IMAGE ?= $(CHIP_REPORTS)/fill_metal2.png
+fill-image:
+	@mkdir -p $(dir $(FILL_IMAGE))
+	$(PYTHON_EXE) $(CHIP_FLOW)/fill_image.py --gds $(FILL_REPORT_GDS) --box $(FILL_IMAGE_BOX) --out $(FILL_IMAGE)
 
 # pictures of the placed and the finished chip, drawn by OpenROAD from the DEF
 $(CHIP_REPORTS)/4_place.png: $(CHIP)/layout/4_place.odb $(CHIP_FLOW)/image.tcl

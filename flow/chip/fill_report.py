@@ -22,6 +22,9 @@ CONTEXT_UM = 2.0
 
 PARTS = ["partition", "SRAMs", "top", "fill"]
 
+# routed signal wires of the partition are its own shapes narrower than this
+SIGNAL_WIDTH_UM = 0.3
+
 
 def read_layer_map(path, names):
     found = {}
@@ -132,6 +135,37 @@ def measure_tile(job):
     return name, x, y, {key: value * dbu * dbu for key, value in figures.items()}
 
 
+# Length of the partitions' signal wires with fill within the distance, as
+# wire edge: a wire with fill along both sides counts twice. Edge lengths
+# are summed tile by tile because KLayout keeps them in 32 bits.
+def beside_fill(layout, top, number, partitions, distance):
+    dbu = layout.dbu
+    drawn_index = layout.find_layer(number, 0)
+    fill_index = layout.find_layer(number, FILL_DATATYPE)
+    if drawn_index is None or fill_index is None:
+        raise SystemExit(f"the GDS holds no {number}/0 or {number}/{FILL_DATATYPE}")
+    half = round(SIGNAL_WIDTH_UM / 2 / dbu)
+    step = round(STEP_UM / dbu)
+    edge = 0
+    near = 0
+    for cell_index, trans in partitions:
+        cell = layout.cell(cell_index)
+        own = db.Region(cell.shapes(drawn_index)).merged()
+        signal = (own - own.sized(-half).sized(half)).transformed(trans)
+        # short edges are wire ends and cuts at wide shapes
+        edges = signal.edges().with_length(half * 2 + 10, None, False)
+        outline = cell.bbox().transformed(trans)
+        for x in range(outline.left, outline.right, step):
+            for y in range(outline.bottom, outline.top, step):
+                tile = db.Box(x, y, min(x + step, outline.right), min(y + step, outline.top))
+                part = edges.inside_part(db.Region(tile))
+                fill = db.Region(db.RecursiveShapeIterator(layout, top, fill_index,
+                                                           tile.enlarged(round(2 * distance / dbu)), False))
+                edge += part.length()
+                near += part.inside_part(fill.sized(round(distance / dbu))).length()
+    return edge / 2 * dbu, near * dbu
+
+
 def main():
     tech = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map")
     parser = argparse.ArgumentParser()
@@ -141,6 +175,7 @@ def main():
     parser.add_argument("--markers", help="a sign-off density report (lyrdb) whose windows are taken")
     parser.add_argument("--layer-map", default=tech)
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--beside-fill", type=float, help="distance in um: the partitions' signal wires with fill this near")
     args = parser.parse_args()
 
     names = args.layers.split(",")
@@ -187,6 +222,14 @@ def main():
             print(f"{name:<7} {f'({x:g},{y:g})':>12} "
                   + " ".join(f"{100 * sums[key] / window_area:>12.3f}" for key in columns)
                   + f" {sums['fill in SRAMs']:>18.1f}")
+
+    if args.beside_fill:
+        print(f"\nsignal wires of the {len(partitions)} partitions (own shapes under {SIGNAL_WIDTH_UM:g} um wide) "
+              f"with fill within {args.beside_fill:g} um, as wire edge over wire length")
+        print(f"{'layer':<7} {'wire mm':>10} {'edge near fill mm':>18} {'share %':>8}")
+        for name in names:
+            length, near = beside_fill(layout, top, numbers[name], partitions, args.beside_fill)
+            print(f"{name:<7} {length / 1000:>10.1f} {near / 1000:>18.2f} {100 * near / length:>8.2f}")
 
 
 if __name__ == "__main__":
