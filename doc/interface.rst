@@ -202,14 +202,15 @@ applies that write (S). The start passes the register file and the
 partitions' port register, and each partition closes its input (grp_ready
 falls) at its next schedule boundary, at S+3 at the earliest. A partition
 starts its march once its canceller has finished the sample of the last
-schedule that it took. That is 238 cycles after it registered the
+schedule that it took. That is 239 cycles after it registered the
 schedule's last beat: 78 cycles through the halfbands to the decimated
-sample, 159 in the canceller and one to start. With no sample outstanding it
+sample, 159 in the canceller, one for the count of outstanding samples to
+fall after the canceller's done, and one to start. With no sample outstanding it
 starts one cycle after it closes. The top's controller starts two cycles
 after the last partition has closed, once the decimator and the capture are
 idle.
 
-A partition therefore starts its march fewer than 238 cycles after the
+A partition therefore starts its march fewer than 239 cycles after the
 top's, and its march is 2,048 cycles shorter (specification, section Memory
 BIST), so the top's march decides when the BIST ends. BIST_CTRL reads DONE,
 no longer BUSY, from three cycles after the top's controller raises done.

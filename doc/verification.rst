@@ -779,7 +779,7 @@ for ``in_ref`` (cwd_part_in.sv, line 25)      ref_data only with beat 0 of a fra
                                               without assertions.
 u_bist: ``wait_count`` bit 0 stuck at 1 in    ENTER lasts 3 cycles instead of 4, so a partition's march ends
 IDLE (cwd_mbist.sv, line 123)                 one cycle early. The partition's march (8,200 cycles) starts
-                                              fewer than 238 cycles after the top's (10,248 cycles) and
+                                              fewer than 239 cycles after the top's (10,248 cycles) and
                                               ends more than 1,800 cycles before it. BUSY, DONE, READY and
                                               the first frame after the march follow the top's march, and
                                               the timed reads hold the partition's march only to at most
@@ -1278,11 +1278,10 @@ description (section Memory BIST), and cycle S+k is the one that starts k
 edges later. The controller starts at S+4 and raises done 8,200 cycles
 later (specification, section Memory BIST), and bist_done follows one
 cycle later through its port register. In traffic the interface description
-gives the march start as 238 cycles after the schedule's last beat is
-registered (78 to the decimated sample, 159 in the canceller, one to
-start). The RTL takes 239, because the count of outstanding samples falls
-one cycle after the canceller's done and the boundary follows from it, and
-the bench expects 239 (Known weaknesses).
+gives the march start as 239 cycles after the schedule's last beat is
+registered (78 to the decimated sample, 159 in the canceller, one for the
+count of outstanding samples to fall after the canceller's done, one to
+start), and the bench expects exactly that.
 
 Runs
 ^^^^
@@ -1496,11 +1495,6 @@ These were found by the model, the checks or by reasoning, and are open.
 * The partition's mutant draw on the partition testbench (run ``so_part``
   on 63d6b65) leaves two survivors, both equivalent at the partition's
   ports by the reasoning of Partition testbench, Mutants and coverage.
-* The interface description (section Memory BIST) puts a partition's march
-  start 238 cycles after it registered the schedule's last beat. The RTL
-  starts it 239 cycles after, because the count of outstanding samples
-  falls one cycle after the canceller's done. The partition testbench
-  expects the RTL's 239, and the description's sum needs one more cycle.
 * A BIST start that meets a frame parts the partitions' phase, and can
   leave the BIST busy until rst_n. The distributor decides a frame from the
   spine's copy of grp_ready, one cycle old, and partition p takes its beat
