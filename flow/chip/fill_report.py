@@ -2,7 +2,6 @@ import argparse
 import multiprocessing
 import os
 import re
-import sys
 from pathlib import Path
 
 import klayout.db as db
@@ -193,6 +192,10 @@ def main():
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.top_cell()
+    for name in names:
+        for datatype in (0, FILL_DATATYPE):
+            if layout.find_layer(numbers[name], datatype) is None:
+                raise SystemExit(f"the GDS holds no {name} {numbers[name]}/{datatype}")
     srams, partitions, sram_cells = find_instances(layout, top)
     print(f"GDS {args.gds}: top cell {top.name}, {len(partitions)} {PARTITION}, {len(srams)} SRAMs")
     print("layers: " + ", ".join(f"{name} {numbers[name]}/0 drawn, {numbers[name]}/{FILL_DATATYPE} fill" for name in names))
