@@ -1,7 +1,8 @@
 CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
-        keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest checks-selftest
+        keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest \
+        bist-start bist-start-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
@@ -126,4 +127,32 @@ bench-bist-selftest:
 	  grep -q "BIST_CTRL read 10256 cycles after the start gave 001, expected 010" $(BENCH_BIST)/bench.log
 	@echo "bench-bist-selftest: the bist run failed on the partitions' slow march, as it must"
 
-checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest
+# the distributor, the chip's BIST start and four partitions, with a start
+# write in each of the thirteen cycles around a frame decision
+BIST_START := $(CHECKS)/bist_start
+BIST_START_FILES := $(PART_RTL) rtl/cwd_distrib.sv rtl/cwd_bist_start.sv
+BIST_START_PATCH := tests/cases/bist_start_no_hold.patch
+
+define bist_start_run
+	@mkdir -p $(dir $(2))
+	@{ echo -DFUNCTIONAL; for file in $(RESET_X_MODELS) tb/unit/sg13g2_slgcp_1.v $(1) tests/cases/part_distrib_bist_tb.sv; do echo $$file; done; } > $(2).f
+	taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(2).f --top part_distrib_bist_tb > $(2).log 2>&1; \
+	  echo $$? > $(2).status; tail -n 16 $(2).log
+endef
+
+bist-start:
+	$(call bist_start_run,$(BIST_START_FILES),$(BIST_START)/design)
+	@test "$$(cat $(BIST_START)/design.status)" = 0 && test "$$(tail -n 1 $(BIST_START)/design.log)" = PASS
+
+# the same bench on a copy of the RTL whose start neither waits out a
+# decision nor holds frames must find the three parting start cycles
+bist-start-selftest:
+	@rm -rf $(BIST_START)/bad && mkdir -p $(BIST_START)/bad
+	cp -r rtl $(BIST_START)/bad/rtl
+	patch -p1 -d $(BIST_START)/bad < $(BIST_START_PATCH)
+	$(call bist_start_run,$(patsubst rtl/%,$(BIST_START)/bad/rtl/%,$(BIST_START_FILES)),$(BIST_START)/bad/design)
+	@test "$$(cat $(BIST_START)/bad/design.status)" != 0 && test "$$(tail -n 1 $(BIST_START)/bad/design.log)" = FAIL && \
+	  grep -q "^3 of 13 start cycles part the partitions" $(BIST_START)/bad/design.log
+	@echo "bist-start-selftest: the bench found the parting starts of the unguarded start, as it must"
+
+checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest

@@ -27,6 +27,7 @@ LANES = [
         ("equivalence cwd_chip", "equiv-chip", ["flow cwd_chip"]),
         ("floorplan targets", "floorplan-check", ["flow cwd_part", "flow cwd_chip"]),
         ("reset simulation", "reset-x", []),
+        ("BIST start in traffic", "bist-start", []),
         ("gate on bad inputs", "gate-selftest", ["flow cwd_part", "flow cwd_chip"]),
         ("shift drop on bad inputs", "shift-drop-selftest", ["flow cwd_part", "flow cwd_chip"]),
     ],

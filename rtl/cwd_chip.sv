@@ -151,12 +151,16 @@ module cwd_chip
   logic [7:0]         frame_count;
   logic [511:0]       frame_words;
   logic               resume_gap;
+  logic               frame_go;
+  logic               frame_hold;
 
+  // the link's head is hidden while the partitions take a BIST start, so
+  // frames neither go nor drop then and wait in the FIFO
   cwd_distrib u_dist (
     .clk         (clk_core),
     .rst_n       (rst_clk_n),
     .core_ready  (core_ready),
-    .head_valid  (head_valid),
+    .head_valid  (head_valid && !frame_hold),
     .head_words  (head_words),
     .head_count  (head_count),
     .head_pop    (head_pop),
@@ -164,10 +168,24 @@ module cwd_chip
     .grp_valid   (grp_valid),
     .ref_data    (ref_data),
     .ref_valid   (ref_valid),
+    .frame_go    (frame_go),
     .frame_sent  (frame_sent),
     .frame_count (frame_count),
     .frame_words (frame_words),
     .gap_pulse   (resume_gap)
+  );
+
+  // memory BIST start
+  logic start_write;
+  logic bist_start;
+
+  cwd_bist_start u_bist_start (
+    .clk         (clk_core),
+    .rst_n       (rst_clk_n),
+    .start_write (start_write),
+    .frame_go    (frame_go),
+    .bist_start  (bist_start),
+    .frame_hold  (frame_hold)
   );
 
   // partitions
@@ -176,7 +194,6 @@ module cwd_chip
   logic [2:0]                  cfg_addr;
   logic [31:0]                 cfg_wdata;
   logic [PARTS*32-1:0]         cfg_rdata;
-  logic                        bist_start;
   logic [PARTS-1:0]            grp_ready;
   logic [PARTS*2*PB_W-1:0]     pb_data;
   logic [PARTS-1:0]            pb_valid;
@@ -476,7 +493,7 @@ module cwd_chip
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
     .cfg_rdata        (cfg_rdata),
-    .bist_start       (bist_start),
+    .start_write      (start_write),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .part_bist_done   (part_bist_done_q),

@@ -18,6 +18,7 @@ module cwd_distrib
   output logic [PARTS-1:0]   ref_valid,
 
   // beam sum and capture
+  output logic               frame_go,
   output logic               frame_sent,
   output logic [7:0]         frame_count,
   output logic [511:0]       frame_words,
@@ -28,7 +29,6 @@ module cwd_distrib
   logic [1:0]       beat;
   logic [5:0]       since_start;
   logic             spacing_ok;
-  logic             frame_go;
   logic             frame_drop;
   logic             was_running;
   logic             gap_pending;

@@ -28,7 +28,7 @@ module cwd_regs
   input  logic [PARTS*32-1:0]         cfg_rdata,
 
   // memory BIST
-  output logic                        bist_start,
+  output logic                        start_write,
   input  logic                        bist_done,
   input  logic [2:0]                  bist_fail,
   input  logic [PARTS-1:0]            part_bist_done,
@@ -87,6 +87,8 @@ module cwd_regs
 
   assign is_weight = (req_addr[15:4] == 12'h001);
   assign is_capture = (req_addr[15:9] == 7'b0000_001);
+  assign start_write = !bist_running && (reg_state == REG_IDLE) && req_valid && req_write &&
+                       (req_addr == ADDR_BIST_CTRL) && req_wdata[0];
   assign bist_fail_all = {part_bist_fail, bist_fail};
   // frames keep flowing after a BIST start until the partitions close their
   // inputs at their own schedule boundary, else they would wait for it forever
@@ -244,7 +246,6 @@ module cwd_regs
   // until the controller reaches its schedule boundary
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_start <= 1'b0;
       bist_running <= 1'b0;
       bist_ran <= 1'b0;
       top_started <= 1'b0;
@@ -252,19 +253,14 @@ module cwd_regs
       part_started <= '0;
       part_finished <= '0;
     end else begin
-      bist_start <= 1'b0;
-
-      if (!bist_running) begin
-        if (reg_state == REG_IDLE && req_valid && req_write && req_addr == ADDR_BIST_CTRL && req_wdata[0]) begin
-          bist_start <= 1'b1;
-          bist_running <= 1'b1;
-          bist_ran <= 1'b1;
-          top_started <= 1'b0;
-          top_finished <= 1'b0;
-          part_started <= '0;
-          part_finished <= '0;
-        end
-      end else begin
+      if (start_write) begin
+        bist_running <= 1'b1;
+        bist_ran <= 1'b1;
+        top_started <= 1'b0;
+        top_finished <= 1'b0;
+        part_started <= '0;
+        part_finished <= '0;
+      end else if (bist_running) begin
         top_started <= top_started || !bist_done;
         top_finished <= top_finished || (top_started && bist_done);
         part_started <= part_started | ~part_bist_done;

@@ -1,10 +1,10 @@
 `timescale 1ns/1ps
 
-// The distributor and four partitions, with frames always waiting. A BIST
-// start is placed near the distributor's decision on a schedule's first
-// frame. Each trial reports whether the four partitions ever stand closed
-// together, which the top's controller waits for, and whether they are in
-// phase once frames flow again.
+// The distributor, the chip's BIST start and four partitions, with frames
+// always waiting. A start write is placed near the distributor's decision
+// on a schedule's first frame. Each trial must see every frame taken by all
+// four partitions or by none, the four closed together for the top's
+// controller, and the four in phase once frames flow again.
 module part_distrib_bist_tb;
   import cwd_pkg::*;
 
@@ -12,7 +12,8 @@ module part_distrib_bist_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic bist_start = 1'b0;
+  logic start_write = 1'b0;
+  logic bist_start;
   int cycle = 0;
 
   always #4 clk = ~clk;
@@ -28,6 +29,8 @@ module part_distrib_bist_tb;
   logic [127:0]     grp_data;
   logic [31:0]      ref_data;
   logic             head_pop;
+  logic             frame_go;
+  logic             frame_hold;
   logic             frame_sent;
   logic [7:0]       frame_count;
   logic [511:0]     frame_words;
@@ -43,7 +46,7 @@ module part_distrib_bist_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .core_ready  (&grp_ready_q),
-    .head_valid  (1'b1),
+    .head_valid  (!frame_hold),
     .head_words  ({17{32'h1357_2468}}),
     .head_count  (8'd0),
     .head_pop    (head_pop),
@@ -51,10 +54,20 @@ module part_distrib_bist_tb;
     .grp_valid   (grp_valid),
     .ref_data    (ref_data),
     .ref_valid   (ref_valid),
+    .frame_go    (frame_go),
     .frame_sent  (frame_sent),
     .frame_count (frame_count),
     .frame_words (frame_words),
     .gap_pulse   (gap_pulse)
+  );
+
+  cwd_bist_start u_bist_start (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start_write (start_write),
+    .frame_go    (frame_go),
+    .bist_start  (bist_start),
+    .frame_hold  (frame_hold)
   );
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
@@ -101,7 +114,7 @@ module part_distrib_bist_tb;
   int decisions [$];
 
   always @(negedge clk)
-    if (u_dist.frame_go)
+    if (frame_go)
       decisions.push_back(cycle);
 
   // the decision nearest to the start, in cycles after it
@@ -115,15 +128,43 @@ module part_distrib_bist_tb;
     return best;
   endfunction
 
+  // each frame's beats, taken by all partitions or by none
+  logic [PARTS-1:0] took;
+  int split_frames;
+  int refused_frames;
+
+  always @(posedge clk)
+    if (rst_n)
+      for (int p = 0; p < PARTS; p++)
+        if (grp_valid[p]) begin
+          automatic logic [PARTS-1:0] now = took;
+          now[p] = grp_ready[p];
+          took <= now;
+          if (p == PARTS - 1 && now != '1 && now != '0)
+            split_frames <= split_frames + 1;
+          if (p == PARTS - 1 && now == '0)
+            refused_frames <= refused_frames + 1;
+        end
+
   int closed_together;
 
   always @(posedge clk)
     if (rst_n && grp_ready_q == '0)
       closed_together <= closed_together + 1;
 
+  // the cycle of the partitions' start
+  int started;
+
+  always @(posedge clk)
+    if (bist_start)
+      started <= cycle;
+
   initial begin
-    int parted = 0;
+    int parted;
+    int lost;
     bit in_phase;
+    parted = 0;
+    lost = 0;
     for (int d = -6; d <= 6; d++) begin
       int decided;
       int start;
@@ -136,40 +177,52 @@ module part_distrib_bist_tb;
       // the decision for the first frame of the sixth schedule, one frame before it
       wait (taken == 19);
       @(posedge clk);
-      while (!u_dist.frame_go) begin
+      while (!frame_go) begin
         @(posedge clk);
       end
       decided = cycle + 48;
 
-      while (cycle < decided - d) begin
+      // the write one cycle ahead, so that an undelayed start comes at start
+      while (cycle < decided - d - 1) begin
         @(posedge clk);
       end
       #1;
-      start = cycle;
-      bist_start = 1'b1;
+      start = cycle + 1;
+      start_write = 1'b1;
+      split_frames = 0;
+      refused_frames = 0;
       @(posedge clk);
       #1;
-      bist_start = 1'b0;
+      start_write = 1'b0;
       closed_together = 0;
       repeat (WATCH_CYCLES) @(posedge clk);
 
       // phases compared once the beats of a frame have all arrived
       in_phase = 1'b1;
-      while (!u_dist.frame_go)
+      while (!frame_go)
         @(posedge clk);
       repeat (8) @(posedge clk);
       if (g_part[1].u_part.u_ctrl.phase != g_part[0].u_part.u_ctrl.phase ||
           g_part[2].u_part.u_ctrl.phase != g_part[0].u_part.u_ctrl.phase ||
           g_part[3].u_part.u_ctrl.phase != g_part[0].u_part.u_ctrl.phase)
         in_phase = 1'b0;
-      $display("frame decided %0d cycles after the start: closed together %0d cycles, in phase after: %s",
-               nearest(start), closed_together, in_phase ? "yes" : "no");
-      if (closed_together == 0 || !in_phase)
+      $display("frame decided %0d cycles after the start: start delayed %0d, split frames %0d, refused by all %0d, closed together %0d cycles, in phase after: %s",
+               nearest(start), started - start, split_frames, refused_frames, closed_together, in_phase ? "yes" : "no");
+      if (split_frames != 0 || closed_together == 0 || !in_phase)
         parted++;
+      if (refused_frames != 0)
+        lost++;
       taken = 0;
       decisions.delete();
     end
     $display("%0d of 13 start cycles part the partitions", parted);
+    $display("%0d of 13 start cycles send a frame that all partitions refuse", lost);
+    if (parted != 0 || lost != 0) begin
+      $error("part_distrib_bist_tb: a BIST start split the partitions or lost a frame");
+      $display("FAIL");
+    end else begin
+      $display("PASS");
+    end
     $finish;
   end
 
