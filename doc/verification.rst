@@ -482,8 +482,13 @@ Chip testbench
 forwarded clock, the register ring, the three resets and clk at 8 ns. It
 receives the output link on rising out_clk and checks every output frame
 (check byte, beat 6, idle content, sequence count, gap flag) and every beam
-against the reference model, bit for bit. Each run is one plusarg
-``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. The sign-off command's
+against the reference model, bit for bit. In every run it also checks the
+output clock from 100 ns after each release of rst_n: out_clk has a period
+of five clk cycles and is high for two, both its edges come with rising clk
+edges, and out_data and out_frame change only at a rising out_clk edge, so
+the receiver's capture edge finds them a whole period old. The high time is
+that of the clock's definition (Integration notes, section Clocks). Each run
+is one plusarg ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. The sign-off command's
 bench check builds it with the RTL, the kit's SRAM, standard-cell and pad
 models, and runs the runs that ``designs/cwd_chip.json`` lists. The team's simulator runs it too, and the tools' notes (section
 Chip testbench) give its command line.
@@ -668,7 +673,10 @@ total                            11.7 s           19.6 s
 
 The figures that the runs print are a beam every 1,600 clk cycles
 (bench_beam_interval_cycles), PB_INTERVAL 200 and a residual leakage of
--46.1 dB at the output pins against the -40 dB target.
+-46.1 dB at the output pins against the -40 dB target. With the out_clk
+checks of 9620fdf the twelve runs pass and take 16.8 s together in the
+sign-off bench check (run ``so_chip``, on a shared machine), against 16.6 s
+for the bench of 4c32b17 in the same conditions (run ``so_base``).
 
 Self-test
 ^^^^^^^^^
@@ -689,6 +697,7 @@ chip_tb_one_quiet_cycle.patch      ring            a request whose first bit arr
                                                    bit 49 was accepted
 chip_tb_part_march_slow.patch      bist            BIST_CTRL read 10256 cycles after the start gave
                                                    001, expected 010
+chip_tb_out_clk_high.patch         every run       out_clk high for 32.00 ns
 =================================  ==============  ===================================================
 
 The first keeps the clearing write over an event in the same step, the
@@ -698,50 +707,93 @@ one quiet ring cycle after a response instead of two. The fifth makes the
 partitions' controllers take two cycles for every march access, which is
 the sign-off mutant of cwd_mbist.sv line 60 in the partitions alone, so
 their march lasts 10,248 cycles like the top's. ``make
-bench-bist-selftest`` applies it and expects that error.
+bench-bist-selftest`` applies it and expects that error. The sixth is the
+sign-off mutant of cwd_clkrst.sv line 82 (``div5_count == 3'd0``
+inverted), which keeps out_clk's period and its phase to out_data but holds
+it high for four clk cycles of five.
 
 Mutants and coverage
 ^^^^^^^^^^^^^^^^^^^^
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic at each level. Proved equivalents are replaced by new draws.
-The figures below are those of the chip's draw.
+The draw depends on the RTL alone, and the chip's draw below is that of the
+RTL of 01b2934, the same as in the release run. A mutant in a partition's
+logic lies in one partition only.
 
-==================  ===============  ===============
-draw                before           after
-==================  ===============  ===============
-all                 28 of 30 caught  28 of 30 caught
-control             16 of 20 caught  16 of 20 caught
-==================  ===============  ===============
+==================  ================  ================
+draw                bench of 4c32b17  bench of 9620fdf
+==================  ================  ================
+all                 27 of 30 caught   28 of 30 caught
+control             16 of 20 caught   16 of 20 caught
+==================  ================  ================
 
-"Before" is the bench of the commit ahead of the timed checks. The draw
-depends on the RTL alone and was the same both times, and the new checks
-catch none of its six survivors, which no test at the pins can catch. These
-figures predate the block floating point change of 01b2934, and the chip's
-draw has not been run since:
+The runs are ``so_base`` and ``so_chip`` (lock, design, bench, coverage and
+mutants). One mutant of the all draw and two of the control draw were
+proved equivalent and replaced. The out_clk checks catch the mutant of
+cwd_clkrst.sv line 82 (``div5_count == 3'd0`` inverted in clk_div5_q) in
+every run. The six that survive change no chip pin in functional mode:
 
-==========================================  =======================================================
-mutant                                      reason
-==========================================  =======================================================
-u_cancel_ctrl: ``cycle[3]`` stuck at 0 in   No cycle value changes the comparison: clearing bit 3
-``cycle <= FILTER_LAST``                    of a value above 47 leaves it above 47. Equivalent.
-u_hb: ``mem_ren`` stuck at 1 at the         The macro then writes through to its output on every
-history SRAM's A_REN                        write. The halfband takes the output only for operands
-                                            that it read, so no output changes. Equivalent.
-u_cancel[0]: ``acc_en`` stuck at 1 for      The filter sum keeps adding after the last product of a
-``sum_q``                                   sample, but the error has taken it one cycle earlier
-                                            and the next sample starts the sum afresh. Equivalent.
-u_err: ``hb_valid`` stuck at 1 for          slice_in then follows the halfband's held reference
-``slice_in``                                output, which changes only with hb_valid, and the
-                                            slices shift only after a sample. Equivalent.
-u_in: ``in_valid`` never reset              grp_ready is reset, so the first clk edge of any reset
-                                            clears in_valid while the partition is still held.
-                                            Equivalent while clk runs during reset.
-u_part0.u_bist: ``addr == 0`` inverted in   The descending march elements stop after one word.
-``at_end``                                  With fault-free SRAMs BIST_FAIL stays 0, and the top's
-                                            longer march hides the partition's shorter one, so
-                                            only a faulty macro shows it (not checked, below).
-==========================================  =======================================================
+===============================================  ==============================================================
+mutant                                           reason
+===============================================  ==============================================================
+2: u_part0.u_cancel_ctrl, ``cycle[3]`` stuck at  FILTER_LAST is 47, so ``cycle <= 47`` holds exactly when
+0 in ``cycle <= FILTER_LAST``                    cycle[7:4] is 2 or less, and bits 3 to 0 do not decide it.
+(cwd_cancel_ctrl.sv, line 106)                   Equivalent.
+28: u_part3.u_hist, A_REN stuck at 1             A_REN acts only with A_MEN. A read is then unchanged and a
+(cwd_sram_sp256x32.sv, line 18)                  write becomes a write-through, which puts the written word
+                                                 on A_DOUT. The halfband registers A_DOUT as an operand only
+                                                 at the edge after a read, at which a later write has not yet
+                                                 reached A_DOUT, and in BIST the macro takes A_BIST_REN.
+                                                 Equivalent. It costs power (below).
+92: u_part1.u_cancel[0], acc_en stuck at 1 for   The 48 filter products of a sample come in 48 consecutive
+``sum_q`` (cwd_cancel_unit.sv, line 183)         cycles, and acc_first starts each group's sum, so acc_en is
+                                                 high through the pass anyway. After group 3's last product
+                                                 the sum goes on adding, but the error unit has registered it
+                                                 at that same edge and loads the error from that copy one
+                                                 cycle later. The first product of the next sample starts the
+                                                 sum afresh. Equivalent.
+103: u_part0.u_bist, ``addr == 9'd0`` inverted   The two descending elements end after their first word (255),
+in ``at_end`` (cwd_mbist.sv, line 59)            so the partition's march is 3,060 cycles shorter. Element 2
+                                                 has left every word at 0, so every read still returns the
+                                                 expected data and BIST_FAIL stays 0. The partition's march
+                                                 already ends behind the top's, which decides BUSY, DONE,
+                                                 READY and the first frame after the march. Only the
+                                                 partition's bist_done and its macros show it (Known
+                                                 weaknesses).
+104: u_part2.u_err, hb_valid stuck at 1 as the   slice_in then copies the halfband's held reference output in
+load of ``slice_in`` (cwd_cancel_err.sv,         every cycle outside flush. That register changes only at the
+line 48)                                         edge that also raises hb_valid, so slice_in differs only
+                                                 after flush, where it holds a stale reference instead of 0
+                                                 until the first sample. The slices shift in the first cycle
+                                                 after flush, taking the 0 that slice_in loaded under flush,
+                                                 and then only after a sample, which loads slice_in in both.
+                                                 Equivalent.
+111: u_part3.u_in, ``in_valid`` never reset      in_valid loads grp_valid and grp_ready in every cycle, and
+(cwd_part_in.sv, line 14)                        the partition's reset clears both. The core reset
+                                                 synchronizer holds the partitions in reset for two clk edges
+                                                 after rst_n rises, even after a pulse between two edges, and
+                                                 the first edge loads 0 while every user of in_valid is still
+                                                 in reset. In test mode, which bypasses the synchronizer, the
+                                                 clearing pass that follows every reset holds those users for
+                                                 about 260 cycles. Equivalent.
+===============================================  ==============================================================
+
+Each survivor was also applied by hand to a copy of the RTL in every
+partition (103) or every instance of its module (the others), and the
+twelve runs of 9620fdf pass on each in the team's simulator. For 111 these
+include rst_n, link_rst_n and ring_rst_n each alone in traffic, each with
+an access in the first cycle after its release and bit-exact beams after it
+(runs reset_core, reset_link and reset_ring). The march of 103 was not run
+in the BIST bench at the macros.
+
+A read enable held at 1 costs power in the macro's clock. The kit's
+typical Liberty gives 37.73 pJ for a write-through against 33.45 pJ for a
+write, and 0.30 pJ for a clock edge with A_MEN low against none. In the
+workload u_hist makes 30 writes and stands idle in 50 of every 200 cycles,
+so mutant 28 adds 90 uW at 125 MHz, about 0.04% of the chip's 203.7 mW.
+In a decimator history (8 writes and 1,333 idle cycles in 1,600) the same
+fault would add 34 uW.
 
 The partition's draw runs the same bench with the mutant in every
 partition. The runs on 065edaf and 438bb83 drew the same mutants with the
@@ -816,10 +868,10 @@ their BIST waiting flag through rst_n, the run fails with ``STATUS.READY
 never rose`` after that reset (run from an all-zero start). The check does
 not catch the ``bist_request`` mutant, for the reason given above.
 
-The sign-off coverage check reaches 99.1% of the RTL's lines (1,566 of
-1,580) and 97.2% of its branches (555 of 571), against 99.0% and 96.8%
-before. What stays unreached is the test_mode side of the reset and output
-multiplexers, a BIST mismatch, the partitions' own read-back of CTRL and MU
+In run ``so_chip`` the sign-off coverage check reaches 99.1% of the RTL's
+lines (1,551 of 1,565) and 98.2% of its branches (549 of 559), the same as
+run ``so_base``. What stays unreached is the test_mode side of the output
+multiplexer, a BIST mismatch, the partitions' own read-back of CTRL and MU
 (register reads return the top's copy), default case items and two ring
 paths: a request decided while the previous handshake is still returning,
 and rst_n falling while a request waits for the core.
@@ -1489,7 +1541,9 @@ These were found by the model, the checks or by reasoning, and are open.
   chip's pins hold it only to at most 10,247 cycles against the specified
   8,200. The partition testbench times it to the cycle at the partition's
   bist_done, and catches the mutant of cwd_mbist.sv line 123 (one cycle
-  short) there. The two-port march is still never seen alone, and the
+  short) there. The chip draw's survivor of line 59, whose descending
+  elements stop after one word, is another march that no chip pin shows.
+  The two-port march is still never seen alone, and the
   march faults that need a faulty SRAM are checked only for one stuck read
   data bit, by the BIST run on the final netlist.
 * The partition's mutant draw on the partition testbench (run ``so_part``
@@ -1531,3 +1585,7 @@ These were found by the model, the checks or by reasoning, and are open.
 * The hand-off's sign-off check trusts the sha256 sums that the sign-off
   report records, and takes a run limited to drc and lvs as well as a full
   one.
+* The interface description gives out_clk's period and its phase to
+  out_data, but not its high time. The chip testbench holds it to the two
+  clk cycles of five that the clock's definition gives (Integration notes,
+  section Clocks), on which a receiver that uses the falling edge depends.
