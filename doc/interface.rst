@@ -198,12 +198,12 @@ Memory BIST
 
 A write of BIST_CTRL with bit 0 set starts the memory BIST unless one is
 running. Cycles below count clk edges from the edge at which the core
-applies that write (S). The start passes the register file and the
-partitions' port register, and each partition closes its input (grp_ready
-falls) at its next schedule boundary, at S+3 at the earliest. A partition
-starts its march once its canceller has finished the sample of the last
-schedule that it took. That is 239 cycles after it registered the
-schedule's last beat: 78 cycles through the halfbands to the decimated
+applies that write (S). The start passes the top's start register
+(u_bist_start) and the partitions' port register, and each partition
+closes its input (grp_ready falls) at its next schedule boundary, at S+3
+at the earliest. A partition starts its march once its canceller has
+finished the sample of the last schedule that it took. That is 239
+cycles after it registered the schedule's last beat: 78 cycles through the halfbands to the decimated
 sample, 159 in the canceller, one for the count of outstanding samples to
 fall after the canceller's done, and one to start. With no sample outstanding it
 starts one cycle after it closes. The top's controller starts two cycles
@@ -238,6 +238,42 @@ first read of BIST_CTRL that shows DONE        S+10,256
 In traffic every cycle from the top's start on moves later by the cycles
 that the partitions need to reach their boundary and the decimator and the
 capture need to become idle.
+
+In traffic the start must not meet a frame in flight on the spine. Here a
+cycle is named by the edge that begins it, so bist_start is high in cycle
+S and the write is applied in cycle S-1. A partition at its schedule
+boundary drops grp_ready in cycle S+3, and the spine's copy of it lowers
+core_ready in S+4. The distributor decides a frame in a cycle D from
+core_ready and presents the beat of partition p in cycle D+1+p, which the
+partition takes only while its grp_ready is 1. A frame decided in S-2 or
+earlier therefore reaches all four partitions before S+3, and from S+4 on
+a decision sees the closing. A frame decided from S-1 to S+1 would be
+taken by u_part0 and refused by u_part3, and one decided in S+2 or S+3
+would be sent and refused by all four. Two rules keep every frame taken by
+all four partitions or by none:
+
+* The start goes to the partitions and the top's controller in cycle S,
+  unless the distributor decides a frame in S-1. It then goes one cycle
+  later, because no decision can follow in the next cycle while that
+  frame's beats are sent.
+* No frame is decided in the four cycles from the start (S to S+3). The
+  link FIFO's head is hidden from the distributor, so frames wait in the
+  FIFO and are neither sent nor discarded.
+
+With no frame decided in the write's cycle the start comes in the same
+cycle as without the rules, so the table above holds to the cycle. A
+start whose write meets a decision moves every later event one cycle
+later.
+
+The hold delays at most one frame, by at most four cycles. The distributor
+can take frames 48 cycles apart against the link's 50 (48.08 with the link
+4% fast), so the lag is worked off over the following frames, and the
+FIFO's second slot holds the frame that arrives meanwhile. A frame is lost
+to a full FIFO only when it arrives while the two before it are both still
+in the FIFO. The older of those arrived at least 94 cycles earlier and
+leaves 4 cycles after its decision, so it would have to wait about 90
+cycles, less the read pointer's crossing, against the hold's 4 and the one
+cycle of synchronizer quantization.
 
 During the BIST a read of CAPTURE returns no stored word. It returns the
 data of the capture memory's latest march read that was made at or before
@@ -296,6 +332,9 @@ BIST start in mid-traffic              frames flow until the partitions reach th
                                        sends idle frames. After the march the clearing pass
                                        runs, and the first beam frame after it carries the
                                        gap flag. Weights, histories and capture are lost.
+BIST start write in the cycle of a     the start comes one cycle later. No frame is decided
+frame decision                         in the four cycles from the start (section Memory
+                                       BIST).
 BIST start while BIST runs             ignored.
 ring request during rst_n              not-ready response, nothing applied.
 ring request during BIST               applied as usual; capture reads return march data

@@ -260,6 +260,8 @@ u_ring        cwd_ring        ring_clk,   serial ring, requests handed to the co
 u_regs        cwd_regs        clk         register file, configuration bus to partitions
 u_out         cwd_out_tx      clk_div5    output framer, 8 lanes, frame, forwarded clock
 u_bist        cwd_mbist       clk         march test of the top's SRAMs, partition start
+u_bist_start  cwd_bist_start  clk         BIST start to the partitions and u_bist, frames
+                                          held while the partitions take it
 ============  ==============  ==========  ================================================
 
 Partition
