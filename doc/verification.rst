@@ -1549,29 +1549,27 @@ These were found by the model, the checks or by reasoning, and are open.
 * The partition's mutant draw on the partition testbench (run ``so_part``
   on 63d6b65) leaves two survivors, both equivalent at the partition's
   ports by the reasoning of Partition testbench, Mutants and coverage.
-* A BIST start that meets a frame parts the partitions' phase, and can
+* A BIST start that met a frame parted the partitions' phase and could
   leave the BIST busy until rst_n. The distributor decides a frame from the
   spine's copy of grp_ready, one cycle old, and partition p takes its beat
-  p + 1 cycles after that decision. With the partitions at a schedule
-  boundary, a frame decided in one of the three cycles from S-1 to S+1
-  reaches u_part0 while its grp_ready is still 1 and u_part3 (from S on
-  u_part2 as well, at S+1 u_part1 too) after its grp_ready has fallen at
-  S+3. The partitions that took the beat reopen to complete their schedule
-  while the others close and march, so they never stand closed together
-  for the top's controller, except for one cycle when the frame is decided
-  at S+1, and when frames flow again their sample counts differ by a frame.
-  The three cycles are about 1.5% of the start times in traffic.
-  ``tests/cases/part_distrib_bist_tb.sv`` runs the distributor's and four
-  partitions' RTL with frames always waiting and thirteen starts, one a
-  cycle, around the decision on a schedule's first frame. Built with the
-  kit's SRAM models as the sign-off bench check builds the partition
-  testbench (top part_distrib_bist_tb), it reports the decisions at S-1 and
-  S never closed together and the three from S-1 to S+1 out of phase
-  after, every other start clean. Not simulated at the chip's pins, where
-  the chip testbench's two starts in traffic miss these cycles. The
-  partition testbench shows both halves at u_part0's port: a beat two
-  cycles after the start is taken and completes its schedule, one a cycle
-  later is refused.
+  p + 1 cycles after that decision, so a frame decided from S-1 to S+1
+  reached u_part0 before its grp_ready fell at S+3 and u_part3 after it.
+  Since 4210fb8 the top's start register (u_bist_start) sends the start one
+  cycle later when its write meets a decision, and no frame is decided in
+  the four cycles from the start (interface description, section Memory
+  BIST). ``make bist-start`` runs the RTL of the distributor, u_bist_start
+  and four partitions (``tests/cases/part_distrib_bist_tb.sv``) with frames
+  always waiting and a start write in each of thirteen cycles around the
+  decision on a schedule's first frame. It fails on a frame taken by some
+  partitions and refused by others, a frame that all four refuse, a start
+  after which the four never stand closed together, or partitions out of
+  phase after. On 4210fb8 all thirteen starts are clean, one of them sent a
+  cycle late. ``make bist-start-selftest`` runs the bench on a copy whose
+  start neither waits nor holds, as before the fix, and must see the
+  decisions from S-1 to S+1 part the partitions (it also finds the frames
+  decided at S+2 and S+3 refused by all four). Still open: the rule is not
+  simulated at the chip's pins, where the chip testbench's two starts in
+  traffic miss these cycles.
 * The interface description's table of BIST cycles counts the controller's
   steps. It does not say that each access reaches its macro two clk edges
   later, which the BIST run on the final netlist takes as given.
