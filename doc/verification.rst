@@ -1570,6 +1570,13 @@ These were found by the model, the checks or by reasoning, and are open.
   decided at S+2 and S+3 refused by all four). Still open: the rule is not
   simulated at the chip's pins, where the chip testbench's two starts in
   traffic miss these cycles.
+* A frame decided two cycles before the start reaches u_part3 in the cycle
+  its grp_ready falls. u_part3 reopens a cycle later, but core_ready is low
+  for that one cycle (S+4), and the distributor discards a frame waiting in
+  the FIFO then, for all four partitions alike. ``make bist-start`` shows
+  the discard on 4210fb8 for that start and for the one sent a cycle late.
+  The partitions stay in phase, but the schedule they finish before the
+  march lacks that frame.
 * The interface description's table of BIST cycles counts the controller's
   steps. It does not say that each access reaches its macro two clk edges
   later, which the BIST run on the final netlist takes as given.
