@@ -1573,8 +1573,10 @@ These were found by the model, the checks or by reasoning, and are open.
 * A frame decided two cycles before the start reaches u_part3 in the cycle
   its grp_ready falls. u_part3 reopens a cycle later, but core_ready is low
   for that one cycle (S+4), and the distributor discards a frame waiting in
-  the FIFO then, for all four partitions alike. ``make bist-start`` shows
-  the discard on 4210fb8 for that start and for the one sent a cycle late.
+  the FIFO then, for all four partitions alike. The bench of ``make
+  bist-start``, run once on 4210fb8 with a print of the distributor's
+  discards added, showed it for that start and for the one sent a cycle
+  late. The bench does not check it.
   The partitions stay in phase, but the schedule they finish before the
   march lacks that frame.
 * The interface description's table of BIST cycles counts the controller's
