@@ -676,7 +676,10 @@ The figures that the runs print are a beam every 1,600 clk cycles
 -46.1 dB at the output pins against the -40 dB target. With the out_clk
 checks of 9620fdf the twelve runs pass and take 16.8 s together in the
 sign-off bench check (run ``so_chip``, on a shared machine), against 16.6 s
-for the bench of 4c32b17 in the same conditions (run ``so_base``).
+for the bench of 4c32b17 in the same conditions (run ``so_base``). The
+sign-off gate simulation runs them on the synthesized and final chip
+netlists in the build, each from three random starts and from all ones,
+and every one passes (run ``so_gate``).
 
 Self-test
 ^^^^^^^^^
