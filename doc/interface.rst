@@ -71,8 +71,11 @@ Output
 ------
 
 The output framer runs on clk_div5 (clk / 5, 25 MHz) and forwards it as
-out_clk, in phase with the clock that launches out_data and out_frame. The
-receiver captures on the rising edge of out_clk with 20 ns of setup. An
+out_clk, in phase with the clock that launches out_data and out_frame.
+out_clk has a period of five clk cycles (40 ns) and is high for two of them
+(16 ns), and both of its edges follow rising edges of clk. out_data and
+out_frame change only after a rising edge of out_clk. The receiver captures
+on the rising edge of out_clk with 20 ns of setup. An
 output frame is 8 beats of 8 bits, one beat a cycle, with out_frame 1 on beat
 0. Frames follow one another without a gap.
 
