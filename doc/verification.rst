@@ -486,8 +486,8 @@ against the reference model, bit for bit. In every run it also checks the
 output clock from 100 ns after each release of rst_n: out_clk has a period
 of five clk cycles and is high for two, both its edges come with rising clk
 edges, and out_data and out_frame change only at a rising out_clk edge, so
-the receiver's capture edge finds them a whole period old. The high time is
-that of the clock's definition (Integration notes, section Clocks). Each run
+the receiver's capture edge finds them a whole period old, as the interface
+description (section Output) states them. Each run
 is one plusarg ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. The sign-off command's
 bench check builds it with the RTL, the kit's SRAM, standard-cell and pad
 models, and runs the runs that ``designs/cwd_chip.json`` lists. The team's simulator runs it too, and the tools' notes (section
@@ -1595,7 +1595,3 @@ These were found by the model, the checks or by reasoning, and are open.
 * The hand-off's sign-off check trusts the sha256 sums that the sign-off
   report records, and takes a run limited to drc and lvs as well as a full
   one.
-* The interface description gives out_clk's period and its phase to
-  out_data, but not its high time. The chip testbench holds it to the two
-  clk cycles of five that the clock's definition gives (Integration notes,
-  section Clocks), on which a receiver that uses the falling edge depends.
