@@ -148,7 +148,9 @@ def fit_tile(job):
             holder.clear_insts()
             holder.fill_region(free, cell.cell_index(), shape, db.Vector(shape.width() + gap, 0),
                                db.Vector(0, shape.height() + gap), None)
-            new = db.Region([snapped(layout, instance.bbox()) for instance in holder.each_inst()])
+            # the fill comes as arrays of boxes, one box to each element
+            new = db.Region([snapped(layout, shape.transformed(trans)) for instance in holder.each_inst()
+                             for trans in instance.cell_inst.each_trans()])
             if new.is_empty():
                 break
             # Each free piece takes an origin of its own, so boxes of two
