@@ -120,6 +120,8 @@ lowest Metal2 window of the release, with the partition's wires in blue
 and the fill in orange, drawn by ``make fill-image`` from the release GDS
 (8189eca) and from the new GDS (2fd43d9). The fitted boxes of 1 x 4.4 um
 stand in the gaps between the vertical wires that the grid left empty.
+The long bars among them are fitted arrays written as one box (see
+below).
 
 .. image:: chip-fill-8189eca-metal2.png
 
@@ -137,9 +139,42 @@ Verification, section Metal fill and wire capacitance.
 Sign-off DRC on the new GDS
 ---------------------------
 
-PENDING: the DRC-only sign-off run on the new GDS had not finished when
-this record was written. Its M2Fil.h and M3Fil.h lines, and any other
-class it finds, belong here.
+The DRC-only sign-off run on the new GDS (``signoff run
+signoff/cwd_chip.toml --only drc``, started at 07:24 and 1,902 s long)
+clears M2Fil.h and M3Fil.h: its density report holds no marker. It fails
+on a new class instead::
+
+    FAIL  rule/M2Fil.a2 3928 of '5.18. M2Fil.a2 : Max. Metal2:filler width is 5.0 um' at (68.11, 1864.97) in cwd_chip, ...
+    FAIL  rule/M3Fil.a2 10163 of '5.18. M3Fil.a2 : Max. Metal3:filler width is 5.0 um' at (68.11, 1864.97) in cwd_chip, ...
+    SIGNOFF PARTIAL
+
+    Metal1     Density % = 35.09%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 40.73%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 45.34%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 44.40%  [Min = 35.00%,  Max = 60.00%]
+
+The other classes of its marker files (Pad.fR, M2.a, M2.b, M2.d to M5.d,
+NW.b1) stand as in the run on the fill of 7125358 and are not counted by
+sign-off. The GDS sum that the run records (09e380d1...) is that of a chip
+GDS streamed again into ``build/cwd_chip`` at 07:55, during the run. The
+checked copy in its ``drc`` folder (written at 07:32) gives the fill
+report's figures above to the last digit, so the run checked the GDS
+measured here.
+
+M2Fil.a2 and M3Fil.a2 come from the fitted fill. ``fill_region`` places
+the boxes of a row or column of a free piece as one instance array, and
+the fitted pass writes the bounding box of each instance, so an array of
+boxes becomes one box that also covers the 0.61 um gaps between them. The
+marker at (68.11, 1864.97) lies on such a box of 1 x 69.53 um, and
+(1660.305, 3635.61) to (2055.485, 3636.61) is one of 395 um. The new GDS
+holds 26,784 of these on Metal2 and 37,435 on Metal3, with 22,067 and
+30,301 um2 more than their member boxes. The long bars in the second
+picture are such arrays. Split into their boxes, which the fitted pass
+must write instead, they would lower the windows above by 0.24 to 0.29
+points on Metal2 and 0.29 to 0.48 on Metal3. The lowest windows would then
+stand at about 25.18% on Metal2 and 28.97% on Metal3, both at
+(400, 2400). These figures come from a session on the checked copy that is
+not committed.
 
 Not checked
 -----------
@@ -148,3 +183,7 @@ Not checked
   every rule but the density, are for sign-off's DRC.
 - Metal5 and the top metals, where fill may now stand over the SRAMs, were
   not measured.
+- The coverage with the fitted arrays split into their boxes is an
+  estimate. The fill has not been streamed and checked that way.
+- Metal1 holds 35.09% of the chip against the kit's 35% minimum (35.10%
+  with the fill of 7125358), a margin that was not followed up.
