@@ -194,6 +194,138 @@ The 50 strap vias are TopVia2 arrays where the TopMetal1 and TopMetal2
 straps cross. Apart from them the keep-out holds only the straps, the die
 boundary and the seal ring's boundary marker.
 
+Fill in the SRAMs of the chip GDS
+---------------------------------
+
+The stream step adds metal fill (datatype 22) to the chip GDS. The SRAMs'
+layouts are the kit's, so no fill may stand inside an SRAM's outline on
+the layers that the SRAM draws, Activ, GatPoly and Metal1 to Metal4. Fill
+on Metal5 and the top metals may pass above them. ``flow/check_fill_srams.py``
+reads the final chip GDS and finds every SRAM instance (cells named
+``RM_IHPSG13_*``), the top's own and those inside the partition's cell
+``cwd_part``. The outline of an SRAM is the bounding box of its cell as
+placed. Fill shapes of every level of the hierarchy that reach into an
+outline are counted, with their area inside. The metals' fill layers are
+taken from the kit's LEF/DEF layer map (purpose FILL). That map has no
+front-end layers, so Activ and GatPoly fill come from the kit's layer
+properties, which must agree with the map on Metal1 to Metal4.
+
+==============  ===========================================================
+item            target
+==============  ===========================================================
+layer table     one fill layer for each of Activ, GatPoly and Metal1 to
+                Metal4, each of datatype 22
+SRAM count      3 in cwd_chip and 12 within the cwd_part instances (three
+                in each of the four), none in any other cell
+fill layers     each of the six fill layers present in the GDS
+fill inside     no fill shape of those layers with area inside an SRAM's
+                outline
+==============  ===========================================================
+
+The check prints the layer table, every SRAM with its cell path and
+outline, one line for each layer with its fill shapes as stored, those
+inside an outline and their area, and the first 10 shapes inside. A
+missing or unreadable GDS, layer map or layer properties, and a line of
+the map that cannot be read fail the check.
+
+Running it
+^^^^^^^^^^
+
+``make sram-fill-check`` reads ``build/cwd_chip/layout/final.gds``
+(``SRAM_FILL_GDS`` names another), writes ``build/checks/sram_fill.txt``
+and takes about 6 s. ``make signoff`` runs it among the project's own
+checks.
+
+``make sram-fill-check-selftest``, part of ``make checks-selftest``, runs
+the target on a small chip whose GDS files are written by
+``tests/cases/sram_fill_case.py``. ``sram_fill_good.gds`` must pass, and
+``sram_fill_metal3.gds``, the same chip with one Metal3 fill box inside the
+outline of an SRAM of a mirrored partition, must fail on that box.
+``tests/test_check_fill_srams.py`` also expects a failure for a chip with
+three partitions (nine SRAMs within them), for a GDS without Activ fill,
+for a layer map without Metal3, and for a missing GDS, an unreadable GDS
+and missing layer properties.
+
+Results
+^^^^^^^
+
+Both GDS files hold the 15 SRAMs.
+
+=================================================  ===================================  =======
+GDS                                                fill inside the outlines (um2)       verdict
+=================================================  ===================================  =======
+release run of 8189eca                             Metal1 67.2, Metal2 2,843.2,         FAIL
+                                                   Metal3 7,769.4, Metal4 155,012.9
+``build/cwd_chip``, streamed with the fill of      none                                 PASS
+2fd43d9
+=================================================  ===================================  =======
+
+All the release's fill inside lies in the partitions' twelve SRAMs, which
+the stream step did not keep fill off before 2fd43d9 (Runs, "Chip fill
+over the partitions").
+
+Metal fill and wire capacitance
+-------------------------------
+
+The fill boxes float. They exist only in the chip GDS, which the stream
+step writes after the layout is finished, and the routed database and the
+DEF hold none. The layout flow's extraction and sign-off's timing both
+work from the layout without fill: sign-off extracts its parasitics
+afresh (slow corner with maximum RC, fast with minimum) with the kit's
+OpenRCX rules, on a database that it reads from the DEF. No timing run of
+the project therefore sees the fill. Its effect is estimated here.
+
+``make fill-report`` (``flow/chip/fill_report.py``) measures the fill of
+the chip GDS and gives no verdict. For 800 um windows on the 400 um step it
+splits the coverage of Metal2 and Metal3 into the partitions' own shapes,
+the SRAMs, the top's drawn shapes and the fill, gives the merged total and
+the free area that the fill leaves (at least 0.42 um from metal, 0.6 um
+from fill and 1 um wide, off the SRAMs). By default it takes the 16
+windows that the release's DRC found under 25%, and ``FILL_MARKERS`` adds
+the windows of a sign-off run's density report. It also gives the length
+of the partitions' signal wires (their own shapes under 0.3 um wide) with
+fill within 0.5 um, counted as wire edge, so a wire with fill on both
+sides counts twice. It writes ``build/cwd_chip/reports/fill_report.txt``
+in about 2 minutes on three threads. The density rule itself is judged by
+sign-off's DRC alone.
+
+A fitted box stands 0.45 um from a wire. The kit's Magic extraction data
+give the sidewall coupling to a grounded neighbour at that space as
+40.981 / (0.45 - 0.033) = 98 aF/um on Metal2 and 37.679 / (0.45 - 0.045)
+= 93 aF/um on Metal3 (nominal, 108 and 103 aF/um at the maximum corner).
+On the chip GDS with the fill of 2fd43d9:
+
+=======  ============  =====================  =====  ==================
+layer    signal wire   edge with fill within  share  added, grounded
+         (mm)          0.5 um (mm)                   fill (pF)
+=======  ============  =====================  =====  ==================
+Metal2   2,336         213.9                  9.2%   21.0
+Metal3   2,919         482.6                  16.5%  44.9
+=======  ============  =====================  =====  ==================
+
+The figures are those of the four partitions together. On the release GDS
+the shares were 0.32% and 0.87%. Sign-off's typical parasitics of the
+partition (release run of 8189eca) give its 49,597 nets 325 pF of wire
+capacitance on 2,296 mm of signal wire, 0.14 fF/um on average. The fill
+thus adds about 16.5 pF to each partition, 5% of its wire capacitance.
+The worst plausible net is a short one whose Metal2 or Metal3 wire runs
+along a fitted box over its whole length. It gains about 0.1 fF/um, near
+70% of its wire capacitance. With 5 um of wire beside a 4.4 um box and one
+input pin of 2.9 fF (sg13g2_inv_1) the net's load grows by about 12%.
+
+This is an estimate, not an extraction. A floating box couples in series
+through its own capacitance to the other wires and to the layers above and
+below, so grounded fill is an upper bound, and so is leaving the fringe
+capacitance that the box displaces in the wire's total. The estimate
+leaves out fill at more than 0.5 um, fill on the layers above and below a
+wire (Metal1 and Metal4 fill add to the area capacitance of Metal2 and
+Metal3 wires), coupling between two signal wires through a box between
+them, and the top's wires, which were not measured. The fitted arrays that
+the GDS holds as one box (Runs, "Chip fill over the partitions") fill the
+gaps between their boxes and raise the measured share a little. Pin
+capacitance is not in the sum of wire capacitance, so a net's load changes
+less than its wire.
+
 Four-state reset
 ----------------
 
@@ -1530,7 +1662,25 @@ These were found by the model, the checks or by reasoning, and are open.
 * The chip's DRC leaves M2Fil.h in 16 and M3Fil.h in 5 of the 800 um
   windows under 25% in the release run, all over the partitions, whose
   routing leaves few gaps for fill, and GFil.j at 55,772 GatPoly fill boxes
-  (fill pattern, changed after the release).
+  (fill pattern, changed after the release). A DRC-only sign-off run on the
+  GDS with the fill of 2fd43d9 clears M2Fil.h and M3Fil.h and fails
+  M2Fil.a2 and M3Fil.a2 on 3,928 and 10,163 fill boxes wider than 5 um,
+  which are arrays of fitted boxes written as one box. Split into their
+  boxes, the lowest windows would hold about 25.18% on Metal2 and 28.97% on
+  Metal3 (Runs, "Chip fill over the partitions").
+* No timing run sees the metal fill, since the flows and sign-off extract
+  their parasitics from the layout without it. The estimate of Metal fill
+  and wire capacitance puts the fill beside the partitions' Metal2 and
+  Metal3 wires at up to 5% of their wire capacitance, and up to about 70%
+  of a short net's wire, against a flat setup margin of +0.053 ns. The
+  top's wires were not measured.
+* Fill kept off the partitions' SRAMs lowered Metal4 by up to 2.8 points
+  in the windows over the partitions, where the lowest measured window
+  holds 26.74%. Metal1 holds 35.09% of the chip against the kit's 35%
+  minimum.
+* The SRAM fill check knows an SRAM by its cell name (``RM_IHPSG13_*``) and
+  takes its outline as the cell's bounding box. Fill above the SRAMs, on
+  Metal5 and the top metals, is allowed and not judged.
 * The keep-out check of the chip GDS judges Metal1 to Metal5 and the top
   cell's instances. A shape drawn in the top cell on a layer below
   TopMetal1 other than these metals (Activ or GatPoly fill, for example)
