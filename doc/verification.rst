@@ -306,8 +306,9 @@ Metal3   2,919         482.6                  16.5%  44.9
 The figures are those of the four partitions together. On the release GDS
 the shares were 0.32% and 0.87%. Sign-off's typical parasitics of the
 partition (release run of 8189eca) give its 49,597 nets 325 pF of wire
-capacitance on 2,296 mm of signal wire, 0.14 fF/um on average. The fill
-thus adds about 16.5 pF to each partition, 5% of its wire capacitance.
+capacitance on 2,296 mm of signal wire on Metal2 to Metal5, 0.14 fF/um on
+average. The fill thus adds at most about 16.5 pF to each partition, 5% of
+its wire capacitance.
 The worst plausible net is a short one whose Metal2 or Metal3 wire runs
 along a fitted box over its whole length. It gains about 0.1 fF/um, near
 70% of its wire capacitance. With 5 um of wire beside a 4.4 um box and one
