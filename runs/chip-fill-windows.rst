@@ -7,7 +7,8 @@ stepping 400 um from the die's origin. The chip DRC of the release run of
 8189eca found Metal2 under 25% in 16 windows and Metal3 in 5, all over the
 partitions. Its metal fill is the fill of 7125358. Commit 2fd43d9 changed
 the fill, and the chip GDS was streamed again from the same DEF and
-partition GDS (``build/cwd_chip/layout/final.gds``, sha256 0a835701...).
+partition layout (sha256 0a835701..., since replaced in ``build/cwd_chip``
+by a GDS of a later layout).
 Both GDS files were measured with ``make fill-report`` and
 ``make sram-fill-check``. Windows are named by their lower-left corner,
 and sign-off's report names the same windows by their centre.
