@@ -36,10 +36,14 @@ LAYERS = [
 # it crosses a wire. After the grid passes, boxes of these sizes are fitted
 # into each free piece on an origin of its own, the shape along the layer's
 # routing direction first.
+# The fitted boxes keep 0.43 um from metal (the kit asks 0.42 um, MFil.c),
+# since their snap to the grid moves them by at most 2.5 nm, and stay under
+# the kit's 5 um fill width (MFil.a2).
 FITTED = {
-    "Metal2": [(2.0, 2.0), (1.0, 4.4), (4.4, 1.0), (1.0, 1.0)],
-    "Metal3": [(2.0, 2.0), (4.4, 1.0), (1.0, 4.4), (1.0, 1.0)],
+    "Metal2": [(2.0, 2.0), (1.0, 4.8), (4.8, 1.0), (1.0, 1.0)],
+    "Metal3": [(2.0, 2.0), (4.8, 1.0), (1.0, 4.8), (1.0, 1.0)],
 }
+FITTED_SPACE = 0.43
 FITTED_GAP = 0.61
 FITTED_TILE = 400.0
 GRID = 0.005
@@ -244,7 +248,7 @@ def add_fill(layout, top, outline):
             fill += tiled(layout, top, script, inputs, reach)
         top.shapes(target).insert(fill)
         if name in FITTED:
-            fitted = fitted_fill(layout, top, number, base, FITTED[name], space, frame)
+            fitted = fitted_fill(layout, top, number, base, FITTED[name], FITTED_SPACE, frame)
             top.shapes(target).insert(fitted)
             print(f"fill {name}: {fitted.count()} fitted boxes, {fitted.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
         print(f"fill {name}: {fill.count()} boxes, {fill.area() * layout.dbu ** 2 / 1e6:.3f} mm2, "
