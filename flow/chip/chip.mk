@@ -110,17 +110,20 @@ $(CHIP)/layout/9_final.odb: $(CHIP)/stamps/final
 # shift round at the slow corner adds hold cells that can cost functional
 # setup, so a last functional round at the slow corner follows it, without
 # the limits' repair, which there buffered 668 nets and cost 0.2 ns on the
-# SRAM reads into the BIST compare.
+# SRAM reads into the BIST compare. A closing round (+slew) mends the SRAM
+# inputs that the setup repair left near their slew limit.
 CHIP_ECO_PARASITICS ?=
-CHIP_ECO_PASSES := func:fast shift:fast func:slow+limits shift:slow func:slow
+CHIP_ECO_PASSES := func:fast shift:fast func:slow+limits shift:slow func:slow func:slow+slew
 $(eval $(call stamp,$(CHIP)/stamps/eco,$(CHIP)/layout/9_final.odb $(CHIP_COMMON) $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/bands.tcl $(wildcard $(CHIP_ECO_PARASITICS)/*.spef),$(CHIP_ECO_PARASITICS) $(CHIP_ECO_PASSES)))
 
 $(CHIP)/layout/10_eco.odb: $(CHIP)/stamps/eco
 	@from=9_final; for pass in $(CHIP_ECO_PASSES); do \
-	  mode=$${pass%%:*}; step=$${pass#*:}; corner=$${step%+limits}; limits=0; [ $$step = $$corner ] || limits=1; \
-	  $(CHIP_ENV) ECO_FROM=$$from ECO_PARASITICS=$(CHIP_ECO_PARASITICS) MODE=$$mode CORNER=$$corner ECO_LIMITS=$$limits \
-	    $(LAYOUT) $(CHIP_FLOW)/eco.tcl > $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log 2>&1 || exit 1; \
-	  grep -h "^eco:" $(CHIP_REPORTS)/10_eco.$$mode.$$corner.log; from=10_eco; \
+	  mode=$${pass%%:*}; step=$${pass#*:}; corner=$${step%%+*}; limits=0; slew=0; \
+	  [ $$step != $$corner+limits ] || limits=1; [ $$step != $$corner+slew ] || slew=1; \
+	  log=$(CHIP_REPORTS)/10_eco.$$mode.$$corner; [ $$slew = 0 ] || log=$$log.slew; \
+	  $(CHIP_ENV) ECO_FROM=$$from ECO_PARASITICS=$(CHIP_ECO_PARASITICS) MODE=$$mode CORNER=$$corner ECO_LIMITS=$$limits ECO_SLEW=$$slew \
+	    $(LAYOUT) $(CHIP_FLOW)/eco.tcl > $$log.log 2>&1 || exit 1; \
+	  grep -h "^eco:" $$log.log; from=10_eco; \
 	done
 	@cat $(CHIP_REPORTS)/10_eco.shift.slow.summary
 

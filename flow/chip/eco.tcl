@@ -41,7 +41,27 @@ global_route -start_incremental
 if {$::env(ECO_LIMITS)} {
     repair_design -slew_margin 10 -cap_margin 10 {*}[tool_options design_repair]
 }
-if {$corner eq "slow"} {
+# The last round (ECO_SLEW) repairs no setup. Setup repair on routed wires
+# can leave a long net to an SRAM input over its slew limit (a buf_4 that
+# drove both histories' A_MEN, 370 um apart, 0.64 ns against 0.595), which
+# a repair of every limit would mend only by buffering hundreds of nets.
+# Such a driver becomes the strongest buffer of its kind instead.
+set sram_slew_guard [expr {0.9 * 0.5952}]
+set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW)}]
+if {$eco_slew} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+        if {[get_property $pin slew_max] <= $sram_slew_guard} continue
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set master [get_property $driver ref_name]
+        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+            error "eco: [get_full_name $pin] at [get_property $pin slew_max] ns is driven by $master, which has no stronger twin here"
+        }
+        if {$master ne "sg13g2_${kind}_16"} {
+            puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ns, [get_full_name $driver] $master to sg13g2_${kind}_16"
+            replace_cell $driver sg13g2_${kind}_16
+        }
+    }
+} elseif {$corner eq "slow"} {
     repair_timing -setup -setup_margin 0.0 {*}[tool_options setup_repair]
 }
 repair_timing -hold -hold_margin 0.05
