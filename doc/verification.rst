@@ -321,11 +321,11 @@ capacitance that the box displaces in the wire's total. The estimate
 leaves out fill at more than 0.5 um, fill on the layers above and below a
 wire (Metal1 and Metal4 fill add to the area capacitance of Metal2 and
 Metal3 wires), coupling between two signal wires through a box between
-them, and the top's wires, which were not measured. The fitted arrays that
-the GDS holds as one box (Runs, "Chip fill over the partitions") fill the
-gaps between their boxes and raise the measured share a little. Pin
-capacitance is not in the sum of wire capacitance, so a net's load changes
-less than its wire.
+them, and the top's wires, which were not measured. With the fitted
+arrays drawn box by box (the fill of 492a4c7) the shares are 9.17% and
+16.56%. The fill of 7c6ee5d stands 0.43 um from metal, which raises the
+coupling per um by about 5% (103 and 98 aF/um). Pin capacitance is not in
+the sum of wire capacitance, so a net's load changes less than its wire.
 
 Four-state reset
 ----------------
@@ -1666,9 +1666,10 @@ These were found by the model, the checks or by reasoning, and are open.
   (fill pattern, changed after the release). A DRC-only sign-off run on the
   GDS with the fill of 2fd43d9 clears M2Fil.h and M3Fil.h and fails
   M2Fil.a2 and M3Fil.a2 on 3,928 and 10,163 fill boxes wider than 5 um,
-  which are arrays of fitted boxes written as one box. Split into their
-  boxes, the lowest windows would hold about 25.18% on Metal2 and 28.97% on
-  Metal3 (Runs, "Chip fill over the partitions").
+  which are arrays of fitted boxes written as one box. The fill of 492a4c7
+  writes them box by box, and its lowest windows hold 25.18% on Metal2 and
+  28.98% on Metal3 (Runs, "Chip fill over the partitions"). No DRC has run
+  on that fill or on the one of 7c6ee5d.
 * No timing run sees the metal fill, since the flows and sign-off extract
   their parasitics from the layout without it. The estimate of Metal fill
   and wire capacitance puts the fill beside the partitions' Metal2 and

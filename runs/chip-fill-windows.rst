@@ -177,6 +177,19 @@ stand at about 25.18% on Metal2 and 28.97% on Metal3, both at
 (400, 2400). These figures come from a session on the checked copy that is
 not committed.
 
+492a4c7 writes every element of an array as a box of its own. A chip GDS
+streamed with that fill from a later layout of the top (sha256
+42fd2df1..., written at 08:13) holds no fitted array drawn as one box, and
+``make fill-report`` gives its lowest windows as the estimate did:
+
+.. code-block:: text
+
+    Metal2    (400,2400)        9.662        2.709        0.000       12.811       25.182        0.656                0.0
+    Metal3    (400,2400)       12.063        3.006        0.000       13.907       28.975        0.631                0.0
+
+That GDS has not been through sign-off's DRC. The fill of 7c6ee5d (boxes
+0.43 um from metal, up to 4.8 um long) came after it and was not measured.
+
 Not checked
 -----------
 
