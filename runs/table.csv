@@ -33,3 +33,6 @@ part-signoff-037e3b6,037e3b6,cwd_part,sign-off PASS,0.000,0.000,0.063,,0,780502,
 chip-timing-8189eca,8189eca,cwd_chip,sign-off timing only,0.079,0.000,0.052,,,,,chip-42b077b.rst
 release-1.0-part,8189eca,cwd_part,release run PASS,0.000,0.000,0.063,,0,780502,,release-1.0.rst
 release-1.0-chip,8189eca,cwd_chip,release run FAIL (equiv and rtl configuration; drc open),0.000,0.000,0.052,,55793,440005,,release-1.0.rst
+chip-timing-4210fb8,4210fb8,cwd_chip,sign-off timing only (electrical fail: A_MEN slew),0.091,0.000,0.049,,,,,chip-4dd2ba0-eco.rst
+chip-timing-4dd2ba0,4dd2ba0,cwd_chip,sign-off timing only,0.091,0.000,0.049,,,,,chip-4dd2ba0-eco.rst
+chip-drc-2fd43d9,2fd43d9,cwd_chip,sign-off drc only (M2Fil.a2 3928; M3Fil.a2 10163),,,,,14091,,,chip-fill-windows.rst
