@@ -1660,16 +1660,12 @@ These were found by the model, the checks or by reasoning, and are open.
   looked for the chip's run in the flow's own folder. On the release's two
   runs, which share the partition's layout, it passes (setup +0.053 ns,
   hold +0.035 ns) with the path of db75e54.
-* The chip's DRC leaves M2Fil.h in 16 and M3Fil.h in 5 of the 800 um
-  windows under 25% in the release run, all over the partitions, whose
-  routing leaves few gaps for fill, and GFil.j at 55,772 GatPoly fill boxes
-  (fill pattern, changed after the release). A DRC-only sign-off run on the
-  GDS with the fill of 2fd43d9 clears M2Fil.h and M3Fil.h and fails
-  M2Fil.a2 and M3Fil.a2 on 3,928 and 10,163 fill boxes wider than 5 um,
-  which are arrays of fitted boxes written as one box. The fill of 492a4c7
-  writes them box by box, and its lowest windows hold 25.18% on Metal2 and
-  28.98% on Metal3 (Runs, "Chip fill over the partitions"). No DRC has run
-  on that fill or on the one of 7c6ee5d.
+* The lowest 800 um windows over the partitions hold 25.25% of Metal2 and
+  29.23% of Metal3 with the fill of 7c6ee5d, against the kit's 25%, and the
+  free area left in them is under 0.9% of a window. A DRC-only sign-off run
+  on the chip GDS of 4dd2ba0 with that fill finds no marker (Runs, "Chip
+  fill over the partitions"), but a change to the partition's wiring that
+  took a quarter of a point of Metal2 from a window would fail M2Fil.h.
 * No timing run sees the metal fill, since the flows and sign-off extract
   their parasitics from the layout without it. The estimate of Metal fill
   and wire capacitance puts the fill beside the partitions' Metal2 and

@@ -201,3 +201,47 @@ Not checked
   estimate. The fill has not been streamed and checked that way.
 - Metal1 holds 35.09% of the chip against the kit's 35% minimum (35.10%
   with the fill of 7125358), a margin that was not followed up.
+
+Fill of 7c6ee5d, and its DRC
+----------------------------
+
+7c6ee5d keeps the fitted boxes 0.43 um from metal, the kit's 0.42 um with
+the 2.5 nm grid snap in hand, and lets them run to 4.8 um along a channel.
+The chip GDS of the layout of 4dd2ba0 was streamed with it in the
+project's build (sha256 of the copy checked: that of
+``final_7c6ee5d.gds``, written at 08:26). The same windows, measured by a
+session that sums drawn and fill per 400 um tile and that gave sign-off's
+ratios to the last digit on the release GDS (not committed):
+
+=======  ============  =========  =========  =========
+layer    window (um)   2fd43d9    492a4c7    7c6ee5d
+=======  ============  =========  =========  =========
+Metal2   (400, 2400)   25.45      25.18      25.25
+Metal2   (1600, 2400)  25.71      25.44      25.52
+Metal2   (2000, 2400)  25.67      25.45      25.54
+Metal3   (400, 2400)   29.42      28.97      29.23
+Metal3   (1600, 2400)  29.65      29.20      29.46
+=======  ============  =========  =========  =========
+
+No window of the die stands under 25% on either layer. The same session
+found, over the whole die, no fill box closer than 0.6 um to another or
+0.42 um to drawn metal, none narrower than 1 um or wider than 5 um, and
+none off the 5 nm grid (684,562 boxes on Metal2, 579,793 on Metal3).
+
+The DRC-only sign-off run on that GDS (``--only drc``, 1,736 s) found no
+marker of the kit's rules. Its only failed item was the pending row for the
+chip's DRC, which it read before the row was removed::
+
+    FAIL  drc          3 of 4 items passed, 1736 s
+            fail pending/*: nothing fails under the pending row cwd_chip:drc:*: remove the row
+            note: not counted: 665 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+    Metal1     Density % = 35.09%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 40.64%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 45.25%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 44.46%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 49.16%  [Min = 35.00%,  Max = 60.00%]
+
+The margin over the window rule is a quarter of a point on Metal2, and
+Metal1 holds 35.09% of the die against 35%. Both are listed in
+Verification, Known weaknesses.

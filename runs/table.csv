@@ -36,3 +36,4 @@ release-1.0-chip,8189eca,cwd_chip,release run FAIL (equiv and rtl configuration;
 chip-timing-4210fb8,4210fb8,cwd_chip,sign-off timing only (electrical fail: A_MEN slew),0.091,0.000,0.049,,,,,chip-4dd2ba0-eco.rst
 chip-timing-4dd2ba0,4dd2ba0,cwd_chip,sign-off timing only,0.091,0.000,0.049,,,,,chip-4dd2ba0-eco.rst
 chip-drc-2fd43d9,2fd43d9,cwd_chip,sign-off drc only (M2Fil.a2 3928; M3Fil.a2 10163),,,,,14091,,,chip-fill-windows.rst
+chip-drc-7c6ee5d,4dd2ba0 with the fill of 7c6ee5d,cwd_chip,sign-off drc only (no marker),,,,,0,,,chip-fill-windows.rst
