@@ -37,3 +37,5 @@ chip-timing-4210fb8,4210fb8,cwd_chip,sign-off timing only (electrical fail: A_ME
 chip-timing-4dd2ba0,4dd2ba0,cwd_chip,sign-off timing only,0.091,0.000,0.049,,,,,chip-4dd2ba0-eco.rst
 chip-drc-2fd43d9,2fd43d9,cwd_chip,sign-off drc only (M2Fil.a2 3928; M3Fil.a2 10163),,,,,14091,,,chip-fill-windows.rst
 chip-drc-7c6ee5d,4dd2ba0 with the fill of 7c6ee5d,cwd_chip,sign-off drc only (no marker),,,,,0,,,chip-fill-windows.rst
+release-1.1-part,202c5ce,cwd_part,release run PASS,0.272,0.000,0.063,,0,780502,,release-1.1.rst
+release-1.1-chip,202c5ce,cwd_chip,release run PASS,0.091,0.000,0.049,,0,440072,,release-1.1.rst
