@@ -27,6 +27,22 @@ hardened block. The record check is not applicable in a ``--record`` run
 and passed in both ``--release`` runs, whose figures lie within 2% of the
 rows that the first run wrote to runs/signoff.csv.
 
+From the two ``--release`` runs::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        63 of 63 items passed, 160 s
+    PASS  drc          3 of 3 items passed, 534 s
+    SIGNOFF PASS cwd_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        69 of 69 items passed, 376 s
+    PASS  drc          3 of 3 items passed, 2201 s
+            note: not counted: 665 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PASS cwd_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The routed chip and partition of this run are runs/chip-layout.png and
+runs/part-layout.png, drawn from its final DEF files.
+
 Figures
 -------
 

@@ -39,3 +39,5 @@ chip-drc-2fd43d9,2fd43d9,cwd_chip,sign-off drc only (M2Fil.a2 3928; M3Fil.a2 101
 chip-drc-7c6ee5d,4dd2ba0 with the fill of 7c6ee5d,cwd_chip,sign-off drc only (no marker),,,,,0,,,chip-fill-windows.rst
 release-1.1-part,202c5ce,cwd_part,release run PASS,0.272,0.000,0.063,,0,780502,,release-1.1.rst
 release-1.1-chip,202c5ce,cwd_chip,release run PASS,0.091,0.000,0.049,,0,440072,,release-1.1.rst
+part-mutants-63d6b65,63d6b65,cwd_part,sign-off bench coverage mutants on the partition testbench (29 of 30; 19 of 20),,,,,,,,release-1.1.rst
+chip-mutants-9620fdf,9620fdf,cwd_chip,sign-off bench coverage mutants with the out_clk check (28 of 30; 16 of 20),,,,,,,,release-1.1.rst
