@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
         keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest \
-        bist-start bist-start-selftest checks-selftest
+        bist-start bist-start-selftest area-split area-split-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
@@ -155,4 +155,27 @@ bist-start-selftest:
 	  grep -q "^3 of 13 start cycles part the partitions" $(BIST_START)/bad/design.log
 	@echo "bist-start-selftest: the bench found the parting starts of the unguarded start, as it must"
 
-checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest
+# cell area of both levels by unit, cell class and register function, from
+# the synthesized netlist, the placed DEF and the routed DEF of AREA_BUILD
+AREA_BUILD ?= $(BUILD)
+AREA_SPLIT := $(CHECKS)/area_split
+AREA_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+AREA_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+AREA_LEFS := --lef $(AREA_KIT)/sg13g2_stdcell.lef --lef $(AREA_SRAMS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+area-split:
+	@mkdir -p $(AREA_SPLIT)
+	python3 flow/area_split.py $(AREA_LEFS) --lef $(AREA_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --netlist $(AREA_BUILD)/cwd_part/synth/cwd_part.v --def $(AREA_BUILD)/cwd_part/layout/4_place.def \
+	  --def $(AREA_BUILD)/cwd_part/layout/final.def > $(AREA_SPLIT)/part.txt
+	python3 flow/area_split.py $(AREA_LEFS) --lef $(AREA_SRAMS)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	  --lef $(AREA_KIT)/sg13g2_io.lef --lef $(AREA_KIT)/bondpad_70x70.lef --lef $(AREA_BUILD)/cwd_part/handoff/cwd_part.lef \
+	  --port-macro cwd_part --top-groups 20 --netlist $(AREA_BUILD)/cwd_chip/synth/cwd_chip.v \
+	  --def $(AREA_BUILD)/cwd_chip/layout/4_place.def --def $(AREA_BUILD)/cwd_chip/layout/final.def > $(AREA_SPLIT)/chip.txt
+	@echo "area-split: $(AREA_SPLIT)/part.txt and $(AREA_SPLIT)/chip.txt"
+
+area-split-selftest:
+	python3 -m pytest -q tests/test_area_split.py
+
+checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest \
+  area-split-selftest
