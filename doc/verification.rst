@@ -1743,3 +1743,9 @@ These were found by the model, the checks or by reasoning, and are open.
 * The hand-off's sign-off check trusts the sha256 sums that the sign-off
   report records, and takes a run limited to drc and lvs as well as a full
   one.
+* The area split (``make area-split``) finds a register's function from
+  the structure of its D cone, within 400 cells and six logic cells for a
+  port register or delay line. A copy of a register of another width counts
+  as state, and on the chip a few shift registers change class between the
+  netlist and the routed DEF. Its units for unnamed cells follow the
+  registers they drive, so shared logic goes to one unit.
