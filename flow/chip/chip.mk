@@ -167,6 +167,26 @@ fill-image:
 	@mkdir -p $(dir $(FILL_IMAGE))
 	$(PYTHON_EXE) $(CHIP_FLOW)/fill_image.py --gds $(FILL_REPORT_GDS) --box $(FILL_IMAGE_BOX) --out $(FILL_IMAGE)
 
+# Horizontal routing demand along the spine against its free tracks, by
+# stretch, with the buses behind it and the spine height that the demand
+# needs. The global route of 7_groute is read from the guides saved in its
+# database, since its DEF holds no wires.
+SPINE_STAGE ?= final
+SPINE_REPORT ?= $(CHIP_REPORTS)/spine_demand.$(SPINE_STAGE).txt
+SPINE_GUIDES = $(if $(filter 7_groute,$(SPINE_STAGE)),$(SPINE_REPORT:.txt=.guide))
+SPINE_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(CHIP_PART_LEF)
+
+.PHONY: spine-demand
+spine-demand:
+	@mkdir -p $(dir $(SPINE_REPORT))
+	$(if $(SPINE_GUIDES),GUIDES_FROM=$(abspath $(CHIP)/layout/7_groute.odb) GUIDES=$(abspath $(SPINE_GUIDES)) \
+	  $(LAYOUT) $(CHIP_FLOW)/guides.tcl > $(SPINE_GUIDES).log 2>&1)
+	python3 $(CHIP_FLOW)/spine_demand.py --def $(CHIP)/layout/$(SPINE_STAGE).def --outline $(CHIP)/layout/floorplan_outline.tcl \
+	  $(addprefix --lef ,$(SPINE_LEFS)) $(if $(SPINE_GUIDES),--guides $(SPINE_GUIDES)) > $(SPINE_REPORT)
+	@cat $(SPINE_REPORT)
+
 # pictures of the placed and the finished chip, drawn by OpenROAD from the DEF
 $(CHIP_REPORTS)/4_place.png: $(CHIP)/layout/4_place.odb $(CHIP_FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(CHIP)/layout/4_place.def IMAGE=$(CURDIR)/$@ \

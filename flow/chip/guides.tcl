@@ -1,0 +1,2 @@
+read_db $::env(GUIDES_FROM)
+write_guides $::env(GUIDES)
