@@ -203,6 +203,7 @@ FORCE:
 -include flow/chip/chip.mk
 -include flow/gate.mk
 -include flow/flat.mk
+-include flow/fill.mk
 -include flow/checks.mk
 -include flow/power.mk
 
