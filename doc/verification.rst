@@ -272,8 +272,9 @@ step writes after the layout is finished, and the routed database and the
 DEF hold none. The layout flow's extraction and sign-off's timing both
 work from the layout without fill: sign-off extracts its parasitics
 afresh (slow corner with maximum RC, fast with minimum) with the kit's
-OpenRCX rules, on a database that it reads from the DEF. No timing run of
-the project therefore sees the fill. Its effect is estimated here.
+OpenRCX rules, on a database that it reads from the DEF. ``make
+fill-timing`` puts the fill back into the routed databases and times both
+levels with it.
 
 ``make fill-report`` (``flow/chip/fill_report.py``) measures the fill of
 the chip GDS and gives no verdict. For 800 um windows on the 400 um step it
@@ -288,6 +289,83 @@ fill within 0.5 um, counted as wire edge, so a wire with fill on both
 sides counts twice. It writes ``build/cwd_chip/reports/fill_report.txt``
 in about 2 minutes on three threads. The density rule itself is judged by
 sign-off's DRC alone.
+
+Timing with fill
+^^^^^^^^^^^^^^^^
+
+``flow/fill_boxes.py`` takes the fill of Metal1 to TopMetal2 from the chip
+GDS. Each partition instance gets the boxes inside its outline, in the
+partition's own coordinates, so the mirrored south instances give patterns
+of their own. The top gets the boxes outside the partitions, and over them
+those on TopMetal1 and TopMetal2. Fill on Activ and GatPoly is left out,
+because the extraction rules model the metals alone. The target first
+checks that the GDS stamp holds the sums of the chip DEF and the partition
+GDS and that each level's ``final.def`` is its ``10_eco.def``, so the fill
+timed is the fill of the layouts timed.
+
+``flow/fill_timing.tcl`` reads a level's ``10_eco.odb``, adds the boxes as
+fill shapes of the database, and runs the flow's own extraction and corner
+scaling with the level's SDC of each mode (func, shift and bist). The
+extraction counts a fill shape as grounded metal beside, below and above a
+wire. The partition is timed without fill and with the fill of each of its
+four instances. The top is timed without and with its own fill, with the
+partitions as their timing views, which hold no fill. ``flow/fill_flat.tcl``
+then times the chip flat from the netlists of both levels, each partition
+instance with the extraction of its own fill (see Flat timing). Every
+session gives the worst setup and hold slack of each corner.
+
+``flow/fill_compare.py`` compares the slow-corner extractions net by net.
+It lists the largest added capacitances (for the partition, the worst
+instance of each net) and the clock nets' sum. It fails where a fill pattern
+adds under 0.5% to the level's wire capacitance, because the fill was then
+not counted, and where a file is missing, unreadable or holds other nets.
+``flow/fill_slacks.py`` tabulates the slacks and fails on a missing
+session, an unreadable line or a negative slack. Both are tested in
+``tests/test_fill_timing.py``. ``make fill-net`` shows one partition net
+(``FILL_NET`` with the fill of ``FILL_NET_PART``): its wire by layer, the
+wire edge with fill within 0.5 um on its own layer, the share of the wire
+over fill of the layer below and under fill of the layer above, and its
+capacitance without and with that fill.
+
+``FILL_FROM`` names the build that holds the finished layouts and the GDS
+(``build`` by default), and ``FILL_TIMING`` the output folder
+(``FILL_FROM/fill_timing``). The run takes about 3.5 minutes on four
+threads.
+
+On the build of release 1.1 (202c5ce), worst over the three modes (Runs,
+"Timing with the metal fill on release 1.1"):
+
+==============================  ======  =============  ==========  ============  =========
+level                           corner  setup without  setup with  hold without  hold with
+                                        (ns)           (ns)        (ns)          (ns)
+==============================  ======  =============  ==========  ============  =========
+cwd_part                        slow    0.289          0.224       0.189         0.200
+cwd_part                        fast    2.089          2.081       0.052         0.055
+cwd_chip, partitions as views   slow    0.031          0.026       0.266         0.271
+cwd_chip, partitions as views   fast    3.656          3.642       0.043         0.045
+cwd_chip flat                   slow    0.031          0.026       0.090         0.102
+cwd_chip flat                   fast    3.656          3.642       0.036         0.041
+==============================  ======  =============  ==========  ============  =========
+
+The fill adds 5.05 to 5.09% to the partition's wire capacitance,
+depending on the instance, and 1.36% to the top's. The partition's clock
+nets gain 9.17% and the top's 2.41%. The largest gain of one net is
+28.4 fF (net3022, 27% of its wire at the slow corner), and the largest
+share 37% of a 2 fF net. The fill costs the partition 65 ps of setup at the
+slow corner, on the path from the history SRAM to ``u_hb.operand[0]``,
+and the chip 5 ps. Hold gains everywhere.
+
+Estimate from the fill beside the wires
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fill's effect was estimated before the extraction saw it. The estimate
+holds on average (5% of the partition's wire capacitance) but not net by
+net. Its worst net gains about 70%, where the extraction finds at most 37%,
+and it counts fill beside a wire alone. Most of the largest gains come from
+fill on the layers below and above a long wire instead. net3022 runs
+981 um on Metal4, over Metal3 fill for 32% of that length and under Metal5
+fill for 70%, with no Metal4 fill within 0.5 um, and gains 26.7 fF with
+the fill of u_part0.
 
 A fitted box stands 0.45 um from a wire. The kit's Magic extraction data
 give the sidewall coupling to a grounded neighbour at that space as
@@ -1666,12 +1744,16 @@ These were found by the model, the checks or by reasoning, and are open.
   on the chip GDS of 4dd2ba0 with that fill finds no marker (Runs, "Chip
   fill over the partitions"), but a change to the partition's wiring that
   took a quarter of a point of Metal2 from a window would fail M2Fil.h.
-* No timing run sees the metal fill, since the flows and sign-off extract
-  their parasitics from the layout without it. The estimate of Metal fill
-  and wire capacitance puts the fill beside the partitions' Metal2 and
-  Metal3 wires at up to 5% of their wire capacitance, and up to about 70%
-  of a short net's wire, against a flat setup margin of +0.053 ns. The
-  top's wires were not measured.
+* Sign-off's timing and the layout flow see no metal fill. ``make
+  fill-timing`` sees it in the flow's own extraction, which counts fill as
+  grounded metal (an upper bound for floating fill) and scales the nominal
+  rules by 1.12 and 0.88 instead of taking sign-off's corner rules. On
+  release 1.1 the fill leaves 0.224 ns of partition setup and 0.026 ns of
+  flat chip setup at the slow corner. Fill on Activ and GatPoly is not
+  modelled, the partitions' timing views are not made again with fill, and
+  the slew, capacitance and fanout limits are not checked with it. The
+  partition's worst path then has a 1.057 ns slew, over the 1 ns that the
+  layout holds data slews to.
 * Fill kept off the partitions' SRAMs lowered Metal4 by up to 2.8 points
   in the windows over the partitions, where the lowest measured window
   holds 26.74%. Metal1 holds 35.09% of the chip against the kit's 35%
