@@ -1,10 +1,4 @@
-# Timing with the metal fill of the chip GDS in the parasitics. The fill
-# boxes go into the routed databases as fill shapes, which the flow's own
-# extraction counts. The partition is timed once without fill and once with
-# the fill over each of its four instances, the top once without and once
-# with its own fill, and the chip flat with each partition instance's own
-# extraction. FILL_FROM names the build that holds the finished layouts and
-# the GDS.
+# the build with the finished layouts and the chip GDS
 FILL_FROM ?= $(BUILD)
 FILL_TIMING ?= $(FILL_FROM)/fill_timing
 FILL_MODES := func shift bist
@@ -14,9 +8,11 @@ FILL_PART_LEF = $(FILL_FROM)/cwd_part/handoff/cwd_part.lef
 FILL_NET ?= net3022
 FILL_NET_PART ?= u_part0
 
-.PHONY: fill-timing fill-boxes fill-net fill-timing-selftest
+.PHONY: fill-timing fill-boxes fill-net
 
-# every slack line of the sessions, then the comparison of the extractions
+# The fill goes into the routed databases as fill shapes, which the flow's
+# extraction counts. The partition takes each instance's fill in turn, the
+# top its own, and the flat chip each partition instance's extraction.
 fill-timing: fill-boxes
 	@rm -f $(FILL_TIMING)/slacks.txt
 	@mkdir -p $(FILL_TIMING)/cwd_part $(FILL_TIMING)/cwd_chip $(FILL_TIMING)/flat
