@@ -250,7 +250,8 @@ u_pads        cwd_pads                    pad ring, supply and I/O supply pads
 u_clkrst      cwd_clkrst      all         test clock muxes, divide-by-5, reset synchronizers
 u_link        cwd_link_rx     link_clk,   DDR capture, word assembly, frame check,
                               clk         asynchronous FIFO of two frames
-u_dist        cwd_distrib     clk         four beats of grp_data a frame, reference
+u_dist        cwd_distrib     clk         four beats of grp_data a frame, reference,
+                                          the armed capture group's word to u_capture
 u_part0..3    cwd_part        clk         hardened partitions, groups 4p to 4p+3
 u_sum         cwd_beam_sum    clk         sum of the four partial beams
 u_dec8        cwd_dec8        clk         decimate-by-8 FIR, histories in two 256x32 SRAMs

@@ -3,13 +3,12 @@ module cwd_capture (
   input  logic         rst_n,
   input  logic         hold,
 
-  // frames as the distributor sends them
+  // frames as the distributor sends them, with the armed group's word
   input  logic         frame_sent,
-  input  logic [511:0] frame_words,
+  input  logic [31:0]  capture_word,
 
   // control and reads from the registers
   input  logic         arm,
-  input  logic [3:0]   arm_group,
   output logic         armed,
   output logic         done,
   input  logic         rd_valid,
@@ -28,7 +27,6 @@ module cwd_capture (
   output logic [31:0]  bist_dout
 );
 
-  logic [3:0]  group;
   logic [8:0]  word;
   logic        store;
   logic        read_request;
@@ -51,7 +49,6 @@ module cwd_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group <= '0;
       word <= '0;
       armed <= 1'b0;
       done <= 1'b0;
@@ -71,7 +68,6 @@ module cwd_capture (
 
       // arm and store
       if (arm) begin
-        group <= arm_group;
         word <= '0;
         armed <= 1'b1;
         done <= 1'b0;
@@ -79,7 +75,7 @@ module cwd_capture (
         mem_men <= 1'b1;
         mem_wen <= 1'b1;
         mem_addr <= word;
-        mem_din <= frame_words[group*32 +: 32];
+        mem_din <= capture_word;
         word <= word + 9'd1;
         if (word == 9'd511) begin
           armed <= 1'b0;

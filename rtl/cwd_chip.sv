@@ -149,30 +149,34 @@ module cwd_chip
   logic [PARTS-1:0]   ref_valid;
   logic               frame_sent;
   logic [7:0]         frame_count;
-  logic [511:0]       frame_words;
   logic               resume_gap;
   logic               frame_go;
   logic               frame_hold;
+  logic               capture_arm;
+  logic [3:0]         capture_group;
+  logic [31:0]        capture_word;
 
   // the link's head is hidden while the partitions take a BIST start, so
   // frames neither go nor drop then and wait in the FIFO
   cwd_distrib u_dist (
-    .clk         (clk_core),
-    .rst_n       (rst_clk_n),
-    .core_ready  (core_ready),
-    .head_valid  (head_valid && !frame_hold),
-    .head_words  (head_words),
-    .head_count  (head_count),
-    .head_pop    (head_pop),
-    .grp_data    (grp_data),
-    .grp_valid   (grp_valid),
-    .ref_data    (ref_data),
-    .ref_valid   (ref_valid),
-    .frame_go    (frame_go),
-    .frame_sent  (frame_sent),
-    .frame_count (frame_count),
-    .frame_words (frame_words),
-    .gap_pulse   (resume_gap)
+    .clk           (clk_core),
+    .rst_n         (rst_clk_n),
+    .core_ready    (core_ready),
+    .head_valid    (head_valid && !frame_hold),
+    .head_words    (head_words),
+    .head_count    (head_count),
+    .head_pop      (head_pop),
+    .grp_data      (grp_data),
+    .grp_valid     (grp_valid),
+    .ref_data      (ref_data),
+    .ref_valid     (ref_valid),
+    .frame_go      (frame_go),
+    .frame_sent    (frame_sent),
+    .frame_count   (frame_count),
+    .gap_pulse     (resume_gap),
+    .capture_arm   (capture_arm),
+    .capture_group (capture_group),
+    .capture_word  (capture_word)
   );
 
   // memory BIST start
@@ -385,8 +389,6 @@ module cwd_chip
   );
 
   // capture
-  logic        capture_arm;
-  logic [3:0]  capture_group;
   logic        capture_armed;
   logic        capture_done;
   logic        capture_rd_valid;
@@ -397,27 +399,26 @@ module cwd_chip
   logic [31:0] capture_bist_dout;
 
   cwd_capture u_capture (
-    .clk         (clk_core),
-    .rst_n       (rst_clk_n),
-    .hold        (bist_busy),
-    .frame_sent  (frame_sent),
-    .frame_words (frame_words),
-    .arm         (capture_arm),
-    .arm_group   (capture_group),
-    .armed       (capture_armed),
-    .done        (capture_done),
-    .rd_valid    (capture_rd_valid),
-    .rd_addr     (capture_rd_addr),
-    .rd_done     (capture_rd_done),
-    .rd_data     (capture_rd_data),
-    .idle        (capture_idle),
-    .bist_en     (bist_en),
-    .bist_men    (bist_a_men[2]),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_din    (bist_din),
-    .bist_dout   (capture_bist_dout)
+    .clk          (clk_core),
+    .rst_n        (rst_clk_n),
+    .hold         (bist_busy),
+    .frame_sent   (frame_sent),
+    .capture_word (capture_word),
+    .arm          (capture_arm),
+    .armed        (capture_armed),
+    .done         (capture_done),
+    .rd_valid     (capture_rd_valid),
+    .rd_addr      (capture_rd_addr),
+    .rd_done      (capture_rd_done),
+    .rd_data      (capture_rd_data),
+    .idle         (capture_idle),
+    .bist_en      (bist_en),
+    .bist_men     (bist_a_men[2]),
+    .bist_wen     (bist_wen),
+    .bist_ren     (bist_ren),
+    .bist_addr    (bist_addr),
+    .bist_din     (bist_din),
+    .bist_dout    (capture_bist_dout)
   );
 
   // top memory BIST

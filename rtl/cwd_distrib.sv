@@ -21,8 +21,12 @@ module cwd_distrib
   output logic               frame_go,
   output logic               frame_sent,
   output logic [7:0]         frame_count,
-  output logic [511:0]       frame_words,
-  output logic               gap_pulse
+  output logic               gap_pulse,
+
+  // capture selection
+  input  logic               capture_arm,
+  input  logic [3:0]         capture_group,
+  output logic [31:0]        capture_word
 );
 
   logic             sending;
@@ -34,6 +38,7 @@ module cwd_distrib
   logic             gap_pending;
   logic [1:0]       beat_now;
   logic [PARTS-1:0] beat_select;
+  logic [3:0]       capture_select;
 
   assign spacing_ok = (since_start >= 6'(FRAME_CYCLES_MIN - 1));
   assign frame_go = !sending && head_valid && core_ready && spacing_ok;
@@ -41,7 +46,7 @@ module cwd_distrib
   assign head_pop = frame_drop || (sending && beat == 2'd3);
   assign beat_now = sending ? beat : 2'd0;
   assign beat_select = PARTS'(1) << beat_now;
-  assign frame_words = head_words[511:0];
+  assign capture_word = head_words[capture_select*32 +: 32];
 
   // frame sequencing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,6 +105,16 @@ module cwd_distrib
       if (frame_go) begin
         frame_count <= head_count;
       end
+    end
+  end
+
+  // the capture's group is held here, beside the FIFO head, so that only the
+  // selected word runs along the spine to the capture memory's input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_select <= '0;
+    end else if (capture_arm) begin
+      capture_select <= capture_group;
     end
   end
 
