@@ -13,9 +13,8 @@ module dp_capture_tb;
 
   logic         hold = 1'b0;
   logic         frame_sent = 1'b0;
-  logic [511:0] frame_words = '0;
+  logic [31:0]  capture_word = '0;
   logic         arm = 1'b0;
-  logic [3:0]   arm_group = '0;
   logic         armed;
   logic         done;
   logic         rd_valid = 1'b0;
@@ -32,55 +31,50 @@ module dp_capture_tb;
   logic [31:0]  bist_dout;
 
   cwd_capture u_capture (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .hold        (hold),
-    .frame_sent  (frame_sent),
-    .frame_words (frame_words),
-    .arm         (arm),
-    .arm_group   (arm_group),
-    .armed       (armed),
-    .done        (done),
-    .rd_valid    (rd_valid),
-    .rd_addr     (rd_addr),
-    .rd_done     (rd_done),
-    .rd_data     (rd_data),
-    .idle        (idle),
-    .bist_en     (bist_en),
-    .bist_men    (bist_men),
-    .bist_wen    (bist_wen),
-    .bist_ren    (bist_ren),
-    .bist_addr   (bist_addr),
-    .bist_din    (bist_din),
-    .bist_dout   (bist_dout)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hold         (hold),
+    .frame_sent   (frame_sent),
+    .capture_word (capture_word),
+    .arm          (arm),
+    .armed        (armed),
+    .done         (done),
+    .rd_valid     (rd_valid),
+    .rd_addr      (rd_addr),
+    .rd_done      (rd_done),
+    .rd_data      (rd_data),
+    .idle         (idle),
+    .bist_en      (bist_en),
+    .bist_men     (bist_men),
+    .bist_wen     (bist_wen),
+    .bist_ren     (bist_ren),
+    .bist_addr    (bist_addr),
+    .bist_din     (bist_din),
+    .bist_dout    (bist_dout)
   );
 
   // reference image of the memory
   logic [31:0] image [512];
-  int          group = 0;
   int          word = 0;
   logic        capturing = 1'b0;
   int          reads = 0;
 
   // frame and read requests are set between clock edges; the image takes a
   // frame in the same step as the request, as the port does
-  task automatic step(input logic send, input logic read, input int address, input logic arm_now,
-      input int arm_to);
+  task automatic step(input logic send, input logic read, input int address, input logic arm_now);
     logic [31:0] expect_word;
     int          issued;
     @(negedge clk);
     frame_sent = send;
-    for (int g = 0; g < 16; g++) frame_words[g*32 +: 32] = $urandom();
+    capture_word = $urandom();
     rd_valid = read;
     rd_addr = 9'(address);
     arm = arm_now;
-    arm_group = 4'(arm_to);
     if (arm_now) begin
-      group = arm_to;
       word = 0;
       capturing = 1'b1;
     end else if (send && capturing) begin
-      image[word] = frame_words[group*32 +: 32];
+      image[word] = capture_word;
       word++;
       if (word == 512) capturing = 1'b0;
     end
@@ -119,11 +113,11 @@ module dp_capture_tb;
     for (int f = 0; f < count; f++) begin
       offset = with_reads ? $urandom_range(0, 5) : 9;
       if (offset == 0) begin
-        step(1'b1, 1'b1, (word > 0) ? word - 1 : 0, 1'b0, 0);
+        step(1'b1, 1'b1, (word > 0) ? word - 1 : 0, 1'b0);
       end else begin
-        step(1'b1, 1'b0, 0, 1'b0, 0);
+        step(1'b1, 1'b0, 0, 1'b0);
         repeat (offset - 1) @(negedge clk);
-        step(1'b0, 1'b1, $urandom_range(0, 511), 1'b0, 0);
+        step(1'b0, 1'b1, $urandom_range(0, 511), 1'b0);
       end
       repeat (44 - offset) @(negedge clk);
     end
@@ -169,7 +163,7 @@ module dp_capture_tb;
     rst_n = 1'b1;
 
     // a read in the first cycle after reset
-    step(1'b0, 1'b1, 77, 1'b0, 0);
+    step(1'b0, 1'b1, 77, 1'b0);
     check_flags("after reset", 1'b0, 1'b0);
     if (idle !== 1'b1) begin
       $display("BENCH FAIL: not idle after reset");
@@ -180,18 +174,18 @@ module dp_capture_tb;
     frames(3, 1'b1);
 
     // arm in the cycle of a frame: that frame is not stored
-    step(1'b1, 1'b0, 0, 1'b1, 5);
+    step(1'b1, 1'b0, 0, 1'b1);
     check_flags("armed", 1'b1, 1'b0);
     frames(100, 1'b1);
 
-    // arming again restarts at word 0 with the new group
-    step(1'b0, 1'b0, 0, 1'b1, 12);
+    // arming again restarts at word 0
+    step(1'b0, 1'b0, 0, 1'b1);
     frames(300, 1'b1);
 
     // hold with a read during it, then the capture goes on
     @(negedge clk);
     hold = 1'b1;
-    step(1'b0, 1'b0, 0, 1'b0, 0);
+    step(1'b0, 1'b0, 0, 1'b0);
     repeat (3) @(negedge clk);
     rd_valid = 1'b1;
     rd_addr = 9'd3;
@@ -212,7 +206,7 @@ module dp_capture_tb;
     frames(2, 1'b1);
 
     // every word
-    for (int a = 0; a < 512; a++) step(1'b0, 1'b1, a, 1'b0, 0);
+    for (int a = 0; a < 512; a++) step(1'b0, 1'b1, a, 1'b0);
 
     $display("capture: %0d reads, %0d cycles", reads, cycle);
     if (errors == 0) $display("BENCH PASS");

@@ -33,7 +33,6 @@ module part_distrib_bist_tb;
   logic             frame_hold;
   logic             frame_sent;
   logic [7:0]       frame_count;
-  logic [511:0]     frame_words;
   logic             gap_pulse;
 
   always @(posedge clk or negedge rst_n)
@@ -43,22 +42,24 @@ module part_distrib_bist_tb;
       grp_ready_q <= grp_ready;
 
   cwd_distrib u_dist (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .core_ready  (&grp_ready_q),
-    .head_valid  (!frame_hold),
-    .head_words  ({17{32'h1357_2468}}),
-    .head_count  (8'd0),
-    .head_pop    (head_pop),
-    .grp_data    (grp_data),
-    .grp_valid   (grp_valid),
-    .ref_data    (ref_data),
-    .ref_valid   (ref_valid),
-    .frame_go    (frame_go),
-    .frame_sent  (frame_sent),
-    .frame_count (frame_count),
-    .frame_words (frame_words),
-    .gap_pulse   (gap_pulse)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .core_ready    (&grp_ready_q),
+    .head_valid    (!frame_hold),
+    .head_words    ({17{32'h1357_2468}}),
+    .head_count    (8'd0),
+    .head_pop      (head_pop),
+    .grp_data      (grp_data),
+    .grp_valid     (grp_valid),
+    .ref_data      (ref_data),
+    .ref_valid     (ref_valid),
+    .frame_go      (frame_go),
+    .frame_sent    (frame_sent),
+    .frame_count   (frame_count),
+    .gap_pulse     (gap_pulse),
+    .capture_arm   (1'b0),
+    .capture_group (4'd0),
+    .capture_word  ()
   );
 
   cwd_bist_start u_bist_start (
