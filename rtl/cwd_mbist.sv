@@ -151,8 +151,9 @@ module cwd_mbist #(
     select[mem] = 1'b1;
   end
 
-  // registered macro pins, one cycle behind the sequencer
-  logic             read_issued;
+  // registered macro pins, one cycle behind the sequencer. The data pins of
+  // every macro take one register, since the march writes all ones or all zeros.
+  logic             write_ones;
   logic             read_port_b;
   logic             read_expect;
   logic [MEM_W-1:0] read_mem;
@@ -165,8 +166,7 @@ module cwd_mbist #(
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_addr <= '0;
-      bist_din <= '0;
-      read_issued <= 1'b0;
+      write_ones <= 1'b0;
       read_port_b <= 1'b0;
       read_expect <= 1'b0;
       read_mem <= '0;
@@ -177,25 +177,26 @@ module cwd_mbist #(
       bist_wen <= access && write_access;
       bist_ren <= access && !write_access;
       bist_addr <= addr;
-      bist_din <= {32{(element == 3'd1) || (element == 3'd3)}};
-      read_issued <= access && !write_access;
+      write_ones <= (element == 3'd1) || (element == 3'd3);
       read_port_b <= port_b;
       read_expect <= (element == 3'd2) || (element == 3'd4);
       read_mem <= mem;
     end
   end
 
-  // read data arrives on the macro output one cycle after the read. Each
-  // macro gets its own register, so that it can be placed beside the macro
-  // and the long wire to the compare has a whole cycle.
+  assign bist_din = {32{write_ones}};
+
+  // Read data arrives on the macro output one cycle after the read. Each
+  // macro compares its word into a mismatch flag of its own, which can be
+  // placed beside the macro, so that the long wire to the fail bits has a
+  // whole cycle.
   logic             data_valid;
   logic             data_port_b;
   logic             data_expect;
   logic [MEM_W-1:0] data_mem;
   logic             check;
-  logic             check_expect;
   logic [MEM_W-1:0] check_mem;
-  logic [31:0]      dout_q [SLOTS];
+  logic [SLOTS-1:0] mismatch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,32 +205,30 @@ module cwd_mbist #(
       data_expect <= 1'b0;
       data_mem <= '0;
       check <= 1'b0;
-      check_expect <= 1'b0;
       check_mem <= '0;
     end else begin
-      data_valid <= read_issued;
+      data_valid <= bist_ren;
       data_port_b <= read_port_b;
       data_expect <= read_expect;
       data_mem <= read_mem;
       check <= data_valid;
-      check_expect <= data_expect;
       check_mem <= data_mem;
     end
   end
 
   for (genvar m = 0; m < SLOTS; m++) begin : g_read
     if (m >= MEMS) begin : g_none
-      assign dout_q[m] = '0;
+      assign mismatch[m] = 1'b0;
     end else if (TWO_PORT[m]) begin : g_two_port
       always_ff @(posedge clk) begin
         if (data_valid) begin
-          dout_q[m] <= data_port_b ? b_dout[m*32 +: 32] : a_dout[m*32 +: 32];
+          mismatch[m] <= (data_port_b ? b_dout[m*32 +: 32] : a_dout[m*32 +: 32]) != {32{data_expect}};
         end
       end
     end else begin : g_one_port
       always_ff @(posedge clk) begin
         if (data_valid) begin
-          dout_q[m] <= a_dout[m*32 +: 32];
+          mismatch[m] <= a_dout[m*32 +: 32] != {32{data_expect}};
         end
       end
     end
@@ -240,7 +239,7 @@ module cwd_mbist #(
       fail <= '0;
     end else if (start && (phase == IDLE)) begin
       fail <= '0;
-    end else if (check && (dout_q[check_mem] != {32{check_expect}})) begin
+    end else if (check && mismatch[check_mem]) begin
       fail[check_mem] <= 1'b1;
     end
   end
