@@ -129,9 +129,12 @@ module cwd_cancel_ctrl (
   assign update_group = ~group;
   assign update_word = {update_group, 4'b0000} + {1'b0, update_group, 3'b000} + {2'b00, pair, odd};
 
-  // issue pipelines, bit s set in the s-th cycle after issue
-  logic [2:0] filter_stage;
-  logic [5:0] update_stage;
+  // Issue pipelines, bit s set in the s-th cycle after issue. use_weight
+  // stands for filter stage 2 and weight_load for update stage 4, and b_ren
+  // is filter stage 0, so that no flop has an equal twin.
+  logic [1:0] filter_stage;
+  logic [3:0] update_stage;
+  logic       update_last;
   logic [2:0] first_stage;
   logic [4:0] last_stage;
   logic [3:0] pair_stage;
@@ -142,6 +145,7 @@ module cwd_cancel_ctrl (
     if (!rst_n) begin
       filter_stage <= '0;
       update_stage <= '0;
+      update_last <= 1'b0;
       first_stage <= '0;
       last_stage <= '0;
       pair_stage <= '0;
@@ -150,11 +154,13 @@ module cwd_cancel_ctrl (
     end else if (flush) begin
       filter_stage <= '0;
       update_stage <= '0;
+      update_last <= 1'b0;
       first_stage <= '0;
       last_stage <= '0;
     end else begin
-      filter_stage <= {filter_stage[1:0], filter_issue};
-      update_stage <= {update_stage[4:0], update_issue};
+      filter_stage <= {filter_stage[0], filter_issue};
+      update_stage <= {update_stage[2:0], update_issue};
+      update_last <= weight_load;
       first_stage <= {first_stage[1:0], filter_issue & (pair == 4'd0)};
       last_stage <= {last_stage[3:0], filter_issue & pair_last};
       if (filter_issue || update_issue) begin
@@ -179,7 +185,8 @@ module cwd_cancel_ctrl (
   logic write_word;
 
   assign read_word = (filter_issue | update_stage[0] | update_stage[1]) & ~flush;
-  assign write_word = (update_stage[4] | update_stage[5]) & ~flush;
+  assign write_word = (weight_load | update_last) & ~flush;
+  assign b_ren = filter_stage[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,7 +196,6 @@ module cwd_cancel_ctrl (
       a_addr <= '0;
       b_men <= 1'b0;
       b_wen <= 1'b0;
-      b_ren <= 1'b0;
       b_addr <= '0;
       b_low <= 1'b0;
     end else begin
@@ -208,8 +214,7 @@ module cwd_cancel_ctrl (
 
       b_men <= (filter_issue & ~flush) | write_word;
       b_wen <= write_word;
-      b_ren <= filter_issue & ~flush;
-      b_low <= update_stage[5];
+      b_low <= update_last;
       if (filter_issue) begin
         b_addr <= {cycle[6:0], 1'b1};
       end else if (write_word) begin
@@ -259,7 +264,7 @@ module cwd_cancel_ctrl (
       use_weight <= filter_stage[1];
       error_even <= update_stage[1] & ~odd;
       error_odd <= update_stage[1] & odd;
-      acc_en <= filter_stage[2];
+      acc_en <= use_weight;
       acc_first <= first_stage[2];
       weight_load <= update_stage[3];
       error_load <= last_stage[4];

@@ -12,8 +12,9 @@ module cwd_mult #(
   localparam int LOW_W = B_W / 2;
   localparam int HIGH_W = B_W - LOW_W;
 
-  // first stage: low half of b unsigned, high half signed
-  logic signed [A_W+LOW_W:0]    low_q;
+  // First stage: low half of b unsigned, high half signed. The low product
+  // fits A_W + LOW_W bits with its sign, so no second sign bit is kept.
+  logic signed [A_W+LOW_W-1:0]  low_q;
   logic signed [A_W+HIGH_W-1:0] high_q;
 
   always_ff @(posedge clk) begin
