@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
         keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest \
-        bist-start bist-start-selftest area-split area-split-selftest checks-selftest
+        bist-start bist-start-selftest held-check held-check-selftest area-split area-split-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
@@ -155,6 +155,39 @@ bist-start-selftest:
 	  grep -q "^3 of 13 start cycles part the partitions" $(BIST_START)/bad/design.log
 	@echo "bist-start-selftest: the bench found the parting starts of the unguarded start, as it must"
 
+# The error unit reads the sample and the reference from the halfbands'
+# output registers at each error load and slice shift. A bound checker keeps
+# the copies that the unit no longer has and compares them at every use, in
+# the five runs of the partition testbench.
+HELD_CHECK := $(CHECKS)/held_check
+HELD_CHECK_PATCH := tests/cases/held_early_write.patch
+HELD_CHECK_RUNS := part_workload part_reset part_bist part_control part_exponent
+
+define held_check_run
+	@mkdir -p $(2)
+	@{ echo -DFUNCTIONAL; for file in $(RESET_X_MODELS) tb/unit/sg13g2_slgcp_1.v $(1) tb/unit/held_check.sv tb/cwd_part_tb.sv; do echo $$file; done; } > $(2)/bench.f
+	@status=0; for run in $(HELD_CHECK_RUNS); do \
+	  taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(2)/bench.f --top cwd_part_tb +test=$$run > $(2)/$$run.log 2>&1 || status=1; \
+	  echo "$$run: $$(grep -c 'held_check: .* changed' $(2)/$$run.log) misses, $$(grep -h '^held_check: .* checked' $(2)/$$run.log)"; \
+	done; echo $$status > $(2)/status
+endef
+
+held-check:
+	$(call held_check_run,$(PART_RTL),$(HELD_CHECK)/design)
+	@test "$$(cat $(HELD_CHECK)/design/status)" = 0 && ! grep -q "held_check: .* changed" $(HELD_CHECK)/design/*.log && \
+	  test "$$(grep -l '^held_check: .* checked' $(HELD_CHECK)/design/*.log | wc -l)" = 5
+	@echo "held-check: PASS"
+
+# a halfband that rewrites its output registers with every result of the
+# stream must fail the checker
+held-check-selftest:
+	@rm -rf $(HELD_CHECK)/bad && mkdir -p $(HELD_CHECK)/bad
+	cp -r rtl $(HELD_CHECK)/bad/rtl
+	patch -p1 -d $(HELD_CHECK)/bad < $(HELD_CHECK_PATCH)
+	$(call held_check_run,$(patsubst rtl/%,$(HELD_CHECK)/bad/rtl/%,$(PART_RTL)),$(HELD_CHECK)/bad/design)
+	@test "$$(cat $(HELD_CHECK)/bad/design/status)" != 0 && grep -q "held_check: sample of group" $(HELD_CHECK)/bad/design/part_workload.log
+	@echo "held-check-selftest: the checker failed on the early rewrite of the output registers, as it must"
+
 # cell area of both levels by unit, cell class and register function, from
 # the synthesized netlist, the placed DEF and the routed DEF of AREA_BUILD
 AREA_BUILD ?= $(BUILD)
@@ -177,5 +210,5 @@ area-split:
 area-split-selftest:
 	python3 -m pytest -q tests/test_area_split.py
 
-checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest \
+checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest held-check-selftest \
   area-split-selftest

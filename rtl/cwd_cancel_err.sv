@@ -29,31 +29,27 @@ module cwd_cancel_err
   output logic                       pb_valid
 );
 
-  // sample registers
-  logic [31:0] x [PART_GROUPS];
+  // The sample and the reference are read from the halfbands' output
+  // registers, which hold them from sample_valid until the next decimation
+  // period's last frame, long after the errors are loaded and the slices
+  // shifted. Zeros enter the slices while the partition is held.
+  logic slice_zero;
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      for (int g = 0; g < PART_GROUPS; g++) begin
-        x[g] <= sample_x[32*g +: 32];
-      end
-    end
-  end
-
-  // zeros enter the slices while the partition is held
   always_ff @(posedge clk) begin
     if (flush) begin
-      slice_in <= '0;
+      slice_zero <= 1'b1;
     end else if (sample_valid) begin
-      slice_in <= sample_ref;
+      slice_zero <= 1'b0;
     end
   end
+
+  assign slice_in = sample_ref & {32{~slice_zero}};
 
   // sum over the units
   logic signed [39:0] total_i;
   logic signed [39:0] total_q;
-  logic signed [25:0] y_i;
-  logic signed [25:0] y_q;
+  logic signed [17:0] y_i;
+  logic signed [17:0] y_q;
 
   always_comb begin
     total_i = '0;
@@ -65,28 +61,41 @@ module cwd_cancel_err
   end
 
   // e = sat_16(rnd(x*2^15 - y, 15)) = sat_16(x + floor((2^14 - y) / 2^15)),
-  // so only the upper part of 2^14 - y is registered
+  // so only the upper part of 2^14 - y is registered. It is clamped to 18
+  // bits, because with a 16-bit x any part outside them saturates e anyway.
   always_ff @(posedge clk) begin
-    y_i <= 26'((41'sd16384 - 41'(total_i)) >>> 15);
-    y_q <= 26'((41'sd16384 - 41'(total_q)) >>> 15);
+    y_i <= clamp18(26'((41'sd16384 - 41'(total_i)) >>> 15));
+    y_q <= clamp18(26'((41'sd16384 - 41'(total_q)) >>> 15));
   end
 
+  function automatic logic signed [17:0] clamp18(input logic signed [25:0] value);
+    if (value > 26'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -26'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return value[17:0];
+    end
+  endfunction
+
+  logic [31:0]        x;
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
-  logic signed [25:0] diff_i;
-  logic signed [25:0] diff_q;
+  logic signed [18:0] diff_i;
+  logic signed [18:0] diff_q;
   logic [31:0]        error_next;
 
-  assign x_i = x[error_group][31:16];
-  assign x_q = x[error_group][15:0];
-  assign diff_i = 26'(x_i) + y_i;
-  assign diff_q = 26'(x_q) + y_q;
-  assign error_next = cancel_en ? {sat16(diff_i), sat16(diff_q)} : x[error_group];
+  assign x = sample_x[32*error_group +: 32];
+  assign x_i = x[31:16];
+  assign x_q = x[15:0];
+  assign diff_i = 19'(x_i) + 19'(y_i);
+  assign diff_q = 19'(x_q) + 19'(y_q);
+  assign error_next = cancel_en ? {sat16(diff_i), sat16(diff_q)} : x;
 
-  function automatic logic [15:0] sat16(input logic signed [25:0] value);
-    if (value > 26'sd32767) begin
+  function automatic logic [15:0] sat16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'h7FFF;
-    end else if (value < -26'sd32768) begin
+    end else if (value < -19'sd32768) begin
       return 16'h8000;
     end else begin
       return value[15:0];

@@ -20,4 +20,5 @@ rtl/cwd_cancel_unit.sv
 rtl/cwd_cancel_ctrl.sv
 rtl/cwd_cancel_err.sv
 rtl/cwd_part.sv
+tb/unit/held_check.sv
 tb/unit/part_model_tb.sv
