@@ -33,8 +33,10 @@ if {$sdc eq "-"} {
 # instantiated clock gates stay, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# max effort: about 1.5% less cell area than the default effort, for some
+# twelve times its time
 file mkdir $out/stages
-synthesize -stages $out/stages
+synthesize -effort max -stages $out/stages
 write_netlist $out/$top.v
 
 report_results > $out/results.rpt
