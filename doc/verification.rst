@@ -1709,6 +1709,61 @@ Not checked
   through the bit-exact partial beams after each restart.
 - cfg_rdata is checked in the cycle its read gives, not held afterwards.
 
+Held sample and reference
+-------------------------
+
+Since 0f03e7e the error unit (u_err) keeps no copy of the decimated sample
+or of the reference. It reads the sample from the halfbands' output
+registers (``u_hb.held``) at each error load, and the first slice of
+u_cancel[0] takes the held reference at each slice shift, or 0 while a
+one-bit flag set by flush is high. This is exact only while ``held`` is
+unchanged from hb_valid to the last error load and slice shift of that
+sample. ``held`` is next written in the last frame of the following
+decimation period, at least 160 cycles after hb_valid with frames 48
+cycles apart, and the last error load comes about 55 cycles after the
+canceller's start.
+
+``tb/unit/held_check.sv`` is bound into cwd_part. It keeps the copies that
+the unit no longer has, loaded as the old registers were, and asserts at
+every error load that the group's word of hb_x equals its copy, and at
+every slice shift that the slice input equals the reference copy.
+``make held-check`` runs the partition testbench's five runs with the
+checker bound, and the partition unit bench (``tb/unit/part_model.f``,
+cases from ``tb/unit/part_gen.py``) binds it too. ``make
+held-check-selftest`` applies ``tests/cases/held_early_write.patch`` to a
+copy of the RTL, which has the halfband rewrite ``held`` with every result
+of a stream, and the checker must fail.
+
+On 0f03e7e:
+
+==============  ===========  ============  ======
+run             error loads  slice shifts  misses
+==============  ===========  ============  ======
+part_workload   880          476           0
+part_reset      302          1,870         0
+part_bist       292          1,865         0
+part_control    480          376           0
+part_exponent   640          416           0
+unit bench      720          692           0
+==============  ===========  ============  ======
+
+The self-test fails all five runs (427 misses in part_workload).
+
+Mutants of the area cuts
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off mutant check was not run on the RTL of the area cuts
+(7d8f666 to 0f03e7e), so the draw of the partition is not known. Mutant
+104 of the chip's draw lies on the removed load of ``slice_in``. Mutants
+that the new lines would give and that the locked benches cannot catch:
+
+- the clamp of ``y_i`` and ``y_q`` in u_err, with a bound changed or the
+  clamp removed. Any bound of 17 bits or more gives the same saturated
+  error, so such a mutant is equivalent while the bound stays there. No
+  bench drives the shifted filter sum beyond 16 bits.
+- the mismatch flags of u_bist stuck at 0, which no bench can see, since
+  the kit's SRAM models have no faults (as for bist_fail above).
+
 Known weaknesses
 ----------------
 
@@ -1754,6 +1809,18 @@ These were found by the model, the checks or by reasoning, and are open.
   the slew, capacitance and fanout limits are not checked with it. The
   partition's worst path then has a 1.057 ns slew, over the 1 ns that the
   layout holds data slews to.
+* The error unit's reads of the halfbands' held outputs (section Held
+  sample and reference) rest on frames at least 48 cycles apart, which the
+  distributor gives, and on the checker's runs, not on a proof. The
+  partition's netlist is no longer equivalent to the RTL of release 1.1
+  for all inputs.
+* The BIST mismatch flags compare the SRAM's read data in the cycle of its
+  5.6 ns access time. At placement that path is the worst of the
+  partition at the slow corner (0.381 ns with 27ad7d7).
+* After the back end of 27ad7d7 the partition has 0.032 ns of setup at the
+  slow corner (u_hist's read data to ``u_hb.operand[24]``), against 0.289
+  ns in release 1.1, so the fill's timing loss of release 1.1 (0.065 ns)
+  would not fit.
 * Fill kept off the partitions' SRAMs lowered Metal4 by up to 2.8 points
   in the windows over the partitions, where the lowest measured window
   holds 26.74%. Metal1 holds 35.09% of the chip against the kit's 35%
