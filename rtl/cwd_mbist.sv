@@ -186,17 +186,17 @@ module cwd_mbist #(
 
   assign bist_din = {32{write_ones}};
 
-  // Read data arrives on the macro output one cycle after the read. Each
-  // macro compares its word into a mismatch flag of its own, which can be
-  // placed beside the macro, so that the long wire to the fail bits has a
-  // whole cycle.
+  // read data arrives on the macro output one cycle after the read. Each
+  // macro gets its own register, so that it can be placed beside the macro
+  // and the long wire to the compare has a whole cycle.
   logic             data_valid;
   logic             data_port_b;
   logic             data_expect;
   logic [MEM_W-1:0] data_mem;
   logic             check;
+  logic             check_expect;
   logic [MEM_W-1:0] check_mem;
-  logic [SLOTS-1:0] mismatch;
+  logic [31:0]      dout_q [SLOTS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,6 +205,7 @@ module cwd_mbist #(
       data_expect <= 1'b0;
       data_mem <= '0;
       check <= 1'b0;
+      check_expect <= 1'b0;
       check_mem <= '0;
     end else begin
       data_valid <= bist_ren;
@@ -212,23 +213,24 @@ module cwd_mbist #(
       data_expect <= read_expect;
       data_mem <= read_mem;
       check <= data_valid;
+      check_expect <= data_expect;
       check_mem <= data_mem;
     end
   end
 
   for (genvar m = 0; m < SLOTS; m++) begin : g_read
     if (m >= MEMS) begin : g_none
-      assign mismatch[m] = 1'b0;
+      assign dout_q[m] = '0;
     end else if (TWO_PORT[m]) begin : g_two_port
       always_ff @(posedge clk) begin
         if (data_valid) begin
-          mismatch[m] <= (data_port_b ? b_dout[m*32 +: 32] : a_dout[m*32 +: 32]) != {32{data_expect}};
+          dout_q[m] <= data_port_b ? b_dout[m*32 +: 32] : a_dout[m*32 +: 32];
         end
       end
     end else begin : g_one_port
       always_ff @(posedge clk) begin
         if (data_valid) begin
-          mismatch[m] <= a_dout[m*32 +: 32] != {32{data_expect}};
+          dout_q[m] <= a_dout[m*32 +: 32];
         end
       end
     end
@@ -239,7 +241,7 @@ module cwd_mbist #(
       fail <= '0;
     end else if (start && (phase == IDLE)) begin
       fail <= '0;
-    end else if (check && mismatch[check_mem]) begin
+    end else if (check && (dout_q[check_mem] != {32{check_expect}})) begin
       fail[check_mem] <= 1'b1;
     end
   end
