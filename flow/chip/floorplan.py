@@ -6,11 +6,13 @@ from pathlib import Path
 
 import pads
 
-# the plan's sizes, in microns, but for the spine: at the plan's 230 um the
-# wires along it found too few tracks above the SRAMs
+# The east partitions stand one keep-out lower than the west ones, so the
+# keep-out takes the northeast corner above u_part1 and no east column is
+# needed. The spine is thus stepped: the east stretch (EAST_SPINE high, for
+# the wires to the east partitions, the decimator and its SRAMs, and the
+# output) and the west stretch, which is the keep-out's height taller.
 CHANNEL = 40.0
-SPINE = 300.0
-EAST_COLUMN = 260.0
+EAST_SPINE = 170.0
 KEEPOUT = 250.0
 CORE_GAP = 35.0
 BOND_PAD = 70.0
@@ -25,8 +27,8 @@ SRAM_ROOM = 30.0
 # gap to the partition behind an SRAM, over the spacing of their edge metal
 SRAM_STANDOFF = 2.0
 
-# units along the spine, west to east
-SPINE_ORDER = ["u_link", "u_dist", "u_dec8", "u_sum", "u_capture"]
+# spine edge of each unit's SRAMs: south (MX, pins up) or north (R0)
+SRAM_EDGE = {"u_capture": "MX", "u_dec8": "R0"}
 
 # vertical TopMetal1 straps, a VDD and VSS pair a pitch
 STRAP_WIDTH = 10.0
@@ -48,10 +50,10 @@ def outline(facts):
     width, height = partition["width"], partition["height"]
 
     columns = [0.0, up(width + CHANNEL, site_width)]
-    east_column = columns[1] + up(width, site_width)
-    core_width = up(east_column + EAST_COLUMN, site_width)
-    rows = [0.0, up(height + SPINE, row_height)]
-    core_height = up(rows[1] + height, row_height)
+    core_width = up(columns[1] + width, site_width)
+    east_rows = [0.0, up(height + EAST_SPINE, row_height)]
+    core_height = up(east_rows[1] + height + KEEPOUT, row_height)
+    west_rows = [0.0, round(core_height - height, 3)]
 
     margin = CORE_GAP + facts["pad_depth"] + BOND_PAD + SEAL_RING
     origin = (up(margin, site_width), up(margin, row_height))
@@ -61,30 +63,29 @@ def outline(facts):
         "die": (up(2 * origin[0] + core_width, 1.0), up(2 * origin[1] + core_height, 1.0)),
         "partition": (width, height),
         "columns": columns,
-        "rows": rows,
-        "east_column": east_column,
-        "spine": (height, rows[1]),
+        "rows": (west_rows, east_rows),
+        # west and east stretches of the spine, as x1 y1 x2 y2 in the core
+        "spines": ((0.0, height, columns[1], west_rows[1]), (columns[1], height, core_width, east_rows[1])),
         "keepout": (core_width - KEEPOUT, core_height - KEEPOUT, core_width, core_height),
     }
 
 
 def strap_pitch(plan, site_width):
-    # one pair centred in the column channel, as many as fit in the east
-    # column, and none astride a partition's edge
+    # one pair centred in the column channel, the most pairs over the core,
+    # and none astride a partition's edge
     width = plan["partition"][0]
     pair = 2 * STRAP_WIDTH + STRAP_SPACING
     channel = (width, plan["columns"][1])
     start = round((channel[0] + channel[1] - pair) / 2, 3)
-    edges = [width, plan["columns"][1], plan["east_column"]]
+    edges = [width, plan["columns"][1]]
     best = None
     pitch = up(50.0, site_width)
     while pitch <= 60.0:
         pairs = [start + k * pitch for k in range(-40, 60)]
         pairs = [x for x in pairs if 0.0 <= x and x + pair <= plan["core"][0]]
         astride = any(x - STRAP_MARGIN < edge < x + pair + STRAP_MARGIN for x in pairs for edge in edges)
-        east = sum(1 for x in pairs if x >= plan["east_column"])
-        if not astride and (best is None or east > best[0]):
-            best = (east, pitch)
+        if not astride and (best is None or len(pairs) > best[0]):
+            best = (len(pairs), pitch)
         pitch = round(pitch + site_width, 3)
     if best is None:
         raise SystemExit("floorplan: no TopMetal1 strap pitch keeps clear of the partitions' edges")
@@ -105,21 +106,24 @@ def partition_pin_span(facts):
     return min(box[0] for box in edge), max(box[2] for box in edge)
 
 
-def free_spans(plan, facts):
-    # stretches of each spine edge that no partition pin and no mouth of the
-    # column channel needs, west of the east column
+def free_spans(plan, facts, spine, column):
+    # stretches of a spine edge that no partition pin and no mouth of the
+    # column channel needs
     first, last = partition_pin_span(facts)
     width = plan["partition"][0]
-    taken = [(column + first - PIN_CLEARANCE, column + last + PIN_CLEARANCE) for column in plan["columns"]]
-    taken.append((width - SRAM_SPACING, plan["columns"][1] + SRAM_SPACING))
+    column_x = plan["columns"][column]
+    taken = [(column_x + first - PIN_CLEARANCE, column_x + last + PIN_CLEARANCE),
+             (width - SRAM_SPACING, plan["columns"][1] + SRAM_SPACING),
+             (0.0, WEST_RESERVE)]
     spans = []
-    start = 0.0
+    start = spine[0]
     for low, high in sorted(taken):
         if low > start:
-            spans.append((start, low))
+            spans.append((start, min(low, spine[2])))
         start = max(start, high)
-    spans.append((start, plan["east_column"]))
-    return spans
+    if start < spine[2]:
+        spans.append((start, spine[2]))
+    return [(low, high) for low, high in spans if high > low]
 
 
 def overlaps(box, others):
@@ -127,44 +131,45 @@ def overlaps(box, others):
 
 
 def place_srams(plan, facts):
-    # Each SRAM stands against a spine edge with its pins toward the middle,
-    # clear of the partitions' pins, the channel's mouths and the east
-    # column, whose junction with the spine carries the east units' wires.
-    # SRAMs on opposite edges may share an x range only where both keep
-    # SRAM_ROOM in front of their pins, and the least shared range wins,
-    # because every wire along the spine must pass above them on Metal5.
+    # The SRAMs stand in the spine's west stretch, pins toward its middle,
+    # clear of the partitions' pins, the channel's mouths and the link at
+    # the west end, each on the edge that SRAM_EDGE gives and as far west as
+    # it fits. The south edge stays free next to the east stretch, whose
+    # height it shares: an SRAM there left the wires into the east stretch
+    # only Metal5 above it.
     site_width = facts["site"][0]
-    bottom, top = plan["spine"]
-    spans = free_spans(plan, facts)
+    spine = plan["spines"][0]
+    spans = free_spans(plan, facts, spine, 0)
 
     srams = [inst for inst in facts["instances"] if inst["master"].startswith("RM_IHPSG13_")]
-    order = {name: index for index, name in enumerate(SPINE_ORDER)}
-    # the tallest first, since it has the fewest places
-    srams.sort(key=lambda inst: (-facts["masters"][inst["master"]]["height"],
-                                 order.get(owner(inst["name"]), len(SPINE_ORDER)), inst["name"]))
+    srams.sort(key=lambda inst: (-facts["masters"][inst["master"]]["height"], inst["name"]))
 
     placed = []
     boxes = []
     for inst in srams:
         master = facts["masters"][inst["master"]]
         width, height = master["width"], master["height"]
-        from_east = order.get(owner(inst["name"]), 0) >= order["u_sum"]
-        candidates = []
-        for orient, y in (("R0", down(top - height - SRAM_STANDOFF, 0.42)), ("MX", up(bottom + SRAM_STANDOFF, 0.42))):
-            reach = (y - SRAM_ROOM, y + height) if orient == "R0" else (y, y + height + SRAM_ROOM)
-            for low, high in spans:
-                x = up(max(low, WEST_RESERVE), site_width)
-                while x + width <= high:
-                    box = (x - SRAM_SPACING, reach[0], x + width + SRAM_SPACING, reach[1])
-                    if not overlaps(box, boxes):
-                        shared = sum(max(0.0, min(x + width, other[2]) - max(x, other[0])) for other in boxes)
-                        candidates.append((round(shared, 3), -x if from_east else x, orient, x, y, box))
-                    x = up(x + site_width, site_width)
-        if not candidates:
+        orient = SRAM_EDGE.get(owner(inst["name"]))
+        if orient is None:
+            raise SystemExit(f"floorplan: no spine edge for {inst['name']}")
+        if orient == "R0":
+            y = down(spine[3] - height - SRAM_STANDOFF, 0.42)
+            reach = (y - SRAM_ROOM, y + height)
+        else:
+            y = up(spine[1] + SRAM_STANDOFF, 0.42)
+            reach = (y, y + height + SRAM_ROOM)
+        found = None
+        for low, high in spans:
+            x = up(low, site_width)
+            while found is None and x + width <= high:
+                box = (x - SRAM_SPACING, reach[0], x + width + SRAM_SPACING, reach[1])
+                if not overlaps(box, boxes):
+                    found = (x, box)
+                x = up(x + site_width, site_width)
+        if found is None:
             raise SystemExit(f"floorplan: no room in the spine for {inst['name']}")
-        _, _, orient, x, y, box = min(candidates)
-        boxes.append(box)
-        placed.append((inst["name"], orient, x, y))
+        boxes.append(found[1])
+        placed.append((inst["name"], orient, found[0], y))
     return placed
 
 
@@ -181,10 +186,10 @@ def write_tcl(plan, facts, srams, folder):
         out.write(f"set pad_offset {BOND_PAD + SEAL_RING:.3f}\n")
         out.write(f"set bond_depth {BOND_PAD:.3f}\n")
         out.write("set keepout {%.3f %.3f %.3f %.3f}\n" % (ox + keepout[0], oy + keepout[1], ox + keepout[2], oy + keepout[3]))
-        spine = plan["spine"]
-        out.write("set spine {%.3f %.3f %.3f %.3f}\n" % (ox, oy + spine[0], ox + core_width, oy + spine[1]))
-        east = plan["east_column"]
-        out.write("set east_column {%.3f %.3f %.3f %.3f}\n" % (ox + east, oy, ox + core_width, oy + core_height))
+        strip = (plan["columns"][1], plan["rows"][1][1] + height, core_width, core_height)
+        out.write("set northeast_strip {%.3f %.3f %.3f %.3f}\n" % (ox + strip[0], oy + strip[1], ox + strip[2], oy + strip[3]))
+        for name, spine in zip(("spine_west", "spine_east"), plan["spines"]):
+            out.write("set %s {%.3f %.3f %.3f %.3f}\n" % (name, ox + spine[0], oy + spine[1], ox + spine[2], oy + spine[3]))
         pitch, offset = strap_pitch(plan, facts["site"][0])
         out.write(f"set strap_pitch {pitch:.3f}\nset strap_offset {offset:.3f}\n")
         out.write(f"set strap_width {STRAP_WIDTH:.3f}\nset strap_spacing {STRAP_SPACING:.3f}\n")
@@ -194,11 +199,12 @@ def write_tcl(plan, facts, srams, folder):
     partitions = sorted(inst["name"] for inst in facts["instances"] if inst["master"] == "cwd_part")
     if len(partitions) != 4:
         raise SystemExit(f"floorplan: expected four partitions, found {len(partitions)}")
+    west_rows, east_rows = plan["rows"]
     slots = [
-        (plan["columns"][0], plan["rows"][1], "R0"),
-        (plan["columns"][1], plan["rows"][1], "R0"),
-        (plan["columns"][0], plan["rows"][0], "MX"),
-        (plan["columns"][1], plan["rows"][0], "MX"),
+        (plan["columns"][0], west_rows[1], "R0"),
+        (plan["columns"][1], east_rows[1], "R0"),
+        (plan["columns"][0], west_rows[0], "MX"),
+        (plan["columns"][1], east_rows[0], "MX"),
     ]
     with open(folder / "floorplan_macros.tcl", "w") as out:
         out.write("# partitions: north row upright, south row mirrored so that every port faces the spine\n")

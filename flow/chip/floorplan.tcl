@@ -125,14 +125,18 @@ foreach inst [$block getInsts] {
 # the column channel carries wires between the pads and the spine, so it
 # holds no cells outside the spine
 lassign $channel channel_x1 channel_y1 channel_x2 channel_y2
-lassign $spine spine_x1 spine_y1 spine_x2 spine_y2
+lassign $spine_west spine_x1 spine_y1 spine_x2 spine_y2
 create_blockage -region [list $channel_x1 $channel_y1 $channel_x2 $spine_y1]
 create_blockage -region [list $channel_x1 $spine_y2 $channel_x2 $channel_y2]
 
+# The strip above u_part1, west of the keep-out, reaches the spine only
+# through the column channel, so it takes no cells: placed there, the top's
+# logic drew millimetre wires back to the spine.
+create_blockage -region $northeast_strip
+
 # the keep-out holds no cells and no wires on Metal1 to Metal5, since a
-# process monitor goes there later. Rows beside it end at the east column's
-# edge, so that the grid draws no Metal1 rails across it and leaves no
-# sliver of rows between it and the partition.
+# process monitor goes there later. Rows beside it end 4.8 um short of it,
+# so that the grid draws no Metal1 rails into it.
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 create_blockage -region $keepout
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -140,7 +144,7 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block $layer [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
         [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]
 }
-set keepout_left [expr {round([lindex $east_column 0] * $dbu)}]
+set keepout_left [expr {round(($keepout_x1 - 4.8) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= round($keepout_y1 * $dbu) || [$box xMax] <= $keepout_left} continue

@@ -15,10 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # their supply pins, so they run over the spine, the column channel and the
 # east column only.
 define_pdn_grid -name core -voltage_domains CORE
-# The west side stands 4 um off the core, the others 2 um: the partitions'
-# abstracts block TopMetal1 up to their west edge, which is the core's, and
-# at 2 um the grid generator left out the inner (VSS) ring beside them.
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 -core_offsets {4.0 2.0 2.0 2.0}
+# The west and east sides stand 4 um off the core, the others 2 um: the
+# partitions' abstracts block TopMetal1 up to their west and east edges,
+# which are the core's, and at 2 um the grid generator left out the inner
+# (VSS) ring beside them.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 -core_offsets {4.0 2.0 4.0 2.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset -extend_to_core_ring

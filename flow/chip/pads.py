@@ -14,17 +14,18 @@ SUPPLIES = {
 SIDE_OF_PREFIX = [("link_", "WEST"), ("out_", "EAST"), ("ring_", "NORTH"), ("", "SOUTH")]
 
 # pad order along each side, south to north or west to east. Each group is
-# centred at its anchor, which is the spine for the link and output clocks,
+# centred at its anchor, which is the spine's west or east stretch for the
+# link and output clocks,
 # the middle of the side for the supply pairs, and the southeast partition
 # for the second south pair.
 GROUPS = {
     "WEST": [
         (["link_rst_n", "link_data[0:6]", "IOVSS", "VSS", "link_clk", "VDD", "IOVDD", "link_frame", "link_data[7:13]"],
-         ["link_clk"], "spine"),
+         ["link_clk"], "west_spine"),
     ],
     "EAST": [
         (["out_data[0:3]", "IOVSS", "VSS", "out_clk", "VDD", "IOVDD", "out_frame", "out_data[4:7]"],
-         ["out_clk"], "spine"),
+         ["out_clk"], "east_spine"),
     ],
     "NORTH": [
         (["IOVSS", "ring_rst_n", "ring_clk", "ring_frame_in", "ring_data_in", "ring_frame_out", "ring_data_out",
@@ -78,9 +79,10 @@ def collect(facts):
 def anchors(plan, facts):
     ox, oy = plan["origin"]
     width, height = plan["partition"]
-    spine = plan["spine"]
+    west, east = plan["spines"]
     return {
-        "spine": oy + (spine[0] + spine[1]) / 2,
+        "west_spine": oy + (west[1] + west[3]) / 2,
+        "east_spine": oy + (east[1] + east[3]) / 2,
         "middle": plan["die"][0] / 2,
         "southeast": ox + plan["columns"][1] + width / 2,
     }

@@ -5,9 +5,8 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use $dont_use
 
 # pads drive and receive at the pins, so the ports get no buffers. The top's
-# cells fill a fifth of the free core, so a low target density keeps each
-# unit close to the pads and partition ports that it serves.
-global_placement -timing_driven -density 0.55
+# cells fill about three fifths of the spine.
+global_placement -timing_driven -density 0.7
 
 # The link's DDR port registers, its clock mux and the inverter of its
 # falling-edge registers sit at the spine's west end beside the link_clk

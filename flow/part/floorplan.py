@@ -18,15 +18,14 @@ def snap_up(value, step):
     return round(math.ceil(value / step - 1e-6) * step, 3)
 
 
-# outline: frozen at 1,194.24 x 1,341.90 um (the specification's die area
-# goal), first drawn from the netlist at 62% starting utilization; it no
-# longer follows the netlist, and the utilization it gives is reported
+# outline: cells after the scan swap and SRAMs at the starting utilization,
+# about as wide as high, so that the chip's stepped spine keeps its die
+# near-square
 macro_area = sum(m["width"] * m["height"] for m in facts["macros"])
-FROZEN_CORE_SITES = 2456
-FROZEN_CORE_ROWS = 351
-core_width = round(FROZEN_CORE_SITES * site_width, 3)
-core_height = round(FROZEN_CORE_ROWS * row_height, 3)
-print(f"floorplan.py: frozen core {core_width:.2f} x {core_height:.2f} um, starting utilization "
+core_area = (facts["cell_area"] + macro_area) / (facts["utilization"] / 100.0)
+core_width = snap_up(math.sqrt(core_area / facts["aspect"]), site_width)
+core_height = snap_up(core_area / core_width, row_height)
+print(f"floorplan.py: core {core_width:.2f} x {core_height:.2f} um, starting utilization "
       f"{100.0 * (facts['cell_area'] + macro_area) / (core_width * core_height):.1f}%")
 
 # die margin: the chip's channels give the room for its wires, so the
