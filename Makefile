@@ -32,7 +32,7 @@ PART_RTL := rtl/cwd_pkg.sv $(filter-out rtl/cwd_pkg.sv rtl/cwd_chip.sv,$(wildcar
 endif
 
 UTILIZATION := 62
-ASPECT := 0.91
+ASPECT := 0.87
 
 PART_REPORTS := $(PART)/reports
 PART_ENV := LEVEL=cwd_part RESULTS=$(CURDIR)/$(PART)/layout REPORTS=$(CURDIR)/$(PART_REPORTS) \
