@@ -41,16 +41,16 @@ release-1.1-part,202c5ce,cwd_part,release run PASS,0.272,0.000,0.063,,0,780502,,
 release-1.1-chip,202c5ce,cwd_chip,release run PASS,0.091,0.000,0.049,,0,440072,,release-1.1.rst
 part-mutants-63d6b65,63d6b65,cwd_part,sign-off bench coverage mutants on the partition testbench (29 of 30; 19 of 20),,,,,,,,release-1.1.rst
 chip-mutants-9620fdf,9620fdf,cwd_chip,sign-off bench coverage mutants with the out_clk check (28 of 30; 16 of 20),,,,,,,,release-1.1.rst
-area-1-capture,6c29830,cwd_chip,global route,0.569,0.000,-1.270,830,,8030000,,area-attempts.rst
-area-2a-stepped,cfd7c04 (draft),cwd_chip,global route failed,0.167,,,21305,,7501000,,area-attempts.rst
-area-2c-stepped,cfd7c04 (draft),cwd_chip,global route failed,-2.830,-117.712,-0.510,55698,,7595000,,area-attempts.rst
-area-2d-stepped,cfd7c04 (draft),cwd_chip,global route failed,0.484,0.000,-0.426,3132,,7595000,,area-attempts.rst
-area-2e-stepped,cfd7c04 (draft),cwd_chip,detailed route 702 violations,-0.123,,-1.253,1944,702,7646000,,area-attempts.rst
-area-2f-stepped,cfd7c04 (draft),cwd_chip,global route failed,0.417,,-0.584,7415,,7646000,,area-attempts.rst
-area-2g-stepped,cfd7c04,cwd_chip,detailed route 50 violations,0.172,,-1.262,1569,50,7646000,,area-attempts.rst
-area-3-part-frozen,3028c66,cwd_part,ECO,0.032,0.000,0.045,210,,1603000,59.6,part-area-recovery.rst
-area-3-part-column,4e5534a,cwd_part,ECO,0.314,0.000,0.032,7,,1549500,62.0,area-attempts.rst
-area-3-chip-column,4e5534a,cwd_chip,ECO,0.041,,0.241,1013,0,7792000,,area-attempts.rst
-area-3-part-stepped,b7b61e5,cwd_part,ECO,0.150,0.000,0.067,2,,1543000,61.9,area-attempts.rst
-area-3-chip-stepped,b7b61e5,cwd_chip,ECO,0.011,,0.172,582,0,7450000,,area-attempts.rst
-area-3-chip-stepped-timing,b7b61e5,cwd_chip,sign-off slack clocks electrical constrained crossings PASS,0.243,,0.027,,,7450000,,area-attempts.rst
+area-1-capture,6c29830,cwd_chip,global route,0.569,0.000,-1.270,830,,,,area-attempts.rst
+area-2a-stepped,cfd7c04 (draft),cwd_chip,global route failed,0.167,,,21305,,,,area-attempts.rst
+area-2c-stepped,cfd7c04 (draft),cwd_chip,global route failed,-2.830,-117.712,-0.510,55698,,,,area-attempts.rst
+area-2d-stepped,cfd7c04 (draft),cwd_chip,global route failed,0.484,0.000,-0.426,3132,,,,area-attempts.rst
+area-2e-stepped,cfd7c04 (draft),cwd_chip,detailed route 702 violations,-0.123,,-1.253,1944,702,,,area-attempts.rst
+area-2f-stepped,cfd7c04 (draft),cwd_chip,global route failed,0.417,,-0.584,7415,,,,area-attempts.rst
+area-2g-stepped,cfd7c04,cwd_chip,detailed route 50 violations,0.172,,-1.262,1569,50,,,area-attempts.rst
+area-3-part-frozen,3028c66,cwd_part,ECO,0.032,0.000,0.045,210,,,59.6,part-area-recovery.rst
+area-3-part-column,4e5534a,cwd_part,ECO,0.314,0.000,0.032,7,,,62.0,area-attempts.rst
+area-3-chip-column,4e5534a,cwd_chip,ECO,0.041,,0.241,1013,0,,,area-attempts.rst
+area-3-part-stepped,b7b61e5,cwd_part,ECO,0.150,0.000,0.067,2,,,61.9,area-attempts.rst
+area-3-chip-stepped,b7b61e5,cwd_chip,ECO,0.011,,0.172,582,0,,,area-attempts.rst
+area-3-chip-stepped-timing,b7b61e5,cwd_chip,sign-off slack clocks electrical constrained crossings PASS,0.243,,0.027,,,,,area-attempts.rst
