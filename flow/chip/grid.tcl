@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whole core, partitions included.
 # TopMetal1 straps stay off the partitions, whose own TopMetal1 straps are
 # their supply pins, so they run over the spine, the column channel and the
-# east column only.
+# strip above u_part1 only.
 define_pdn_grid -name core -voltage_domains CORE
 # The west and east sides stand 4 um off the core, the others 2 um: the
 # partitions' abstracts block TopMetal1 up to their west and east edges,
