@@ -169,8 +169,9 @@ fill-image:
 
 # Horizontal routing demand along the spine against its free tracks, by
 # stretch, with the buses behind it and the spine height that the demand
-# needs. The global route of 7_groute is read from the guides saved in its
-# database, since its DEF holds no wires.
+# needs. A stepped spine is measured as its west and east stretches, one
+# after the other. The global route of 7_groute is read from the guides
+# saved in its database, since its DEF holds no wires.
 SPINE_STAGE ?= final
 SPINE_REPORT ?= $(CHIP_REPORTS)/spine_demand.$(SPINE_STAGE).txt
 SPINE_GUIDES = $(if $(filter 7_groute,$(SPINE_STAGE)),$(SPINE_REPORT:.txt=.guide))

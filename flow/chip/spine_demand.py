@@ -445,18 +445,17 @@ def main():
     parser.add_argument("--step", type=float, default=100.0)
     args = parser.parse_args()
 
+    # one spine across the core, or a stepped one in a west and an east stretch
     outline = read_outline(args.outline)
-    if "spine" not in outline:
-        sys.exit(f"error: no spine in {args.outline}")
+    spines = [name for name in ("spine", "spine_west", "spine_east") if name in outline]
+    if not spines:
+        sys.exit(f"error: no spine, spine_west or spine_east in {args.outline}")
     layers, macros = read_lefs(args.lef)
     design = read_def(args.def_path)
     dbu = design["dbu"]
     if not design["nets"] or not design["components"]:
         sys.exit(f"error: no nets or components in {args.def_path}")
 
-    spine_x1, spine_y1, spine_x2, spine_y2 = outline["spine"]
-    spine_height = spine_y2 - spine_y1
-    low, high = round(spine_y1 * dbu), round(spine_y2 * dbu)
     horizontal = [name for name, layer in layers.items() if layer["direction"] == "HORIZONTAL"]
     routing = [name for name in horizontal if name != "Metal1"]
 
@@ -486,6 +485,33 @@ def main():
             srams.append((name, box, macro["obs"]))
     if not srams:
         sys.exit("error: no SRAM in the design")
+
+    netlist = Netlist(design, macros)
+    sizes = group_sizes(netlist)
+    trees = {}
+    print(f"source: {source}")
+    busiest = []
+    for name in spines:
+        print()
+        busiest.append((name, measure(name, outline, args, design, layers, macros, segments, srams, partitions,
+                                      netlist, sizes, trees)))
+    print()
+    for name, row in busiest:
+        print(f"busiest stretch of {name}: {row['a']:.2f} .. {row['b']:.2f} um, {row['demand']} nets on "
+              f"{row['capacity']:.0f} tracks, use {row['use']:.3f}")
+
+
+def measure(name, outline, args, design, layers, macros, segments, srams, partitions, netlist, sizes, trees):
+    dbu = design["dbu"]
+    horizontal = [layer for layer, entry in layers.items() if entry["direction"] == "HORIZONTAL"]
+    routing = [layer for layer in horizontal if layer != "Metal1"]
+    spine_x1, spine_y1, spine_x2, spine_y2 = outline[name]
+    spine_height = spine_y2 - spine_y1
+    low, high = round(spine_y1 * dbu), round(spine_y2 * dbu)
+
+    # SRAMs that stand in this stretch
+    srams = [sram for sram in srams if sram[1][0] < spine_x2 and sram[1][2] > spine_x1
+             and sram[1][1] < spine_y2 and sram[1][3] > spine_y1]
 
     # cut lines
     edges = {spine_x1, spine_x2}
@@ -552,18 +578,17 @@ def main():
             pitch = layers[layer]["pitch"]
             tracks[layer] = (spine_height - sram_block[layer] - strap_block[layer]) / pitch
             free[layer] = (spine_height - strap_block[layer]) / pitch
-        blocks = [name for name, box, _ in srams if box[0] < x < box[2]]
+        blocks = [sram for sram, box, _ in srams if box[0] < x < box[2]]
         demand = len(set().union(*(nets[l] for l in routing)))
         capacity = sum(tracks[l] for l in routing)
         rows.append({"a": a, "b": b, "x": x, "nets": nets, "tracks": tracks, "free": free,
                      "sram": sram_block, "strap": strap_block, "blocks": blocks,
                      "demand": demand, "capacity": capacity, "use": demand / capacity})
 
-    print(f"source: {source}")
-    print(f"spine: x {spine_x1:.2f} .. {spine_x2:.2f} um, y {spine_y1:.2f} .. {spine_y2:.2f} um, "
+    print(f"{name}: x {spine_x1:.2f} .. {spine_x2:.2f} um, y {spine_y1:.2f} .. {spine_y2:.2f} um, "
           f"height {spine_height:.2f} um")
-    for name, box, obs in sorted(srams, key=lambda s: s[1][0]):
-        print(f"sram: {name} x {box[0]:.2f} .. {box[2]:.2f} y {box[1]:.2f} .. {box[3]:.2f} "
+    for sram, box, obs in sorted(srams, key=lambda s: s[1][0]):
+        print(f"sram: {sram} x {box[0]:.2f} .. {box[2]:.2f} y {box[1]:.2f} .. {box[3]:.2f} "
               f"obstructs {' '.join(sorted(obs))}")
     print("layers: " + ", ".join(f"{l} pitch {layers[l]['pitch']}" for l in horizontal)
           + f"; capacity counts {' '.join(routing)}")
@@ -595,10 +620,6 @@ def main():
           f"use {widest['use']:.3f}")
     print()
 
-    # buses across each cut
-    netlist = Netlist(design, macros)
-    sizes = group_sizes(netlist)
-    trees = {}
 
     def describe(net):
         root = netlist.root(net)
@@ -748,12 +769,16 @@ def main():
             if best is None or need > best[0]:
                 best = (need, row)
         print(f"{label:<40} {best[0]:9.1f}  {best[1]['a']:.2f} .. {best[1]['b']:.2f}")
+    if not srams:
+        print(f"no SRAM stands in {name}")
+        return busiest
     stack = 0.0
     for _, box, _ in srams:
         over = [b for _, b, _ in srams if b[0] < box[2] and b[2] > box[0]]
         stack = max(stack, max(b[3] for b in over) - min(b[1] for b in over))
-    print(f"SRAM columns in the spine stand {stack:.2f} um tall where they stand now; "
+    print(f"SRAM columns in {name} stand {stack:.2f} um tall where they stand now; "
           f"the tallest SRAM alone is {max(b[3] - b[1] for _, b, _ in srams):.2f} um")
+    return busiest
 
 
 if __name__ == "__main__":
