@@ -5,26 +5,31 @@ Chip
 ----
 
 The chip is a full pad ring around a core that holds the four hardened
-partitions in two columns and two rows. The top's own logic and SRAMs stand
-in the horizontal spine between the rows, in the channel between the columns
-and in an east column, which also carries the keep-out for the process
-monitor in its northeast corner. Every size below follows from the
-partition's abstract, so the layout scripts take the partition's outline and
-pins by query and derive the rest.
+partitions in two columns and two rows. The east partitions stand one
+keep-out lower than the west ones, so the 250 um keep-out for the process
+monitor takes the core's northeast corner above u_part1 and the spine
+between the rows is stepped. Its west stretch, between u_part2 and u_part0,
+holds the top's three SRAMs and is the keep-out's height taller than its
+east stretch, between u_part3 and u_part1. Every size below follows from
+the partition's abstract, so the layout scripts take the partition's
+outline and pins by query and derive the rest. The figures are those of
+commit b7b61e5.
 
 Outline
 ^^^^^^^
 
-With a partition of width *W* and height *H*, the core and die are:
+With a partition die of width *W* and height *H*, the core and die are:
 
 =======================  ==========================================================
 size                     value
 =======================  ==========================================================
-column channel           40 um (40.32 um on the 0.48 um site grid)
-spine                    300 um, rounded up so the north row starts on a row
-east column              260 um (260.16 um)
-core width               2 *W* + channel + east column
-core height              2 *H* + spine
+column channel           40 um, rounded up to sites (40.32 um)
+east stretch             170 um, rounded up to rows (170.10 um, 45 rows)
+step                     the keep-out's 250 um, rounded up to rows (253.26 um, 67
+                         rows)
+west stretch             east stretch + step (423.36 um)
+core width               2 *W* + channel
+core height              2 *H* + east stretch + step
 core to die edge         35 um to the pads, 180 um pads, 70 um seal ring offset and
                          70 um bond pads: 355 um, snapped to the site and row grid
 die                      core + 2 x 355 um, rounded up to whole microns
@@ -32,29 +37,51 @@ die                      core + 2 x 355 um, rounded up to whole microns
 
 The core's lower left corner lies at (355.20, 355.32) um, a whole number of
 sites and rows from the die's origin, so that the routing tracks of the core
-and of the partitions line up.
+and of the partitions line up. The step is a whole number of rows, so the
+east partitions' rows and pins stay on the core's grid as well.
 
-The plan's spine of 230 um left too few horizontal tracks where an SRAM
-stands in it, because an SRAM blocks Metal1 to Metal4 and leaves Metal5 and
-TopMetal2 above it. With the SRAMs of the first cut, global routing found
-1,330 nets that had to cross a stretch of the spine with room for 943, and
-overflowed on 26,000 tracks. At 300 um, with the SRAMs placed as below, the
-chip routes without a violation. The wider spine costs 0.19 mm2 of core.
+===========================  ==============  =====================  =====================
+figure                       plan            release 1.1 (202c5ce)  b7b61e5
+===========================  ==============  =====================  =====================
+partition die (um)           1,030 x 1,160   1,194.24 x 1,341.90    1,333.44 x 1,164.24
+spine (um)                   230             302.40                 423.36 west,
+                                                                    170.10 east
+east column (um)             none            260.16                 none
+core (um)                    2,360 x 2,550   2,688.96 x 2,986.20    2,707.20 x 2,751.84
+core area (mm2)              6.02            8.030                  7.450
+die (um)                     3,071 x 3,261   3,400 x 3,697          3,418 x 3,463
+===========================  ==============  =====================  =====================
 
-===========================  =====================  =======================
-figure                       planned partition      current abstract
-===========================  =====================  =======================
-partition (um)               1,030 x 1,160          1,194.24 x 1,341.90
-spine (um)                   230                    302.40
-core (um)                    2,360 x 2,550          2,688.96 x 2,986.20
-core area (mm2)              6.02                   8.03
-die (um)                     3,071 x 3,261          3,400 x 3,697
-===========================  =====================  =======================
+Release 1.1 kept the keep-out and the units that serve the east pads in a
+260 um east column beside the partitions, with a 302.4 um spine across the
+whole core. The stepped arrangement drops the column and puts the keep-out
+in the corner that the lower east row leaves free. With the partition's
+smaller cell area it takes 0.58 mm2 off the core. The die is 1.013 times as
+tall as it is wide.
 
-The requirement of a core within 7 mm2 holds while the partition stays
-under about 1.45 mm2 with the plan's spine, or 1.37 mm2 with the wider one.
-The current abstract is 1.60 mm2, so the core is over the limit until the
-partition shrinks.
+The core is still over the specification's 7 mm2. It reaches 7 mm2 with a
+partition cell area after the scan swap of about 632,000 um2, against
+695,006 um2 at b7b61e5, at the same utilization and ratio.
+
+Spine and channel
+^^^^^^^^^^^^^^^^^
+
+The spine is the top's own region and not a channel between partitions.
+It holds the top's logic, its SRAMs and the repeaters of the buses to the
+partitions. The requirement's limit of 50 um on channels between
+partitions applies to the column channel (40.32 um), which carries the
+wires between the north and south pads and the spine. The column channel
+carries a placement blockage outside the spine, because cells there drew
+wires across its 40 um.
+
+The east stretch is as high as the wires to the east partitions, the
+decimator, the beam sum and the output need. At b7b61e5 its busiest place,
+at its west end, uses 575 of 835 horizontal tracks (run record "Spine
+routing demand of the stepped floorplan"). At b7b61e5 the placer put
+u_link beside the link pads, then u_dist, u_capture, u_bist and most of
+u_sum in the west stretch, u_regs and u_ring at the channel's mouth, and
+u_dec8 and u_out along the east stretch, u_out at its east end beside the
+output pads.
 
 Partitions
 ^^^^^^^^^^
@@ -64,80 +91,102 @@ ports on their south edge. u_part2 (southwest) and u_part3 (southeast) are
 mirrored about the x axis (MX), so their ports face the spine as well.
 Because the mirror leaves x unchanged, a port lies at the same x in both
 partitions of a column, and every partition's pins fall on the core's
-tracks. The rows under the partitions are cut, with a 2 um halo beside each
-macro and no row piece under 20 um.
+tracks. The east partitions touch the core's east edge. The rows under the
+partitions are cut, with a 2 um halo beside each macro and no row piece
+under 20 um.
 
-Spine and SRAMs
-^^^^^^^^^^^^^^^
+=========  ======  ======================
+partition  orient  lower left corner (um)
+=========  ======  ======================
+u_part0    R0      (355.20, 1,942.92)
+u_part1    R0      (1,728.96, 1,689.66)
+u_part2    MX      (355.20, 355.32)
+u_part3    MX      (1,728.96, 355.32)
+=========  ======  ======================
 
-The spine holds, from west to east, u_link beside the link pads, u_dist,
-the bus repeaters, u_dec8, u_sum and u_capture, which meets u_out in the
-east column. The top's three SRAMs stand against the spine's edges with
-their pin edge toward its middle: placed upright against the north edge, or
-mirrored against the south edge, each 2 um off the partition behind it.
-They keep clear of three stretches of the spine:
+Spine SRAMs
+^^^^^^^^^^^
 
-- the x range of the partitions' ports on that edge, widened by 20 um,
-- the mouths of the column channel, widened by 10 um, through which the
-  ring and south test pads reach the spine,
-- the east column, whose junction with the spine carries the wires of
-  u_out, u_regs, u_ring and u_bist.
+The top's three SRAMs stand in the west stretch, each against the edge
+that its unit is given, with its pin edge toward the stretch's middle and
+2 um off the partition behind it. The capture memory (512 x 32, 191.34 um
+high) stands on the south edge, mirrored with its pins up. The decimator's
+two histories (256 x 32, 118.78 um high) stand side by side on the north
+edge, upright with their pins down. Each SRAM is placed as far west as it
+fits, clear of these stretches of its edge:
 
-That leaves 791 um between the two columns of partition ports and 786 um
-between the east partitions' ports and the east column. The tallest SRAM,
-the 512 x 32 capture memory (191.34 um), is placed first, at the east end of
-the east stretch. The two 256 x 32 histories of u_dec8 (118.78 um) need
-843 um side by side, so they take opposite edges of the middle stretch and
-share the least x range that the stretch allows (41.76 um at present). SRAMs
-on opposite edges may share an x range only where each keeps 30 um in front
-of its pins. Each keeps 10 um from the next SRAM.
+- the x range of the partitions' ports, widened by 20 um,
+- the mouth of the column channel, widened by 10 um,
+- the west 250 um, where u_link meets the link pads.
 
-===========================  ========  ============================
-SRAM                         orient    lower left corner (um)
-===========================  ========  ============================
-u_capture.u_mem.u_mem        MX        (2,367.36, 1,699.32)
-u_dec8.u_hist_i.u_mem        MX        (747.84, 1,699.32)
-u_dec8.u_hist_q.u_mem        R0        (1,122.72, 1,878.66)
-===========================  ========  ============================
+=========================  ======  ======================
+SRAM                       orient  lower left corner (um)
+=========================  ======  ======================
+u_capture.u_mem.u_mem      MX      (817.44, 1,521.66)
+u_dec8.u_hist_i.u_mem      R0      (817.44, 1,821.96)
+u_dec8.u_hist_q.u_mem      R0      (1,254.24, 1,821.96)
+=========================  ======  ======================
 
-Rows stop 12 um short of the sides of every block, and 1 um short of its top
+Each edge of the west stretch has 861.26 um between the ports' range and
+the channel's mouth, and the two histories need 853.44 um side by side,
+each 416.64 um wide and 10 um from the next SRAM on the site grid. The
+capture memory and u_hist_i stand one above the other and leave 108.96 um
+between their pin edges. The south edge east of the capture memory stays
+free, because it shares its height with the east stretch: an SRAM there
+left the wires into the east stretch only Metal5 above it.
+
+Rows stop 12 um short of the sides of every SRAM, and 1 um short of its top
 and bottom. Where a TopMetal1 strap crosses the side of an SRAM, the grid
 would otherwise place vias from the cell rails and from the SRAM's Metal5
-straps at the same places. The column channel carries a placement blockage
-outside the spine, because cells there drew wires across its 40 um.
+straps at the same places.
 
-Keep-out
-^^^^^^^^
+Keep-out and northeast strip
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The northeast 250 x 250 um corner of the core carries a placement blockage
-and routing obstructions on Metal1 to Metal5. The rows beside it end at the
-east column's edge, so that no Metal1 rail crosses it and no sliver of rows
-is left between it and u_part1. TopMetal1 and TopMetal2 straps cross it.
+The northeast 250 x 250 um corner of the core, (2,812.40, 2,857.16) to
+(3,062.40, 3,107.16) um, carries a placement blockage and routing
+obstructions on Metal1 to Metal5. It stands 3.26 um above u_part1. The
+rows beside it end 4.8 um short of it, so that no Metal1 rail enters it.
+TopMetal1 and TopMetal2 straps cross it.
+
+The strip above u_part1, from (1,728.96, 2,853.90) to the core's northeast
+corner, carries a placement blockage as well. It reaches the spine only
+through the column channel, and the top's cells placed there drew
+millimetre wires back to the spine. West of the keep-out the strip is
+1,083.44 x 253.26 um (0.274 mm2) of core without cells.
 
 Pad ring
 ^^^^^^^^
 
 The pads stand 140 um inside the die edge (bond pad and seal ring), with
 corner cells in the corners and I/O fillers in every gap. Each side's pads
-are placed in the order below, as a group centred on its anchor. The link
-and output clocks sit on the spine's centre line, the supply pairs at the
-middle of the north and south sides, and the second south pair under the
-middle of u_part3. Every supply pad has a 10 um filler on each side,
-because some of the kit's supply pads break its rules where they abut
-another pad. The bond pads are placed 70 um outside their pads.
+are placed in the order below, as a group centred on its anchor. Every
+supply pad has a 10 um filler on each side, because some of the kit's
+supply pads break its rules where they abut another pad. The bond pads are
+placed 70 um outside their pads. Pad centres are given in die coordinates
+along the side (y on the west and east sides, x on the north and south).
 
-=======  ========================  ===================================================================
-side     anchor                    order (south to north, or west to east)
-=======  ========================  ===================================================================
-west     link_clk on the spine     link_rst_n, link_data[0] to [6], IOVSS, VSS, link_clk, VDD, IOVDD,
-                                   link_frame, link_data[7] to [13]
-east     out_clk on the spine      out_data[0] to [3], IOVSS, VSS, out_clk, VDD, IOVDD, out_frame,
-                                   out_data[4] to [7]
-north    VSS, VDD at the middle    IOVSS, ring_rst_n, ring_clk, ring_frame_in, ring_data_in,
-                                   ring_frame_out, ring_data_out, VSS, VDD, IOVDD
-south    VSS, VDD at the middle    IOVSS, test_mode, scan_en, rst_n, clk, VSS, VDD, IOVDD
-south    under u_part3             VSS, VDD
-=======  ========================  ===================================================================
+=======  ===========================  ======================  ============================================
+side     anchor                       centre (um)             order (south to north, or west to east)
+=======  ===========================  ======================  ============================================
+west     link_clk on the west         link_clk 1,731,         link_rst_n, link_data[0] to [6], IOVSS, VSS,
+         stretch (1,731.24)           VSS, VDD pair 1,731     link_clk, VDD, IOVDD, link_frame,
+                                                              link_data[7] to [13]
+east     out_clk on the east          out_clk 1,605,          out_data[0] to [3], IOVSS, VSS, out_clk,
+         stretch (1,604.61)           VSS, VDD pair 1,605     VDD, IOVDD, out_frame, out_data[4] to [7]
+north    VSS, VDD at the middle       pair 1,709              IOVSS, ring_rst_n, ring_clk, ring_frame_in,
+                                                              ring_data_in, ring_frame_out, ring_data_out,
+                                                              VSS, VDD, IOVDD
+south    VSS, VDD at the middle       pair 1,709              IOVSS, test_mode, scan_en, rst_n, clk, VSS,
+                                                              VDD, IOVDD
+south    under u_part3 (2,395.68)     pair 2,396              VSS, VDD
+=======  ===========================  ======================  ============================================
+
+The middle of the west and east sides lies at y = 1,731.5 um. The west
+stretch's centre line happens to lie there. The east side's supply pair
+stands 126.5 um below it, because out_clk sits between its VSS and VDD pads
+and must stay on the east stretch: the east partitions reach the core's
+east edge, so the east stretch is the only way from u_out to the east pads.
 
 The ring pads end near the column channel, through which their wires reach
 u_ring in the spine, and the clk pad lies beside the channel's south end.
@@ -147,10 +196,9 @@ cell and the side that their instance name gives.
 Placement
 ^^^^^^^^^
 
-The ports get no buffers, because each pin is a pad. The top's cells take
-about a fifth of the free core, so the placer works at a target density of
-0.55, which keeps each unit near the pads and partition ports that it
-serves. The flops are exchanged for their scan twins after the floorplan,
+The ports get no buffers, because each pin is a pad. The top's cells fill
+about three fifths of the spine, and the placer works at a target density
+of 0.7. The flops are exchanged for their scan twins after the floorplan,
 ahead of the grid.
 
 Clock trees
@@ -300,16 +348,37 @@ The outline is derived from the synthesized netlist at a starting
 utilization of 62%. Utilization is standard-cell and SRAM area over core
 area, counted as sign-off's ``utilisation_pct`` counts it, on the netlist
 that enters placement. That netlist already has its scan flops, so the area
-of each flop is taken at its scan twin. The core keeps the plan's ratio of
-height to width (1.125), which the chip's grid of two columns and two rows
-sets. Width is rounded up to whole sites (0.48 um) and height to whole
-rows (3.78 um). The die adds 7.68 um at the sides and 7.56 um at the top
-and bottom, room for the edge pins and the ends of the grid. The chip's
-channels give the room for its own wires.
+of each flop is taken at its scan twin. The core's height is 0.87 times its
+width (``ASPECT`` in the top make file). Width is rounded up to whole sites
+(0.48 um) and height to whole rows (3.78 um). The die adds 7.68 um at the
+sides and 7.56 um at the top and bottom, room for the edge pins and the
+ends of the grid. The chip's channels give the room for its own wires.
+
+=============================================  ======================
+step                                           b7b61e5
+=============================================  ======================
+cell area after the scan swap                  695,006 um2
+SRAM area, 0.0495 + 2 x 0.0963 mm2             242,022 um2
+core area, (cells + SRAMs) / 0.62              1,511,335 um2
+core width, sqrt(area / 0.87), whole sites     1,318.08 um
+core height, area / width, whole rows          1,149.12 um (0.872 x)
+die, core + 2 x 7.68 um and + 2 x 7.56 um      1,333.44 x 1,164.24 um
+starting utilization                           61.9%
+=============================================  ======================
+
+The ratio sets two things at the chip. A flatter partition keeps the die
+near-square, because the stepped spine adds 423.36 um to the core's height
+and only the 40.32 um channel to its width. A wider partition keeps room
+in the west stretch for the decimator's two SRAMs side by side (853.44 um
+between the ports' range and the channel's mouth, section Spine SRAMs). At
+0.87 that edge is 861.26 um long. At 0.91 the same cells give a partition
+about 29 um narrower, and the two SRAMs no longer fit. Release 1.1 kept the
+outline of a980b17 frozen at a ratio of 1.125 (1,194.24 x 1,341.90 um).
 
 The outline follows every new netlist. The first synthesis of the partition
-(commit 288090a) and the netlist after the RTL's area cuts (commit a980b17),
-both with two canceller units, give these figures:
+(commit 288090a) and the netlist after the first RTL area cuts (commit
+a980b17), both with two canceller units and a ratio of 1.125, gave these
+figures:
 
 ====================================  ==============  ==============  ==============
 figure                                plan            288090a         a980b17
@@ -328,11 +397,9 @@ one canceller unit: cells             about 9,300     15,100          13,293
 one canceller unit: registers         about 1,450     1,746           1,434
 ====================================  ==============  ==============  ==============
 
-At a980b17 the partition is still 1.30 times its planned core. The chip's
-core stays within 7 mm2 only while a partition stays under about 1.45 mm2,
-so the sizing rule of the plan's budgets chooses between the unit count and
-the core limit. Each unit removed takes about 13,300 cells, 0.186 mm2 of
-cells and one two-port SRAM out of every partition.
+At b7b61e5 the partition core is 1.27 times the plan's. Each canceller
+unit removed would take about 13,300 cells, 0.186 mm2 of cells and one
+two-port SRAM out of every partition.
 
 Partition macros
 ^^^^^^^^^^^^^^^^
@@ -358,8 +425,8 @@ Each weight SRAM stands flush with the east core edge and with its own
 north or south edge, so its pin edge faces the canceller logic in the middle.
 The history SRAM stands flush with the west edge, above the band of input
 registers, with its pins toward the group weighting and the halfband
-engine. With the a980b17 outline the lower-left corners are (483.36, 7.56),
-(483.36, 1194.48) and (7.68, 563.22). A third unit, where the package asks
+engine. With the b7b61e5 outline the lower-left corners are (622.56, 7.56),
+(622.56, 1,016.82) and (7.68, 487.62). A third unit, where the package asks
 for one, goes at the east edge at mid-height.
 
 Every macro has a placement blockage as its halo: 30 um in front of the pin
@@ -381,7 +448,7 @@ SRAM's halo. They follow the data flow from west to east:
 #. scan_en, scan_in, scan_out, bist_start, bist_done, bist_fail
 #. pb_valid, pb_data
 
-With the a980b17 outline the ports span x = 102.72 to 372.48 um. Each port
+With the b7b61e5 outline the ports span x = 172.32 to 442.08 um. Each port
 has a buffer of its own, so the chip sees one known cell at each pin.
 
 Partition grid
