@@ -472,7 +472,7 @@ top cells, placed                           20,479           037e3b6
 chip cells, placed            127,000       about 210,000    four partitions and the top,
                                                              037e3b6
 SRAMs                         15            15
-core                          6.0 mm2       8.03 mm2         2,688.96 x 2,986.2 um, 037e3b6
+core                          6.0 mm2       7.45 mm2         2,707.20 x 2,751.84 um, b7b61e5
 ============================  ============  ===============  ================================
 
 The chip's core exceeds the 7 mm2 that the plan estimated. Its cause is the
@@ -505,54 +505,64 @@ require memory BIST on all 15 SRAMs, and only two units give 15, so
 CANCEL_UNITS stays at 2.
 
 With two units the chip has about 210,000 placed cells, 1.65 times the
-plan's 127,000, and a core of 8.03 mm2. The core would come within 7 mm2
-only with a partition die under about 1,121 x 1,261 um (1.41 mm2), which at
-62% allows about 0.61 mm2 of standard cells with scan flops, 16% less than
-the budget above.
+plan's 127,000. The core of b7b61e5 is 7.45 mm2. It would come within
+7 mm2 only with about 632,000 um2 of standard cells with scan flops a
+partition, 9% less than the 695,006 um2 of b7b61e5.
 
 Partition outline
 ^^^^^^^^^^^^^^^^^
 
-The outline was derived from the netlist of a980b17 that entered
-placement, at 62% utilization and with the height 1.125 times the width,
-the ratio that the chip's two columns and two rows set. It is frozen since
-(the die area goal of the specification's limits, at most 1,603,000 um2 for
-the partition and 12,570,000 um2 for the chip), and a later netlist is
-placed in it at the utilization it gives.
+The outline follows the netlist that enters placement, at 62% utilization
+and with the height 0.87 times the width. That ratio keeps the chip's die
+near-square around the stepped spine and leaves room for the decimator's
+two SRAMs side by side in the spine's west stretch (floorplan, section
+Partition outline). The die area goal of the specification's limits is at
+most 1,603,000 um2 for the partition and 12,570,000 um2 for the chip.
 
 ===============================================  ==============  ==================
-step                                             plan            a980b17
+step                                             plan            b7b61e5
 ===============================================  ==============  ==================
-standard-cell area (with scan flops at a980b17)  0.50 mm2        0.727 mm2
+standard-cell area with scan flops               0.50 mm2        0.695 mm2
 SRAM area, 0.0495 + 2 x 0.0963 mm2               0.242 mm2       0.242 mm2
-core area, (cells + SRAM) / 0.62                 1.20 mm2        1.564 mm2
-core width, sqrt(area / 1.125), whole sites      about 1,030 um  1,178.88 um
-core height, 1.125 x width, whole rows           about 1,160 um  1,326.78 um
-die, core + 2 x 7.68 um and + 2 x 7.56 um                        1,194.24 x
-                                                                 1,341.90 um
+core area, (cells + SRAM) / 0.62                 1.20 mm2        1.511 mm2
+core width, sqrt(area / 0.87), whole sites       about 1,030 um  1,318.08 um
+core height, area / width, whole rows            about 1,160 um  1,149.12 um
+die, core + 2 x 7.68 um and + 2 x 7.56 um                        1,333.44 x
+                                                                 1,164.24 um
+die area                                                         1,552,444 um2
 ===============================================  ==============  ==================
 
 Sites are 0.48 um wide and rows 3.78 um tall, and the die's edge keeps room
-for the pins and the ends of the grid.
+for the pins and the ends of the grid. The plan's column gives its own
+estimate of a core about 1,030 x 1,160 um. Release 1.1 froze the outline
+of a980b17 (1,194.24 x 1,341.90 um, a ratio of 1.125).
 
 Chip core
 ^^^^^^^^^
 
 The core holds two partition dies across with the 40 um column channel
-(40.32 um on the site grid) and the 260 um east column (260.16 um), and two
-partition dies up with the spine between them. The outline is frozen at
-the sizes below (die area goal of the specification's limits).
+(40.32 um on the site grid). The east partitions stand one keep-out lower
+than the west ones, so the spine between the rows is stepped. Its east
+stretch is 170 um high (170.10 um in whole rows), and its west stretch is
+taller by the 250 um keep-out rounded to rows (253.26 um), which places the
+keep-out in the core's northeast corner above u_part1.
 
-=================================================  ===============  ===============
-size                                               plan             frozen
-=================================================  ===============  ===============
-width, 2 x partition + 40.32 + 260.16 um           about 2,360 um   2,688.96 um
-height, 2 x partition + spine                      about 2,550 um   2,986.2 um
-spine                                              230 um           302.4 um
-core area                                          6.0 mm2          8.03 mm2
-die                                                3,071 x 3,261    3,400 x
-                                                   um               3,697 um
-=================================================  ===============  ===============
+=================================================  ===============  =====================  ===============
+size                                               plan             release 1.1            b7b61e5
+=================================================  ===============  =====================  ===============
+width                                              about 2,360 um   2,688.96 um            2,707.20 um
+height                                             about 2,550 um   2,986.2 um             2,751.84 um
+spine                                              230 um           302.4 um               423.36 um west,
+                                                                                           170.10 um east
+core area                                          6.0 mm2          8.03 mm2               7.45 mm2
+die                                                3,071 x 3,261    3,400 x 3,697 um       3,418 x
+                                                   um                                      3,463 um
+=================================================  ===============  =====================  ===============
+
+The width is two partitions and the channel. Release 1.1 added a 260.16 um
+east column for the keep-out. The height is two partitions and the east
+stretch and the step, where release 1.1 had two partitions and its spine.
+The die area at b7b61e5 is 11,836,534 um2.
 
 SRAM read margin
 ^^^^^^^^^^^^^^^^
