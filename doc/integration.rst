@@ -3,34 +3,46 @@ Integration notes
 
 The beamformer is built in two levels. The partition ``cwd_part`` is
 hardened once and placed four times in ``cwd_chip``, which adds the pad ring,
-the spine logic between the partition rows, the east column and the top's
-power grid. These notes give what is needed to integrate the partition into
-the chip and the chip into its package and tester.
+the spine logic between the partition rows and the top's power grid. These
+notes give what is needed to integrate the partition into the chip and the
+chip into its package and tester.
 
-Figures are taken from the layouts of commit bc5d382, built with the frozen
-partition outline of commit 037e3b6, and from ``make handoff`` on those
-layouts.
+Figures are taken from the layouts of commit bc5d382 and from ``make
+handoff`` on those layouts. The outlines, the keep-out and the pad positions
+are those of commit b7b61e5, whose stepped spine replaced the release 1.1
+floorplan.
 
 Outlines
 --------
 
-Both outlines are frozen. They are the die area goals of the
-specification's limits (at most 1.603 mm2 for the partition and 12.57 mm2
-for the chip), and they no longer follow the netlist.
+The partition's outline follows its netlist (62% starting utilization,
+height 0.87 times the width), and the chip's follows the partition's
+abstract. Both must stay within the die area goals of the specification's
+limits (at most 1.603 mm2 for the partition and 12.57 mm2 for the chip).
 
 ==========  ========================  =============================================
 level       die (um)                  core
 ==========  ========================  =============================================
-cwd_part    1,194.24 x 1,341.90       1,178.88 x 1,326.78 um, 7.68 um in from the
+cwd_part    1,333.44 x 1,164.24       1,318.08 x 1,149.12 um, 7.68 um in from the
                                       sides and 7.56 um from the top and bottom
-cwd_chip    3,400 x 3,697             2,688.96 x 2,986.20 um from (355.20, 355.32)
+cwd_chip    3,418 x 3,463             2,707.20 x 2,751.84 um from (355.20, 355.32)
 ==========  ========================  =============================================
 
 The partition is a BLOCK with its origin at the lower left corner and every
 signal pin on its south edge. u_part0 (northwest) and u_part1 (northeast)
 are placed R0. u_part2 (southwest) and u_part3 (southeast) are placed MX, so
 that their pins also face the spine and a pin has the same x in both
-partitions of a column.
+partitions of a column. The east partitions stand 253.26 um (67 rows) lower
+than the west ones.
+
+=========  ======  ======================
+partition  orient  lower left corner (um)
+=========  ======  ======================
+u_part0    R0      (355.20, 1,942.92)
+u_part1    R0      (1,728.96, 1,689.66)
+u_part2    MX      (355.20, 355.32)
+u_part3    MX      (1,728.96, 355.32)
+=========  ======  ======================
 
 Clocks
 ------
@@ -252,9 +264,9 @@ clearing pass follows.
 Keep-out for the process monitor
 --------------------------------
 
-The core's northeast 250 x 250 um corner, (2,794.16, 3,091.52) to
-(3,044.16, 3,341.52) um on the die, is kept for a process monitor that is
-added later. It lies at the top of the east column, beside u_part1. It
+The core's northeast 250 x 250 um corner, (2,812.40, 2,857.16) to
+(3,062.40, 3,107.16) um on the die, is kept for a process monitor that is
+added later. It lies above u_part1, 3.26 um off its north edge. It
 holds no cells, no rows and no fill, and carries a placement blockage and
 routing obstructions on Metal1 to Metal5. The only shapes in it are the
 chip's TopMetal1 and TopMetal2 supply straps and the TopVia2 arrays between
@@ -272,65 +284,67 @@ side (west to east, or south to north).
 =========  ==============  ===================
 side       pad             centre x, y (um)
 =========  ==============  ===================
-south      IOVSS           1,235, 105
-south      test_mode       1,325, 105
-south      scan_en         1,405, 105
-south      rst_n           1,485, 105
-south      clk             1,565, 105
-south      VSS             1,655, 105
-south      VDD             1,745, 105
-south      IOVDD           1,835, 105
-south      VSS             2,142, 105
-south      VDD             2,232, 105
-west       link_rst_n      105, 1,018
-west       link_data[0]    105, 1,098
-west       link_data[1]    105, 1,178
-west       link_data[2]    105, 1,258
-west       link_data[3]    105, 1,338
-west       link_data[4]    105, 1,418
-west       link_data[5]    105, 1,498
-west       link_data[6]    105, 1,578
-west       IOVSS           105, 1,668
-west       VSS             105, 1,758
-west       link_clk        105, 1,848
-west       VDD             105, 1,938
-west       IOVDD           105, 2,028
-west       link_frame      105, 2,118
-west       link_data[7]    105, 2,198
-west       link_data[8]    105, 2,278
-west       link_data[9]    105, 2,358
-west       link_data[10]   105, 2,438
-west       link_data[11]   105, 2,518
-west       link_data[12]   105, 2,598
-west       link_data[13]   105, 2,678
-north      IOVSS           1,075, 3,592
-north      ring_rst_n      1,165, 3,592
-north      ring_clk        1,245, 3,592
-north      ring_frame_in   1,325, 3,592
-north      ring_data_in    1,405, 3,592
-north      ring_frame_out  1,485, 3,592
-north      ring_data_out   1,565, 3,592
-north      VSS             1,655, 3,592
-north      VDD             1,745, 3,592
-north      IOVDD           1,835, 3,592
-east       out_data[0]     3,295, 1,338
-east       out_data[1]     3,295, 1,418
-east       out_data[2]     3,295, 1,498
-east       out_data[3]     3,295, 1,578
-east       IOVSS           3,295, 1,668
-east       VSS             3,295, 1,758
-east       out_clk         3,295, 1,848
-east       VDD             3,295, 1,938
-east       IOVDD           3,295, 2,028
-east       out_frame       3,295, 2,118
-east       out_data[4]     3,295, 2,198
-east       out_data[5]     3,295, 2,278
-east       out_data[6]     3,295, 2,358
-east       out_data[7]     3,295, 2,438
+south      IOVSS           1,244, 105
+south      test_mode       1,334, 105
+south      scan_en         1,414, 105
+south      rst_n           1,494, 105
+south      clk             1,574, 105
+south      VSS             1,664, 105
+south      VDD             1,754, 105
+south      IOVDD           1,844, 105
+south      VSS             2,351, 105
+south      VDD             2,441, 105
+west       link_rst_n      105, 901
+west       link_data[0]    105, 981
+west       link_data[1]    105, 1,061
+west       link_data[2]    105, 1,141
+west       link_data[3]    105, 1,221
+west       link_data[4]    105, 1,301
+west       link_data[5]    105, 1,381
+west       link_data[6]    105, 1,461
+west       IOVSS           105, 1,551
+west       VSS             105, 1,641
+west       link_clk        105, 1,731
+west       VDD             105, 1,821
+west       IOVDD           105, 1,911
+west       link_frame      105, 2,001
+west       link_data[7]    105, 2,081
+west       link_data[8]    105, 2,161
+west       link_data[9]    105, 2,241
+west       link_data[10]   105, 2,321
+west       link_data[11]   105, 2,401
+west       link_data[12]   105, 2,481
+west       link_data[13]   105, 2,561
+north      IOVSS           1,084, 3,358
+north      ring_rst_n      1,174, 3,358
+north      ring_clk        1,254, 3,358
+north      ring_frame_in   1,334, 3,358
+north      ring_data_in    1,414, 3,358
+north      ring_frame_out  1,494, 3,358
+north      ring_data_out   1,574, 3,358
+north      VSS             1,664, 3,358
+north      VDD             1,754, 3,358
+north      IOVDD           1,844, 3,358
+east       out_data[0]     3,313, 1,095
+east       out_data[1]     3,313, 1,175
+east       out_data[2]     3,313, 1,255
+east       out_data[3]     3,313, 1,335
+east       IOVSS           3,313, 1,425
+east       VSS             3,313, 1,515
+east       out_clk         3,313, 1,605
+east       VDD             3,313, 1,695
+east       IOVDD           3,313, 1,785
+east       out_frame       3,313, 1,875
+east       out_data[4]     3,313, 1,955
+east       out_data[5]     3,313, 2,035
+east       out_data[6]     3,313, 2,115
+east       out_data[7]     3,313, 2,195
 =========  ==============  ===================
 
-Supply pads have a 10 um filler on each side. The link and output clocks
-sit on the spine's centre line (y = 1,848 um).
+Supply pads have a 10 um filler on each side. link_clk sits on the centre
+line of the spine's west stretch (y = 1,731.24 um), and out_clk on that of
+its east stretch (y = 1,604.61 um). The east supply pair is centred on
+out_clk, 126.5 um below the middle of the east side.
 
 Hand-off
 --------
@@ -422,7 +436,8 @@ Known limitations
 * The link's port register setup miss of earlier layouts is closed: the
   release run of 8189eca meets setup by +0.079 ns and hold by +0.052 ns
   at the chip (Runs, "Release 1.0").
-* The chip's core is 8.03 mm2 against the plan's 7 mm2.
+* The chip's core is 7.45 mm2 at b7b61e5 against the specification's
+  7 mm2 (8.03 mm2 in release 1.1).
 * The partition's Liberty views are written in the functional mode only.
   scan_en is constant there, so no arc leads from the partition's scan_en
   pin and the chip does not time the net to it. The partition's own shift
