@@ -2,7 +2,9 @@ Power grid
 ==========
 
 The core runs from one 1.2 V supply, VDD and VSS, fed by five pads of each
-net: a pair at the middle of every side and a second pair on the south side.
+net: a pair at the middle of the north, south and west sides, a pair
+126.5 um below the middle of the east side and a second pair on the south
+side.
 One IOVDD and IOVSS pair on each side feeds the pad ring, whose rails join
 through the pads by abutment. The top's grid carries the current from the
 pads to the partitions' supply pins and to the top's own rows and SRAMs.
@@ -16,23 +18,24 @@ and the current density below are held at 1.25 times the shift power.
 Supply pads
 ^^^^^^^^^^^
 
-Centres for the current outline (die 3,400 x 3,697 um). The positions follow
-from the pad order in the floorplan, so they move with the partition's
-outline.
+Centres at b7b61e5 (die 3,418 x 3,463 um). The positions follow from the pad
+order in the floorplan, so they move with the partition's outline. The east
+pair stands either side of out_clk, which must stay on the spine's east
+stretch, so it lies 126.5 um below the middle of the east side.
 
 =====  ===========================  ===========  ===================
 side   instance                     net          centre (um)
 =====  ===========================  ===========  ===================
-west   u_pads.u_pad_vdd_west        VDD          (230, 1938)
-west   u_pads.u_pad_vss_west        VSS          (230, 1758)
-east   u_pads.u_pad_vdd_east        VDD          (3170, 1938)
-east   u_pads.u_pad_vss_east        VSS          (3170, 1758)
-north  u_pads.u_pad_vdd_north       VDD          (1745, 3467)
-north  u_pads.u_pad_vss_north       VSS          (1655, 3467)
-south  u_pads.u_pad_vdd_south_0     VDD          (1745, 230)
-south  u_pads.u_pad_vss_south_0     VSS          (1655, 230)
-south  u_pads.u_pad_vdd_south_1     VDD          (2232, 230)
-south  u_pads.u_pad_vss_south_1     VSS          (2142, 230)
+west   u_pads.u_pad_vdd_west        VDD          (230, 1821)
+west   u_pads.u_pad_vss_west        VSS          (230, 1641)
+east   u_pads.u_pad_vdd_east        VDD          (3188, 1695)
+east   u_pads.u_pad_vss_east        VSS          (3188, 1515)
+north  u_pads.u_pad_vdd_north       VDD          (1754, 3233)
+north  u_pads.u_pad_vss_north       VSS          (1664, 3233)
+south  u_pads.u_pad_vdd_south_0     VDD          (1754, 230)
+south  u_pads.u_pad_vss_south_0     VSS          (1664, 230)
+south  u_pads.u_pad_vdd_south_1     VDD          (2441, 230)
+south  u_pads.u_pad_vss_south_1     VSS          (2351, 230)
 =====  ===========================  ===========  ===================
 
 The drop analyses feed each net at its five pad straps, on the strap at the
@@ -46,10 +49,10 @@ Ring and pad straps
 
 The core ring lies in the 35 um between the core and the pads: two wires of
 12 um with 5 um between them, VDD outside and VSS inside. It stands 2 um
-outside the core on the north, east and south sides and 4 um on the west
-side. The partitions' abstracts block TopMetal1 up to their edges, and the
-west partitions' edges are the core's, so at 2 um the grid generator leaves
-out the VSS wire there. The ring's vertical sides are TopMetal1 and its
+outside the core on the north and south sides and 4 um on the west and east
+sides. The partitions' abstracts block TopMetal1 up to their edges, and the
+west and east partitions' edges are the core's, so at 2 um the grid
+generator leaves out the VSS wire there. The ring's vertical sides are TopMetal1 and its
 horizontal sides TopMetal2, the layers' own directions.
 
 Each supply pad is joined to its ring wire by a strap as wide as the pad's
@@ -81,26 +84,26 @@ layer        direction   width, pitch           where
 ===========  ==========  =====================  ===========================================
 TopMetal2    horizontal  10 um, pairs at 50 um  the whole core, partitions and keep-out
                                                 included, out to the ring
-TopMetal1    vertical    10 um, pairs at about  spine, column channel and east column, out
-                         50 um                  to the ring; never over a partition
+TopMetal1    vertical    10 um, pairs at about  spine, column channel and the strip above
+                         50 um                  u_part1, out to the ring; never over a
+                                                partition
 Metal5       horizontal  2 um, pairs at         across each top SRAM only
                          33.6 um
 Metal1       horizontal  0.44 um rails          the top's rows
 ===========  ==========  =====================  ===========================================
 
 The TopMetal1 pitch is derived from the partition's width. One VDD and VSS
-pair is centred in the 40 um column channel, as many pairs as fit stand in
-the east column (five at present), and no pair lies astride a partition's
-edge. The pitch is the one between 50 and 60 um that meets these rules with
-the most pairs in the east column (51.36 um at present). The TopMetal1
+pair is centred in the 40 um column channel, and no pair lies astride a
+partition's edge. The pitch is the one between 50 and 60 um that meets these
+rules with the most pairs over the core (50.40 um at b7b61e5). The TopMetal1
 straps are kept off the partitions by an obstruction over each partition
 while the grid is drawn, because a top strap there would overlap the
 partition's own supply pins.
 
 Every crossing of a TopMetal2 strap with a partition's TopMetal1 supply pin
-gets a TopVia2 array, 636 on VDD and 636 on VSS for each partition at
-present. The top's rows take vias from their Metal1 rails up to the
-TopMetal1 straps of the spine, channel and east column. Each top SRAM gets
+gets a TopVia2 array, 636 on VDD and 636 on VSS for each partition with
+the frozen outline (1,194.24 x 1,341.90 um). The top's rows take vias from their
+Metal1 rails up to the TopMetal1 straps of the spine and channel. Each top SRAM gets
 Metal5 straps across its vertical Metal4 bars (VDD!, VDDARRAY! and VSS!),
 with vias down to the bars and up to the TopMetal1 straps above it. No
 Metal5 strap reaches the keep-out, so the northeast corner is fed by
@@ -155,7 +158,9 @@ to 1.0% (12 mV) and a partition to 0.6% (7.2 mV) (the limits files'
 ``ir_drop_pct``). The shift check holds 1.25 times the shift load to the
 shares themselves.
 
-Static drop at 1.25 times the load, worst point of each rail:
+Static drop at 1.25 times the load, worst point of each rail, on the
+floorplan with the east column and the frozen partition outline (1,194.24 x
+1,341.90 um):
 
 =========================  ===================  ==================  ===================  ============
 load and rail              top                  partition           sum                  limit
@@ -169,7 +174,9 @@ The shift rows come from ``make shift-drop-part shift-drop-chip`` of
 2b716ec on the layouts of the release run of 8189eca. The workload's rows
 are sign-off's ir_drop_mv in that release run (7.15 mV at the chip, 0.42 mV
 in the partition) times 1.25. The sum adds each level's worst point, which
-need not lie under the same partition pin.
+need not lie under the same partition pin. These figures belong to that
+floorplan, and the release 1.2 record (Runs, "Release 1.2") gives the drop
+of the stepped floorplan.
 
 Both analyses feed the partition over the full length of its TopMetal1
 supply pins and use the technology LEF's layer resistances. The real feed
@@ -209,7 +216,7 @@ TopVia2 cut                 10 mA         7 mA
 ==========================  ============  ====================
 
 Worst element of each kind in shift at 1.25 times, from the runs of the
-drop table, against its own limit:
+drop table (the floorplan with the east column), against its own limit:
 
 ================  =========================================  =========================================
 kind              top                                        partition
@@ -233,7 +240,8 @@ is a rail.
 The workload's current density, checked on the release run's
 current files by ``make current-part`` and ``make current-chip``
 (Verification, section Current density), is 14.6% in the partition and
-31.6% at the top, both on a Metal1 rail of the cells.
+31.6% at the top, both on a Metal1 rail of the cells. The current density
+of the stepped floorplan is given in the release 1.2 record.
 
 Shift analysis
 ^^^^^^^^^^^^^^
