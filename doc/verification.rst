@@ -1761,8 +1761,15 @@ that the new lines would give and that the locked benches cannot catch:
   clamp removed. Any bound of 17 bits or more gives the same saturated
   error, so such a mutant is equivalent while the bound stays there. No
   bench drives the shifted filter sum beyond 16 bits.
-- the mismatch flags of u_bist stuck at 0, which no bench can see, since
-  the kit's SRAM models have no faults (as for bist_fail above).
+
+The mismatch flags that 7d8f666 gave u_bist were taken back by 4e5534a.
+Each macro's read data goes into its own 32-bit register (``dout_q``)
+again and is compared from there, as in release 1.1, so the BIST compare
+adds no mutant to that release's draw. The one write-data flop
+(``write_ones``) and ``data_valid`` taken from ``bist_ren`` stay. A mutant
+of either changes the data written or the word compared, so by reasoning
+the BIST unit bench and the partition's BIST run would see a fail bit. The
+mutant check was not run on them.
 
 Known weaknesses
 ----------------
@@ -1814,13 +1821,21 @@ These were found by the model, the checks or by reasoning, and are open.
   distributor gives, and on the checker's runs, not on a proof. The
   partition's netlist is no longer equivalent to the RTL of release 1.1
   for all inputs.
-* The BIST mismatch flags compare the SRAM's read data in the cycle of its
-  5.6 ns access time. At placement that path is the worst of the
-  partition at the slow corner (0.381 ns with 27ad7d7).
-* After the back end of 27ad7d7 the partition has 0.032 ns of setup at the
-  slow corner (u_hist's read data to ``u_hb.operand[24]``), against 0.289
-  ns in release 1.1, so the fill's timing loss of release 1.1 (0.065 ns)
-  would not fit.
+* The partition's setup margin after the area cuts is thin. At b7b61e5 it
+  has +0.15 ns after the back end at the slow corner and 0.143 ns in its
+  sign-off timing before fill, against 0.289 ns in release 1.1. The fill
+  took 0.065 ns in release 1.1, and the release 1.2 record gives the
+  margin with fill.
+* The top's hold slack at sign-off on b7b61e5 is 0.027 ns, well under the
+  0.1 ns that hold repair aims at.
+* The east supply pair stands 126.5 um below the middle of the east side,
+  because it is centred on out_clk, which must stay on the spine's east
+  stretch. The drop of the stepped floorplan is measured in the release 1.2
+  record, not before.
+* The strip above u_part1 west of the keep-out (1,083.44 x 253.26 um,
+  about 0.27 mm2) carries a placement blockage and no cells, because cells
+  there drew millimetre wires back to the spine. It is core area that the
+  stepped floorplan pays for and does not use.
 * Fill kept off the partitions' SRAMs lowered Metal4 by up to 2.8 points
   in the windows over the partitions, where the lowest measured window
   holds 26.74%. Metal1 holds 35.09% of the chip against the kit's 35%
