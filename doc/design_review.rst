@@ -212,8 +212,9 @@ runs are recorded in runs/.
     Budgets)
 11  closed: two units are kept, for the same schedule and because two
     units give the 15 SRAMs of the exit criteria; the partition's measured
-    size is its budget. The chip's core of 8.03 mm2 (037e3b6) stays over
-    the plan's 7 mm2 and is listed in the pending list with this cause
+    size is its budget. The chip's core of 7.45 mm2 (b7b61e5, 8.03 mm2 at
+    037e3b6) stays over the plan's 7 mm2 and is listed in the pending list
+    with this cause (rows 17 to 29)
 12  closed: the floorplan check prints the partition's 62% entering
     placement, the top's own and the flat figures
 13  closed: ``reset_core`` passes at 17 release phases
@@ -228,3 +229,133 @@ runs are recorded in runs/.
     synthesis of 9d8bcc3 counts 43,302 cells against 43,468 before the
     change
 ==  ======================================================================
+
+Area recovery review
+--------------------
+
+The changes made to bring the core towards the specification's 7 mm2 (the
+stepped spine, the partition outline at a ratio of 0.87, the partition's
+register cuts, synthesis at the highest effort and the capture group
+selection in u_dist) were reviewed twice: once as planned, in rows 17 to
+22, and once as built, in rows 23 to 29. The state column gives what has
+been run on b7b61e5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - 17
+     - A register cut that removes a halfband stage moves the march start
+       to 238 cycles, so a locked cycle count changes.
+     - serious
+     - A cut is admitted only with every cycle count unchanged, shown by the
+       unit and partition benches before layout.
+     - the partition bench runs on each cut; the locked benches in CI
+     - closed for the cuts of 7d8f666, 6794630 and 0f03e7e (run record
+       "Partition area recovery"); the BIST unit bench passes on 4e5534a
+   * - 18
+     - A spine of 150 um against the recorded routing demand: release 1.1's
+       busiest stretch carries 969 nets at a use of 0.652 of its tracks.
+     - serious
+     - The spine's height follows the measured demand. The east stretch is
+       170 um and holds no SRAM, and the west stretch holds the SRAMs.
+     - ``make spine-demand``; global route overflow per attempt
+     - the east stretch uses 0.689 of its tracks at its west end and the
+       west stretch 0.528 (run record "Spine routing demand of the stepped
+       floorplan"); overflow 582 at global route, no router violation
+   * - 19
+     - Outline and macro placement counted as an area attempt: at a fixed
+       62% they move the partition's core by almost nothing.
+     - serious
+     - Removed as an attempt. The outline follows the cell area.
+     - core and die per attempt (run record "Core area: three attempts
+       toward 7 mm2")
+     - closed
+   * - 20
+     - The top's SRAMs moved into the east column: upright ones need a
+       447 um column, and turned ones need straps of their own.
+     - serious
+     - The stepped floorplan has no east column and keeps the SRAMs upright
+       in the spine's west stretch.
+     - sign-off's macros, grid and ir checks; ``make current-chip``
+     - open until the release 1.2 record
+   * - 21
+     - Timing with fill as written: the layout's timing does not see the
+       metal fill.
+     - serious
+     - ``make fill-timing`` reads the fill into the routed databases and
+       times both levels and the flat chip with it.
+     - ``make fill-timing`` (run record "Timing with the metal fill on
+       release 1.1" and the release 1.2 record)
+     - passes on release 1.1; open for b7b61e5 until the release 1.2 record
+   * - 22
+     - Smaller points: utilization flat at one stage only, the 15 SRAMs and
+       two canceller units kept, flat paths at removed registers, and a
+       release record committed after the commit that it measured.
+     - minor
+     - Each is stated where it is used.
+     - the README and the release record
+     - open until the release 1.2 record
+   * - 23
+     - The core is still over 7 mm2 (7.408 to 7.450 mm2 in the builds of the
+       stepped floorplan).
+     - serious
+     - None yet. It needs about 632,000 um2 of partition cells after the
+       scan swap, against 695,006 um2.
+     - core and die per attempt; the release 1.2 record
+     - pending at 7.450 mm2 (b7b61e5)
+   * - 24
+     - Setup on the link FIFO's head paths (``u_link.rptr`` to
+       ``u_dist.grp_data``) failed by 0.657 ns in one build of the stepped
+       floorplan.
+     - serious
+     - No design change. Every build is held to sign-off's slack check.
+     - sign-off's slack check
+     - passes at +0.243 ns setup on b7b61e5
+   * - 25
+     - The BIST compare of 7d8f666 read the 512 x 32 capture SRAM through
+       five gates into a mismatch flag and failed setup by 0.442 ns.
+     - serious
+     - 4e5534a puts each macro's read data straight into its own register
+       (``dout_q``) again.
+     - the BIST unit bench; sign-off's slack check
+     - closed: the BIST unit bench passes (10,298 cycles, every stuck-at
+       found)
+   * - 26
+     - 50 TopVia2 violations on VSS at the pad straps: with the east
+       partitions at the core's east edge the grid generator left out the
+       east VSS ring, and an east pad strap ran to the west ring.
+     - serious
+     - The core ring stands 4 um off the core on the east side as on the
+       west.
+     - sign-off's routing check
+     - closed: no router violation on b7b61e5
+   * - 27
+     - The east supply pair stands 126.5 um below the middle of the east
+       side, because it is centred on out_clk.
+     - minor
+     - None. out_clk must stay on the spine's east stretch.
+     - sign-off's ir check in the release 1.2 record
+     - listed in Verification, section Known weaknesses
+   * - 28
+     - The east stretch (170 um between u_part3 and u_part1) reads as a
+       channel between partitions over the 50 um limit.
+     - minor
+     - The spine is the top's own region, and the limit applies to the
+       column channel (floorplan description, section Spine and channel).
+     - ``make floorplan-check`` (column channels at most 50 um)
+     - closed in the floorplan description
+   * - 29
+     - The tools and documents described release 1.1's floorplan (frozen
+       outline, east column, pad positions, a single spine).
+     - minor
+     - The documents follow the stepped floorplan, and ``make
+       spine-demand`` measures the west and east stretches.
+     - ``make spine-demand`` on b7b61e5 and on release 1.1
+     - closed
