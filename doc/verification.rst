@@ -1913,3 +1913,24 @@ These were found by the model, the checks or by reasoning, and are open.
   as state, and on the chip a few shift registers change class between the
   netlist and the routed DEF. Its units for unnamed cells follow the
   registers they drive, so shared logic goes to one unit.
+* Flat hold on the layout of b7b61e5 is +0.020 ns at the fast corner, on
+  the address inputs of the top's three SRAMs, whose hold time (0.33 to
+  0.37 ns) exceeds the flop and two buffers in front of them. The chip's
+  own timing, with the partitions as Liberty views, reads +0.027 ns. The
+  7 ps between them was not traced.
+* Hold repair puts delay cells on paths whose hold check is false in the
+  functional mode: three sit at the D pin of ``u_regs.cfg_wdata[15]``
+  behind ``u_ring.held_addr`` (ring_clk to clk), and two at
+  ``u_dist.grp_data`` behind the link FIFO head. They cost the top's
+  functional setup (the FIFO head path is the top's worst flat setup path,
+  +0.122 ns). Which mode's hold check placed them was not traced.
+* The partition's worst setup path (history SRAM read into
+  ``u_hb.operand``, +0.112 ns flat) is routed about 931 um around the SRAM,
+  because the register stands on the far side of the macro from its read
+  pins. It was not compared with release 1.1's placement.
+* The top's functional setup at the slow corner is +0.011 ns in the flow's
+  own timing of b7b61e5 and +0.002 ns with the metal fill read back
+  (runs/fill-timing-b7b61e5.rst), against +0.243 ns in sign-off's timing
+  of the same layout. The flow's first ECO round also leaves -0.54 ns of
+  fast-corner hold on ``u_link.fall_data`` registers, which sign-off times
+  against link_clk at the pin and passes.
