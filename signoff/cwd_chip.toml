@@ -142,7 +142,7 @@ reason = "an output pad drives the board's load, which its Liberty tables cover 
 # them to the ones that the grid stage finds.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 3111.0, 1920.5], ["TopMetal2", 1727.5, 3408.0], ["TopMetal2", 1727.5, 289.0],
-               ["TopMetal2", 2214.5, 289.0], ["TopMetal2", 289.0, 1920.5]]
-sources.VSS = [["TopMetal2", 3091.0, 1755.32], ["TopMetal1", 1630.0, 3388.0], ["TopMetal1", 1630.0, 309.0],
-               ["TopMetal1", 2117.0, 309.0], ["TopMetal2", 309.0, 1755.32]]
+sources.VDD = [["TopMetal2", 3129, 1677.5], ["TopMetal2", 1736.5, 3174], ["TopMetal2", 1736.5, 289],
+               ["TopMetal2", 2423.5, 289], ["TopMetal2", 289, 1803.5]]
+sources.VSS = [["TopMetal2", 3109, 1505.32], ["TopMetal1", 1639, 3154], ["TopMetal1", 1639, 309],
+               ["TopMetal1", 2326, 309], ["TopMetal2", 309, 1613.16]]
