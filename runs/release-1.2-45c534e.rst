@@ -52,8 +52,11 @@ Fixes and what is open
 ----------------------
 
 * Feed points: fixed and checked by the drop run above.
-* Metal1 window: the strip's rows are removed in the floorplan, so that
-  the Metal1 fill takes it (see the note at the end of this record).
+* Metal1 window: open. Removing the strip's rows in the floorplan would let
+  the Metal1 fill take the strip (about 0.19 mm2 of the window at the
+  pattern's 50% against 11.6% of rails). A first try matched no row,
+  because the rows there start in the column channel, east of u_part0, and
+  it was taken back unrun.
 * Global GatPoly: open. It needs about 0.025 mm2 more GatPoly, for
   instance GatPoly and Activ fill between the cells inside the partitions
   or a denser GatPoly pattern in the top's free area within the kit's fill
