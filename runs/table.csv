@@ -54,3 +54,8 @@ area-3-chip-column,4e5534a,cwd_chip,ECO,0.041,,0.241,1013,0,,,area-attempts.rst
 area-3-part-stepped,b7b61e5,cwd_part,ECO,0.150,0.000,0.067,2,,,61.9,area-attempts.rst
 area-3-chip-stepped,b7b61e5,cwd_chip,ECO,0.011,,0.172,582,0,,,area-attempts.rst
 area-3-chip-stepped-timing,b7b61e5,cwd_chip,sign-off slack clocks electrical constrained crossings PASS,0.243,,0.027,,,,,area-attempts.rst
+release-1.2-candidate-part,45c534e,cwd_part,clean-clone make signoff PASS and --release PASS,0.147,0.000,0.075,,0,748350,,release-1.2-45c534e.rst
+release-1.2-candidate-chip,45c534e,cwd_chip,clean-clone make signoff FAIL (ir feed points; drc GFil.g M1Fil.h),0.243,0.000,0.027,,2,,,release-1.2-45c534e.rst
+release-1.2-candidate-ir,45c534e + f15424f,cwd_chip,sign-off ir only PASS (0.583%),,,,,,,,release-1.2-45c534e.rst
+fill-timing-b7b61e5,b7b61e5,cwd_chip,make fill-timing PASS (flat setup +0.002 with fill),0.002,0.000,0.023,,,,,fill-timing-b7b61e5.rst
+flat-paths-b7b61e5,b7b61e5,cwd_chip,flat timing PASS,0.112,0.000,0.020,,,,,flat-paths-b7b61e5.rst
