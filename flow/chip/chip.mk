@@ -160,6 +160,41 @@ fill-report:
 	  --beside-fill 0.5 --threads $(FILL_REPORT_THREADS) > $(FILL_REPORT)
 	@cat $(FILL_REPORT)
 
+# Density of every layer that the kit's density rules name, global and in
+# the 800 um windows, with its margin to the kit's limits, split by region
+# of the floorplan (partitions, keep-out, the strip above u_part1, top SRAMs,
+# spine and rows, pad ring, seal ring, the band between ring and core). A
+# measurement for choosing the fill; the sign-off DRC gives the verdict.
+DENSITY_GDS ?= $(CHIP)/layout/final.gds
+DENSITY_REPORT ?= $(CHIP_REPORTS)/density_regions.txt
+DENSITY_WINDOWS ?=
+DENSITY_THREADS ?= 8
+
+.PHONY: density-regions
+density-regions:
+	@mkdir -p $(dir $(DENSITY_REPORT))
+	$(PYTHON_EXE) $(CHIP_FLOW)/density_regions.py --gds $(DENSITY_GDS) --outline $(CHIP)/layout/floorplan_outline.tcl \
+	  $(addprefix --window ,$(DENSITY_WINDOWS)) --threads $(DENSITY_THREADS) > $(DENSITY_REPORT)
+	@cat $(DENSITY_REPORT)
+
+# The hold paths of two clock crossings that the functional mode makes
+# false (ring_clk to clk into u_regs.cfg_wdata[15], the link FIFO's slots to
+# u_dist.grp_data), in each mode at the fast corner and in the shift mode at
+# the slow corner too, on the finished layout's routed wires: which mode's
+# check asks for their delay cells.
+TRACE_PASSES := func:fast shift:fast shift:slow bist:fast
+TRACE_PATHS ?= {u_ring.held_addr* u_regs.cfg_wdata\\[15\\]*} {u_link.slot* u_dist.grp_data*}
+.PHONY: hold-trace
+hold-trace:
+	@rm -f $(CHIP_REPORTS)/hold_trace.txt
+	@for pass in $(TRACE_PASSES); do \
+	  mode=$${pass%:*}; corner=$${pass#*:}; log=$(CHIP_REPORTS)/hold_trace.$$mode.$$corner.log; \
+	  $(CHIP_ENV) MODE=$$mode CORNER=$$corner TRACE_PATHS="$(TRACE_PATHS)" $(LAYOUT) $(CHIP_FLOW)/hold_trace.tcl \
+	    > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  sed -n '/^trace: /,$$p' $$log >> $(CHIP_REPORTS)/hold_trace.txt; \
+	done
+	@grep "^trace: \|slack\|sg13g2_dly\|No paths" $(CHIP_REPORTS)/hold_trace.txt
+
 # Metal2 drawn and fill of a crop of the chip GDS, for the run records
 FILL_IMAGE_BOX ?= 2370,2770,2430,2830
 FILL_IMAGE ?= $(CHIP_REPORTS)/fill_metal2.png
