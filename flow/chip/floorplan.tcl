@@ -157,6 +157,31 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 
+# The strip takes no cells, so its rows would carry only the grid's Metal1
+# rails, whose spacing keeps the Metal1 fill out of the strip. Rows that
+# reach into it end at its west edge; their pieces in the column channel stay,
+# and with them the core's outline, which the rows give.
+lassign $northeast_strip strip_x1 strip_y1 strip_x2 strip_y2
+set strip_left [expr {round($strip_x1 * $dbu)}]
+set strip_bottom [expr {round($strip_y1 * $dbu)}]
+set strip_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $strip_bottom || [$box xMax] <= $strip_left} continue
+    set site_width [[$row getSite] getWidth]
+    set sites [expr {($strip_left - [$box xMin]) / $site_width}]
+    if {$sites * $site_width >= 20 * $dbu} {
+        odb::dbRow_create $block [$row getName]_channel [$row getSite] [$box xMin] [$box yMin] \
+            [$row getOrient] [$row getDirection] $sites $site_width
+    }
+    odb::dbRow_destroy $row
+    incr strip_rows
+}
+puts "rows cut at the strip's west edge: $strip_rows"
+if {$strip_rows == 0} {
+    error "no row reaches into the strip above u_part1"
+}
+
 source $flow/report.tcl
 report_stage 1_floorplan
 write_db $::env(RESULTS)/1_floorplan.odb
