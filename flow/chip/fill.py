@@ -8,11 +8,15 @@ FILL_DATATYPE = 22
 # Boxes of each layer as width, height and pitch in x and y, and an offset
 # in x and y from the grid, in um, in passes (the second fills what the
 # first leaves), and their space to drawn shapes. Activ and GatPoly share
-# one 5 um grid, as the kit's own fill pattern does: a GatPoly box that
-# crosses an Activ box stands 0.3 um past it at both ends (the kit asks for
-# 0.18 um, GFil.j), and a second row of GatPoly runs between the rows of
-# Activ. The GatPoly pattern of 7 um across ended 55,772 boxes on Activ
-# fill. Metal2 to Metal5 take squares of 5, 2 and 1 um, the widest
+# one 5 um grid: each GatPoly box is a square of 4.2 um centred on an Activ
+# box of 3.4 um, so that it stands 0.4 um past the Activ on every side (the
+# kit asks for 0.18 um, GFil.j) and 0.8 um from the next GatPoly box (GFil.c),
+# within the kit's 5 um width (GFil.a). That is 70.6% GatPoly where the fill
+# goes, against 44.8% for the two rows of 4.0 x 1.4 um boxes of release 1.2's
+# candidate, whose chip stood at 14.79% global GatPoly against the kit's 15%
+# (GFil.g). A GatPoly box is larger than its Activ box, so no GatPoly box
+# ends on an Activ box. The GatPoly pattern of 7 um across ended 55,772 boxes
+# on Activ fill. Metal2 to Metal5 take squares of 5, 2 and 1 um, the widest
 # that the kit allows first, at its 0.6 um between fill boxes, and keep its
 # 0.42 um from metal with a little in hand. With squares of 3.5 and 1 um at
 # 1.5 um spacing, Metal2 reached 21.8% of the die against 35%, and Metal3 and
@@ -20,7 +24,7 @@ FILL_DATATYPE = 22
 METAL_PASSES = [(5.0, 5.0, 6.0, 6.0), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)]
 LAYERS = [
     ("Activ", 1, [(3.4, 3.4, 5.0, 5.0)], 1.1),
-    ("GatPoly", 5, [(4.0, 1.4, 5.0, 5.0, -0.3, 1.0), (4.0, 1.4, 5.0, 5.0, -0.3, 3.5)], 1.1),
+    ("GatPoly", 5, [(4.2, 4.2, 5.0, 5.0, -0.4, -0.4)], 1.1),
     ("Metal1", 8, [(2.0, 5.0, 3.2, 6.2)], 1.0),
     ("Metal2", 10, METAL_PASSES, 0.45),
     ("Metal3", 30, METAL_PASSES, 0.45),
