@@ -142,7 +142,7 @@ reason = "an output pad drives the board's load, which its Liberty tables cover 
 # them to the ones that the grid stage finds.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 3129, 1677.5], ["TopMetal2", 1736.5, 3174], ["TopMetal2", 1736.5, 289],
+sources.VDD = [["TopMetal2", 3129, 1767.5], ["TopMetal2", 1736.5, 3174], ["TopMetal2", 1736.5, 289],
                ["TopMetal2", 2423.5, 289], ["TopMetal2", 289, 1803.5]]
-sources.VSS = [["TopMetal2", 3109, 1505.32], ["TopMetal1", 1639, 3154], ["TopMetal1", 1639, 309],
+sources.VSS = [["TopMetal2", 3109, 1665.16], ["TopMetal1", 1639, 3154], ["TopMetal1", 1639, 309],
                ["TopMetal1", 2326, 309], ["TopMetal2", 309, 1613.16]]

@@ -17,14 +17,17 @@ SIDE_OF_PREFIX = [("link_", "WEST"), ("out_", "EAST"), ("ring_", "NORTH"), ("", 
 # centred at its anchor, which is the spine's west or east stretch for the
 # link and output clocks,
 # the middle of the side for the supply pairs, and the southeast partition
-# for the second south pair.
+# for the second south pair. The east side's core supply pair stands just
+# north of out_clk, which the east stretch of the spine holds about 130 um
+# below the side's middle, so that the pair's centre comes close to the
+# middle of the side, as the specification's pad plan asks.
 GROUPS = {
     "WEST": [
         (["link_rst_n", "link_data[0:6]", "IOVSS", "VSS", "link_clk", "VDD", "IOVDD", "link_frame", "link_data[7:13]"],
          ["link_clk"], "west_spine"),
     ],
     "EAST": [
-        (["out_data[0:3]", "IOVSS", "VSS", "out_clk", "VDD", "IOVDD", "out_frame", "out_data[4:7]"],
+        (["out_data[0:3]", "IOVSS", "out_clk", "VSS", "VDD", "IOVDD", "out_frame", "out_data[4:7]"],
          ["out_clk"], "east_spine"),
     ],
     "NORTH": [
