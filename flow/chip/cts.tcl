@@ -112,8 +112,8 @@ foreach pins [list [lrange $rise_pins 0 [expr {$half - 1}]] [lrange $rise_pins $
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name link_rise_clk -net_name link_rise_clk \
         -location $mux_centre
 }
-insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $core_pins -buffer_name link_core_clk -net_name link_core_clk \
-    -location $mux_centre
+set link_core_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $core_pins -buffer_name link_core_clk \
+    -net_name link_core_clk -location $mux_centre]
 set link_root [[[$block findInst u_clkrst.u_mux_link.u_mux] findITerm X] getNet]
 
 set tree_nets {}
@@ -205,6 +205,38 @@ foreach pin $test_pins {
         -load_pins [get_pins [$mux getName]/A1] -location [box_centre [$mux getBBox]]]
 }
 
+# In test mode one test clock captures across the link FIFO and the ring's
+# request, which the functional mode times only as crossings. Through their
+# test muxes the FIFO's slots were clocked 0.54 ns and the ring's registers
+# 0.71 ns ahead of the core's registers at the fast corner (make hold-trace,
+# before this change), so the shift mode's hold repair put delay cells at
+# the D pins of u_dist.grp_data and u_regs.cfg_wdata, which the functional
+# paths from the FIFO's read pointer and from the ring share: they were the
+# top's two worst setup paths. Delay cells at the root of the ring's tree
+# and of the FIFO's part of the link domain bring both near the core's
+# latency in every mode. The link's port registers keep their own early
+# branch, and the crossings' functional bounds ignore clock latency.
+set balance_cells {}
+set ring_net [get_nets -of_objects [get_pins u_clkrst.u_mux_ring.u_mux/X]]
+set ring_mux_centre [box_centre [[$block findInst u_clkrst.u_mux_ring.u_mux] getBBox]]
+foreach {kind count} {ring 3 link 2} {
+    for {set index 0} {$index < $count} {incr index} {
+        if {$kind eq "ring"} {
+            set loads [get_pins -of_objects $ring_net -filter "direction == input"]
+            set location $ring_mux_centre
+        } else {
+            set loads [get_pins -of_objects $link_core_buffer -filter "direction == input"]
+            set location $mux_centre
+        }
+        lappend balance_cells [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads \
+            -buffer_name ${kind}_balance_$index -net_name ${kind}_balance_$index -location $location]
+        if {$kind eq "ring"} {
+            set ring_net [get_nets -of_objects [get_pins -of_objects [lindex $balance_cells end] -filter "direction == input"]]
+        }
+    }
+}
+puts "clock tree: [llength $balance_cells] delay cells balance the ring's and the FIFO's test-mode clocks"
+
 # The divider flop's output is the source of clk_div5 and also the scan
 # input of the next flop in its chain. Hold repair leaves a clock net alone,
 # so a delay cell takes that scan input off the net first.
@@ -252,6 +284,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 set_dont_touch $pin_buffers
 set_dont_touch $test_buffers
+set_dont_touch $balance_cells
 
 # The link mux's output net is no tree net, so the repairs would buffer it
 # for wire length and delay the port registers' clock past the pin window.
