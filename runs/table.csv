@@ -59,3 +59,12 @@ release-1.2-candidate-chip,45c534e,cwd_chip,clean-clone make signoff FAIL (ir fe
 release-1.2-candidate-ir,45c534e + f15424f,cwd_chip,sign-off ir only PASS (0.583%),,,,,,,,release-1.2-45c534e.rst
 fill-timing-b7b61e5,b7b61e5,cwd_chip,make fill-timing PASS (flat setup +0.002 with fill),0.002,0.000,0.023,,,,,fill-timing-b7b61e5.rst
 flat-paths-b7b61e5,b7b61e5,cwd_chip,flat timing PASS,0.112,0.000,0.020,,,,,flat-paths-b7b61e5.rst
+density-regions-45c534e,45c534e (rebuilt from ed10b77),cwd_chip,make density-regions (GatPoly 14.79% global; Metal1 window (1600 2400) 24.90%),,,,,,,,chip-density-4ba256d.rst
+eco-strip-rows-only,5362d9b,cwd_chip,ECO (scratch build; shift-mode hold cells on the FIFO read path),-0.459,-6.639,0.183,,,,,hold-trace-4ba256d.rst
+eco-24f1795,24f1795,cwd_chip,ECO (shift-mode hold cells on the FIFO read path),-1.347,-4.595,0.248,,,,,hold-trace-4ba256d.rst
+hold-trace-24f1795,24f1795,cwd_chip,make hold-trace (shift mode only; 1081 delay cells),,,,,,,,hold-trace-4ba256d.rst
+eco-4ba256d,4ba256d,cwd_chip,ECO,0.119,0.000,0.184,,0,,91,hold-trace-4ba256d.rst
+hold-trace-4ba256d,4ba256d,cwd_chip,make hold-trace (no delay cell on the crossings; 725 delay cells),,,,,,,,hold-trace-4ba256d.rst
+density-regions-4ba256d,4ba256d,cwd_chip,make density-regions (GatPoly 17.40%; lowest Metal1 window 28.95%),,,,,,,,chip-density-4ba256d.rst
+signoff-pre-4ba256d,4ba256d,cwd_chip,sign-off without drc lvs and the function checks PARTIAL (17 passed),0.487,,0.055,,,,,chip-density-4ba256d.rst
+fill-timing-4ba256d,4ba256d,cwd_chip,make fill-timing PASS (flat setup +0.007 with fill),0.007,0.000,0.048,,,,,chip-density-4ba256d.rst
