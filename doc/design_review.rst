@@ -359,3 +359,60 @@ been run on b7b61e5.
        spine-demand`` measures the west and east stretches.
      - ``make spine-demand`` on b7b61e5 and on release 1.1
      - closed
+
+Release 1.2 fixes
+-----------------
+
+Each change of release 1.2 to the chip's floorplan, fill or clock tree
+after the candidate 45c534e, with the run that covers it. The partition's
+layout is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - 30
+     - The strip above u_part1 kept its empty rows, whose Metal1 rails and
+       via stacks kept the Metal1 and front-end fill out: the 800 um
+       window (1600, 2400) held 24.90% Metal1 (M1Fil.h).
+     - serious
+     - Rows that reach into the strip end at its west edge (5362d9b); the
+       placement blockage stays, and the rows' pieces in the column
+       channel keep the core's outline.
+     - sign-off's drc; ``make density-regions`` (the window at 35.52% on
+       4ba256d); ``make keepout-check`` and ``make floorplan-check``
+     - see the release 1.2 record
+   * - 31
+     - Global GatPoly at 14.79% against 15% (GFil.g): the partitions and
+       the pad ring take no front-end fill, and the fill pattern gave
+       44.8% where it went.
+     - serious
+     - A 4.2 um GatPoly square centred on each Activ fill box, within the
+       kit's fill rules (2e14a37): 70.6% where the fill goes.
+     - sign-off's drc; ``make density-regions`` (17.40% on 4ba256d)
+     - see the release 1.2 record
+   * - 32
+     - The east supply pair stood 126.5 um below the middle of the east
+       side, against the pad plan's pair at the middle of each side.
+     - minor
+     - The pair stands just north of out_clk, its centre 8.5 um above the
+       middle (24f1795); the sign-off feed points follow.
+     - sign-off's ir; ``make shift-drop-chip`` and ``make current-chip``
+     - see the release 1.2 record
+   * - 33
+     - The shift mode's hold repair put delay cells on the FIFO's and the
+       ring's crossings, at D pins that the top's two worst functional
+       setup paths share; the top's flow setup then varied from +0.011 to
+       -1.347 ns with floorplan changes away from the spine.
+     - serious
+     - Delay cells at the roots of the ring's tree and of the FIFO's part of
+       the link domain balance their latency with the core's (4ba256d).
+     - ``make hold-trace``; sign-off's slack and clocks; ``make
+       flat-timing``; ``make fill-timing``
+     - see the release 1.2 record

@@ -153,7 +153,11 @@ The strip above u_part1, from (1,728.96, 2,853.90) to the core's northeast
 corner, carries a placement blockage as well. It reaches the spine only
 through the column channel, and the top's cells placed there drew
 millimetre wires back to the spine. West of the keep-out the strip is
-1,083.44 x 253.26 um (0.274 mm2) of core without cells.
+1,083.44 x 253.26 um (0.274 mm2) of core without cells. It has no rows
+either: the rows that reached into it end at its west edge, and their
+pieces in the column channel stay, with the core's outline that the rows
+give. Without rows it carries no Metal1 rails, whose spacing had kept the
+Metal1 fill out, and the fill takes it.
 
 Pad ring
 ^^^^^^^^
@@ -172,8 +176,8 @@ side     anchor                       centre (um)             order (south to no
 west     link_clk on the west         link_clk 1,731,         link_rst_n, link_data[0] to [6], IOVSS, VSS,
          stretch (1,731.24)           VSS, VDD pair 1,731     link_clk, VDD, IOVDD, link_frame,
                                                               link_data[7] to [13]
-east     out_clk on the east          out_clk 1,605,          out_data[0] to [3], IOVSS, VSS, out_clk,
-         stretch (1,604.61)           VSS, VDD pair 1,605     VDD, IOVDD, out_frame, out_data[4] to [7]
+east     out_clk on the east          out_clk 1,605,          out_data[0] to [3], IOVSS, out_clk, VSS,
+         stretch (1,604.61)           VSS, VDD pair 1,740     VDD, IOVDD, out_frame, out_data[4] to [7]
 north    VSS, VDD at the middle       pair 1,709              IOVSS, ring_rst_n, ring_clk, ring_frame_in,
                                                               ring_data_in, ring_frame_out, ring_data_out,
                                                               VSS, VDD, IOVDD
@@ -183,10 +187,12 @@ south    under u_part3 (2,395.68)     pair 2,396              VSS, VDD
 =======  ===========================  ======================  ============================================
 
 The middle of the west and east sides lies at y = 1,731.5 um. The west
-stretch's centre line happens to lie there. The east side's supply pair
-stands 126.5 um below it, because out_clk sits between its VSS and VDD pads
-and must stay on the east stretch: the east partitions reach the core's
-east edge, so the east stretch is the only way from u_out to the east pads.
+stretch's centre line happens to lie there. out_clk must stay on the east
+stretch, 126.9 um lower: the east partitions reach the core's east edge, so
+the east stretch is the only way from u_out to the east pads. The east
+side's supply pair therefore stands just north of out_clk, VSS then VDD,
+with its centre 8.5 um above the middle of the side. Until release 1.2 the
+pair stood either side of out_clk, 126.5 um below the middle.
 
 The ring pads end near the column channel, through which their wires reach
 u_ring in the spine, and the clk pad lies beside the channel's south end.
@@ -214,10 +220,10 @@ clock      tree root                                      sinks
 =========  =============================================  ==========================
 clk        clock pad output                               registers, SRAM clock pins,
                                                           partition clk pins
-link_clk   three cells after the test mux                 rising-edge port registers,
-                                                          falling-edge port registers
+link_clk   three cells after the test mux, the third      rising-edge port registers,
+           behind two delay cells                         falling-edge port registers
                                                           (inverter), the rest
-ring_clk   test mux output                                ring registers
+ring_clk   test mux output, behind three delay cells      ring registers
 clk_div5   test mux output                                output framer, out_clk pad
 =========  =============================================  ==========================
 
@@ -242,6 +248,20 @@ muxes take clk from a buffer at the clock pad, ahead of the core tree. At a
 leaf of the core tree the tester's link data would need 4 ns of delay cells
 for hold, and the ring's registers would be clocked 2 ns after the core's,
 behind the release of its reset synchroniser.
+
+Clocked from that buffer, the FIFO's slots and the ring's registers stood
+0.54 ns and 0.71 ns ahead of the core's registers at the fast corner. In
+test mode one test clock captures across the FIFO (into u_dist.grp_data)
+and the ring's request (into u_regs.cfg_wdata), so the shift mode's hold
+repair put delay cells at those D pins, where the functional paths from
+the FIFO's read pointer and from the ring pass as well: they were the
+top's two worst setup paths (``make hold-trace`` shows the paths of each
+mode). Since release 1.2, two delay cells at the root of the FIFO's part of
+the link domain (behind its own buffer at the test mux) and three at the
+root of the ring's tree bring both near the core's latency in every mode.
+The link's port registers keep their early branch; the ring's port
+registers move with their tree, within their 20 ns budgets, and the
+crossings' functional bounds ignore clock latency.
 
 An SRAM's read data pin may drive 64 fF and a partition's output 300 fF,
 less than the routed wire to a far reader such as the BIST's compare
@@ -310,27 +330,32 @@ layers match its abstract. The kit's seal ring generator draws the ring for
 the whole die, and its shapes go into the top cell. Fill in tiles of 200 um
 then adds boxes on the filler datatype (22) of every layer, inside the seal
 ring and off the pads, bond pads, SRAMs and the keep-out. Activ and GatPoly
-follow the kit's own fill pattern and keep 1.1 um from every cell, and the
-GatPoly boxes cross the Activ ones as in the kit's pattern. They stand
-closer along x than the kit's, because the partitions take no fill and
-GatPoly would otherwise stay under its global density. Metal2 to Metal5
-take the kit's squares of 3.5 um and then, in what is left, of 1 um, at
-the kit's closest spacing.
+share one 5 um grid and keep 1.1 um from every cell: each GatPoly box is a
+4.2 um square centred on a 3.4 um Activ box, so it stands 0.4 um past the
+Activ on every side (the kit asks 0.18 um) and 0.8 um from the next GatPoly
+box. That gives 70.6% GatPoly where the fill goes; the two rows of
+4.0 x 1.4 um boxes used until release 1.2 gave 44.8%, and left the chip's
+global GatPoly at 14.79% against the kit's 15% on the stepped floorplan.
+Metal1 takes 2.0 x 5.0 um boxes wherever no rail or cell metal stands
+within 1 um; the strip above u_part1 has no rows, so no rails, and takes
+them too. Metal2 to Metal5 take squares of 5, 2 and 1 um on fixed grids,
+the widest first, and Metal2 and Metal3 then take boxes fitted into each
+free piece between the partitions' wires.
 
-===========  ====================  ==============  ===================
-layer        box (um)              pitch (um)      space to drawn (um)
-===========  ====================  ==============  ===================
-Activ        3.4 x 3.4             5.0 x 5.0       1.1
-GatPoly      5.0 x 1.4             7.0 x 2.5       1.1
-Metal1       2.0 x 5.0             3.2 x 6.2       1.0
-Metal2 to 5  3.5 x 3.5, 1.0 x 1.0  5.0, 2.5        0.45
-TopMetal1    5.0 x 10.0            8.0 x 13.0      4.9
-TopMetal2    10.0 x 5.0            13.0 x 8.0      4.9
-===========  ====================  ==============  ===================
+===========  =============================  ===================  ===================
+layer        box (um)                       pitch (um)           space to drawn (um)
+===========  =============================  ===================  ===================
+Activ        3.4 x 3.4                      5.0 x 5.0            1.1
+GatPoly      4.2 x 4.2, centred on Activ    5.0 x 5.0            1.1
+Metal1       2.0 x 5.0                      3.2 x 6.2            1.0
+Metal2 to 5  5.0, 2.0 and 1.0 squares       6.0, 2.6 and 1.6     0.45
+TopMetal1    5.0 x 10.0                     8.0 x 13.0           4.9
+TopMetal2    10.0 x 5.0                     13.0 x 8.0           4.9
+===========  =============================  ===================  ===================
 
-The partitions' own Metal2 covers 14% of their area in short pieces that
-leave few holes for fill, so Metal2 stays under its global density of 35%
-(about 20% with fill).
+The density of every layer, globally and in the 800 um windows of the
+kit's density rules, is measured by region with ``make density-regions``;
+the release 1.2 record gives the figures and their margins.
 
 Partition
 ---------

@@ -325,26 +325,27 @@ north      ring_data_out   1,574, 3,358
 north      VSS             1,664, 3,358
 north      VDD             1,754, 3,358
 north      IOVDD           1,844, 3,358
-east       out_data[0]     3,313, 1,095
-east       out_data[1]     3,313, 1,175
-east       out_data[2]     3,313, 1,255
-east       out_data[3]     3,313, 1,335
-east       IOVSS           3,313, 1,425
-east       VSS             3,313, 1,515
+east       out_data[0]     3,313, 1,185
+east       out_data[1]     3,313, 1,265
+east       out_data[2]     3,313, 1,345
+east       out_data[3]     3,313, 1,425
+east       IOVSS           3,313, 1,515
 east       out_clk         3,313, 1,605
-east       VDD             3,313, 1,695
-east       IOVDD           3,313, 1,785
-east       out_frame       3,313, 1,875
-east       out_data[4]     3,313, 1,955
-east       out_data[5]     3,313, 2,035
-east       out_data[6]     3,313, 2,115
-east       out_data[7]     3,313, 2,195
+east       VSS             3,313, 1,695
+east       VDD             3,313, 1,785
+east       IOVDD           3,313, 1,875
+east       out_frame       3,313, 1,965
+east       out_data[4]     3,313, 2,045
+east       out_data[5]     3,313, 2,125
+east       out_data[6]     3,313, 2,205
+east       out_data[7]     3,313, 2,285
 =========  ==============  ===================
 
 Supply pads have a 10 um filler on each side. link_clk sits on the centre
 line of the spine's west stretch (y = 1,731.24 um), and out_clk on that of
-its east stretch (y = 1,604.61 um). The east supply pair is centred on
-out_clk, 126.5 um below the middle of the east side.
+its east stretch (y = 1,604.61 um). The east supply pair stands just north
+of out_clk, its centre (y = 1,740 um) 8.5 um above the middle of the east
+side.
 
 Hand-off
 --------

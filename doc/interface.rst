@@ -31,10 +31,10 @@ ring_frame_out          out    north      first bit of a response
 ring_data_out           out    north      response bits
 ======================  =====  =========  ==========================================
 
-Supply pads: VDD and VSS at the middle of the north, south and west sides,
-on the east side either side of out_clk (126.5 um below the middle), and a
-second pair on the south side (five of each, 1.2 V), and one IOVDD and IOVSS
-pair on each side.
+Supply pads: VDD and VSS at the middle of each side (on the east side just
+north of out_clk, the pair's centre 8.5 um above the middle), and a second
+pair on the south side (five of each, 1.2 V), and one IOVDD and IOVSS pair
+on each side.
 
 Link
 ----

@@ -2,9 +2,9 @@ Power grid
 ==========
 
 The core runs from one 1.2 V supply, VDD and VSS, fed by five pads of each
-net: a pair at the middle of the north, south and west sides, a pair
-126.5 um below the middle of the east side and a second pair on the south
-side.
+net: a pair at the middle of each side (on the east side its centre
+stands 8.5 um above the middle, beside out_clk) and a second pair on the
+south side.
 One IOVDD and IOVSS pair on each side feeds the pad ring, whose rails join
 through the pads by abutment. The top's grid carries the current from the
 pads to the partitions' supply pins and to the top's own rows and SRAMs.
@@ -18,18 +18,20 @@ and the current density below are held at 1.25 times the shift power.
 Supply pads
 ^^^^^^^^^^^
 
-Centres at b7b61e5 (die 3,418 x 3,463 um). The positions follow from the pad
-order in the floorplan, so they move with the partition's outline. The east
-pair stands either side of out_clk, which must stay on the spine's east
-stretch, so it lies 126.5 um below the middle of the east side.
+Centres at 4ba256d (die 3,418 x 3,463 um). The positions follow from the pad
+order in the floorplan, so they move with the partition's outline. out_clk
+must stay on the spine's east stretch, 126.9 um below the middle of the
+east side, and the east pair stands just north of it, VSS then VDD, with its
+centre 8.5 um above the middle. Until release 1.2 the pair stood either side
+of out_clk, 126.5 um below the middle.
 
 =====  ===========================  ===========  ===================
 side   instance                     net          centre (um)
 =====  ===========================  ===========  ===================
 west   u_pads.u_pad_vdd_west        VDD          (230, 1821)
 west   u_pads.u_pad_vss_west        VSS          (230, 1641)
-east   u_pads.u_pad_vdd_east        VDD          (3188, 1695)
-east   u_pads.u_pad_vss_east        VSS          (3188, 1515)
+east   u_pads.u_pad_vdd_east        VDD          (3188, 1785)
+east   u_pads.u_pad_vss_east        VSS          (3188, 1695)
 north  u_pads.u_pad_vdd_north       VDD          (1754, 3233)
 north  u_pads.u_pad_vss_north       VSS          (1664, 3233)
 south  u_pads.u_pad_vdd_south_0     VDD          (1754, 230)

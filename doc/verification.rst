@@ -1800,12 +1800,12 @@ These were found by the model, the checks or by reasoning, and are open.
   looked for the chip's run in the flow's own folder. On the release's two
   runs, which share the partition's layout, it passes (setup +0.053 ns,
   hold +0.035 ns) with the path of db75e54.
-* The lowest 800 um windows over the partitions hold 25.25% of Metal2 and
-  29.23% of Metal3 with the fill of 7c6ee5d, against the kit's 25%, and the
-  free area left in them is under 0.9% of a window. A DRC-only sign-off run
-  on the chip GDS of 4dd2ba0 with that fill finds no marker (Runs, "Chip
-  fill over the partitions"), but a change to the partition's wiring that
-  took a quarter of a point of Metal2 from a window would fail M2Fil.h.
+* The lowest 800 um window of Metal2, (800, 2000) over u_part0, holds
+  25.46% on 4ba256d against the kit's 25%, and the lowest of Metal3 29.53%
+  (run record "Chip density by region"). The fill already takes every free
+  piece at least 1 um wide between the partition's wires (Runs, "Chip fill
+  over the partitions"), so a change to the partition's wiring that took
+  half a point of Metal2 from a window would fail M2Fil.h.
 * Sign-off's timing and the layout flow see no metal fill. ``make
   fill-timing`` sees it in the flow's own extraction, which counts fill as
   grounded metal (an upper bound for floating fill) and scales the nominal
@@ -1828,18 +1828,20 @@ These were found by the model, the checks or by reasoning, and are open.
   margin with fill.
 * The top's hold slack at sign-off on b7b61e5 is 0.027 ns, well under the
   0.1 ns that hold repair aims at.
-* The east supply pair stands 126.5 um below the middle of the east side,
-  because it is centred on out_clk, which must stay on the spine's east
-  stretch. The drop of the stepped floorplan is measured in the release 1.2
-  record, not before.
+* The east supply pair's centre stands 8.5 um above the middle of the
+  east side, beside out_clk, which must stay on the spine's east stretch
+  126.9 um below the middle (since 24f1795; before, the pair stood 126.5 um
+  below the middle). Its drop and current density are in the release 1.2
+  record.
 * The strip above u_part1 west of the keep-out (1,083.44 x 253.26 um,
   about 0.27 mm2) carries a placement blockage and no cells, because cells
   there drew millimetre wires back to the spine. It is core area that the
-  stepped floorplan pays for and does not use.
+  stepped floorplan pays for and does not use. Since 5362d9b it has no rows
+  and carries the metal and front-end fill (50% Metal1, 55% GatPoly).
 * Fill kept off the partitions' SRAMs lowered Metal4 by up to 2.8 points
   in the windows over the partitions, where the lowest measured window
-  holds 26.74%. Metal1 holds 35.09% of the chip against the kit's 35%
-  minimum.
+  holds 26.74%. Metal1 holds 36.59% of the chip on 4ba256d against the
+  kit's 35% minimum (35.67% before the strip lost its rows).
 * The SRAM fill check knows an SRAM by its cell name (``RM_IHPSG13_*``) and
   takes its outline as the cell's bounding box. Fill above the SRAMs, on
   Metal5 and the top metals, is allowed and not judged.
@@ -1918,19 +1920,28 @@ These were found by the model, the checks or by reasoning, and are open.
   0.37 ns) exceeds the flop and two buffers in front of them. The chip's
   own timing, with the partitions as Liberty views, reads +0.027 ns. The
   7 ps between them was not traced.
-* Hold repair puts delay cells on paths whose hold check is false in the
-  functional mode: three sit at the D pin of ``u_regs.cfg_wdata[15]``
-  behind ``u_ring.held_addr`` (ring_clk to clk), and two at
-  ``u_dist.grp_data`` behind the link FIFO head. They cost the top's
-  functional setup (the FIFO head path is the top's worst flat setup path,
-  +0.122 ns). Which mode's hold check placed them was not traced.
+* Hold repair put delay cells at the D pins of ``u_regs.cfg_wdata`` and
+  ``u_dist.grp_data``, on crossings that the functional constraints make
+  false for hold. ``make hold-trace`` shows that only the shift mode times
+  them: with test_mode held and scan_en free, one test clock captures
+  across the ring's request and the FIFO, a real check, and the ring's and
+  the FIFO's registers were clocked 0.71 and 0.54 ns ahead of the core's.
+  Since 4ba256d delay cells at the roots of those trees balance them, and
+  no delay cell stands on those paths (run record "Delay cells on the FIFO
+  and ring crossings"). The balance holds in every mode, so the ring's
+  registers, its port registers included, are clocked about 0.7 ns later
+  (fast corner) in the functional mode too, within their 20 ns port
+  budgets.
 * The partition's worst setup path (history SRAM read into
   ``u_hb.operand``, +0.112 ns flat) is routed about 931 um around the SRAM,
   because the register stands on the far side of the macro from its read
   pins. It was not compared with release 1.1's placement.
-* The top's functional setup at the slow corner is +0.011 ns in the flow's
-  own timing of b7b61e5 and +0.002 ns with the metal fill read back
-  (runs/fill-timing-b7b61e5.rst), against +0.243 ns in sign-off's timing
-  of the same layout. The flow's first ECO round also leaves -0.54 ns of
+* The top's functional setup at the slow corner is +0.119 ns in the flow's
+  own timing of 4ba256d, +0.110 ns with the metal fill read back, and the
+  flat chip's +0.007 ns with fill in the flow's extraction (``make
+  fill-timing``), against +0.487 ns in sign-off's timing of the same layout
+  without fill. Before 4ba256d the flow's end point varied from +0.011 to
+  -1.347 ns with floorplan changes away from the spine (run record "Delay
+  cells on the FIFO and ring crossings"). The flow's first ECO round also leaves -0.54 ns of
   fast-corner hold on ``u_link.fall_data`` registers, which sign-off times
   against link_clk at the pin and passes.
