@@ -238,7 +238,7 @@ stepped spine, the partition outline at a ratio of 0.87, the partition's
 register cuts, synthesis at the highest effort and the capture group
 selection in u_dist) were reviewed twice: once as planned, in rows 17 to
 22, and once as built, in rows 23 to 29. The state column gives what has
-been run on b7b61e5.
+been run on b7b61e5 and, where it says so, in the release 1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,8 @@ been run on b7b61e5.
      - The stepped floorplan has no east column and keeps the SRAMs upright
        in the spine's west stretch.
      - sign-off's macros, grid and ir checks; ``make current-chip``
-     - open until the release 1.2 record
+     - closed: all pass in the release 1.2 run (b7a5ce1); current density
+       35.7% at the workload
    * - 21
      - Timing with fill as written: the layout's timing does not see the
        metal fill.
@@ -293,7 +294,8 @@ been run on b7b61e5.
        times both levels and the flat chip with it.
      - ``make fill-timing`` (run record "Timing with the metal fill on
        release 1.1" and the release 1.2 record)
-     - passes on release 1.1; open for b7b61e5 until the release 1.2 record
+     - passes on release 1.1 and on 4ba256d, the release 1.2 layout (flat
+       setup +0.007 ns with fill; run record "Chip density by region")
    * - 22
      - Smaller points: utilization flat at one stage only, the 15 SRAMs and
        two canceller units kept, flat paths at removed registers, and a
@@ -301,7 +303,8 @@ been run on b7b61e5.
      - minor
      - Each is stated where it is used.
      - the README and the release record
-     - open until the release 1.2 record
+     - closed in the README and run record "Release 1.2", which was
+       committed after the run of b7a5ce1 and changes no build input
    * - 23
      - The core is still over 7 mm2 (7.408 to 7.450 mm2 in the builds of the
        stepped floorplan).
@@ -309,15 +312,16 @@ been run on b7b61e5.
      - None yet. It needs about 632,000 um2 of partition cells after the
        scan swap, against 695,006 um2.
      - core and die per attempt; the release 1.2 record
-     - pending at 7.450 mm2 (b7b61e5)
+     - pending at 7.450 mm2 (release 1.2, b7a5ce1)
    * - 24
      - Setup on the link FIFO's head paths (``u_link.rptr`` to
        ``u_dist.grp_data``) failed by 0.657 ns in one build of the stepped
        floorplan.
      - serious
      - No design change. Every build is held to sign-off's slack check.
-     - sign-off's slack check
-     - passes at +0.243 ns setup on b7b61e5
+     - sign-off's slack check; row 33
+     - passes at +0.243 ns setup on b7b61e5 and +0.487 ns in the release
+       1.2 run
    * - 25
      - The BIST compare of 7d8f666 read the 512 x 32 capture SRAM through
        five gates into a mismatch flag and failed setup by 0.442 ns.
@@ -340,9 +344,10 @@ been run on b7b61e5.
      - The east supply pair stands 126.5 um below the middle of the east
        side, because it is centred on out_clk.
      - minor
-     - None. out_clk must stay on the spine's east stretch.
+     - The pair now stands beside out_clk, 8.5 um above the middle (row
+       32).
      - sign-off's ir check in the release 1.2 record
-     - listed in Verification, section Known weaknesses
+     - closed by row 32
    * - 28
      - The east stretch (170 um between u_part3 and u_part1) reads as a
        channel between partitions over the 50 um limit.
@@ -387,7 +392,8 @@ layout is unchanged.
        channel keep the core's outline.
      - sign-off's drc; ``make density-regions`` (the window at 35.52% on
        4ba256d); ``make keepout-check`` and ``make floorplan-check``
-     - see the release 1.2 record
+     - closed: drc passes in the release 1.2 run (b7a5ce1), window at
+       35.52%
    * - 31
      - Global GatPoly at 14.79% against 15% (GFil.g): the partitions and
        the pad ring take no front-end fill, and the fill pattern gave
@@ -396,7 +402,7 @@ layout is unchanged.
      - A 4.2 um GatPoly square centred on each Activ fill box, within the
        kit's fill rules (2e14a37): 70.6% where the fill goes.
      - sign-off's drc; ``make density-regions`` (17.40% on 4ba256d)
-     - see the release 1.2 record
+     - closed: drc passes in the release 1.2 run, 17.40% global
    * - 32
      - The east supply pair stood 126.5 um below the middle of the east
        side, against the pad plan's pair at the middle of each side.
@@ -404,7 +410,8 @@ layout is unchanged.
      - The pair stands just north of out_clk, its centre 8.5 um above the
        middle (24f1795); the sign-off feed points follow.
      - sign-off's ir; ``make shift-drop-chip`` and ``make current-chip``
-     - see the release 1.2 record
+     - closed: ir passes in the release 1.2 run (0.597%); shift drop
+       11.99 mV against 15 mV; current density 38.8% in shift
    * - 33
      - The shift mode's hold repair put delay cells on the FIFO's and the
        ring's crossings, at D pins that the top's two worst functional
@@ -415,4 +422,6 @@ layout is unchanged.
        the link domain balance their latency with the core's (4ba256d).
      - ``make hold-trace``; sign-off's slack and clocks; ``make
        flat-timing``; ``make fill-timing``
-     - see the release 1.2 record
+     - closed: no delay cell on those paths (``make hold-trace`` on
+       4ba256d); setup +0.487 ns and hold +0.055 ns in the release 1.2
+       run

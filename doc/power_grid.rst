@@ -161,24 +161,23 @@ to 1.0% (12 mV) and a partition to 0.6% (7.2 mV) (the limits files'
 shares themselves.
 
 Static drop at 1.25 times the load, worst point of each rail, on the
-floorplan with the east column and the frozen partition outline (1,194.24 x
-1,341.90 um):
+stepped floorplan of release 1.2 (run record "Release 1.2", commit
+b7a5ce1):
 
 =========================  ===================  ==================  ===================  ============
 load and rail              top                  partition           sum                  limit
 =========================  ===================  ==================  ===================  ============
-scan shift, VDD            12.75 mV (1.06%)     2.61 mV (0.22%)     15.36 mV (1.28%)     24 mV (2%)
-scan shift, VSS            12.36 mV (1.03%)     2.64 mV (0.22%)     15.00 mV (1.25%)     24 mV (2%)
-workload, worst rail       8.93 mV (0.74%)      0.52 mV (0.04%)     9.45 mV (0.79%)      24 mV (2%)
+scan shift, VDD            11.99 mV (1.00%)     1.76 mV (0.15%)     13.75 mV (1.15%)     24 mV (2%)
+scan shift, VSS            11.53 mV (0.96%)     1.96 mV (0.16%)     13.49 mV (1.12%)     24 mV (2%)
+workload, worst rail       8.95 mV (0.75%)      0.57 mV (0.05%)     9.52 mV (0.79%)      24 mV (2%)
 =========================  ===================  ==================  ===================  ============
 
-The shift rows come from ``make shift-drop-part shift-drop-chip`` of
-2b716ec on the layouts of the release run of 8189eca. The workload's rows
-are sign-off's ir_drop_mv in that release run (7.15 mV at the chip, 0.42 mV
-in the partition) times 1.25. The sum adds each level's worst point, which
-need not lie under the same partition pin. These figures belong to that
-floorplan, and the release 1.2 record (Runs, "Release 1.2") gives the drop
-of the stepped floorplan.
+The shift rows come from ``make shift-drop-part shift-drop-chip`` in that
+release run. The workload's rows are sign-off's ir_drop_mv in the same run
+(7.16 mV at the chip, 0.457 mV in the partition) times 1.25. The sum adds
+each level's worst point, which need not lie under the same partition pin.
+Release 1.1's floorplan with the east column gave 12.75 and 12.36 mV at the
+top in shift.
 
 Both analyses feed the partition over the full length of its TopMetal1
 supply pins and use the technology LEF's layer resistances. The real feed
@@ -217,33 +216,29 @@ pad bar, TopMetal2, 30 um   480 mA        336 mA
 TopVia2 cut                 10 mA         7 mA
 ==========================  ============  ====================
 
-Worst element of each kind in shift at 1.25 times, from the runs of the
-drop table (the floorplan with the east column), against its own limit:
+Worst elements at 1.25 times in the release 1.2 run, against each
+element's own limit (``make current-part current-chip`` on the workload's
+current files of sign-off's ir check, and the shift checks):
 
 ================  =========================================  =========================================
-kind              top                                        partition
+load              top                                        partition
 ================  =========================================  =========================================
-wire              21.8%, Metal5 landing of a via stack       23.7%, Metal1 rail of the cells
-                  (0.62 um), 0.27 mA                         (0.44 um), 0.10 mA
-via               9.4%, TopVia2 array of 30 cuts, 28.3 mA    6.5%, Via1 to Via4 stack of 7 cuts,
-                                                             0.18 mA
-pad connection    15.3%, VSS east pad strap (TopMetal2),     4.3%, TopVia1 under a VSS supply pin
-                  110.4 mA
+workload          35.7%, a Metal1 rail of the top's cells    14.1%, a Metal1 rail of the cells
+                  (0.26 um), 0.09 mA; above Metal1 the VSS
+                  east pad strap (TopMetal2), 31.4%, 51.8 mA
+scan shift        38.8%, the VSS east pad strap (TopMetal2   18.4%, a Metal1 rail of the cells
+                  beside its feed point), 64.1 mA            (0.44 um), 0.08 mA
 ================  =========================================  =========================================
 
-The pad connections of the top are the elements that leave each pad
-strap's feed point; those of the partition are the elements under each
-supply pin. The top's TopMetal1 straps reach 18.9% (28.3 mA) and the pad
-ring's rails 13.0% (Metal4, 15.8 um). Against the values that the
-database holds, the kit's resistances make the Metal1 rails ten times
-cheaper and the vias ten times dearer, so more of the rows' current runs
-along the rails to the next via stack, and the partition's worst element
-is a rail.
-The workload's current density, checked on the release run's
-current files by ``make current-part`` and ``make current-chip``
-(Verification, section Current density), is 14.6% in the partition and
-31.6% at the top, both on a Metal1 rail of the cells. The current density
-of the stepped floorplan is given in the release 1.2 record.
+Every element stays under 70%. The east supply pair now stands beside
+out_clk with its centre 8.5 um above the middle of the east side; at its
+feed points the scan shift draws 42.7 mA (VDD, 6.2%) and 83.0 mA (VSS,
+16.9%), and the workload 29.7 mA (4.1%) and 51.8 mA (9.9%). The drop
+checks give the worst point of each rail, not a drop for each pad. Against
+the values that the database holds, the kit's resistances make the Metal1
+rails ten times cheaper and the vias ten times dearer, so more of the
+rows' current runs along the rails to the next via stack, and the worst
+elements at the workload are rails.
 
 Shift analysis
 ^^^^^^^^^^^^^^

@@ -1824,10 +1824,11 @@ These were found by the model, the checks or by reasoning, and are open.
 * The partition's setup margin after the area cuts is thin. At b7b61e5 it
   has +0.15 ns after the back end at the slow corner and 0.143 ns in its
   sign-off timing before fill, against 0.289 ns in release 1.1. The fill
-  took 0.065 ns in release 1.1, and the release 1.2 record gives the
-  margin with fill.
-* The top's hold slack at sign-off on b7b61e5 is 0.027 ns, well under the
-  0.1 ns that hold repair aims at.
+  took 0.065 ns in release 1.1; on the layout of release 1.2 the flow's
+  extraction with fill leaves +0.093 ns (run record "Chip density by
+  region").
+* The top's hold slack at sign-off is 0.055 ns in the release 1.2 run
+  (0.027 ns on b7b61e5), still under the 0.1 ns that hold repair aims at.
 * The east supply pair's centre stands 8.5 um above the middle of the
   east side, beside out_clk, which must stay on the spine's east stretch
   126.9 um below the middle (since 24f1795; before, the pair stood 126.5 um
@@ -1919,7 +1920,8 @@ These were found by the model, the checks or by reasoning, and are open.
   the address inputs of the top's three SRAMs, whose hold time (0.33 to
   0.37 ns) exceeds the flop and two buffers in front of them. The chip's
   own timing, with the partitions as Liberty views, reads +0.027 ns. The
-  7 ps between them was not traced.
+  7 ps between them was not traced. In the release 1.2 run flat timing
+  gives setup +0.112 ns and hold +0.047 ns.
 * Hold repair put delay cells at the D pins of ``u_regs.cfg_wdata`` and
   ``u_dist.grp_data``, on crossings that the functional constraints make
   false for hold. ``make hold-trace`` shows that only the shift mode times
@@ -1940,7 +1942,7 @@ These were found by the model, the checks or by reasoning, and are open.
   own timing of 4ba256d, +0.110 ns with the metal fill read back, and the
   flat chip's +0.007 ns with fill in the flow's extraction (``make
   fill-timing``), against +0.487 ns in sign-off's timing of the same layout
-  without fill. Before 4ba256d the flow's end point varied from +0.011 to
+  without fill (release 1.2 run). Before 4ba256d the flow's end point varied from +0.011 to
   -1.347 ns with floorplan changes away from the spine (run record "Delay
   cells on the FIFO and ring crossings"). The flow's first ECO round also leaves -0.54 ns of
   fast-corner hold on ``u_link.fall_data`` registers, which sign-off times

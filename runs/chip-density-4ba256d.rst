@@ -138,5 +138,45 @@ than the kit's 1 um minimum width allows, or Metal2 in the partition's own
 layout; neither is made in this release, so the window stays thin and is
 listed.
 
-The drc check of sign-off gives the verdict: see the run record "Release
-1.2" and the run table.
+Checks of 4ba256d before the release run
+----------------------------------------
+
+* ``signoff run signoff/cwd_chip.toml --only drc`` on the build above
+  (``build/signoff/cwd_chip.drc``, started 23:27): the density, well and
+  front-end decks finished with empty reports, so GFil.g, M1Fil.h and every
+  other density rule, and the front-end rules (GatPoly fill spacing to
+  Activ, NWell and transistors among them), hold. The back-end deck and the
+  kit's full deck with the fill rules (GFil.a, b, c, f, j) were still
+  running after 94 minutes, slowed by the release run beside them, when the
+  run was stopped to leave memory to the release run's own drc. So this run
+  has no verdict; the release run's drc, on the same layout (below), gives
+  it.
+* ``signoff run signoff/cwd_chip.toml`` with the layout and timing checks
+  (placement, macros, grid, routing, antenna, power, ir, corners,
+  parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+  structure, crossings): SIGNOFF PARTIAL, all 17 passed; setup +0.487 ns,
+  hold +0.055 ns. Its power figure covers the top alone, since no
+  partition run stood beside it.
+* ``make fill-timing``: the fill's added capacitance is 0.96% of the top's
+  wire capacitance (median net 0.6%, largest 33.0%), and no slack turns
+  negative with fill in the flow's own extraction:
+
+  ======================  ==================  ==================  ==================
+  level                   setup without fill  setup with fill     hold with fill
+  ======================  ==================  ==================  ==================
+  cwd_part, slow          +0.150 ns           +0.093 ns           +0.225 ns
+  cwd_part, fast                                                  +0.069 ns
+  cwd_chip, slow          +0.119 ns           +0.110 ns           +0.185 ns
+  cwd_chip, fast                                                  +0.050 ns
+  flat, slow              +0.086 ns           +0.007 ns           +0.185 ns
+  flat, fast                                                      +0.050 ns
+  ======================  ==================  ==================  ==================
+
+  The flat setup with fill (+0.007 ns, against +0.002 ns on b7b61e5) is
+  the thinnest figure; the flow's extraction scales nominal capacitance by
+  1.12, where sign-off takes its own corner rules.
+
+The layout of the release run (a clean clone of b7a5ce1, which adds only
+documents, records and the pending list to 4ba256d) has the same DEF and
+netlist as this build (sums of the chip's and the partition's DEF and of
+the chip's netlist compared, dates aside).
