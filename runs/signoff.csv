@@ -2,19 +2,19 @@ name,figure,value
 cwd_chip,bench_beam_interval_cycles,1600
 cwd_chip,bench_partial_interval_cycles,200
 cwd_chip,bench_residual_leakage_db,-46.1
-cwd_chip,cell_area_um2,424052
+cwd_chip,cell_area_um2,418533
 cwd_chip,core_area_um2,7.44978e+06
 cwd_chip,die_area_um2,1.18365e+07
-cwd_chip,excepted_endpoints,7230
+cwd_chip,excepted_endpoints,7190
 cwd_chip,exceptions,31
-cwd_chip,hold_slack_ns,0.027271
+cwd_chip,hold_slack_ns,0.055108
 cwd_chip,max_delays_ns,68
 cwd_chip,period_ns,8
-cwd_chip,power_mw,202.617
-cwd_chip,setup_slack_ns,0.243404
+cwd_chip,power_mw,202.539
+cwd_chip,setup_slack_ns,0.486794
 cwd_chip,synth_cells,17197
-cwd_chip,timed_endpoints,29490
-cwd_chip,wire_length_um,2.03535e+06
+cwd_chip,timed_endpoints,29487
+cwd_chip,wire_length_um,1.95337e+06
 cwd_part,bench_partial_interval_cycles,200
 cwd_part,cell_area_um2,748353
 cwd_part,core_area_um2,1.51463e+06
