@@ -224,8 +224,9 @@ current files of sign-off's ir check, and the shift checks):
 load              top                                        partition
 ================  =========================================  =========================================
 workload          35.7%, a Metal1 rail of the top's cells    14.1%, a Metal1 rail of the cells
-                  (0.26 um), 0.09 mA; above Metal1 the VSS
-                  east pad strap (TopMetal2), 31.4%, 51.8 mA
+                  (0.26 um), 0.09 mA; above Metal1 the VSS   (0.44 um), 0.06 mA
+                  east pad strap (TopMetal2), 31.4%,
+                  51.8 mA
 scan shift        38.8%, the VSS east pad strap (TopMetal2   18.4%, a Metal1 rail of the cells
                   beside its feed point), 64.1 mA            (0.44 um), 0.08 mA
 ================  =========================================  =========================================

@@ -68,3 +68,7 @@ hold-trace-4ba256d,4ba256d,cwd_chip,make hold-trace (no delay cell on the crossi
 density-regions-4ba256d,4ba256d,cwd_chip,make density-regions (GatPoly 17.40%; lowest Metal1 window 28.95%),,,,,,,,chip-density-4ba256d.rst
 signoff-pre-4ba256d,4ba256d,cwd_chip,sign-off without drc lvs and the function checks PARTIAL (17 passed),0.487,,0.055,,,,,chip-density-4ba256d.rst
 fill-timing-4ba256d,4ba256d,cwd_chip,make fill-timing PASS (flat setup +0.007 with fill),0.007,0.000,0.048,,,,,chip-density-4ba256d.rst
+drc-only-4ba256d,4ba256d,cwd_chip,sign-off drc only: density wells and front-end decks no marker; stopped after 94 min for memory (no verdict),,,,,,,,chip-density-4ba256d.rst
+release-1.2-part,b7a5ce1,cwd_part,clean-clone make signoff PASS and --release PASS,0.147,0.000,0.075,,0,748353,65.4,release-1.2.rst
+release-1.2-chip,b7a5ce1,cwd_chip,clean-clone make signoff PASS and --release PASS,0.487,0.000,0.055,,0,418533,,release-1.2.rst
+release-1.2-own,b7a5ce1,cwd_chip,project checks all PASS (flat setup +0.112 hold +0.047; shift drop 11.99 mV; current 38.8%),0.112,0.000,0.047,,,,,release-1.2.rst
