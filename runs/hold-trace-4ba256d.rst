@@ -55,6 +55,14 @@ the slow corner added 33 cells where 45c534e's added 15). The setup repair
 cannot take hold cells away, so the top's closure hung on where the hold
 repair happened to put them.
 
+Two repairs on the finished layout of 24f1795 were tried first, each in a
+scratch copy, and set aside: a last functional round at the slow corner
+without the setup repair's restraint to few cells left -1.343 ns (the
+repair took itself back: "it ended worse than it began"), and a further
+round with every limit repaired buffered 1,764 nets and left 7,430 router
+violations after 11 minutes. The hold cells, not the repair's settings,
+held the paths.
+
 Fix: 4ba256d
 ------------
 

@@ -43,6 +43,28 @@ The chip's drc, which failed GFil.g and M1Fil.h on 45c534e, passes: no
 marker in the density, well, front-end, back-end and full decks. The
 handoff target built every view and checked it.
 
+Report excerpts
+---------------
+
+From the logs of the four runs (``make signoff``, then ``--release`` at each
+level), build/signoff of the clone::
+
+    make signoff, cwd_part:  PASS  drc  3 of 3 items passed, 1907 s
+                             PASS  lvs  11 of 11 items passed, 523 s
+                             SIGNOFF PASS cwd_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff, cwd_chip:  PASS  slack  69 of 69 items passed, 221 s
+                             PASS  ir  2 of 2 items passed, 659 s
+                             PASS  lvs  26 of 26 items passed, 895 s
+                             PASS  drc  3 of 3 items passed, 2235 s
+                             SIGNOFF PASS cwd_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+    --release, cwd_part:     PASS  record  15 of 15 items passed
+                             SIGNOFF PASS cwd_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    --release, cwd_chip:     PASS  record  18 of 18 items passed
+                             SIGNOFF PASS cwd_chip: 31 passed; not applicable: frozen, rebuilt, faults
+                             figures: setup_slack_ns=0.48679 hold_slack_ns=0.055108 power_mw=202.54
+    make signoff, own checks: cwd_chip: 22 passed, 0 failed, 1 failed and listed in signoff/pending
+                             (floorplan-check, the core area); handoff: every check passed
+
 Figures of the run
 ------------------
 

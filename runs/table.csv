@@ -72,3 +72,6 @@ drc-only-4ba256d,4ba256d,cwd_chip,sign-off drc only: density wells and front-end
 release-1.2-part,b7a5ce1,cwd_part,clean-clone make signoff PASS and --release PASS,0.147,0.000,0.075,,0,748353,65.4,release-1.2.rst
 release-1.2-chip,b7a5ce1,cwd_chip,clean-clone make signoff PASS and --release PASS,0.487,0.000,0.055,,0,418533,,release-1.2.rst
 release-1.2-own,b7a5ce1,cwd_chip,project checks all PASS (flat setup +0.112 hold +0.047; shift drop 11.99 mV; current 38.8%),0.112,0.000,0.047,,,,,release-1.2.rst
+eco-ed10b77,ed10b77 (45c534e layout),cwd_chip,ECO rebuilt for the density measure (FIFO read path worst),0.011,0.000,0.172,,0,,91,hold-trace-4ba256d.rst
+eco-24f1795-repair-unrestrained,24f1795,cwd_chip,scratch ECO round: setup repair without few-cell restraint FAIL (taken back),-1.343,-4.215,0.263,,0,,91,hold-trace-4ba256d.rst
+eco-24f1795-limits,24f1795,cwd_chip,scratch ECO round with every limit repaired FAIL (1764 nets buffered),,,,,7430,,,hold-trace-4ba256d.rst
