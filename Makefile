@@ -219,3 +219,6 @@ BACKEND_FROM ?= $(PART_LAST)
 
 # the views that chip integration takes, with their checks
 -include flow/handoff.mk
+
+# release 1.3: the functional ECO on the chip of release 1.2
+-include flow/eco/eco.mk

@@ -149,7 +149,7 @@ writes. W1C bits clear where a 1 is written.
 ==============  ==============  ======  ===========  ============================================
 address         name            access  reset        fields
 ==============  ==============  ======  ===========  ============================================
-0x0000          ID              RO      0x43574401   design and revision
+0x0000          ID              RO      0x43574402   design and revision
 0x0001          CTRL            RW      0x00000001   [0] CANCEL_EN, [1] FREEZE
 0x0002          MU              RW      0x00000006   [4:0] step size exponent
 0x0003          STATUS          RO/W1C  0x00000000   [0] READY (RO), [1] LINK_GAP (W1C),
@@ -167,6 +167,9 @@ address         name            access  reset        fields
 0x0200..0x03FF  CAPTURE         RO      undefined    captured sample 0 to 511, [31:16] I,
                                                      [15:0] Q
 ==============  ==============  ======  ===========  ============================================
+
+The ID's low byte is the revision: 0x02 for this chip, 0x01 for revision 1
+(section Memory BIST gives the difference).
 
 READY is 1 when every partition and the decimator have ended their clearing
 pass and no BIST is running. BIST_FAIL bits: [0] u_dec8.u_hist_i, [1]
@@ -254,30 +257,59 @@ partition takes only while its grp_ready is 1. A frame decided in S-2 or
 earlier therefore reaches all four partitions before S+3, and from S+4 on
 a decision sees the closing. A frame decided from S-1 to S+1 would be
 taken by u_part0 and refused by u_part3, and one decided in S+2 or S+3
-would be sent and refused by all four. Two rules keep every frame taken by
-all four partitions or by none:
+would be sent and refused by all four. In the rules and the table below S
+is the cycle in which bist_start is first high, so a start that waits out a
+decision has its S one cycle after the write's edge. Two rules keep every
+frame taken by all four partitions or by none:
 
-* The start goes to the partitions and the top's controller in cycle S,
-  unless the distributor decides a frame in S-1. It then goes one cycle
-  later, because no decision can follow in the next cycle while that
-  frame's beats are sent.
-* No frame is decided in the four cycles from the start (S to S+3). The
-  link FIFO's head is hidden from the distributor, so frames wait in the
-  FIFO and are neither sent nor discarded.
+* The start goes to the partitions and the top's controller in the cycle
+  after the write's edge, unless the distributor decides a frame in the
+  write's cycle. It then goes one cycle later, because no decision can
+  follow in the next cycle while that frame's beats are sent.
+* No frame is decided or discarded in the five cycles from the start (S to
+  S+4). The link FIFO's head is hidden from the distributor, so frames wait
+  in the FIFO.
 
 With no frame decided in the write's cycle the start comes in the same
 cycle as without the rules, so the table above holds to the cycle. A
 start whose write meets a decision moves every later event one cycle
 later.
 
-The hold delays at most one frame, by at most four cycles. The distributor
+The hold's fifth cycle (S+4) is needed by a frame decided in S-2. Its beat
+reaches u_part3 in S+2, the cycle in which u_part3's controller sees the
+start and lowers grp_ready for S+3, and the accepted beat reopens the input
+in S+4, because the schedule it begins must be completed. The spine's copy
+of grp_ready therefore holds core_ready low for the one cycle S+4 while
+every partition is still open. A frame at the FIFO's head in that cycle
+would be discarded.
+
+Frames that arrive after the start are handled as follows. The close is
+the first cycle in which all four partitions' grp_ready are low.
+
+=================  ==============================================================
+decision           what happens
+=================  ==============================================================
+S-3 or earlier     taken by all four partitions, the last beat in S+1 or earlier
+S-2                taken by all four, u_part3's beat in S+2, and u_part3 reopens in S+4
+S-1                none: a decision in the write's cycle makes the start wait a
+                   cycle, so the decision falls in S-2
+S to S+4           none: the head is hidden, and the frame waits in the FIFO
+S+5 or later       taken by all four while their schedule is open, else
+                   discarded, which happens only from the close on
+=================  ==============================================================
+
+Frames are discarded only from the close on, and those frames set the gap
+flag of the first beam after the march. Until the close the partitions
+take every frame that the link delivered, in order.
+
+The hold delays at most one frame, by at most five cycles. The distributor
 can take frames 48 cycles apart against the link's 50 (48.08 with the link
 4% fast), so the lag is worked off over the following frames, and the
 FIFO's second slot holds the frame that arrives meanwhile. A frame is lost
 to a full FIFO only when it arrives while the two before it are both still
 in the FIFO. The older of those arrived at least 94 cycles earlier and
-leaves 4 cycles after its decision, so it would have to wait about 90
-cycles, less the read pointer's crossing, against the hold's 4 and the one
+leaves 5 cycles after its decision, so it would have to wait about 90
+cycles, less the read pointer's crossing, against the hold's 5 and the one
 cycle of synchronizer quantization.
 
 During the BIST a read of CAPTURE returns no stored word. It returns the
@@ -286,6 +318,16 @@ the read's own cycle, so a read applied at the first cycle of a read
 element returns that element's expected data: 0 for elements 1, 3 and 5,
 0xFFFFFFFF for elements 2 and 4. Before element 1 it returns the word of the
 last read before the BIST.
+
+Revision 1
+^^^^^^^^^^
+
+Revision 1 (ID 0x43574401) hides the head for four cycles (S to S+3). A
+frame at the head in S+4 after a decision in S-2 is then discarded while
+the partitions are open. The partitions stay in phase, but the schedule
+that they complete before the march takes a later frame in place of the
+discarded one. No LINK_DROPS count is made, and no gap flag is set in the
+beams before the march. Every other start cycle behaves as in revision 2.
 
 Resets
 ------
@@ -331,15 +373,15 @@ BIST start in mid-traffic              frames flow until the partitions reach th
                                        schedule boundary, where they close their inputs. Each
                                        partition starts its march once its canceller has
                                        finished, and the top's march starts once they have all
-                                       closed (section Memory BIST). Meanwhile the
+                                       closed (section Memory BIST). From the close on the
                                        distributor discards frames, as during rst_n: no
                                        LINK_DROPS count, no LINK_GAP or FIFO_FULL. The framer
                                        sends idle frames. After the march the clearing pass
                                        runs, and the first beam frame after it carries the
                                        gap flag. Weights, histories and capture are lost.
 BIST start write in the cycle of a     the start comes one cycle later. No frame is decided
-frame decision                         in the four cycles from the start (section Memory
-                                       BIST).
+frame decision                         or discarded in the five cycles from the start (four
+                                       in revision 1, section Memory BIST).
 BIST start while BIST runs             ignored.
 ring request during rst_n              not-ready response, nothing applied.
 ring request during BIST               applied as usual; capture reads return march data
