@@ -4,6 +4,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_PART_FROM ?= $(PART)/layout
 HANDOFF_CHIP_FROM ?= $(CHIP)/layout
+HANDOFF_CHIP_STAGE ?= 10_eco
+HANDOFF_CHIP_RUN ?= cwd_chip
+HANDOFF_CHIP_EQUIV ?= equiv-chip
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -33,10 +36,10 @@ handoff:
 # views of both levels
 
 HANDOFF_PART_ENV := LEVEL=cwd_part RESULTS=$(abspath $(HANDOFF_PART_FROM)) HANDOFF=$(abspath $(HANDOFF))/cwd_part
-HANDOFF_CHIP_ENV := LEVEL=cwd_chip HANDOFF_FROM=$(abspath $(HANDOFF_CHIP_FROM))/10_eco.odb \
+HANDOFF_CHIP_ENV := LEVEL=cwd_chip HANDOFF_FROM=$(abspath $(HANDOFF_CHIP_FROM))/$(HANDOFF_CHIP_STAGE).odb \
                     PART_LEF=$(abspath $(HANDOFF))/cwd_part/cwd_part.lef
 HANDOFF_INPUTS := $(HANDOFF_PART_FROM)/10_eco.odb $(HANDOFF_PART_FROM)/final.gds \
-                  $(HANDOFF_CHIP_FROM)/10_eco.odb $(HANDOFF_CHIP_FROM)/10_eco.v $(HANDOFF_CHIP_FROM)/final.gds
+                  $(HANDOFF_CHIP_FROM)/$(HANDOFF_CHIP_STAGE).odb $(HANDOFF_CHIP_FROM)/$(HANDOFF_CHIP_STAGE).v $(HANDOFF_CHIP_FROM)/final.gds
 
 handoff-views:
 	@for file in $(HANDOFF_INPUTS); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
@@ -54,7 +57,7 @@ handoff-views:
 	$(HANDOFF_CHIP_ENV) HANDOFF_DIR=$(abspath $(HANDOFF))/cwd_chip \
 	  $(LAYOUT) $(CHIP_FLOW)/handoff.tcl > $(HANDOFF_CHECKS)/chip_parasitics.log 2>&1 || \
 	  { tail -n 5 $(HANDOFF_CHECKS)/chip_parasitics.log; exit 1; }
-	cp $(HANDOFF_CHIP_FROM)/10_eco.v $(HANDOFF)/cwd_chip/cwd_chip.v
+	cp $(HANDOFF_CHIP_FROM)/$(HANDOFF_CHIP_STAGE).v $(HANDOFF)/cwd_chip/cwd_chip.v
 	cp $(HANDOFF_CHIP_FROM)/final.gds $(HANDOFF)/cwd_chip/cwd_chip.gds
 
 	@for mode in $(HANDOFF_MODES); do \
@@ -109,7 +112,7 @@ handoff-equivalence:
 	@status=0; \
 	$(MAKE) --no-print-directory -o $(PART)/layout/10_eco.odb equiv-part PART_EQUIV_LAST=$(HANDOFF)/cwd_part/cwd_part.v \
 	  > $(HANDOFF_CHECKS)/equiv_part.log 2>&1 || status=1; tail -n 3 $(HANDOFF_CHECKS)/equiv_part.log; \
-	$(MAKE) --no-print-directory equiv-chip CHIP_EQUIV_LAST=$(HANDOFF)/cwd_chip/cwd_chip.v \
+	$(MAKE) --no-print-directory $(HANDOFF_CHIP_EQUIV) CHIP_EQUIV_LAST=$(HANDOFF)/cwd_chip/cwd_chip.v \
 	  > $(HANDOFF_CHECKS)/equiv_chip.log 2>&1 || status=1; tail -n 3 $(HANDOFF_CHECKS)/equiv_chip.log; \
 	exit $$status
 
@@ -121,7 +124,7 @@ handoff-signoff-gds:
 	python3 flow/check_signoff_gds.py --report $(HANDOFF_SIGNOFF)/cwd_part/report.json --config signoff/cwd_part.toml \
 	  --gds $(HANDOFF)/cwd_part/cwd_part.gds > $(HANDOFF_CHECKS)/signoff_cwd_part.txt || status=1; \
 	cat $(HANDOFF_CHECKS)/signoff_cwd_part.txt; \
-	python3 flow/check_signoff_gds.py --report $(HANDOFF_SIGNOFF)/cwd_chip/report.json --config signoff/cwd_chip.toml \
+	python3 flow/check_signoff_gds.py --report $(HANDOFF_SIGNOFF)/$(HANDOFF_CHIP_RUN)/report.json --config signoff/$(HANDOFF_CHIP_RUN).toml \
 	  --gds $(HANDOFF)/cwd_chip/cwd_chip.gds --macro cwd_part=$(HANDOFF)/cwd_part \
 	  > $(HANDOFF_CHECKS)/signoff_cwd_chip.txt || status=1; \
 	cat $(HANDOFF_CHECKS)/signoff_cwd_chip.txt; \

@@ -67,6 +67,7 @@ SHIFT := $(POWER)/shift
 SHIFT_SCALE ?= 1.25
 SHIFT_PART_LAYOUT ?= $(PART)/layout
 SHIFT_CHIP_LAYOUT ?= $(CHIP)/layout
+SHIFT_CHIP_STAGE ?= 10_eco
 SHIFT_PART_LIMITS ?= signoff/cwd_part.limits.toml
 SHIFT_CHIP_LIMITS ?= signoff/cwd_chip.limits.toml
 SHIFT_PART_SUMMARY ?= $(SHIFT)/cwd_part/summary.txt
@@ -85,21 +86,21 @@ define shift_checks
 	python3 flow/check_shift_drop.py --summary $(SHIFT)/$(1)/summary.txt --limits $(2) --tech-lef $(KIT_LEF)/sg13g2_tech.lef \
 	  --scale $(SHIFT_SCALE) \
 	  > $(SHIFT)/$(1)/drop.txt || status=1; cat $(SHIFT)/$(1)/drop.txt; \
-	python3 flow/check_current.py --run $(SHIFT)/$(1) --config signoff/$(1).toml --def $(3)/10_eco.def --loads table \
+	python3 flow/check_current.py --run $(SHIFT)/$(1) --config signoff/$(1).toml --def $(3).def --loads table \
 	  --scale $(SHIFT_SCALE) $(4) > $(SHIFT)/$(1)/current.txt || status=1; \
 	sed -n '/^per layer/,/^$$/p' $(SHIFT)/$(1)/current.txt; tail -n 2 $(SHIFT)/$(1)/current.txt; exit $$status
 endef
 
 shift-drop-part: shift-analysis-part
-	$(call shift_checks,cwd_part,$(SHIFT_PART_LIMITS),$(SHIFT_PART_LAYOUT),)
+	$(call shift_checks,cwd_part,$(SHIFT_PART_LIMITS),$(SHIFT_PART_LAYOUT)/10_eco,)
 
 shift-drop-chip: shift-analysis-part
 	@mkdir -p $(SHIFT)/cwd_chip
-	LEVEL=cwd_chip SHIFT_DB=$(SHIFT_CHIP_LAYOUT)/10_eco.odb SHIFT_OUT=$(SHIFT)/cwd_chip \
+	LEVEL=cwd_chip SHIFT_DB=$(SHIFT_CHIP_LAYOUT)/$(SHIFT_CHIP_STAGE).odb SHIFT_OUT=$(SHIFT)/cwd_chip \
 	  SHIFT_SDC=constraints/cwd_chip.shift.sdc SHIFT_TOGGLE=$(SCAN_TOGGLE) \
 	  SHIFT_PART_SUMMARY=$(SHIFT_PART_SUMMARY) SHIFT_SOURCES=$(SHIFT_CHIP_LAYOUT) PART_LEF=$(abspath $(CHIP_PART_LEF)) \
 	  $(LAYOUT) flow/shift_drop.tcl > $(SHIFT)/cwd_chip/run.log 2>&1 || { tail -n 3 $(SHIFT)/cwd_chip/run.log; exit 1; }
-	$(call shift_checks,cwd_chip,$(SHIFT_CHIP_LIMITS),$(SHIFT_CHIP_LAYOUT),--sources $(SHIFT_CHIP_LAYOUT) --macro-lef cwd_part=$(CHIP_PART_LEF))
+	$(call shift_checks,cwd_chip,$(SHIFT_CHIP_LIMITS),$(SHIFT_CHIP_LAYOUT)/$(SHIFT_CHIP_STAGE),--sources $(SHIFT_CHIP_LAYOUT) --macro-lef cwd_part=$(CHIP_PART_LEF))
 
 shift-drop: shift-drop-part shift-drop-chip
 

@@ -45,6 +45,7 @@ scan-stitch-selftest: $(CHIP)/layout/5_stitch.odb
 # give the partitions delays of their own.
 SCAN_PART_NETLIST ?= $(PART)/layout/5_stitch.v
 SCAN_CHIP_NETLIST ?= $(CHIP)/layout/5_stitch.v
+SCAN_CHIP_CHAINS ?= $(CHIP_REPORTS)/5_stitch.chains
 SCAN_SDF ?= tb/scan_shift.sdf
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -60,7 +61,7 @@ SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 scan_part_lengths = $(shell awk '/^segment/ {sub(":", "", $$2); printf "+length%s=%s ", $$2, $$3}' $(PART_REPORTS)/5_stitch.chains)
 scan_chip_lengths = $(shell awk 'FNR == NR && /^segment/ {sub(":", "", $$2); part[$$2] = $$3; next} \
   /^segment/ {sub(":", "", $$2); printf "+length%s=%d ", $$2, $$3 + part[$$2 % 2]}' \
-  $(PART_REPORTS)/5_stitch.chains $(CHIP_REPORTS)/5_stitch.chains)
+  $(PART_REPORTS)/5_stitch.chains $(SCAN_CHIP_CHAINS))
 
 # $(1) netlists, $(2) output folder, $(3) chain lengths, $(4) delay file, $(5) extra options
 define scan_shift_run
@@ -93,7 +94,7 @@ scan-shift-part-routed-slow scan-shift-part-routed-fast: scan-shift-part-routed-
 	@test "$$(cat $(SCAN)/routed_$*/status)" = 0 && test "$$(tail -n 1 $(SCAN)/routed_$*/shift.log)" = PASS
 
 # the chip with its four partitions, through the shared pins
-scan-shift-chip: $(SCAN_CHIP_NETLIST) $(SCAN_PART_NETLIST) $(PART_REPORTS)/5_stitch.chains $(CHIP_REPORTS)/5_stitch.chains
+scan-shift-chip: $(SCAN_CHIP_NETLIST) $(SCAN_PART_NETLIST) $(PART_REPORTS)/5_stitch.chains $(SCAN_CHIP_CHAINS)
 	$(call scan_shift_run,$(SCAN_CHIP_NETLIST) $(SCAN_PART_NETLIST),$(SCAN)/shift_chip,$(call scan_chip_lengths) $(if $(SCAN_PART_SDF),+part_sdf=$(abspath $(SCAN_PART_SDF))),$(SCAN_SDF),-DSCAN_CHIP)
 	@test "$$(cat $(SCAN)/shift_chip/status)" = 0 && test "$$(tail -n 1 $(SCAN)/shift_chip/shift.log)" = PASS
 
