@@ -275,22 +275,27 @@ cycle as without the rules, so the table above holds to the cycle. A
 start whose write meets a decision moves every later event one cycle
 later.
 
-The hold's fifth cycle (S+4) is needed by a frame decided in S-2. Its beat
-reaches u_part3 in S+2, the cycle in which u_part3's controller sees the
-start and lowers grp_ready for S+3, and the accepted beat reopens the input
-in S+4, because the schedule it begins must be completed. The spine's copy
+The hold's fifth cycle (S+4) is needed by a frame decided in S-2 that
+begins a schedule. Its beat reaches u_part3 in S+2, the cycle in which
+u_part3's controller sees the start at a schedule boundary and lowers
+grp_ready for S+3, and the accepted beat reopens the input in S+4, because
+the schedule it begins must be completed. The spine's copy
 of grp_ready therefore holds core_ready low for the one cycle S+4 while
 every partition is still open. A frame at the FIFO's head in that cycle
 would be discarded.
 
 Frames that arrive after the start are handled as follows. The close is
-the first cycle in which all four partitions' grp_ready are low.
+the cycle from which the partitions take no more frames before the march,
+so that core_ready stays low from there until the march. It comes one
+cycle after the first partition closes its input at the schedule boundary,
+up to two cycles before the last one does.
 
 =================  ==============================================================
 decision           what happens
 =================  ==============================================================
 S-3 or earlier     taken by all four partitions, the last beat in S+1 or earlier
-S-2                taken by all four, u_part3's beat in S+2, and u_part3 reopens in S+4
+S-2                taken by all four, u_part3's beat in S+2. A frame that begins a
+                   schedule reopens u_part3 in S+4
 S-1                none: a decision in the write's cycle makes the start wait a
                    cycle, so the decision falls in S-2
 S to S+4           none: the head is hidden, and the frame waits in the FIFO
@@ -322,9 +327,9 @@ last read before the BIST.
 Revision 1
 ^^^^^^^^^^
 
-Revision 1 (ID 0x43574401) hides the head for four cycles (S to S+3). A
-frame at the head in S+4 after a decision in S-2 is then discarded while
-the partitions are open. The partitions stay in phase, but the schedule
+Revision 1 (ID 0x43574401) hides the head for four cycles (S to S+3).
+When the frame decided in S-2 begins a schedule, a frame at the head in
+S+4 is then discarded while the partitions are open. The partitions stay in phase, but the schedule
 that they complete before the march takes a later frame in place of the
 discarded one. No LINK_DROPS count is made, and no gap flag is set in the
 beams before the march. Every other start cycle behaves as in revision 2.
