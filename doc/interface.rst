@@ -279,10 +279,12 @@ The hold's fifth cycle (S+4) is needed by a frame decided in S-2 that
 begins a schedule. Its beat reaches u_part3 in S+2, the cycle in which
 u_part3's controller sees the start at a schedule boundary and lowers
 grp_ready for S+3, and the accepted beat reopens the input in S+4, because
-the schedule it begins must be completed. The spine's copy
-of grp_ready therefore holds core_ready low for the one cycle S+4 while
-every partition is still open. A frame at the FIFO's head in that cycle
-would be discarded.
+the schedule it begins must be completed. The spine's copy of grp_ready is
+therefore low for the one cycle S+4 while every partition is still open.
+A frame at the FIFO's head in that cycle would be discarded, and the beam
+sum, which is flushed whenever core_ready is low, would lose its queue of
+frame counts. In S+4 the head is hidden and core_ready takes the
+partitions as ready, so that neither happens.
 
 Frames that arrive after the start are handled as follows. The close is
 the cycle from which the partitions take no more frames before the march,
@@ -327,9 +329,12 @@ last read before the BIST.
 Revision 1
 ^^^^^^^^^^
 
-Revision 1 (ID 0x43574401) hides the head for four cycles (S to S+3).
-When the frame decided in S-2 begins a schedule, a frame at the head in
-S+4 is then discarded while the partitions are open. The partitions stay in phase, but the schedule
+Revision 1 (ID 0x43574401) hides the head for four cycles (S to S+3), and
+its core_ready follows the partitions' ready in S+4. When the frame
+decided in S-2 begins a schedule, core_ready is low in S+4 and a frame at
+the head is discarded while the partitions are open. The same cycle
+flushes the beam sum, so the next partial beam completed before the close
+finds no frame count queued for it. The partitions stay in phase, but the schedule
 that they complete before the march takes a later frame in place of the
 discarded one. No LINK_DROPS count is made, and no gap flag is set in the
 beams before the march. Every other start cycle behaves as in revision 2.

@@ -14,27 +14,29 @@ synth = "build/cwd_chip_eco/synth/cwd_chip.v"
 def = "build/cwd_chip_eco/layout/final.def"
 gds = "build/cwd_chip_eco/layout/final.gds"
 
-# Release 1.2's routed and filled chip is the start. The four new cells
-# (held[3], the frame hold's nor2b, the ID bits' and2 and nand2b) and the
-# four start cells whose pins move to them (the hold's nand3 _15977_ to the
-# nor2b, held[0]'s scan input to held[3], req_rdata[0] and [1]'s D to the
-# ID gates) are the only exceptions. The new flop joins held[2]'s clock
-# leaf, so the clock tree gains one sink.
+# Release 1.2's routed and filled chip is the start. The six new cells
+# (held[3], the frame hold's nor2b, core_ready's nor2b, the ID load's nor2
+# and the ID bits' nor2b and or2) and the five start cells whose pins move
+# to them (the hold's nand3 _15977_, core_ready's nand2b _15970_, held[0]'s
+# scan input to held[3], req_rdata[0] and [1]'s D to the ID gates) are the
+# only exceptions. The new flop joins held[2]'s clock leaf, so the clock
+# tree gains one sink.
 [frozen]
 start = "build/cwd_chip/layout/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_bist_start.held[3]*", "eco_frame_hold", "eco_id_bit0", "eco_id_bit1", "_15977_", "u_bist_start.held[0]*",
+except = ["u_bist_start.held[3]*", "eco_frame_hold", "eco_ready_hold", "eco_id_load", "eco_id_bit0", "eco_id_bit1", "_15977_", "_15970_",
+          "u_bist_start.held[0]*",
           "u_regs.req_rdata[0]*", "u_regs.req_rdata[1]*"]
-reason = "the ECO's four new cells, and the four start cells whose pins are reconnected to them"
+reason = "the ECO's six new cells, and the five start cells whose pins are reconnected to them"
 
-# goals of the ECO, from the change's size: four cells, none removed or
-# moved, and the twelve nets whose pins change. The detailed router also
+# goals of the ECO, from the change's size: six cells, none removed or
+# moved, and the sixteen nets whose pins change. The detailed router also
 # rips up and reroutes neighbours round the new cells' pins, 54 of them in
 # the trial run of the stage (70 nets against a first estimate of 24), so
 # the bound on rerouted nets leaves room for those.
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 6
 
 [[goal]]
 figure = "cells_removed"
@@ -181,3 +183,9 @@ sources.VDD = [["TopMetal2", 3129, 1767.5], ["TopMetal2", 1736.5, 3174], ["TopMe
                ["TopMetal2", 2423.5, 289], ["TopMetal2", 289, 1803.5]]
 sources.VSS = [["TopMetal2", 3109, 1665.16], ["TopMetal1", 1639, 3154], ["TopMetal1", 1639, 309],
                ["TopMetal1", 2326, 309], ["TopMetal2", 309, 1613.16]]
+
+# the patched bench's starts in traffic, stepped across a frame period
+[[extra_bench]]
+top = "cwd_chip_tb"
+files = ["build/eco/tb/cwd_chip_tb.sv"]
+plusargs = ["+test=bist_steps"]

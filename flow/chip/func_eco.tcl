@@ -63,17 +63,29 @@ set held0 [start_inst {u_bist_start.held\[0\]$_DFF_PN0_} sg13g2_sdfrbpq_1]
 set held2 [start_inst {u_bist_start.held\[2\]$_DFF_PN0_} sg13g2_sdfrbpq_1]
 set hold_nand [start_inst _15977_ sg13g2_nand3_1]
 set hold_nor [start_inst _15976_ sg13g2_nor2_1]
+set ready_nand [start_inst _15969_ sg13g2_nand4_1]
+set ready_gate [start_inst _15970_ sg13g2_nand2b_1]
 set rdata0 [start_inst {u_regs.req_rdata\[0\]$_DFFE_PN0P_} sg13g2_sdfrbpq_1]
 set rdata1 [start_inst {u_regs.req_rdata\[1\]$_DFFE_PN0P_} sg13g2_sdfrbpq_1]
 set id_term [start_inst _26988_ sg13g2_or2_2]
+set id_select_inv [start_inst _25748_ sg13g2_inv_1]
+set id_address_nand [start_inst _26944_ sg13g2_nand2_1]
 
 set held2_q [start_net $held2 Q {u_bist_start.held\[2\]}]
 start_net $held0 SCD {u_bist_start.held\[2\]}
 set hold_low [start_net $hold_nand B _02011_]
 start_net $hold_nor Y _02011_
+set not_ready [start_net $ready_nand Y _02004_]
+start_net $ready_gate A_N _02004_
+start_net $ready_gate B {u_dec8.ready}
 set rdata0_d [start_net $rdata0 D _12930_]
 set rdata1_d [start_net $rdata1 D _12942_]
-set not_id [start_net $id_term X _13028_]
+start_net $id_term X _13028_
+set id_select [start_net $id_select_inv Y _11788_]
+set id_address [start_net $id_address_nand Y _12984_]
+start_net $id_term A _12984_
+start_net $id_term B net2975
+start_net [start_inst rebuffer2975 sg13g2_buf_2] A _11788_
 
 # u_bist_start.held[3]: one more cycle of the hold, on held[2]'s clock,
 # reset and scan enable, and next to held[2] in its scan chain
@@ -97,21 +109,41 @@ move_pin $hold_gate B_N $hold_low
 move_pin $hold_gate Y $hold_all
 move_pin $hold_nand B $hold_all
 
-# ID bits 0 and 1: _13028_ is low exactly when the ID's word is loaded into
-# req_rdata (it sets bits 16 to 30 of 0x4357), so bit 0 is cleared and bit
-# 1 set under it
-foreach {flop old_d gate master} [list $rdata0 $rdata0_d eco_id_bit0 sg13g2_and2_1 $rdata1 $rdata1_d eco_id_bit1 sg13g2_nand2b_1] {
+# core_ready: _15970_ is its inverse from the partitions' ready (_02004_ is
+# their nand) and the decimator's; in the hold's last cycle the partitions
+# count as ready
+set ready_box [$ready_gate getBBox]
+set ready_hold [new_cell eco_ready_hold sg13g2_nor2b_1 [$ready_box xMin] [$ready_box yMin]]
+set ready_all [odb::dbNet_create $block eco_ready_hold_n]
+move_pin $ready_hold A $held3_q
+move_pin $ready_hold B_N $not_ready
+move_pin $ready_hold Y $ready_all
+move_pin $ready_gate A_N $ready_all
+
+# ID bits 0 and 1. _13028_ is low exactly when the ID's word is loaded into
+# req_rdata (it sets bits 16 to 30 of 0x4357), but it drives eight loads
+# already, as does its input net2975, so a nor2 of _12984_ and net2975's
+# source _11788_ makes the load term afresh: bit 0 is cleared and bit 1 set
+# under it.
+set id_box [$id_term getBBox]
+set id_gate [new_cell eco_id_load sg13g2_nor2_1 [$id_box xMin] [$id_box yMin]]
+set id_load [odb::dbNet_create $block eco_id_load_n]
+move_pin $id_gate A $id_select
+move_pin $id_gate B $id_address
+move_pin $id_gate Y $id_load
+foreach {flop old_d gate master} [list $rdata0 $rdata0_d eco_id_bit0 sg13g2_nor2b_1 $rdata1 $rdata1_d eco_id_bit1 sg13g2_or2_1] {
     set box [$flop getBBox]
     set inst [new_cell $gate $master [$box xMin] [$box yMin]]
     set d [odb::dbNet_create $block ${gate}_d]
-    if {$master eq "sg13g2_and2_1"} {
-        move_pin $inst A $old_d
-        move_pin $inst B $not_id
+    if {$master eq "sg13g2_nor2b_1"} {
+        move_pin $inst A $id_load
+        move_pin $inst B_N $old_d
+        move_pin $inst Y $d
     } else {
-        move_pin $inst A_N $old_d
-        move_pin $inst B $not_id
+        move_pin $inst A $old_d
+        move_pin $inst B $id_load
+        move_pin $inst X $d
     }
-    move_pin $inst [expr {$master eq "sg13g2_and2_1" ? "X" : "Y"}] $d
     move_pin $flop D $d
 }
 set eco_nets [lsort -unique $eco_nets]
