@@ -360,6 +360,32 @@ def bist(units, window=(100, 240), checked=8):
     return script
 
 
+def bist_steps(units, offsets=tuple(range(-25, 25)), window=(204, 224), spacing=300):
+    """BIST starts in steady traffic, the start write stepped across a frame period against a decision."""
+    script = Script('bist_steps', seed=0x3A)
+    rows = scene_rows(script, Scene(random.Random(10)), 512)
+    row = (rows[index % len(rows)] for index in range(len(offsets) * spacing + 400))
+    for _ in range(100):
+        script.frame(next(row))
+    first = [(CONTIGUOUS, start) for start in range(12)]
+    for offset in offsets:
+        # p1: the clk cycle that applies the start write, against the decision on a schedule's first frame
+        start = script.frame(next(row), event=BIST_START, p1=offset & 0xFFFF)
+        while len(script.slots) < start + spacing:
+            script.frame(next(row))
+        script.segment([(kind, begin, restart_sequence(script, kind, begin, start + 13, start))
+                        for kind, begin in first])
+        first = [(kind, restart) for restart in range(start + window[0], start + window[1])
+                 for kind in (CONTIGUOUS, STALE_PAIR)]
+    while len(script.slots) < start + spacing + 100:
+        script.frame(next(row))
+    script.segment([(kind, begin, restart_sequence(script, kind, begin, len(script.slots), start))
+                    for kind, begin in first])
+    script.notes.append(f'{len(offsets)} starts, the write from {offsets[0]} to {offsets[-1]} cycles '
+                        'from a decision')
+    return script
+
+
 def restart_sequence(script, kind, begin, stop, start):
     sequence = script.accepted(begin, stop)
     if kind == STALE_PAIR:
@@ -563,6 +589,7 @@ RUNS = {
     'ring': ring,
     'capture': capture,
     'bist': bist,
+    'bist_steps': bist_steps,
     'convergence': convergence,
     'exponent': exponent,
     'control': control,
