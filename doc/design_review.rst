@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each fault below was shown with a failing case,
 the plan was corrected, and each row names the test or run that covers it.
 Rows 13 to 15 come from a second review of the plan, and row 16 from the
-model's cancellation case after the RTL freeze. The state column says
+model's cancellation case after the RTL freeze. Rows 36 to 39 come from
+two reviews of the release 1.3 patch, each with only the interface
+description and the patch. The state column says
 what has been run on the design as it stands.
 
 .. list-table::
@@ -425,3 +427,74 @@ layout is unchanged.
      - closed: no delay cell on those paths (``make hold-trace`` on
        4ba256d); setup +0.487 ns and hold +0.055 ns in the release 1.2
        run
+   * - 34
+     - Release 1.2 (revision 1): a frame decided two cycles before the
+       BIST start that begins a schedule reaches u_part3 as its grp_ready
+       falls; u_part3 reopens a cycle later, core_ready is low for S+4, and
+       the frame at the FIFO's head is discarded while the partitions are
+       open, with no count and no gap flag before the march.
+     - serious
+     - Revision 2 hides the head through S+4 with a fourth register in
+       u_bist_start's hold chain (held[3]), applied as an ECO on release
+       1.2's routed chip.
+     - ``make eco-bist-start`` (fails on release 1.2's RTL at S+4, passes
+       on revision 2); sign-off of cwd_chip_eco
+     - see the release 1.3 record
+   * - 35
+     - The same dip of core_ready in S+4 flushes the beam sum, whose queue
+       of frame counts is emptied while the partitions are open; its
+       assertion count_queued_before_beam fails about 90 cycles later. Found
+       by the stepped starts at the chip's pins, on both RTLs with the
+       first patch.
+     - serious
+     - core_ready takes the partitions as ready in S+4 (ready_hold from
+       u_bist_start, which is held[3]).
+     - ``make eco-chip-bench`` (bist_steps fails on release 1.2's RTL,
+       passes on revision 2); the extra bench of cwd_chip_eco
+     - see the release 1.3 record
+   * - 36
+     - Review of the patch against the interface description, a start in
+       each cycle from S-3 to S+5 of a decision on a schedule's first and
+       last frame: no fault in the patch. The description said "four
+       cycles" in section Where requests meet, defined S both at the
+       write's edge and at the start, put the capture read during the BIST
+       under revision 1, counted the close from all four grp_ready low (the
+       distributor discards frames one or two cycles earlier, after the
+       first partition closes, which no partition would take), said that
+       core_ready falls in S+4, and did not say when the hold's lag ends.
+     - minor
+     - Description corrected: five cycles, S at bist_start's edge, the
+       close from core_ready, core_ready low from S+5, the lag over the
+       following frames.
+     - ``make eco-bist-start`` (52 trials, decisions from S-6 to S+6 on
+       both frames)
+     - see the release 1.3 record
+   * - 37
+     - Review: a start while the FIFO holds two frames. No fault; the
+       margin to a full FIFO rests on the read pointer's crossing, which
+       the patch does not show.
+     - none
+     - none needed
+     - ``make eco-bist-start`` with the FIFO kept full
+     - see the release 1.3 record
+   * - 38
+     - Review: rst_n or link_rst_n during the hold. Not decidable from the
+       patch; in the RTL rst_n clears all four held registers with the
+       rest of u_bist_start, and link_rst_n acts only on the link side.
+     - none
+     - none needed
+     - ``make reset-x`` on the patched RTL; no run asserts either reset
+       inside the five cycles of the hold (listed in the verification's
+       known weaknesses)
+     - open as a test gap
+   * - 39
+     - Review: a start write during a running BIST, or while a capture is
+       armed. u_bist_start has no busy input; the register block refuses
+       the write while the BIST runs (start_write). The capture counts as
+       idle in every cycle without a memory write, so an armed capture
+       does not hold off the start; the description now says so.
+     - minor
+     - Description: the capture's idle defined in section Memory BIST.
+     - bench run ``test=bist`` of the patched testbench (a second start
+       during the march, a capture armed before the starts in traffic)
+     - see the release 1.3 record

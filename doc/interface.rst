@@ -205,8 +205,9 @@ Memory BIST
 -----------
 
 A write of BIST_CTRL with bit 0 set starts the memory BIST unless one is
-running. Cycles below count clk edges from the edge at which the core
-applies that write (S). The start passes the top's start register
+running. Cycles below count clk edges from S, the edge that ends the
+write's cycle and raises bist_start (one edge later when the write meets a
+frame decision, as below). The start passes the top's start register
 (u_bist_start) and the partitions' port register, and each partition
 closes its input (grp_ready falls) at its next schedule boundary, at S+3
 at the earliest. A partition starts its march once its canceller has
@@ -250,12 +251,13 @@ capture need to become idle.
 In traffic the start must not meet a frame in flight on the spine. Here a
 cycle is named by the edge that begins it, so bist_start is high in cycle
 S and the write is applied in cycle S-1. A partition at its schedule
-boundary drops grp_ready in cycle S+3, and the spine's copy of it lowers
-core_ready in S+4. The distributor decides a frame in a cycle D from
-core_ready and presents the beat of partition p in cycle D+1+p, which the
-partition takes only while its grp_ready is 1. A frame decided in S-2 or
-earlier therefore reaches all four partitions before S+3, and from S+4 on
-a decision sees the closing. A frame decided from S-1 to S+1 would be
+boundary drops grp_ready in cycle S+3, and the spine's copy of it is low
+from S+4, which lowers core_ready from S+5 (core_ready takes the
+partitions as ready in S+4, below). The distributor decides a frame in a
+cycle D from core_ready and presents the beat of partition p in cycle
+D+1+p, which the partition takes only while its grp_ready is 1. A frame
+decided in S-2 or earlier therefore reaches all four partitions before
+S+3, and from S+5 on a decision sees the closing. A frame decided from S-1 to S+1 would be
 taken by u_part0 and refused by u_part3, and one decided in S+2 or S+3
 would be sent and refused by all four. In the rules and the table below S
 is the cycle in which bist_start is first high, so a start that waits out a
@@ -309,15 +311,20 @@ Frames are discarded only from the close on, and those frames set the gap
 flag of the first beam after the march. Until the close the partitions
 take every frame that the link delivered, in order.
 
-The hold delays at most one frame, by at most five cycles. The distributor
-can take frames 48 cycles apart against the link's 50 (48.08 with the link
-4% fast), so the lag is worked off over the following frames, and the
+The hold delays the next decision by at most five cycles, and the frames
+after it by less. The distributor can take frames 48 cycles apart against
+the link's 50 (48.08 with the link 4% fast), so the lag is worked off over
+the following frames (three at 50 cycles, about 60 at 48.08), and the
 FIFO's second slot holds the frame that arrives meanwhile. A frame is lost
 to a full FIFO only when it arrives while the two before it are both still
 in the FIFO. The older of those arrived at least 94 cycles earlier and
 leaves 5 cycles after its decision, so it would have to wait about 90
 cycles, less the read pointer's crossing, against the hold's 5 and the one
 cycle of synchronizer quantization.
+
+The capture counts as idle in every cycle in which it does not write its
+memory, so an armed capture does not hold off the top's start. The words
+it has stored are lost to the march (section Where requests meet).
 
 During the BIST a read of CAPTURE returns no stored word. It returns the
 data of the capture memory's latest march read that was made at or before
@@ -415,7 +422,8 @@ port                   dir    use
 clk, rst_n             in     core clock, reset released synchronously by the top
 grp_data[127:0]        in     four groups (word 0 in [31:0]), broadcast
 grp_valid              in     this partition's beat is on grp_data
-grp_ready              out    1 when the clearing pass has ended and no BIST runs
+grp_ready              out    1 when the clearing pass has ended and no BIST runs;
+                                   falls at the schedule boundary after a BIST start
 ref_data[31:0]         in     transmit reference (I in [31:16]), broadcast
 ref_valid              in     ref_data holds this frame's reference
 pb_data[35:0]          out    partial beam, I in [35:18], Q in [17:0]

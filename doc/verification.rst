@@ -1771,6 +1771,97 @@ of either changes the data written or the word compared, so by reasoning
 the BIST unit bench and the partition's BIST run would see a fail bit. The
 mutant check was not run on them.
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 2 of the chip, applied as an ECO to release 1.2's
+routed chip (interface description, section Memory BIST). The frozen RTL
+and testbench stay as they are; ``make eco-rtl`` and ``make eco-tb`` write
+patched copies to ``build/eco``, and the checks below run on both RTLs
+where release 1.2 must fail.
+
+Start rule at the partitions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make eco-bist-start`` runs ``tests/cases/part_distrib_bist_eco_tb.sv``:
+the distributor, u_bist_start and four partitions behind a two-slot link
+FIFO whose frames carry their number. Its 52 trials place the undelayed
+start from 6 cycles before to 6 after the decision on the sixth schedule's
+first or last frame, with the FIFO kept full (a frame always waits at the
+head) or fed a frame every 50 cycles. A trial fails on a frame discarded
+before the close or taken after a discarded one before the march, a frame
+split or refused by all four, a hold over five cycles, or partitions that
+never close together or end out of phase. The close is the cycle from
+which core_ready stays low until the march. The bench forms core_ready
+from the partitions' ready alone, without revision 2's ready_hold, which
+acts only on the beam sum here, since the head is hidden in that cycle.
+
+=============  ======  =====================================================================
+RTL            result  failing trials
+=============  ======  =====================================================================
+revision 2     PASS    none, every hold from S to S+4
+release 1.2    FAIL    full FIFO, first frame decided at S-2 (2 trials), head discarded at S+4
+=============  ======  =====================================================================
+
+The target fails unless both outcomes are as in the table.
+
+Starts at the chip's pins
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The patched testbench has the ID of revision 2 and the run bist_steps: 50
+BIST starts in steady traffic, each write applied from 25 cycles before to
+24 after D, the decision on a schedule's first frame, so that two starts
+meet S-2 (one of them sent a cycle late). A frame is decided in the cycle
+that ends 451 ns after its beat 0, and a request is applied in the cycle
+that ends 130 ns after its last bit, as read once off a simulation of the
+RTL; the run fails if the link's phase to clk differs from the one
+calibrated. It prints each start's cycle against the nearest decision, and
+checks the ID as the first read, the beams before each march against the
+model, no beam during it, the gap flag after it, LINK_DROPS and STATUS.
+Release 1.3's sign-off runs it as an extra bench. ``make eco-chip-bench``
+runs bist_steps and ring on both RTLs.
+
+==========  ===========  ========================================================
+run         RTL          outcome
+==========  ===========  ========================================================
+bist_steps  revision 2   BENCH PASS, no assertion
+ring        revision 2   BENCH PASS
+bist_steps  release 1.2  BENCH FAIL on the ID; the beam sum's assertion
+                         count_queued_before_beam fails after both S-2 starts
+ring        release 1.2  BENCH FAIL on the ID
+==========  ===========  ========================================================
+
+In steady traffic no frame waits at the FIFO's head in S+4, so release 1.2
+loses no frame at the pins; its one-cycle dip of core_ready shows through
+the beam sum's flush instead.
+
+Scan segments after the ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make eco-chains`` traces every segment of the ECO'd netlist from the
+partitions' scan inputs back to its link_data pad, through the scan flops'
+SCD pins and any buffer or delay cell, and writes the lengths in the stitch
+report's format with the order of every segment beside them. On release
+1.2's netlist it gives the stitch report's lengths (399, 399, 399, 398,
+399, 399, 399, 399). The shift simulation of ``make signoff`` takes the
+ECO'd netlist with these lengths. ``make eco-chains-selftest`` runs it on a
+copy in which held[0] still takes its scan data from held[2], which must
+fail with one scan flop on no segment.
+
+Proofs and the project's checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make eco-equiv-chip`` proves the patched RTL's synthesized netlist
+against the patched RTL, and the ECO'd layout's netlist against that one,
+as ``make equiv-chip`` does for release 1.2. Sign-off of cwd_chip_eco adds
+equiv and rtl against the patched RTL, and frozen against release 1.2's
+routed chip. ``make signoff`` runs the project's chip checks on the ECO'd
+database, its sign-off run and the patched RTL (keep-out, SRAM fill,
+four-state reset, scan shift, gate, flat timing, current density, scan
+power, shift drop, memory BIST on the final netlist and the hand-off); the
+partition's checks and the floorplan check read release 1.2's build, which
+the ECO leaves as it is. ``make signoff RELEASE=1.2`` runs release 1.2's.
+
 Known weaknesses
 ----------------
 
@@ -1885,18 +1976,30 @@ These were found by the model, the checks or by reasoning, and are open.
   cycle late. ``make bist-start-selftest`` runs the bench on a copy whose
   start neither waits nor holds, as before the fix, and must see the
   decisions from S-1 to S+1 part the partitions (it also finds the frames
-  decided at S+2 and S+3 refused by all four). Still open: the rule is not
-  simulated at the chip's pins, where the chip testbench's two starts in
-  traffic miss these cycles.
-* A frame decided two cycles before the start reaches u_part3 in the cycle
-  its grp_ready falls. u_part3 reopens a cycle later, but core_ready is low
-  for that one cycle (S+4), and the distributor discards a frame waiting in
-  the FIFO then, for all four partitions alike. The bench of ``make
-  bist-start``, run once on 4210fb8 with a print of the distributor's
-  discards added, showed it for that start and for the one sent a cycle
-  late. The bench does not check it.
-  The partitions stay in phase, but the schedule they finish before the
-  march lacks that frame.
+  decided at S+2 and S+3 refused by all four). Release 1.3 simulates the
+  rule at the chip's pins too, in the patched testbench's run bist_steps
+  (section Release 1.3).
+* Release 1.2 (revision 1) only: a frame decided two cycles before the
+  start that begins a schedule reaches u_part3 in the cycle its grp_ready
+  falls. u_part3 reopens a cycle later, but core_ready is low for that one
+  cycle (S+4), the distributor discards a frame waiting in the FIFO then,
+  and the beam sum's flush empties its queue of frame counts. Revision 2
+  (release 1.3) hides the head and holds core_ready in S+4; ``make
+  eco-bist-start`` and ``make eco-chip-bench`` fail on release 1.2's RTL
+  and pass on revision 2 (section Release 1.3).
+* In steady traffic at the link's rate no frame waits at the FIFO's head
+  in S+4, so the frame that release 1.2 discards there cannot be shown at
+  the chip's pins: bist_steps fails on release 1.2 through the beam sum's
+  assertion, not through a missing frame, and only the unit bench of
+  ``make eco-bist-start``, with the FIFO kept full, shows the discarded
+  frame. That bench forms core_ready without ready_hold.
+* bist_steps places its writes by two constants read once off a simulation
+  (451 ns from a frame's beat 0 to its decision, 130 ns from a request's
+  last bit to its application). It checks the link's phase to clk, but a
+  change of the RTL's pipeline latencies would move the reported cycles
+  without an error. Its beam check cannot see the last schedules before
+  the close, whose partial beams the march flushes.
+* No run asserts rst_n or link_rst_n within the five cycles of the hold.
 * The interface description's table of BIST cycles counts the controller's
   steps. It does not say that each access reaches its macro two clk edges
   later, which the BIST run on the final netlist takes as given.

@@ -3,8 +3,9 @@ Release 1.3 change to the chip's RTL, applied by make to a copy of rtl/
 
 * u_bist_start hides the link FIFO's head for one more cycle (S+4), with
   one more register in its hold chain (held[3]). A frame decided two cycles
-  before the start leaves u_part3's ready low for that one cycle at the
-  spine, and the frame at the head would be discarded in it.
+  before the start that begins a schedule leaves u_part3's ready low for
+  that one cycle at the spine, and the frame at the head would be
+  discarded in it.
 * In the same cycle core_ready takes the partitions as ready (ready_hold),
   so that the dip does not flush the beam sum's queue of frame counts
   while the partitions are still open.

@@ -31,9 +31,10 @@ reason = "the ECO's six new cells, and the five start cells whose pins are recon
 
 # goals of the ECO, from the change's size: six cells, none removed or
 # moved, and the sixteen nets whose pins change. The detailed router also
-# rips up and reroutes neighbours round the new cells' pins, 54 of them in
-# the trial run of the stage (70 nets against a first estimate of 24), so
-# the bound on rerouted nets leaves room for those.
+# rips up and reroutes neighbours round the new cells' pins: 58 in the
+# trial run of four cells (70 nets against a first estimate of 24), 64 in
+# that of five (78) and 68 in that of six (84). The bound on rerouted nets
+# leaves room for those.
 [[goal]]
 figure = "cells_added"
 max = 6
@@ -48,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 100
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

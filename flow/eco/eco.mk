@@ -88,11 +88,17 @@ eco-chains-selftest: $(CHIP_ECO)/layout/final.v
 	@echo "eco-chains-selftest: the flop left off the chains failed, as it must"
 
 # the ECO'd netlist against the patched RTL, in the chip's two proofs
-eco-equiv-chip: $(CHIP_ECO)/synth/cwd_chip.v
+ECO_EQUIV_LAST ?= $(CHIP_ECO)/layout/final.v
+eco-equiv-chip: $(CHIP_ECO)/synth/cwd_chip.v $(ECO_EQUIV_LAST)
 	$(CHIP_EQUIV_WORDS) BLACKBOXES=cwd_part \
 	  $(EQUIVALENCE) cwd_chip $(CHIP_ECO)/synth/cwd_chip.v $(CHIP_ECO)/synth/stages $(GATE)/cwd_chip_eco_equiv $(CHIP_ECO_RTL)
 	$(CHIP_EQUIV_WORDS) EXTRA_LIBS=$(CHIP_PART_VIEWS)/cwd_part_slow.lib \
-	  $(EQUIVALENCE_NETLISTS) cwd_chip $(CHIP_ECO)/synth/cwd_chip.v $(CHIP_EQUIV_LAST) $(GATE)/cwd_chip_eco_equiv_routed
+	  $(EQUIVALENCE_NETLISTS) cwd_chip $(CHIP_ECO)/synth/cwd_chip.v $(ECO_EQUIV_LAST) $(GATE)/cwd_chip_eco_equiv_routed
+
+# the patched testbench, coverage and mutants on the patched RTL
+.PHONY: function-chip-eco
+function-chip-eco: eco-rtl eco-tb
+	signoff run signoff/cwd_chip_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cwd_chip_eco.function
 
 # The project's checks of the chip, pointed at the ECO'd database, its
 # sign-off run and the patched RTL. The partition's checks and the chip's
@@ -101,7 +107,7 @@ ECO_SIGNOFF := $(BUILD)/signoff/cwd_chip_eco
 ECO_CHECK_VARS = KEEPOUT_GDS=$(CHIP_ECO)/layout/final.gds SRAM_FILL_GDS=$(CHIP_ECO)/layout/final.gds \
   RESET_X_FILES="$(CHIP_ECO_RTL) tb/unit/top_cells.sv" \
   SCAN_CHIP_NETLIST=$(CHIP_ECO)/layout/final.v SCAN_CHIP_CHAINS=$(ECO_CHAINS) \
-  GATE_CHIP_FROM=$(CHIP_ECO)/layout/11_func_eco.odb CHIP_EQUIV_LAST=$(CHIP_ECO)/layout/final.v \
+  GATE_CHIP_FROM=$(CHIP_ECO)/layout/11_func_eco.odb \
   FLAT_CHIP_RUN=$(ECO_SIGNOFF) CURRENT_CHIP_RUN=$(ECO_SIGNOFF) \
   SHIFT_CHIP_LAYOUT=$(CHIP_ECO)/layout SHIFT_CHIP_STAGE=11_func_eco BIST_CHIP_NETLIST=$(CHIP_ECO)/layout/final.v \
   HANDOFF_CHIP_FROM=$(CHIP_ECO)/layout HANDOFF_CHIP_STAGE=11_func_eco HANDOFF_CHIP_RUN=cwd_chip_eco \
