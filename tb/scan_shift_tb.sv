@@ -156,3 +156,9 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// the bond pad is metal alone; the chip's final netlist places one at each pad
+module bondpad_70x70 (
+  input wire pad
+);
+endmodule
