@@ -352,7 +352,11 @@ Hand-off
 
 ``make handoff`` reads each level's final database (``10_eco.odb``), its
 GDS and the chip's final netlist as they stand, writes every view below into
-``build/handoff``, and checks each view. It builds no layout, so it runs
+``build/handoff``, and checks each view. In ``make signoff`` of release 1.3
+the chip's views come from the ECO'd database
+(``build/cwd_chip_eco/layout/11_func_eco.odb`` and its netlist and GDS),
+its sign-off run is that of cwd_chip_eco, and the netlist's equivalence is
+proved against the patched RTL. It builds no layout, so it runs
 after the flow and both sign-off runs, and it fails when a check fails or
 cannot run.
 
