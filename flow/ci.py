@@ -15,6 +15,8 @@ LANES = [
         ("own checks on bad inputs", "own-selftest", []),
         ("function cwd_part", "function-part", []),
         ("function cwd_chip", "function-chip", []),
+    ],
+    [
         ("function of the ECO", "function-chip-eco", []),
         ("BIST start after the ECO", "eco-bist-start", []),
         ("chip testbench after the ECO", "eco-chip-bench", []),
