@@ -15,6 +15,22 @@ cwd_chip,setup_slack_ns,0.486794
 cwd_chip,synth_cells,17197
 cwd_chip,timed_endpoints,29487
 cwd_chip,wire_length_um,1.95337e+06
+cwd_chip_eco,bench_beam_interval_cycles,1600
+cwd_chip_eco,bench_partial_interval_cycles,200
+cwd_chip_eco,bench_residual_leakage_db,-46.1
+cwd_chip_eco,cell_area_um2,418640
+cwd_chip_eco,core_area_um2,7.44978e+06
+cwd_chip_eco,die_area_um2,1.18365e+07
+cwd_chip_eco,excepted_endpoints,7192
+cwd_chip_eco,exceptions,31
+cwd_chip_eco,hold_slack_ns,0.055108
+cwd_chip_eco,max_delays_ns,68
+cwd_chip_eco,period_ns,8
+cwd_chip_eco,power_mw,202.547
+cwd_chip_eco,setup_slack_ns,0.487168
+cwd_chip_eco,synth_cells,17189
+cwd_chip_eco,timed_endpoints,29497
+cwd_chip_eco,wire_length_um,1.95403e+06
 cwd_part,bench_partial_interval_cycles,200
 cwd_part,cell_area_um2,748353
 cwd_part,core_area_um2,1.51463e+06

@@ -75,3 +75,10 @@ release-1.2-own,b7a5ce1,cwd_chip,project checks all PASS (flat setup +0.112 hold
 eco-ed10b77,ed10b77 (45c534e layout),cwd_chip,ECO rebuilt for the density measure (FIFO read path worst),0.011,0.000,0.172,,0,,91,hold-trace-4ba256d.rst
 eco-24f1795-repair-unrestrained,24f1795,cwd_chip,scratch ECO round: setup repair without few-cell restraint FAIL (taken back),-1.343,-4.215,0.263,,0,,91,hold-trace-4ba256d.rst
 eco-24f1795-limits,24f1795,cwd_chip,scratch ECO round with every limit repaired FAIL (1764 nets buffered),,,,,7430,,,hold-trace-4ba256d.rst
+func-eco-b934f0a-4cells,6961b64,cwd_chip,functional ECO trial (4 cells): frozen and equiv PASS; electrical FAIL fanout 10 on _26988_; nets_rerouted 70 against 24,0.486,0.000,0.055,,,,91,release-1.3.rst
+func-eco-5cells,6961b64+,cwd_chip,functional ECO trial (5 cells): netlist unread (cell and net both eco_id_load),,,,,,,91,release-1.3.rst
+func-eco-5cells-renamed,6961b64+,cwd_chip,functional ECO trial (5 cells): frozen equiv rtl slack electrical routing PASS; nets_rerouted 78,0.486,0.000,0.055,,0,,91,release-1.3.rst
+func-eco-84f00a4-dev,84f00a4,cwd_chip_eco,sign-off of the 6-cell ECO in the working build: 31 PASS; record FAIL (no row before --record); project checks on it PASS,0.487,0.000,0.055,,0,418640,91,release-1.3.rst
+release-1.3-part,592548b,cwd_part,clean-clone make signoff PASS and --release PASS (partition of release 1.2),0.147,0.000,0.075,,0,748350,,release-1.3.rst
+release-1.3-chip,592548b,cwd_chip_eco,clean-clone make signoff PASS and --release PASS; frozen 6 added 0 removed 0 moved 84 nets,0.487,0.000,0.055,,0,418640,,release-1.3.rst
+release-1.3-own,592548b,cwd_chip_eco,project checks all PASS (flat setup +0.112 hold +0.047; shift drop 11.99 mV; current 38.8%; both ECO benches fail on 1.2 and pass on 2),0.112,0.000,0.047,,,,,release-1.3.rst
