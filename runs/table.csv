@@ -82,4 +82,4 @@ func-eco-84f00a4-dev,84f00a4,cwd_chip_eco,sign-off of the 6-cell ECO in the work
 release-1.3-part,592548b,cwd_part,clean-clone make signoff PASS and --release PASS (partition of release 1.2),0.147,0.000,0.075,,0,748350,,release-1.3.rst
 release-1.3-chip,592548b,cwd_chip_eco,clean-clone make signoff PASS and --release PASS; frozen 6 added 0 removed 0 moved 84 nets,0.487,0.000,0.055,,0,418640,,release-1.3.rst
 release-1.3-own,592548b,cwd_chip_eco,project checks all PASS (flat setup +0.112 hold +0.047; shift drop 11.99 mV; current 38.8%; both ECO benches fail on 1.2 and pass on 2),0.112,0.000,0.047,,,,,release-1.3.rst
-eco-chip-bench-first-patch,4f8724f (first patch),cwd_chip,stepped starts at the pins FAIL on both RTLs: beam sum assertion after the S-2 starts (core_ready dip flushes its queue); led to ready_hold,,,,,,,,release-1.3.rst
+eco-chip-bench-first-patch,b934f0a RTL with the bench of 4f8724f,cwd_chip,stepped starts at the pins FAIL on both RTLs: beam sum assertion after the S-2 starts (core_ready dip flushes its queue); led to ready_hold,,,,,,,,release-1.3.rst
