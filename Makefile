@@ -171,15 +171,8 @@ function-chip:
 SIGNOFF_THREADS := 8
 SIGNOFF_PART_CORES := 6
 SIGNOFF_FULL_CORES := 8
-OWN_CHECKS := floorplan-check keepout-check sram-fill-check reset-x bist-start scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
+OWN_CHECKS := floorplan-check keepout-check sram-fill-check reset-x bist-start chip-steps scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
               current-part current-chip scan-power shift-drop-part shift-drop-chip bist-gate handoff
-
-# Release 1.3 signs off the chip after the functional ECO on release 1.2's
-# database; RELEASE=1.2 signs off release 1.2's chip as it stands.
-RELEASE ?= 1.3
-CHIP_SIGNOFF = $(if $(filter 1.2,$(RELEASE)),cwd_chip,cwd_chip_eco)
-SIGNOFF_OWN_CHECKS = $(if $(filter 1.2,$(RELEASE)),$(OWN_CHECKS),$(ECO_OWN_CHECKS))
-SIGNOFF_CHECK_VARS = $(if $(filter 1.2,$(RELEASE)),,$(ECO_CHECK_VARS))
 
 signoff:
 	@status=0; \
@@ -188,12 +181,11 @@ signoff:
 	signoff run signoff/cwd_part.toml --record -j $(SIGNOFF_PART_CORES) --out $(BUILD)/signoff/cwd_part \
 	  > $(BUILD)/signoff/cwd_part.log 2>&1 & part=$$!; \
 	$(MAKE) --no-print-directory chip-gds THREADS=$(SIGNOFF_THREADS) || status=1; \
-	[ "$(RELEASE)" = 1.2 ] || $(MAKE) --no-print-directory eco THREADS=$(SIGNOFF_THREADS) || status=1; \
 	wait $$part || status=1; \
 	cat $(BUILD)/signoff/cwd_part.log; \
-	signoff run signoff/$(CHIP_SIGNOFF).toml --record -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/$(CHIP_SIGNOFF) || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_CHECK_VARS) || { echo "failed: $$check"; status=1; }; \
+	signoff run signoff/cwd_chip.toml --record -j $(SIGNOFF_FULL_CORES) --out $(BUILD)/signoff/cwd_chip || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(SIGNOFF_THREADS) || { echo "failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -229,6 +221,3 @@ BACKEND_FROM ?= $(PART_LAST)
 
 # the views that chip integration takes, with their checks
 -include flow/handoff.mk
-
-# release 1.3: the functional ECO on the chip of release 1.2
--include flow/eco/eco.mk

@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
         keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest \
-        bist-start bist-start-selftest held-check held-check-selftest area-split area-split-selftest checks-selftest
+        bist-start bist-start-selftest chip-steps held-check held-check-selftest area-split area-split-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
@@ -127,33 +127,57 @@ bench-bist-selftest:
 	  grep -q "BIST_CTRL read 10256 cycles after the start gave 001, expected 010" $(BENCH_BIST)/bench.log
 	@echo "bench-bist-selftest: the bist run failed on the partitions' slow march, as it must"
 
-# the distributor, the chip's BIST start and four partitions, with a start
-# write in each of the thirteen cycles around a frame decision
+# the distributor, the chip's BIST start and four partitions behind a model
+# of the link FIFO, with a start write in each cycle around a frame decision;
+# every frame that the distributor drops or holds is checked against the
+# partitions' close
 BIST_START := $(CHECKS)/bist_start
 BIST_START_FILES := $(PART_RTL) rtl/cwd_distrib.sv rtl/cwd_bist_start.sv
-BIST_START_PATCH := tests/cases/bist_start_no_hold.patch
+BIST_START_BENCH := tests/cases/bist_start_tb.sv
 
 define bist_start_run
 	@mkdir -p $(dir $(2))
-	@{ echo -DFUNCTIONAL; for file in $(RESET_X_MODELS) tb/unit/sg13g2_slgcp_1.v $(1) tests/cases/part_distrib_bist_tb.sv; do echo $$file; done; } > $(2).f
-	taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(2).f --top part_distrib_bist_tb > $(2).log 2>&1; \
-	  echo $$? > $(2).status; tail -n 16 $(2).log
+	@{ echo -DFUNCTIONAL; for file in $(RESET_X_MODELS) tb/unit/sg13g2_slgcp_1.v $(1) $(BIST_START_BENCH); do echo $$file; done; } > $(2).f
+	taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(2).f --top bist_start_tb > $(2).log 2>&1; \
+	  echo $$? > $(2).status; tail -n 6 $(2).log
 endef
 
 bist-start:
 	$(call bist_start_run,$(BIST_START_FILES),$(BIST_START)/design)
 	@test "$$(cat $(BIST_START)/design.status)" = 0 && test "$$(tail -n 1 $(BIST_START)/design.log)" = PASS
 
-# the same bench on a copy of the RTL whose start neither waits out a
-# decision nor holds frames must find the three parting start cycles
+# the same bench on two copies of the RTL: one whose start neither waits out
+# a decision nor holds frames must part the partitions, and release 1.2's
+# start, which hides the head through S+3 only, must lose the frame decided
+# two cycles before the start
 bist-start-selftest:
 	@rm -rf $(BIST_START)/bad && mkdir -p $(BIST_START)/bad
 	cp -r rtl $(BIST_START)/bad/rtl
-	patch -p1 -d $(BIST_START)/bad < $(BIST_START_PATCH)
+	patch -p1 -d $(BIST_START)/bad < tests/cases/bist_start_no_hold.patch
 	$(call bist_start_run,$(patsubst rtl/%,$(BIST_START)/bad/rtl/%,$(BIST_START_FILES)),$(BIST_START)/bad/design)
 	@test "$$(cat $(BIST_START)/bad/design.status)" != 0 && test "$$(tail -n 1 $(BIST_START)/bad/design.log)" = FAIL && \
-	  grep -q "^3 of 13 start cycles part the partitions" $(BIST_START)/bad/design.log
-	@echo "bist-start-selftest: the bench found the parting starts of the unguarded start, as it must"
+	  grep -q "^52 trials: [1-9][0-9]* part the partitions" $(BIST_START)/bad/design.log
+	@rm -rf $(BIST_START)/release12 && mkdir -p $(BIST_START)/release12
+	cp -r rtl $(BIST_START)/release12/rtl
+	patch -p1 -d $(BIST_START)/release12 < tests/cases/bist_start_release12.patch
+	$(call bist_start_run,$(patsubst rtl/%,$(BIST_START)/release12/rtl/%,$(BIST_START_FILES)),$(BIST_START)/release12/design)
+	@test "$$(cat $(BIST_START)/release12/design.status)" != 0 && test "$$(tail -n 1 $(BIST_START)/release12/design.log)" = FAIL && \
+	  grep -q "^52 trials: 2 lose a frame before the partitions close" $(BIST_START)/release12/design.log && \
+	  grep -q "^52 trials: 0 part the partitions" $(BIST_START)/release12/design.log
+	@echo "bist-start-selftest: the unguarded start parted the partitions and release 1.2's start lost the frame at S+4, as they must"
+
+# the chip testbench's starts in traffic, stepped across a frame period, on
+# the RTL; sign-off runs it as an extra bench, outside the design's twelve
+CHIP_STEPS := $(CHECKS)/chip_steps
+
+chip-steps:
+	@mkdir -p $(CHIP_STEPS)
+	@{ echo -DFUNCTIONAL; echo rtl/cwd_pkg.sv; ls rtl/*.sv | grep -v cwd_pkg.sv; \
+	  for file in tb/unit/top_cells.sv $(RESET_X_MODELS) tb/cwd_chip_tb.sv; do echo $$file; done; } > $(CHIP_STEPS)/bench.f
+	taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(CHIP_STEPS)/bench.f --top cwd_chip_tb +test=bist_steps \
+	  > $(CHIP_STEPS)/bench.log 2>&1; echo $$? > $(CHIP_STEPS)/bench.status; tail -n 3 $(CHIP_STEPS)/bench.log
+	@test "$$(cat $(CHIP_STEPS)/bench.status)" = 0 && test "$$(tail -n 1 $(CHIP_STEPS)/bench.log)" = "BENCH PASS" && \
+	  ! grep -q "^ERROR" $(CHIP_STEPS)/bench.log
 
 # The error unit reads the sample and the reference from the halfbands'
 # output registers at each error load and slice shift. A bound checker keeps

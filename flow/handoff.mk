@@ -113,7 +113,6 @@ handoff-equivalence:
 	$(MAKE) --no-print-directory -o $(PART)/layout/10_eco.odb equiv-part PART_EQUIV_LAST=$(HANDOFF)/cwd_part/cwd_part.v \
 	  > $(HANDOFF_CHECKS)/equiv_part.log 2>&1 || status=1; tail -n 3 $(HANDOFF_CHECKS)/equiv_part.log; \
 	$(MAKE) --no-print-directory $(HANDOFF_CHIP_EQUIV) CHIP_EQUIV_LAST=$(HANDOFF)/cwd_chip/cwd_chip.v \
-	  ECO_EQUIV_LAST=$(HANDOFF)/cwd_chip/cwd_chip.v \
 	  > $(HANDOFF_CHECKS)/equiv_chip.log 2>&1 || status=1; tail -n 3 $(HANDOFF_CHECKS)/equiv_chip.log; \
 	exit $$status
 

@@ -182,6 +182,7 @@ module cwd_chip
   // memory BIST start
   logic start_write;
   logic bist_start;
+  logic ready_hold;
 
   cwd_bist_start u_bist_start (
     .clk         (clk_core),
@@ -189,7 +190,8 @@ module cwd_chip
     .start_write (start_write),
     .frame_go    (frame_go),
     .bist_start  (bist_start),
-    .frame_hold  (frame_hold)
+    .frame_hold  (frame_hold),
+    .ready_hold  (ready_hold)
   );
 
   // partitions
@@ -485,7 +487,7 @@ module cwd_chip
     .req_rdata        (req_rdata),
     .link_gap         (link_gap),
     .fifo_full        (fifo_full),
-    .part_ready       (grp_ready_q),
+    .part_ready       (grp_ready_q | {PARTS{ready_hold}}),
     .dec8_ready       (dec8_ready),
     .pb_interval      (pb_interval),
     .core_ready       (core_ready),

@@ -24,6 +24,6 @@ package cwd_pkg;
   parameter int PART_SRAMS = 1 + CANCEL_UNITS;
   parameter int CHIP_SRAMS = 3 + PARTS * PART_SRAMS;
 
-  parameter logic [31:0] CHIP_ID = 32'h4357_4401;
+  parameter logic [31:0] CHIP_ID = 32'h4357_4402;
 
 endpackage

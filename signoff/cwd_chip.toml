@@ -146,3 +146,10 @@ sources.VDD = [["TopMetal2", 3129, 1767.5], ["TopMetal2", 1736.5, 3174], ["TopMe
                ["TopMetal2", 2423.5, 289], ["TopMetal2", 289, 1803.5]]
 sources.VSS = [["TopMetal2", 3109, 1665.16], ["TopMetal1", 1639, 3154], ["TopMetal1", 1639, 309],
                ["TopMetal1", 2326, 309], ["TopMetal2", 309, 1613.16]]
+
+# starts in traffic, stepped across a frame period; an extra bench, since
+# the design description holds the twelve runs that sign-off takes
+[[extra_bench]]
+top = "cwd_chip_tb"
+files = ["tb/cwd_chip_tb.sv"]
+plusargs = ["+test=bist_steps"]

@@ -2,7 +2,7 @@
 
 // The distributor, the chip's BIST start and four partitions behind a model
 // of the link FIFO, with a start write in each cycle around a frame decision.
-module part_distrib_bist_eco_tb;
+module bist_start_tb;
   import cwd_pkg::*;
 
   // revision 2 hides the head from S to S+4
@@ -252,7 +252,7 @@ module part_distrib_bist_eco_tb;
 
   always @(negedge clk)
     if (cycle - begun > 2 * TRIAL_CYCLES) begin
-      $error("part_distrib_bist_eco_tb: trial %0d did not reach its frame or the march", trials + 1);
+      $error("bist_start_tb: trial %0d did not reach its frame or the march", trials + 1);
       $display("FAIL");
       $finish;
     end
@@ -421,7 +421,7 @@ module part_distrib_bist_eco_tb;
     $display("%0d trials: %0d part the partitions", trials, parted);
     $display("%0d trials: %0d did not finish", trials, unfinished);
     if (lossy != 0 || long_held != 0 || parted != 0 || unfinished != 0) begin
-      $error("part_distrib_bist_eco_tb: a BIST start lost a frame, held the head too long or split the partitions");
+      $error("bist_start_tb: a BIST start lost a frame, held the head too long or split the partitions");
       $display("FAIL");
     end else begin
       $display("PASS");

@@ -1,192 +1,0 @@
-include = "signoff/cwd_chip.limits.toml"
-design = "designs/cwd_chip_eco.json"
-patience = 6
-
-# the kit's platform views, with the pads and bond pads that the pad ring
-# places, so that the layout's DEF reads whole
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-
-# the patched RTL's netlist, and the layout after the ECO stage
-[files]
-synth = "build/cwd_chip_eco/synth/cwd_chip.v"
-def = "build/cwd_chip_eco/layout/final.def"
-gds = "build/cwd_chip_eco/layout/final.gds"
-
-# Release 1.2's routed and filled chip is the start. The six new cells
-# (held[3], the frame hold's nor2b, core_ready's nor2b, the ID load's nor2
-# and the ID bits' nor2b and or2) and the five start cells whose pins move
-# to them (the hold's nand3 _15977_, core_ready's nand2b _15970_, held[0]'s
-# scan input to held[3], req_rdata[0] and [1]'s D to the ID gates) are the
-# only exceptions. The new flop joins held[2]'s clock leaf, so the clock
-# tree gains one sink.
-[frozen]
-start = "build/cwd_chip/layout/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_bist_start.held[3]*", "eco_frame_hold", "eco_ready_hold", "eco_id_load", "eco_id_bit0", "eco_id_bit1", "_15977_", "_15970_",
-          "u_bist_start.held[0]*",
-          "u_regs.req_rdata[0]*", "u_regs.req_rdata[1]*"]
-reason = "the ECO's six new cells, and the five start cells whose pins are reconnected to them"
-
-# goals of the ECO, from the change's size: six cells, none removed or
-# moved, and the sixteen nets whose pins change. The detailed router also
-# rips up and reroutes neighbours round the new cells' pins: 58 in the
-# trial run of four cells (70 nets against a first estimate of 24), 64 in
-# that of five (78) and 68 in that of six (84). The bound on rerouted nets
-# leaves room for those.
-[[goal]]
-figure = "cells_added"
-max = 6
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# the partition's routed hand-off views, which the chip's layout is made with
-[[macro]]
-name = "cwd_part"
-lef = "build/cwd_part/handoff/cwd_part.lef"
-gds = "build/cwd_part/layout/final.gds"
-lib = { slow = "build/cwd_part/handoff/cwd_part_slow.lib", typical = "build/cwd_part/handoff/cwd_part_typ.lib", fast = "build/cwd_part/handoff/cwd_part_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cwd_chip.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cwd_chip.shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/cwd_chip.bist.sdc"]
-
-# Scan flops and their chains come in the layout. The RTL feeds each
-# partition's scan inputs from the link_data pads, and the layout from the
-# end of a top chain segment; both are read only while scan_en is 1, so
-# they are held like scan_en.
-[[inserted]]
-hold = { scan_en = 0, "u_part*/scan_in" = 0 }
-stage = "layout"
-reason = "scan flops and chains are added in the layout, after synthesis"
-
-# The link's DDR port registers hang from the link's test mux on short trees
-# of their own, ahead of the rest of the domain: each picosecond of their
-# clock latency costs as much delay on the link data for hold, which the
-# 5.5 ns setup window at the pins cannot spare. Their pins are timed against
-# link_clk at the pin.
-[[timing.offset]]
-name = ["u_link.rise_data*", "u_link.fall_data*", "u_link.rise_frame*", "u_link.fall_frame*"]
-reason = "the link's DDR capture registers are clocked ahead of the domain for the pin window"
-
-# clock domain crossings; test modes first
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["link_rst_n", "ring_rst_n", "rst_n"]
-reason = "test mode bypasses the reset synchronisers, so the resets reach the registers straight from their pins; the tester holds them still around the test clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.core_active", "u_link.full_toggle", "u_link.gap_toggle", "u_link.rptr", "u_link.wptr", "u_ring.ack", "u_ring.request"]
-reason = "the link FIFO's Gray pointers and toggles, and the ring's request and acknowledge flags, each into a two-flop synchroniser"
-
-[[crossing]]
-scheme = "reset"
-from = ["link_rst_n", "ring_rst_n", "rst_n", "u_clkrst.u_sync_clk.stage2"]
-reason = "each reset asserts at once and is released by a synchroniser of its own domain; the released core reset also clears the clk_div5 domain's synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_link.slot"]
-to = ["u_capture.mem_din", "u_dist.frame_count", "u_dist.grp_data", "u_dist.ref_data"]
-reason = "FIFO words, read in the core only after their write pointer has crossed"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.held_addr", "u_ring.held_data", "u_ring.held_write", "u_ring.read_hold"]
-reason = "ring request and response words, held still while the request or acknowledge flag crosses"
-
-# The partitions are macros here, so the scan enable inside them is not seen
-# and a chain's link from a top register of another domain into a partition
-# reads as a crossing. Which register of which domain ends each chain
-# segment follows the placement, so the entry names the partitions' scan
-# inputs alone. In the functional and BIST modes scan_en holds the
-# partition's scan muxes on their functional inputs.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_part*.scan_in"]
-reason = "scan chain links into the partitions' scan inputs, which shift only in test mode on one clock"
-
-# the kit's corners, with the pads' timing views at the same core supply
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# board and tester: a buffer of drive 4 into each input pad, 5 pF on each
-# output pad
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 5000
-
-# shift: the tester's budgets, a fifth of the 40 ns test clock each way
-[[timing.port]]
-name = ["scan_en", "link_data*", "link_frame", "link_clk", "ring_clk", "ring_frame_in", "ring_data_in"]
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-
-[[timing.port]]
-name = ["out_data*", "out_frame", "ring_frame_out", "ring_data_out"]
-modes = ["shift"]
-output_ns = [0.0, 8.0]
-
-# the output pads' own capacitance limits lie below any board load, though
-# their delay tables reach 10 pF; the SDC's 5 pF board load stands in the tables
-[[timing.macro_pin]]
-name = ["u_pads.u_pad_out_clk/pad", "u_pads.u_pad_out_frame/pad", "u_pads.g_out_data*/pad",
-        "u_pads.u_pad_ring_frame_out/pad", "u_pads.u_pad_ring_data_out/pad"]
-reason = "an output pad drives the board's load, which its Liberty tables cover up to 10 pF"
-
-# the peak workload's drop, fed at the straps of the ten core supply pads.
-# The points move with the partition's outline, and make chip-drop holds
-# them to the ones that the grid stage finds.
-[power]
-mode = "func"
-sources.VDD = [["TopMetal2", 3129, 1767.5], ["TopMetal2", 1736.5, 3174], ["TopMetal2", 1736.5, 289],
-               ["TopMetal2", 2423.5, 289], ["TopMetal2", 289, 1803.5]]
-sources.VSS = [["TopMetal2", 3109, 1665.16], ["TopMetal1", 1639, 3154], ["TopMetal1", 1639, 309],
-               ["TopMetal1", 2326, 309], ["TopMetal2", 309, 1613.16]]
-
-# the patched bench's starts in traffic, stepped across a frame period
-[[extra_bench]]
-top = "cwd_chip_tb"
-files = ["build/eco/tb/cwd_chip_tb.sv"]
-plusargs = ["+test=bist_steps"]
