@@ -62,12 +62,21 @@ foreach mux {u_mux_link u_mux_ring} {
 # link_clk, ring_clk and clk_div5 from their test muxes. Left to itself the
 # tree builder follows clk through the muxes' test inputs and balances every
 # domain to the core clock's latency, which ruins the link's pin timing.
-# Inverters for the falling-edge registers get trees of their own too.
+# Inverters for the falling-edge registers and the banks behind clock gates
+# get trees of their own too.
 proc clock_nets {net} {
     set nets [list $net]
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         set master [[$term getInst] getMaster]
+        if {[string match sg13g2_slgcp_* [$master getName]]} {
+            if {[[$term getMTerm] getName] ne "CLK"} continue
+            set output [[$term getInst] findITerm GCLK]
+            if {[$output getNet] ne "NULL"} {
+                lappend nets {*}[clock_nets [$output getNet]]
+            }
+            continue
+        }
         if {![string match sg13g2_inv_* [$master getName]] && ![string match sg13g2_buf_* [$master getName]]} continue
         set output [[$term getInst] findITerm Y]
         if {$output eq "NULL"} { set output [[$term getInst] findITerm X] }

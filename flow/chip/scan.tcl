@@ -46,5 +46,16 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
+# clock gates keep their test enable on scan_en
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[[$inst findITerm SCE] getNet] ne $enable} {
+        error "scan: clock gate [$inst getName] has its test enable off scan_en"
+    }
+    incr gates
+}
+puts "scan: $gates clock gates"
+
 source $flow/report.tcl
 report_stage 2_scan

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set test [$inst findITerm SCE]
     if {[$test getNet] ne $enable} {
-        puts "scan: clock gate [$inst getName] has its test enable off scan_en"
+        error "scan: clock gate [$inst getName] has its test enable off scan_en"
     }
     incr gates
 }
