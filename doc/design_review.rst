@@ -437,8 +437,9 @@ layout is unchanged.
      - Revision 2 hides the head through S+4 with a fourth register in
        u_bist_start's hold chain (held[3]), applied as an ECO on release
        1.2's routed chip.
-     - ``make eco-bist-start`` (fails on release 1.2's RTL at S+4, passes
-       on revision 2); sign-off of cwd_chip_eco
+     - ``make bist-start`` on revision 2; ``make bist-start-selftest``
+       (release 1.2's start loses the frame at S+4); release 1.3's
+       sign-off of the ECO'd chip
      - see the release 1.3 record
    * - 35
      - The same dip of core_ready in S+4 flushes the beam sum, whose queue
@@ -449,8 +450,9 @@ layout is unchanged.
      - serious
      - core_ready takes the partitions as ready in S+4 (ready_hold from
        u_bist_start, which is held[3]).
-     - ``make eco-chip-bench`` (bist_steps fails on release 1.2's RTL,
-       passes on revision 2); the extra bench of cwd_chip_eco
+     - ``make chip-steps`` (bist_steps on revision 2; it failed on
+       release 1.2's RTL in release 1.3's ECO bench); the extra bench of
+       cwd_chip
      - see the release 1.3 record
    * - 36
      - Review of the patch against the interface description, a start in
@@ -466,7 +468,7 @@ layout is unchanged.
      - Description corrected: five cycles, S at bist_start's edge, the
        close from core_ready, core_ready low from S+5, the lag over the
        following frames.
-     - ``make eco-bist-start`` (52 trials, decisions from S-6 to S+6 on
+     - ``make bist-start`` (52 trials, decisions from S-6 to S+6 on
        both frames)
      - see the release 1.3 record
    * - 37
@@ -475,7 +477,7 @@ layout is unchanged.
        the patch does not show.
      - none
      - none needed
-     - ``make eco-bist-start`` with the FIFO kept full
+     - ``make bist-start`` with the FIFO kept full
      - see the release 1.3 record
    * - 38
      - Review: rst_n or link_rst_n during the hold. Not decidable from the
@@ -483,10 +485,13 @@ layout is unchanged.
        rest of u_bist_start, and link_rst_n acts only on the link side.
      - none
      - none needed
-     - ``make reset-x`` on the patched RTL; no run asserts either reset
-       inside the five cycles of the hold (listed in the verification's
-       known weaknesses)
-     - open as a test gap
+     - ``make bist-start``: 160 reset trials assert rst_n (2 and 100
+       cycles) or link_rst_n (25 and 12,000 cycles) in each cycle from S
+       to S+4 with frames in the FIFO, and write a start in the first
+       cycle after the reset ends; ``make bist-start-selftest`` fails a
+       start whose hold chain runs on through rst_n
+     - closed: 0 of 160 reset trials fail on revision 2 (release 1.4
+       record)
    * - 39
      - Review: a start write during a running BIST, or while a capture is
        armed. u_bist_start has no busy input; the register block refuses
@@ -498,3 +503,26 @@ layout is unchanged.
      - bench run ``test=bist`` of the patched testbench (a second start
        during the march, a capture armed before the starts in traffic)
      - see the release 1.3 record
+   * - 40
+     - Release 1.4 plan: a power goal that the build misses is listed in
+       signoff/pending, so the release run ends SIGNOFF OPEN, and OPEN
+       exits 0 like PASS. Read by exit status alone, the release would be
+       taken as signed off at a power it does not reach.
+     - serious
+     - Only SIGNOFF PASS signs a release off. A goal still missed after
+       three attempts stands in signoff/pending with its best figure and
+       cause, no ``--release`` pass is claimed, and the README then names
+       release 1.3 as the signed-off release.
+     - the release 1.4 run's verdict lines and power_mw goals
+       (runs/release-1.4.rst)
+     - see the release 1.4 record
+   * - 41
+     - Release 1.4 plan: the chip testbench's run bist_steps added to the
+       design description makes thirteen runs, over the twelve that
+       sign-off takes, and the chip's configuration is refused.
+     - serious
+     - bist_steps stays an extra bench of the chip's configuration
+       (coverage and mutants count it, ``--release`` does not), and
+       ``make chip-steps`` runs it on the RTL.
+     - ``make chip-steps`` (BENCH PASS); the chip's sign-off bench check
+     - closed

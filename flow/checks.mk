@@ -130,7 +130,9 @@ bench-bist-selftest:
 # the distributor, the chip's BIST start and four partitions behind a model
 # of the link FIFO, with a start write in each cycle around a frame decision;
 # every frame that the distributor drops or holds is checked against the
-# partitions' close
+# partitions' close. The reset trials assert rst_n or link_rst_n in each
+# cycle of the start's hold and write a start in the first cycle after
+# each reset ends
 BIST_START := $(CHECKS)/bist_start
 BIST_START_FILES := $(PART_RTL) rtl/cwd_distrib.sv rtl/cwd_bist_start.sv
 BIST_START_BENCH := tests/cases/bist_start_tb.sv
@@ -139,17 +141,18 @@ define bist_start_run
 	@mkdir -p $(dir $(2))
 	@{ echo -DFUNCTIONAL; for file in $(RESET_X_MODELS) tb/unit/sg13g2_slgcp_1.v $(1) $(BIST_START_BENCH); do echo $$file; done; } > $(2).f
 	taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(2).f --top bist_start_tb > $(2).log 2>&1; \
-	  echo $$? > $(2).status; tail -n 6 $(2).log
+	  echo $$? > $(2).status; grep -E "trials: |^ERROR|error: " $(2).log; tail -n 1 $(2).log
 endef
 
 bist-start:
 	$(call bist_start_run,$(BIST_START_FILES),$(BIST_START)/design)
 	@test "$$(cat $(BIST_START)/design.status)" = 0 && test "$$(tail -n 1 $(BIST_START)/design.log)" = PASS
 
-# the same bench on two copies of the RTL: one whose start neither waits out
-# a decision nor holds frames must part the partitions, and release 1.2's
+# the same bench on three copies of the RTL: one whose start neither waits
+# out a decision nor holds frames must part the partitions, release 1.2's
 # start, which hides the head through S+3 only, must lose the frame decided
-# two cycles before the start
+# two cycles before the start, and a start whose hold chain runs on through
+# rst_n must pass the trials without a reset and break the hold after one
 bist-start-selftest:
 	@rm -rf $(BIST_START)/bad && mkdir -p $(BIST_START)/bad
 	cp -r rtl $(BIST_START)/bad/rtl
@@ -164,7 +167,18 @@ bist-start-selftest:
 	@test "$$(cat $(BIST_START)/release12/design.status)" != 0 && test "$$(tail -n 1 $(BIST_START)/release12/design.log)" = FAIL && \
 	  grep -q "^52 trials: 2 lose a frame before the partitions close" $(BIST_START)/release12/design.log && \
 	  grep -q "^52 trials: 0 part the partitions" $(BIST_START)/release12/design.log
-	@echo "bist-start-selftest: the unguarded start parted the partitions and release 1.2's start lost the frame at S+4, as they must"
+	@rm -rf $(BIST_START)/hold_no_reset && mkdir -p $(BIST_START)/hold_no_reset
+	cp -r rtl $(BIST_START)/hold_no_reset/rtl
+	patch -p1 -d $(BIST_START)/hold_no_reset < tests/cases/bist_start_hold_no_reset.patch
+	$(call bist_start_run,$(patsubst rtl/%,$(BIST_START)/hold_no_reset/rtl/%,$(BIST_START_FILES)),$(BIST_START)/hold_no_reset/design)
+	@log=$(BIST_START)/hold_no_reset/design.log; test "$$(cat $(BIST_START)/hold_no_reset/design.status)" != 0 && \
+	  test "$$(tail -n 1 $$log)" = FAIL && \
+	  grep -q "^52 trials: 0 lose a frame before the partitions close" $$log && \
+	  grep -q "^52 trials: 0 hide the FIFO head longer than 5 cycles" $$log && \
+	  grep -q "^52 trials: 0 part the partitions" $$log && \
+	  grep -q "^52 trials: 0 did not finish" $$log && \
+	  grep -q "^160 reset trials: [1-9][0-9]* break the hold of a start" $$log
+	@echo "bist-start-selftest: the unguarded start parted the partitions, release 1.2's start lost the frame at S+4 and the start whose hold outlives rst_n broke the hold after the reset, as they must"
 
 # the chip testbench's starts in traffic, stepped across a frame period, on
 # the RTL; sign-off runs it as an extra bench, outside the design's twelve

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 // The distributor, the chip's BIST start and four partitions behind a model
-// of the link FIFO, with a start write in each cycle around a frame decision.
+// of the link FIFO, with a start write in each cycle around a frame decision,
+// and rst_n or link_rst_n asserted in each cycle of the start's hold.
 module bist_start_tb;
   import cwd_pkg::*;
 
@@ -10,8 +11,23 @@ module bist_start_tb;
   localparam int LINK_CYCLES = 50;
   localparam int TRIAL_CYCLES = 30000;
 
+  // Reset lengths in clk cycles. The core's reset synchronizer holds even a
+  // short rst_n for two edges, 100 cycles outlast a link frame, and 12,000
+  // outlast a BIST start that needs no more frames up to BUSY falling.
+  localparam int CORE_RESETS [2] = '{2, 100};
+  localparam int LINK_RESETS [2] = '{25, 12000};
+
+  // after rst_n the FIFO's read side waits for its two-flop pointer synchronizer
+  localparam int READ_SYNC = 2;
+
+  // BIST_CTRL refuses a start until BUSY falls: the top's controller starts
+  // two cycles after the last partition closes, raises done 10,248 cycles
+  // later, and BUSY falls three cycles after done
+  localparam int BUSY_CYCLES = 2 + 10248 + 3;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic link_rst_n = 1'b0;
   logic start_write = 1'b0;
   logic bist_start;
   int cycle = 0;
@@ -32,9 +48,11 @@ module bist_start_tb;
   logic             head_pop;
   logic             frame_go;
   logic             frame_hold;
+  logic             ready_hold;
   logic             frame_sent;
   logic [7:0]       frame_count;
   logic             gap_pulse;
+  logic [31:0]      capture_word;
   logic [PARTS-1:0] testing;
 
   always @(posedge clk or negedge rst_n)
@@ -48,50 +66,80 @@ module bist_start_tb;
   // whenever the head is shown (the worst case, as after a burst from the
   // link). In the link feed a frame arrives every 50 cycles and is decided
   // in its arrival cycle, as in steady traffic.
+  //
+  // rst_n alone resets the read side. It skips the frames that it held and
+  // those written until it restarts at the write pointer, READ_SYNC cycles
+  // after the release. Meanwhile the write side sees the stale read pointer,
+  // so the backlog feed, which had the FIFO full, delivers nothing.
+  // link_rst_n alone stops the write side and keeps the frames in the FIFO,
+  // and the link's next whole frame arrives a frame time after the release.
+  // The pointers clear only while both resets are asserted (power-up).
   bit backlog_feed;
   int slot_frame [2];
   int fifo_count;
   int next_frame;
   int link_wait;
+  int link_quiet;
+  int read_wait;
   bit head_decided;
   int overflows [$];
+  int skipped [$];
+  wire clear_n = rst_n || link_rst_n;
 
-  assign head_valid = (fifo_count != 0) && !frame_hold;
+  assign head_valid = rst_n && (fifo_count != 0) && !frame_hold;
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always @(posedge clk or negedge clear_n)
+    if (!clear_n) begin
       fifo_count <= 0;
       next_frame <= 0;
       link_wait <= 0;
+      link_quiet <= 0;
+      read_wait <= 0;
       head_decided <= 1'b0;
     end else begin
       automatic int count = fifo_count;
       automatic int head = slot_frame[0];
       automatic int second = slot_frame[1];
+      automatic bit reading = rst_n && (read_wait == 0);
       automatic bit arrives;
+
+      if (!reading) begin
+        for (int k = 0; k < count; k++)
+          skipped.push_back(slot_frame[k]);
+        count = 0;
+      end
 
       if (head_pop) begin
         head = second;
         count--;
       end
-      arrives = backlog_feed ? (count < 2) : (link_wait == 0);
+      if (!link_rst_n || link_quiet != 0)
+        arrives = 1'b0;
+      else if (backlog_feed)
+        arrives = reading && (count < 2);
+      else
+        arrives = (link_wait == 0);
       if (arrives) begin
         next_frame <= next_frame + 1;
-        if (count == 2)
+        if (!reading)
+          skipped.push_back(next_frame);
+        else if (count == 2)
           overflows.push_back(cycle + 1);
         else if (count == 1)
           second = next_frame;
         else
           head = next_frame;
-        if (count < 2)
+        if (reading && count < 2)
           count++;
       end
 
       slot_frame[0] <= head;
       slot_frame[1] <= second;
       fifo_count <= count;
-      link_wait <= (link_wait == LINK_CYCLES - 1) ? 0 : link_wait + 1;
-      head_decided <= !head_pop && (head_decided || frame_go);
+      read_wait <= !rst_n ? READ_SYNC : (read_wait == 0 ? 0 : read_wait - 1);
+      link_quiet <= !link_rst_n ? LINK_CYCLES : (link_quiet == 0 ? 0 : link_quiet - 1);
+      link_wait <= (!link_rst_n || link_quiet != 0 || link_wait == LINK_CYCLES - 1) ? 0 : link_wait + 1;
+      head_decided <= rst_n && !head_pop && (head_decided || frame_go);
     end
 
   // the frame number rides in the reference word
@@ -113,7 +161,7 @@ module bist_start_tb;
     .gap_pulse     (gap_pulse),
     .capture_arm   (1'b0),
     .capture_group (4'd0),
-    .capture_word  ()
+    .capture_word  (capture_word)
   );
 
   cwd_bist_start u_bist_start (
@@ -122,7 +170,8 @@ module bist_start_tb;
     .start_write (start_write),
     .frame_go    (frame_go),
     .bist_start  (bist_start),
-    .frame_hold  (frame_hold)
+    .frame_hold  (frame_hold),
+    .ready_hold  (ready_hold)
   );
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
@@ -180,12 +229,18 @@ module bist_start_tb;
   int held_frames [$];
   int drop_cycles [$];
   int drop_frames [$];
+  int popped [$];
   int mismatches;
   logic [PARTS-1:0] took [int];
+  int decided_at [int];
   int last_take;
   int closed;
   int spine_closed;
   int march;
+  int entered [PARTS];
+  int left [PARTS];
+  int unknown;
+  int first_unknown;
 
   always @(negedge clk)
     if (watching) begin
@@ -195,6 +250,7 @@ module bist_start_tb;
         if (march < 0)
           decided.push_back(cycle);
         took[slot_frame[0]] = '0;
+        decided_at[slot_frame[0]] = cycle;
       end
       if (frame_hold) begin
         held.push_back(cycle);
@@ -203,9 +259,12 @@ module bist_start_tb;
       end
 
       // a pop of a frame that was never decided is a drop
-      if (head_pop && !head_decided) begin
-        drop_cycles.push_back(cycle);
-        drop_frames.push_back(slot_frame[0]);
+      if (head_pop) begin
+        popped.push_back(slot_frame[0]);
+        if (!head_decided) begin
+          drop_cycles.push_back(cycle);
+          drop_frames.push_back(slot_frame[0]);
+        end
       end
       if (u_dist.frame_drop != (head_pop && !head_decided))
         mismatches++;
@@ -234,10 +293,51 @@ module bist_start_tb;
         else if (spine_closed < 0)
           spine_closed = cycle;
       end
+
+      for (int p = 0; p < PARTS; p++) begin
+        if (testing[p] && entered[p] < 0)
+          entered[p] = cycle;
+        if (!testing[p] && entered[p] >= 0 && left[p] < 0)
+          left[p] = cycle;
+      end
+
+      if ($isunknown({head_pop, grp_data, grp_valid, ref_data, ref_valid, frame_go, frame_sent,
+                      frame_count, gap_pulse, capture_word, bist_start, frame_hold, ready_hold})) begin
+        if (unknown == 0)
+          first_unknown = cycle;
+        unknown++;
+      end
     end
 
+  task automatic clear_record();
+    started = -1;
+    decided.delete();
+    held.delete();
+    held_frames.delete();
+    drop_cycles.delete();
+    drop_frames.delete();
+    popped.delete();
+    overflows.delete();
+    took.delete();
+    decided_at.delete();
+    mismatches = 0;
+    last_take = -1;
+    closed = -1;
+    spine_closed = -1;
+    march = -1;
+    entered = '{default: -1};
+    left = '{default: -1};
+  endtask
+
+  // cycles are named from the start; the start after a reset is S2
+  string origin = "S";
+
+  function automatic string relative(int c, int base, string name);
+    return $sformatf("%s%s%0d", name, c < base ? "-" : "+", c < base ? base - c : c - base);
+  endfunction
+
   function automatic string at(int c);
-    return $sformatf("S%s%0d", c < started ? "-" : "+", c < started ? started - c : c - started);
+    return relative(c, started, origin);
   endfunction
 
   function automatic string cycles(int list [$]);
@@ -247,95 +347,24 @@ module bist_start_tb;
     return text == "" ? "none" : text;
   endfunction
 
-  // a trial that hangs ends the run
-  int begun = 0;
+  function automatic string frames(int list [$]);
+    string text = "";
+    foreach (list[k])
+      text = {text, k == 0 ? "" : " ", $sformatf("%0d", list[k])};
+    return text == "" ? "none" : text;
+  endfunction
 
-  always @(negedge clk)
-    if (cycle - begun > 2 * TRIAL_CYCLES) begin
-      $error("bist_start_tb: trial %0d did not reach its frame or the march", trials + 1);
-      $display("FAIL");
-      $finish;
-    end
+  // verdict on the record
+  int drops_before;
+  int drops_after;
+  int first_after;
+  string early;
+  bit retaken;
+  int split;
+  int refused;
 
-  int trials = 0;
-  int lossy = 0;
-  int long_held = 0;
-  int parted = 0;
-  int unfinished = 0;
-
-  task automatic trial(bit backlog, int place, int offset);
-    int period;
-    int planned;
-    int write;
-    int deadline;
-    int drops_before;
-    int drops_after;
-    int first_after;
-    int split;
-    int refused;
-    bit timed_out;
-    bit in_phase;
-    bit retaken;
-    bit loss;
-    bit parts;
-    string early;
-    string faults;
-    string notes;
-
-    begun = cycle;
-    backlog_feed = backlog;
-    period = backlog ? FRAME_CYCLES_MIN : LINK_CYCLES;
-    rst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    #1;
-    rst_n = 1'b1;
-
-    // the sixth schedule's first or last frame, one period after the decision before it
-    wait (decisions == 20 + place);
-    planned = last_decision + period;
-    write = planned - offset - 1;
-
-    started = -1;
-    decided.delete();
-    held.delete();
-    held_frames.delete();
-    drop_cycles.delete();
-    drop_frames.delete();
-    overflows.delete();
-    took.delete();
-    mismatches = 0;
-    last_take = -1;
-    closed = -1;
-    spine_closed = -1;
-    march = -1;
-    watching = 1'b1;
-
-    // the write, so that an undelayed start comes offset cycles before the decision
-    do begin
-      @(posedge clk);
-      #1;
-    end while (cycle != write);
-    start_write = 1'b1;
-    @(posedge clk);
-    #1;
-    start_write = 1'b0;
-
-    // the march, its end and a frame after it
-    deadline = write + TRIAL_CYCLES;
-    while (march < 0 && cycle < deadline)
-      @(negedge clk);
-    while (testing != '0 && cycle < deadline)
-      @(negedge clk);
-    while (!frame_go && cycle < deadline)
-      @(negedge clk);
-    timed_out = cycle >= deadline || started < 0;
-    repeat (8) @(posedge clk);
-    in_phase = g_part[1].u_part.u_ctrl.phase == g_part[0].u_part.u_ctrl.phase &&
-               g_part[2].u_part.u_ctrl.phase == g_part[0].u_part.u_ctrl.phase &&
-               g_part[3].u_part.u_ctrl.phase == g_part[0].u_part.u_ctrl.phase;
-    watching = 1'b0;
-
-    // drops against the spine's close
+  // frames whose last beat comes in the cycle cut or later are lost to a reset
+  task automatic judge_record(int cut);
     early = "";
     drops_before = 0;
     drops_after = 0;
@@ -354,15 +383,179 @@ module bist_start_tb;
     split = 0;
     refused = 0;
     foreach (took[frame])
-      if (took[frame] == '0)
+      if (cut >= 0 && decided_at[frame] + PARTS >= cut)
+        continue;
+      else if (took[frame] == '0)
         refused++;
       else if (took[frame] != '1)
         split++;
+  endtask
 
-    loss = drops_before != 0 || retaken || refused != 0 || mismatches != 0;
+  function automatic bit lost();
+    bit loss = drops_before != 0 || retaken || refused != 0 || mismatches != 0;
     foreach (overflows[k])
       if (spine_closed < 0 || overflows[k] < spine_closed)
         loss = 1'b1;
+    return loss;
+  endfunction
+
+  function automatic string held_text();
+    if (held.size() == 0)
+      return "none";
+    return {held[$] - held[0] + 1 == held.size() ? $sformatf("%s..%s (%0d)", at(held[0]), at(held[$]), held.size()) :
+              $sformatf("%s (%0d)", cycles(held), held.size()),
+            held_frames.size() == 0 ? "" : $sformatf(" over %0d", held_frames[0])};
+  endfunction
+
+  function automatic string record_text();
+    return $sformatf("decided %s; held %s; dropped %s before the close, %0d from %s; closed %s (partitions %s)",
+                     cycles(decided), held_text(), drops_before == 0 ? "none" : early, drops_after,
+                     first_after < 0 ? "-" : at(first_after), spine_closed < 0 ? "never" : at(spine_closed),
+                     closed < 0 ? "never" : at(closed));
+  endfunction
+
+  function automatic string record_notes();
+    string notes = "";
+    if (retaken)
+      notes = {notes, $sformatf("; taken after a drop %s", at(last_take))};
+    if (split != 0 || refused != 0)
+      notes = {notes, $sformatf("; split %0d, refused by all %0d", split, refused)};
+    if (overflows.size() != 0)
+      notes = {notes, $sformatf("; FIFO full %0d times from %s", overflows.size(), at(overflows[0]))};
+    if (mismatches != 0)
+      notes = {notes, $sformatf("; frame_drop disagrees %0d times", mismatches)};
+    return notes;
+  endfunction
+
+  // the head is hidden in exactly the cycles first to last, and nothing is decided then
+  function automatic bit held_only(int first, int last);
+    if (held.size() != last - first + 1)
+      return 1'b0;
+    foreach (held[k])
+      if (held[k] != first + k)
+        return 1'b0;
+    foreach (decided[k])
+      if (decided[k] >= first && decided[k] <= last)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The partitions' beats are one cycle apart on the spine, so in traffic
+  // their marches may start up to three cycles apart, but each runs as long.
+  function automatic bit together();
+    int low = entered[0];
+    int high = entered[0];
+    for (int p = 0; p < PARTS; p++) begin
+      if (entered[p] < 0 || left[p] < 0 || left[p] - entered[p] != left[0] - entered[0])
+        return 1'b0;
+      low = entered[p] < low ? entered[p] : low;
+      high = entered[p] > high ? entered[p] : high;
+    end
+    return high - low < PARTS;
+  endfunction
+
+  function automatic string bist_text();
+    int first = -1;
+    int last = -1;
+    for (int p = 0; p < PARTS; p++) begin
+      if (entered[p] >= 0 && (first < 0 || entered[p] < first))
+        first = entered[p];
+      if (left[p] > last)
+        last = left[p];
+    end
+    if (first < 0)
+      return "BIST none";
+    return $sformatf("BIST %s..%s%s", at(first), last < 0 ? "" : at(last), together() ? "" : " apart");
+  endfunction
+
+  function automatic bit partitions_in_phase();
+    return g_part[1].u_part.u_ctrl.phase == g_part[0].u_part.u_ctrl.phase &&
+           g_part[2].u_part.u_ctrl.phase == g_part[0].u_part.u_ctrl.phase &&
+           g_part[3].u_part.u_ctrl.phase == g_part[0].u_part.u_ctrl.phase;
+  endfunction
+
+  // a trial that hangs ends the run
+  int begun = 0;
+  string trial_name;
+
+  always @(negedge clk)
+    if (cycle - begun > 2 * TRIAL_CYCLES) begin
+      $error("bist_start_tb: %s did not reach its frame or the march", trial_name);
+      $display("FAIL");
+      $finish;
+    end
+
+  // power-up, then a start write so that an undelayed start comes offset
+  // cycles before the decision on the sixth schedule's first or last frame
+  task automatic begin_trial(bit backlog, int place, int offset, output int planned, output int write);
+    int period;
+
+    begun = cycle;
+    backlog_feed = backlog;
+    period = backlog ? FRAME_CYCLES_MIN : LINK_CYCLES;
+    link_rst_n = 1'b0;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    link_rst_n = 1'b1;
+    rst_n = 1'b1;
+
+    // one period after the decision before it
+    wait (decisions == 20 + place);
+    planned = last_decision + period;
+    write = planned - offset - 1;
+
+    clear_record();
+    origin = "S";
+    unknown = 0;
+    watching = 1'b1;
+
+    do begin
+      @(posedge clk);
+      #1;
+    end while (cycle != write);
+    start_write = 1'b1;
+    @(posedge clk);
+    #1;
+    start_write = 1'b0;
+  endtask
+
+  // the march, its end and a frame after it
+  task automatic run_out(int deadline, output bit timed_out, output bit in_phase);
+    while (march < 0 && cycle < deadline)
+      @(negedge clk);
+    while (testing != '0 && cycle < deadline)
+      @(negedge clk);
+    while (!frame_go && cycle < deadline)
+      @(negedge clk);
+    timed_out = cycle >= deadline || started < 0;
+    repeat (8) @(posedge clk);
+    in_phase = partitions_in_phase();
+    watching = 1'b0;
+  endtask
+
+  int trials = 0;
+  int lossy = 0;
+  int long_held = 0;
+  int parted = 0;
+  int unfinished = 0;
+
+  task automatic trial(bit backlog, int place, int offset);
+    int planned;
+    int write;
+    bit timed_out;
+    bit in_phase;
+    bit loss;
+    bit parts;
+    string faults;
+    string notes;
+
+    trial_name = $sformatf("trial %0d", trials + 1);
+    begin_trial(backlog, place, offset, planned, write);
+    run_out(write + TRIAL_CYCLES, timed_out, in_phase);
+
+    judge_record(-1);
+    loss = lost();
     parts = split != 0 || closed < 0 || !in_phase;
 
     faults = "";
@@ -375,27 +568,13 @@ module bist_start_tb;
     if (parts)
       faults = {faults, " PARTED"};
 
-    notes = "";
-    if (retaken)
-      notes = {notes, $sformatf("; taken after a drop %s", at(last_take))};
-    if (split != 0 || refused != 0)
-      notes = {notes, $sformatf("; split %0d, refused by all %0d", split, refused)};
-    if (overflows.size() != 0)
-      notes = {notes, $sformatf("; FIFO full %0d times from %s", overflows.size(), at(overflows[0]))};
-    if (mismatches != 0)
-      notes = {notes, $sformatf("; frame_drop disagrees %0d times", mismatches)};
+    notes = record_notes();
     if (!in_phase)
       notes = {notes, "; out of phase after"};
 
-    $display("%s %s, decision planned %s, start %s: decided %s; held %s%s; dropped %s before the close, %0d from %s; closed %s (partitions %s)%s:%s",
+    $display("%s %s, decision planned %s, start %s: %s%s:%s",
              backlog ? "backlog" : "link   ", place == 0 ? "first" : "last ", at(planned),
-             started > write + 1 ? "delayed" : "on time", cycles(decided),
-             held.size() == 0 ? "none" :
-               held[$] - held[0] + 1 == held.size() ? $sformatf("%s..%s (%0d)", at(held[0]), at(held[$]), held.size()) :
-               $sformatf("%s (%0d)", cycles(held), held.size()),
-             held_frames.size() == 0 ? "" : $sformatf(" over %0d", held_frames[0]),
-             drops_before == 0 ? "none" : early, drops_after, first_after < 0 ? "-" : at(first_after),
-             spine_closed < 0 ? "never" : at(spine_closed), closed < 0 ? "never" : at(closed),
+             started > write + 1 ? "delayed" : "on time", record_text(),
              notes, faults == "" ? " ok" : faults);
 
     trials++;
@@ -409,8 +588,169 @@ module bist_start_tb;
       parted++;
   endtask
 
-  // both feeds, the schedule's first frame and its last, thirteen start cycles each
+  int reset_trials = 0;
+  int reset_unknown = 0;
+  int reset_lossy = 0;
+  int reset_misheld = 0;
+  int reset_parted = 0;
+  int reset_unfinished = 0;
+
+  // One reset, rst_n (core) or link_rst_n, asserted in cycle S+step of a
+  // start's hold for length cycles, and a start write in the first cycle
+  // after its release. After rst_n the write always starts a BIST. After
+  // link_rst_n the first start has run on, so the write is refused while
+  // that BIST is busy, and the first start is then followed to its end.
+  task automatic reset_trial(bit core, int length, bit backlog, int place, int offset, int step);
+    int planned;
+    int write;
+    int deadline;
+    int first;
+    int reset_at;
+    int release_at;
+    int pops;
+    int kept [$];
+    bit in_flight;
+    bit refused_write;
+    bit timed_out;
+    bit in_phase;
+    bit loss;
+    bit misheld;
+    bit parts;
+    bit late;
+    string first_text;
+    string last_text;
+    string faults;
+    string notes;
+
+    trial_name = $sformatf("reset trial %0d", reset_trials + 1);
+    begin_trial(backlog, place, offset, planned, write);
+    deadline = write + TRIAL_CYCLES;
+    loss = 1'b0;
+    misheld = 1'b0;
+    parts = 1'b0;
+    late = 1'b0;
+    notes = "";
+
+    // the reset, in the middle of cycle S+step
+    do begin
+      @(negedge clk);
+      #1;
+    end while ((started < 0 || cycle < started + step) && cycle < deadline);
+    first = started;
+    reset_at = cycle;
+    kept.delete();
+    for (int k = head_pop ? 1 : 0; k < fifo_count; k++)
+      kept.push_back(slot_frame[k]);
+    in_flight = head_decided;
+    pops = popped.size();
+    skipped.delete();
+    if (core)
+      rst_n = 1'b0;
+    else
+      link_rst_n = 1'b0;
+
+    // rst_n ends the first start: its hold so far, and the frames that were whole before the reset
+    first_text = "";
+    if (core) begin
+      judge_record(reset_at);
+      loss = lost();
+      misheld = !held_only(first, reset_at);
+      parts = split != 0;
+      first_text = $sformatf("decided %s; held %s%s", cycles(decided), held_text(), record_notes());
+      clear_record();
+    end
+
+    repeat (length) @(posedge clk);
+    #1;
+    release_at = cycle;
+    refused_write = !core && !(march >= 0 && testing == '0 && closed >= 0 && cycle >= closed + BUSY_CYCLES);
+    if (core) begin
+      rst_n = 1'b1;
+      first_text = {first_text, $sformatf("; read side skipped %s%s", frames(skipped), in_flight ? ", the first in flight" : "")};
+    end else begin
+      link_rst_n = 1'b1;
+    end
+
+    // the first start has run its BIST with the link in reset
+    if (!core && !refused_write) begin
+      judge_record(-1);
+      loss = lost();
+      misheld = !held_only(first, first + HOLD_CYCLES - 1);
+      parts = split != 0 || closed < 0 || !together();
+      for (int k = 0; k < kept.size(); k++)
+        if (pops + k >= popped.size() || popped[pops + k] != kept[k])
+          loss = 1'b1;
+      first_text = {record_text(), "; ", bist_text(), $sformatf("; kept %s", frames(kept)), record_notes()};
+      clear_record();
+    end
+
+    if (!refused_write) begin
+      start_write = 1'b1;
+      @(posedge clk);
+      #1;
+      start_write = 1'b0;
+    end
+
+    run_out(release_at + TRIAL_CYCLES, timed_out, in_phase);
+    judge_record(-1);
+    if (lost())
+      loss = 1'b1;
+    if (refused_write) begin
+      misheld = !held_only(first, first + HOLD_CYCLES - 1);
+      for (int k = 0; k < kept.size(); k++)
+        if (pops + k >= popped.size() || popped[pops + k] != kept[k])
+          loss = 1'b1;
+      last_text = {record_text(), "; ", bist_text(), $sformatf("; kept %s", frames(kept))};
+    end else begin
+      if (!held_only(started, started + HOLD_CYCLES - 1))
+        misheld = 1'b1;
+      late = started != release_at + 1;
+      last_text = $sformatf("start S2 = %s: ", relative(started, first, "S"));
+      origin = "S2";
+      last_text = {last_text, record_text(), "; ", bist_text()};
+    end
+    if (split != 0 || closed < 0 || !in_phase || !together())
+      parts = 1'b1;
+    notes = {record_notes(), in_phase ? "" : "; out of phase after"};
+    if (unknown != 0)
+      notes = {notes, $sformatf("; unknown in %0d cycles from %s", unknown, relative(first_unknown, first, "S"))};
+
+    faults = "";
+    if (timed_out || late)
+      faults = {faults, " NO START"};
+    if (unknown != 0)
+      faults = {faults, " UNKNOWN"};
+    if (loss)
+      faults = {faults, " LOSS"};
+    if (misheld)
+      faults = {faults, " HOLD"};
+    if (parts)
+      faults = {faults, " PARTED"};
+
+    $display("%s for %0d cycles from %s, %s %s, decision planned %s, start %s: %s%s%s%s%s:%s",
+             core ? "rst_n" : "link_rst_n", length, relative(reset_at, first, "S"),
+             backlog ? "backlog" : "link", place == 0 ? "first" : "last", relative(planned, first, "S"),
+             first > write + 1 ? "delayed" : "on time", first_text, first_text == "" ? "" : "; ",
+             refused_write ? $sformatf("start write at %s refused while the BIST runs; ", relative(release_at, first, "S")) : "",
+             last_text, notes, faults == "" ? " ok" : faults);
+
+    reset_trials++;
+    if (timed_out || late)
+      reset_unfinished++;
+    if (unknown != 0)
+      reset_unknown++;
+    if (loss)
+      reset_lossy++;
+    if (misheld)
+      reset_misheld++;
+    if (parts)
+      reset_parted++;
+  endtask
+
+  int offsets [$];
+
   initial begin
+    // both feeds, the schedule's first frame and its last, thirteen start cycles each
     for (int feed = 0; feed < 2; feed++)
       for (int place = 0; place < 4; place += 3)
         for (int offset = -6; offset <= 6; offset++)
@@ -420,8 +760,35 @@ module bist_start_tb;
     $display("%0d trials: %0d hide the FIFO head longer than %0d cycles", trials, long_held, HOLD_CYCLES);
     $display("%0d trials: %0d part the partitions", trials, parted);
     $display("%0d trials: %0d did not finish", trials, unfinished);
+
+    // Each reset in each cycle of the hold with frames in the FIFO: the
+    // backlog feed with the decision before the start, in the write's cycle
+    // and in the start's cycle, and the link feed with the frame arriving at
+    // the start.
+    for (int core = 1; core >= 0; core--)
+      for (int length = 0; length < 2; length++)
+        for (int feed = 0; feed < 2; feed++)
+          for (int place = 0; place < 4; place += 3) begin
+            if (feed == 0)
+              offsets = '{-2, -1, 0};
+            else
+              offsets = '{0};
+            foreach (offsets[k])
+              for (int step = 0; step < HOLD_CYCLES; step++)
+                reset_trial(core, core ? CORE_RESETS[length] : LINK_RESETS[length], feed == 0, place, offsets[k], step);
+          end
+
+    $display("%0d reset trials: %0d show an unknown on the distributor's or the start's outputs", reset_trials, reset_unknown);
+    $display("%0d reset trials: %0d lose a frame that the rules keep", reset_trials, reset_lossy);
+    $display("%0d reset trials: %0d break the hold of a start", reset_trials, reset_misheld);
+    $display("%0d reset trials: %0d part the partitions", reset_trials, reset_parted);
+    $display("%0d reset trials: %0d did not start or finish", reset_trials, reset_unfinished);
+
     if (lossy != 0 || long_held != 0 || parted != 0 || unfinished != 0) begin
       $error("bist_start_tb: a BIST start lost a frame, held the head too long or split the partitions");
+      $display("FAIL");
+    end else if (reset_unknown != 0 || reset_lossy != 0 || reset_misheld != 0 || reset_parted != 0 || reset_unfinished != 0) begin
+      $error("bist_start_tb: a reset in a BIST start's hold left an unknown, lost a frame, broke a hold or split the partitions");
       $display("FAIL");
     end else begin
       $display("PASS");
