@@ -3,6 +3,7 @@ module cwd_cancel_err
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       flush,
 
   // decimated sample from the halfbands
@@ -108,11 +109,18 @@ module cwd_cancel_err
   logic [31:0] errors [PART_GROUPS-1];
   logic [31:0] operand;
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < PART_GROUPS - 1; g++) begin
-      if (error_load && error_group == 2'(g)) begin
-        errors[g] <= error_next;
-      end
+  for (genvar g = 0; g < PART_GROUPS - 1; g++) begin : g_errors
+    logic group_clk;
+
+    cwd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (error_load && error_group == 2'(g)),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      errors[g] <= error_next;
     end
   end
 
@@ -124,10 +132,19 @@ module cwd_cancel_err
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic error_clk;
+
+  cwd_clock_gate u_error_gate (
+    .clk       (clk),
+    .enable    (error_load || operand_load),
+    .scan_en   (scan_en),
+    .gated_clk (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (error_load) begin
       error <= error_next;
-    end else if (operand_load) begin
+    end else begin
       error <= operand;
     end
   end
@@ -147,14 +164,28 @@ module cwd_cancel_err
     beam_q = beam_q + PB_W'(signed'(error[15:0]));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in reset too, so that simulation resets pb_data without a falling rst_n
+  logic beam_clk;
+
+  cwd_clock_gate u_beam_gate (
+    .clk       (clk),
+    .enable    (!rst_n || beam_load),
+    .scan_en   (scan_en),
+    .gated_clk (beam_clk)
+  );
+
+  always_ff @(posedge beam_clk or negedge rst_n) begin
     if (!rst_n) begin
       pb_data <= '0;
+    end else begin
+      pb_data <= {beam_i, beam_q};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pb_valid <= 1'b0;
     end else begin
-      if (beam_load) begin
-        pb_data <= {beam_i, beam_q};
-      end
       pb_valid <= beam_load & ~flush;
     end
   end

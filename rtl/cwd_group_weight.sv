@@ -109,10 +109,11 @@ module cwd_group_weight
 
   // the sum of the multiplier's halves is registered in value
   cwd_mult #(.A_W(16), .B_W(16), .REGISTER_SUM(1'b0)) u_mult (
-    .clk (clk),
-    .a   (mult_x),
-    .b   (mult_w),
-    .p   (product)
+    .clk     (clk),
+    .sum_clk (clk),
+    .a       (mult_x),
+    .b       (mult_w),
+    .p       (product)
   );
 
   // step tags beside the multiplier
@@ -227,23 +228,41 @@ module cwd_group_weight
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The peak compare is too deep for a gate enable, so the peak's gate opens
+  // with every value and the compare stays in front of the register.
+  logic exponent_clk;
+  logic peak_clk;
+
+  cwd_clock_gate u_exponent_gate (
+    .clk       (clk),
+    .enable    (flush || block_start),
+    .scan_en   (scan_en),
+    .gated_clk (exponent_clk)
+  );
+
+  cwd_clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (flush || block_start || value_valid),
+    .scan_en   (scan_en),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge exponent_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        exponent[s] <= '0;
-        peak[s] <= '0;
-      end
+      exponent <= '0;
     end else if (flush) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        exponent[s] <= '0;
-        peak[s] <= '0;
-      end
-    end else if (block_start) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        exponent[s] <= peak[s];
-        peak[s] <= '0;
-      end
-    end else if (value_valid && needed > pick(peak, value_stream)) begin
+      exponent <= '0;
+    end else begin
+      exponent <= peak;
+    end
+  end
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= '0;
+    end else if (flush || block_start) begin
+      peak <= '0;
+    end else if (needed > pick(peak, value_stream)) begin
       peak[value_stream] <= needed;
     end
   end

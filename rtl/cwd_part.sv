@@ -42,6 +42,7 @@ module cwd_part
   cwd_part_in u_in (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .grp_data  (grp_data),
     .grp_valid (grp_valid),
     .grp_ready (grp_ready),
@@ -66,6 +67,7 @@ module cwd_part
   cwd_part_cfg u_cfg (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .cfg_valid   (cfg_valid),
     .cfg_write   (cfg_write),
     .cfg_addr    (cfg_addr),
@@ -92,6 +94,7 @@ module cwd_part
   cwd_part_ctrl u_ctrl (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .bist_start   (bist_start),
     .bist_request (bist_request),
     .boundary     (boundary),
@@ -187,6 +190,7 @@ module cwd_part
   ) u_bist (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (bist_request),
     .boundary   (boundary),
     .busy       (test_busy),
@@ -342,6 +346,7 @@ module cwd_part
   cwd_cancel_err u_err (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (hold),
     .sample_valid  (hb_valid),
     .sample_x      (hb_x),

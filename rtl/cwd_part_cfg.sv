@@ -1,6 +1,7 @@
 module cwd_part_cfg (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // register access
   input  logic         cfg_valid,
@@ -52,30 +53,70 @@ module cwd_part_cfg (
   logic        cancel_written;
   logic        freeze_written;
   logic [4:0]  mu_written;
+  logic        write_valid;
+  logic        read_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight <= '{default: WEIGHT_RESET};
-      cancel_written <= 1'b1;
-      freeze_written <= 1'b0;
-      mu_written <= MU_RESET;
-    end else if (req_valid && req_write) begin
-      case (req_addr)
-        3'd0, 3'd1, 3'd2, 3'd3: weight[req_addr[1:0]] <= req_wdata;
-        3'd4: begin
-          cancel_written <= req_wdata[0];
-          freeze_written <= req_wdata[1];
-        end
-        3'd5: mu_written <= req_wdata[4:0];
-        default: ;
-      endcase
+  assign write_valid = req_valid && req_write;
+  assign read_valid = req_valid && !req_write;
+
+  // These gates also open while rst_n is low. A two-state simulator sees no
+  // falling edge when the reset is already low at time zero, so the banks must
+  // take the reset at a clock edge as the ungated flops do.
+  for (genvar k = 0; k < 4; k++) begin : g_weight
+    logic weight_clk;
+
+    cwd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (write_valid && req_addr == 3'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight[k] <= WEIGHT_RESET;
+      end else begin
+        weight[k] <= req_wdata;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // addresses 4 and 5 share one gate
+  logic settings_clk;
+
+  cwd_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (write_valid && req_addr[2:1] == 2'b10)),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_written <= 1'b1;
+      freeze_written <= 1'b0;
+      mu_written <= MU_RESET;
+    end else if (req_addr[0]) begin
+      mu_written <= req_wdata[4:0];
+    end else begin
+      cancel_written <= req_wdata[0];
+      freeze_written <= req_wdata[1];
+    end
+  end
+
+  logic rdata_clk;
+
+  cwd_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (!rst_n || read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
-    end else if (req_valid && !req_write) begin
+    end else begin
       case (req_addr)
         3'd0, 3'd1, 3'd2, 3'd3: cfg_rdata <= weight[req_addr[1:0]];
         3'd4: cfg_rdata <= {30'd0, freeze_written, cancel_written};
@@ -90,13 +131,22 @@ module cwd_part_cfg (
   logic       freeze_active;
   logic [4:0] mu_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic active_clk;
+
+  cwd_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (sched_load),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       weights <= {4{WEIGHT_RESET}};
       cancel_active <= 1'b1;
       freeze_active <= 1'b0;
       mu_active <= MU_RESET;
-    end else if (sched_load) begin
+    end else begin
       weights <= {weight[3], weight[2], weight[1], weight[0]};
       cancel_active <= cancel_written;
       freeze_active <= freeze_written;
@@ -112,7 +162,6 @@ module cwd_part_cfg (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '{default: {1'b1, 1'b0, MU_RESET}};
       push_slot <= 1'b0;
       pop_slot <= 1'b0;
     end else if (flush) begin
@@ -120,11 +169,29 @@ module cwd_part_cfg (
       pop_slot <= 1'b0;
     end else begin
       if (sched_push) begin
-        queue[push_slot] <= {cancel_active, freeze_active, mu_active};
         push_slot <= ~push_slot;
       end
       if (sample_done) begin
         pop_slot <= ~pop_slot;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_queue
+    logic slot_clk;
+
+    cwd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || (!flush && sched_push && push_slot == 1'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[k] <= {1'b1, 1'b0, MU_RESET};
+      end else begin
+        queue[k] <= {cancel_active, freeze_active, mu_active};
       end
     end
   end

@@ -3,6 +3,7 @@ module cwd_part_ctrl
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // memory BIST
   input  logic                  bist_start,
@@ -36,18 +37,32 @@ module cwd_part_ctrl
     if (!rst_n) begin
       run <= 1'b0;
       test <= 1'b0;
-      clear_addr <= '0;
     end else if (test_busy) begin
       run <= 1'b0;
       test <= 1'b1;
-      clear_addr <= '0;
     end else if (test) begin
       test <= 1'b0;
-    end else if (!run) begin
+    end else if (!run && clear_addr == 8'(CLEAR_WORDS - 1)) begin
+      run <= 1'b1;
+    end
+  end
+
+  logic clear_clk;
+
+  cwd_clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (test_busy || (!test && !run)),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= '0;
+    end else if (test_busy) begin
+      clear_addr <= '0;
+    end else begin
       clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'(CLEAR_WORDS - 1)) begin
-        run <= 1'b1;
-      end
     end
   end
 
