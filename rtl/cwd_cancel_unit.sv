@@ -82,15 +82,43 @@ module cwd_cancel_unit
     .bist_b_din  (bist_din)
   );
 
+  // The operand registers below load only in the pass stages whose value is
+  // used, and hold stale values in between. Stages count as in the control,
+  // where use_weight is filter stage 2 and weight_load update stage 4.
+  // filter_read marks filter stages 0 to 2, update_read update stages 1 and 2,
+  // even_stage update stages 2 and 6, and odd_stage update stages 1 and 5.
+  // Slots issue every second cycle, so that odd and even stages of two slots
+  // never meet. Stage 3 has no flag, but in a pass of 48 slots it meets stage 1
+  // of the next slot or stage 5 of the slot before.
+  logic filter_read;
+  logic update_read;
+  logic even_stage;
+  logic odd_stage;
+
+  assign filter_read = b_ren | use_weight;
+  assign update_read = a_ren & ~b_ren;
+  assign even_stage = error_even | error_odd | b_low;
+  assign odd_stage = (update_read | b_wen) & ~even_stage;
+
   // read data registers
+  logic        read_b_clk;
   logic [31:0] read_a;
   logic [31:0] read_b;
   logic [31:0] read_a_last;
 
   always_ff @(posedge clk) begin
     read_a <= a_dout;
+  end
+
+  cwd_clock_gate u_read_b_gate (
+    .clk       (clk),
+    .enable    (filter_read),
+    .scan_en   (scan_en),
+    .gated_clk (read_b_clk)
+  );
+
+  always_ff @(posedge read_b_clk) begin
     read_b <= b_dout;
-    read_a_last <= read_a;
   end
 
   // reference slice, shifted on its own gated clock
@@ -115,6 +143,7 @@ module cwd_cancel_unit
 
   // reference operands, even taps to one multiplier and odd taps to the other;
   // the unused pair numbers select zero
+  logic        ref_clk;
   logic [31:0] even_tap [16];
   logic [31:0] odd_tap [16];
   logic [31:0] ref_even;
@@ -127,7 +156,15 @@ module cwd_cancel_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // loaded in filter stage 1 and update stage 1
+  cwd_clock_gate u_ref_gate (
+    .clk       (clk),
+    .enable    (use_weight | (a_ren & ~(error_even | error_odd))),
+    .scan_en   (scan_en),
+    .gated_clk (ref_clk)
+  );
+
+  always_ff @(posedge ref_clk) begin
     ref_even <= even_tap[tap_pair];
     ref_odd <= odd_tap[tap_pair];
   end
@@ -145,13 +182,35 @@ module cwd_cancel_unit
   assign op_odd_i = ({16{use_weight}} & read_b[31:16]) | ({16{error_odd}} & error[15:0]);
   assign op_odd_q = ({16{use_weight}} & read_b[15:0]) | ({16{error_odd}} & error[31:16]);
 
+  // Both multipliers load in every filter and update cycle, so that the one
+  // given zero in the update pass really adds zero. A gate each keeps the two
+  // clock subtrees small.
+  logic               product_load;
+  logic               even_clk;
+  logic               odd_clk;
   logic signed [32:0] prod_even_i;
   logic signed [32:0] prod_even_q;
   logic signed [32:0] prod_odd_i;
   logic signed [32:0] prod_odd_q;
 
+  assign product_load = use_weight | error_even | error_odd;
+
+  cwd_clock_gate u_even_gate (
+    .clk       (clk),
+    .enable    (product_load),
+    .scan_en   (scan_en),
+    .gated_clk (even_clk)
+  );
+
+  cwd_clock_gate u_odd_gate (
+    .clk       (clk),
+    .enable    (product_load),
+    .scan_en   (scan_en),
+    .gated_clk (odd_clk)
+  );
+
   cwd_cancel_mul u_mul_even (
-    .clk (clk),
+    .clk (even_clk),
     .a_i (op_even_i),
     .a_q (op_even_q),
     .b_i (ref_even[31:16]),
@@ -161,7 +220,7 @@ module cwd_cancel_unit
   );
 
   cwd_cancel_mul u_mul_odd (
-    .clk (clk),
+    .clk (odd_clk),
     .a_i (op_odd_i),
     .a_q (op_odd_q),
     .b_i (ref_odd[31:16]),
@@ -178,19 +237,28 @@ module cwd_cancel_unit
   assign pair_q = 34'(prod_even_q) + 34'(prod_odd_q);
 
   // filter accumulation
-  always_ff @(posedge clk) begin
-    if (acc_en) begin
-      if (acc_first) begin
-        sum_i <= 38'(pair_i);
-        sum_q <= 38'(pair_q);
-      end else begin
-        sum_i <= sum_i + 38'(pair_i);
-        sum_q <= sum_q + 38'(pair_q);
-      end
+  logic sum_clk;
+
+  cwd_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (acc_en),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (acc_first) begin
+      sum_i <= 38'(pair_i);
+      sum_q <= 38'(pair_q);
+    end else begin
+      sum_i <= sum_i + 38'(pair_i);
+      sum_q <= sum_q + 38'(pair_q);
     end
   end
 
-  // update step: rnd(2*g, mu) is (2*g >>> mu) plus the last bit shifted out
+  // update step: rnd(2*g, mu) is (2*g >>> mu) plus the last bit shifted out,
+  // loaded in update stage 3 with the weight's high half
+  logic               step_clk;
   logic signed [34:0] grad_i;
   logic signed [34:0] grad_q;
   logic signed [34:0] step_i;
@@ -199,9 +267,17 @@ module cwd_cancel_unit
   assign grad_i = {pair_q[32:0], 2'b00};
   assign grad_q = {pair_i[32:0], 2'b00};
 
-  always_ff @(posedge clk) begin
+  cwd_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (odd_stage),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     step_i <= grad_i >>> mu;
     step_q <= grad_q >>> mu;
+    read_a_last <= read_a;
   end
 
   // new weight, high halves from the first read and low halves from the second
@@ -223,11 +299,18 @@ module cwd_cancel_unit
   assign new_i = 36'(old_i) + 36'(shift_i) + 36'(round_i);
   assign new_q = 36'(old_q) + 36'(shift_q) + 36'(round_q);
 
-  always_ff @(posedge clk) begin
-    if (weight_load) begin
-      weight_i <= sat32(new_i);
-      weight_q <= sat32(new_q);
-    end
+  logic weight_clk;
+
+  cwd_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (weight_load),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_i <= sat32(new_i);
+    weight_q <= sat32(new_q);
   end
 
   function automatic logic [31:0] sat32(input logic signed [35:0] value);

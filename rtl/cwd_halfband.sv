@@ -164,6 +164,7 @@ module cwd_halfband
   endfunction
 
   // frame count and slot counter
+  logic        frame_clk;
   logic [5:0]  frame_count;
   logic [5:0]  frame;
   logic        busy;
@@ -171,20 +172,34 @@ module cwd_halfband
   logic [STREAMS-1:0][4:0] exponent;
   logic [STREAMS-1:0][4:0] exponent_before;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cwd_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (flush || wt_valid),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
       frame <= '0;
-      busy <= 1'b0;
-      slot <= '0;
     end else if (flush) begin
       frame_count <= '0;
       frame <= '0;
+    end else begin
+      frame_count <= frame_count + 6'd1;
+      frame <= frame_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      slot <= '0;
+    end else if (flush) begin
       busy <= 1'b0;
       slot <= '0;
     end else if (wt_valid) begin
-      frame_count <= frame_count + 6'd1;
-      frame <= frame_count;
       busy <= 1'b1;
       slot <= '0;
     end else if (busy) begin
@@ -210,24 +225,33 @@ module cwd_halfband
     return result;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        exponent[s] <= '0;
-        exponent_before[s] <= '0;
-      end
+      exponent <= '0;
     end else if (flush) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        exponent[s] <= '0;
-        exponent_before[s] <= '0;
-      end
-    end else if (wt_valid) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        exponent[s] <= wt_exp[5*s +: 5];
-        if (frame_count[3:0] == 4'd0) begin
-          exponent_before[s] <= exponent[s];
-        end
-      end
+      exponent <= '0;
+    end else begin
+      exponent <= wt_exp;
+    end
+  end
+
+  // exponents of the block before, taken at each block start
+  logic before_clk;
+
+  cwd_clock_gate u_before_gate (
+    .clk       (clk),
+    .enable    (flush || (wt_valid && frame_count[3:0] == 4'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (before_clk)
+  );
+
+  always_ff @(posedge before_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent_before <= '0;
+    end else if (flush) begin
+      exponent_before <= '0;
+    end else begin
+      exponent_before <= exponent;
     end
   end
 
@@ -422,43 +446,99 @@ module cwd_halfband
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage loads only when the stage before holds a term, so that between
+  // terms the stages and the multipliers keep stale values, which no valid
+  // term reads.
+  logic issue_clk;
+  logic memory_clk;
+  logic operand_clk;
+  logic product_clk;
+  logic sum_clk;
+
+  cwd_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (op_valid),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  cwd_clock_gate u_memory_gate (
+    .clk       (clk),
+    .enable    (term_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (memory_clk)
+  );
+
+  cwd_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (term_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  cwd_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (term_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  cwd_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (term_valid[3]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     operand_term[0] <= op_operand;
-    operand_term[1] <= operand_term[0];
     term[0] <= op_term;
-    for (int k = 1; k < STAGES; k++) begin
-      term[k] <= term[k-1];
-    end
+  end
+
+  always_ff @(posedge memory_clk) begin
+    operand_term[1] <= operand_term[0];
+    term[1] <= term[0];
+  end
+
+  always_ff @(posedge product_clk) begin
+    term[3] <= term[2];
+  end
+
+  always_ff @(posedge sum_clk) begin
+    term[4] <= term[3];
   end
 
   // operand, registered straight from the memory
   logic [31:0]              operand;
   logic signed [COEF_W-1:0] operand_coef;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     case (operand_term[1].source)
       SOURCE_INPUT: operand <= mem_din;
       SOURCE_Q:     operand <= q_mant;
       default:      operand <= mem_dout;
     endcase
     operand_coef <= coefficient(operand_term[1].coef);
+    term[2] <= term[1];
   end
 
   logic signed [PRODUCT_W-1:0] product_i;
   logic signed [PRODUCT_W-1:0] product_q;
 
   cwd_mult #(.A_W(SAMPLE_W), .B_W(COEF_W)) u_mult_i (
-    .clk (clk),
-    .a   (operand[31:16]),
-    .b   (operand_coef),
-    .p   (product_i)
+    .clk     (product_clk),
+    .sum_clk (sum_clk),
+    .a       (operand[31:16]),
+    .b       (operand_coef),
+    .p       (product_i)
   );
 
   cwd_mult #(.A_W(SAMPLE_W), .B_W(COEF_W)) u_mult_q (
-    .clk (clk),
-    .a   (operand[15:0]),
-    .b   (operand_coef),
-    .p   (product_q)
+    .clk     (product_clk),
+    .sum_clk (sum_clk),
+    .a       (operand[15:0]),
+    .b       (operand_coef),
+    .p       (product_q)
   );
 
   // accumulate the product scaled by the block exponent, starting from the
@@ -496,6 +576,7 @@ module cwd_halfband
   always_ff @(posedge acc_clk) begin
     acc_i <= base_i + (product_i_ext <<< term[4].exponent);
     acc_q <= base_q + (product_q_ext <<< term[4].exponent);
+    term[5] <= term[4];
   end
 
   logic done;
@@ -583,31 +664,34 @@ module cwd_halfband
 
   assign peak_now = q_needed > pick(q_peak, peak_stream) ? q_needed : pick(q_peak, peak_stream);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < STREAMS; s++) begin
+  for (genvar s = 0; s < STREAMS; s++) begin : g_peak
+    logic peak_clk;
+
+    cwd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (flush || (peak_valid && peak_stream == 3'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk or negedge rst_n) begin
+      if (!rst_n) begin
         q_exponent[s] <= '0;
         q_exponent_before[s] <= '0;
         q_exponent_oldest[s] <= '0;
         q_peak[s] <= '0;
-      end
-    end else if (flush) begin
-      for (int s = 0; s < STREAMS; s++) begin
+      end else if (flush) begin
         q_exponent[s] <= '0;
         q_exponent_before[s] <= '0;
         q_exponent_oldest[s] <= '0;
         q_peak[s] <= '0;
-      end
-    end else if (peak_valid) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        if (peak_stream == 3'(s) && peak_block_end) begin
-          q_exponent[s] <= peak_now;
-          q_exponent_before[s] <= q_exponent[s];
-          q_exponent_oldest[s] <= q_exponent_before[s];
-          q_peak[s] <= '0;
-        end else if (peak_stream == 3'(s)) begin
-          q_peak[s] <= peak_now;
-        end
+      end else if (peak_block_end) begin
+        q_exponent[s] <= peak_now;
+        q_exponent_before[s] <= q_exponent[s];
+        q_exponent_oldest[s] <= q_exponent_before[s];
+        q_peak[s] <= '0;
+      end else begin
+        q_peak[s] <= peak_now;
       end
     end
   end

@@ -4,6 +4,7 @@ module cwd_mult #(
   parameter bit REGISTER_SUM = 1'b1
 ) (
   input  logic                      clk,
+  input  logic                      sum_clk,
   input  logic signed [A_W-1:0]     a,
   input  logic signed [B_W-1:0]     b,
   output logic signed [A_W+B_W-1:0] p
@@ -32,9 +33,11 @@ module cwd_mult #(
   assign sum = (high_ext <<< LOW_W) + low_ext;
 
   // Without REGISTER_SUM the sum leaves unregistered, and the reader must
-  // register it, or what it adds to it, as the second stage.
+  // register it, or what it adds to it, as the second stage. The sum register
+  // has a clock of its own, so that a caller can gate the two stages apart;
+  // without REGISTER_SUM sum_clk is unused.
   if (REGISTER_SUM) begin : g_sum
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       p <= sum;
     end
   end else begin : g_open
