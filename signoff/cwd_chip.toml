@@ -153,3 +153,11 @@ sources.VSS = [["TopMetal2", 3109, 1665.16], ["TopMetal1", 1639, 3154], ["TopMet
 top = "cwd_chip_tb"
 files = ["tb/cwd_chip_tb.sv"]
 plusargs = ["+test=bist_steps"]
+
+# Release 1.4's power goal at the workload, set before its build: 15% below
+# release 1.3's 202.55 mW is 172.16 mW. Four partitions at their goal of
+# 38.0 mW and the top's own 20.0 mW less the 5.9 mW that its gated banks
+# drew in release 1.3 give 166.1 mW (runs, "Power breakdown of release 1.3").
+[[goal]]
+figure = "power_mw"
+max = 168.0

@@ -68,3 +68,12 @@ sdc = ["constraints/cwd_part.bist.sdc"]
 what = "unread_input"
 names = ["ref_valid", "test_mode"]
 reason = "ref_valid is 1 with every grp_valid (the interface description, section Partition ports), so the reference loads with the accepted beat and an RTL assertion holds the rule; the partition has no clock mux or reset bypass of its own, since the top's test muxes and reset bypass already serve its clk and rst_n, so test_mode is unread"
+
+# Release 1.4's power goal at the workload, set before its build: 15% below
+# release 1.3's 45.63 mW is 38.78 mW. The banks gated in release 1.4 held
+# 2,548 flops on the free-running clock in release 1.3, at about 4.5 uW each
+# over their gated cost, which gives 37.5 mW before any saving in the clock
+# tree (runs, "Power breakdown of release 1.3").
+[[goal]]
+figure = "power_mw"
+max = 38.0
