@@ -215,6 +215,9 @@ FORCE:
 # memory BIST on the final netlists
 -include flow/bist.mk
 
+# power by group, unit, bank and SRAM from the sign-off runs' activity
+-include flow/breakdown.mk
+
 # the partition's back end starts from the stitched layout
 BACKEND_FROM ?= $(PART_LAST)
 -include flow/part/backend.mk
