@@ -235,14 +235,14 @@ module cwd_group_weight
 
   cwd_clock_gate u_exponent_gate (
     .clk       (clk),
-    .enable    (flush || block_start),
+    .enable    (!rst_n || (flush || block_start)),
     .scan_en   (scan_en),
     .gated_clk (exponent_clk)
   );
 
   cwd_clock_gate u_peak_gate (
     .clk       (clk),
-    .enable    (flush || block_start || value_valid),
+    .enable    (!rst_n || (flush || block_start || value_valid)),
     .scan_en   (scan_en),
     .gated_clk (peak_clk)
   );

@@ -174,7 +174,7 @@ module cwd_halfband
 
   cwd_clock_gate u_frame_gate (
     .clk       (clk),
-    .enable    (flush || wt_valid),
+    .enable    (!rst_n || (flush || wt_valid)),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
@@ -240,7 +240,7 @@ module cwd_halfband
 
   cwd_clock_gate u_before_gate (
     .clk       (clk),
-    .enable    (flush || (wt_valid && frame_count[3:0] == 4'd0)),
+    .enable    (!rst_n || (flush || (wt_valid && frame_count[3:0] == 4'd0))),
     .scan_en   (scan_en),
     .gated_clk (before_clk)
   );
@@ -669,7 +669,7 @@ module cwd_halfband
 
     cwd_clock_gate u_gate (
       .clk       (clk),
-      .enable    (flush || (peak_valid && peak_stream == 3'(s))),
+      .enable    (!rst_n || (flush || (peak_valid && peak_stream == 3'(s)))),
       .scan_en   (scan_en),
       .gated_clk (peak_clk)
     );

@@ -135,7 +135,7 @@ module cwd_part_cfg (
 
   cwd_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (sched_load),
+    .enable    (!rst_n || sched_load),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );

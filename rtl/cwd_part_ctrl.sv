@@ -51,7 +51,7 @@ module cwd_part_ctrl
 
   cwd_clock_gate u_clear_gate (
     .clk       (clk),
-    .enable    (test_busy || (!test && !run)),
+    .enable    (!rst_n || (test_busy || (!test && !run))),
     .scan_en   (scan_en),
     .gated_clk (clear_clk)
   );
