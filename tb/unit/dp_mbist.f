@@ -7,5 +7,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bis
 rtl/cwd_sram_sp256x32.sv
 rtl/cwd_sram_sp512x32.sv
 rtl/cwd_sram_dp256x32.sv
+rtl/cwd_clock_gate.sv
+tb/unit/sg13g2_slgcp_1.v
 rtl/cwd_mbist.sv
 tb/unit/dp_mbist_tb.sv

@@ -5,6 +5,7 @@ module cwd_group_weight
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         in_valid,
   input  logic [127:0] in_grp,

@@ -6,6 +6,7 @@ module cwd_halfband
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         wt_valid,
   input  logic [159:0] wt_mant,

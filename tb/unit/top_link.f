@@ -3,6 +3,7 @@ rtl/cwd_sync.sv
 rtl/cwd_clock_mux.sv
 rtl/cwd_reset_mux.sv
 rtl/cwd_clkrst.sv
+rtl/cwd_clock_gate.sv
 rtl/cwd_link_rx.sv
 rtl/cwd_distrib.sv
 tb/unit/top_cells.sv

@@ -68,6 +68,7 @@ module top_link_tb;
     .link_clk     (link_clk),
     .rst_link_n   (rst_link_n),
     .clear_link_n (clear_link_n),
+    .scan_en      (1'b0),
     .link_frame   (link_frame),
     .link_data    (link_data),
     .clk          (clk),
@@ -88,25 +89,30 @@ module top_link_tb;
   logic [PARTS-1:0] ref_valid;
   logic             frame_sent;
   logic [7:0]       frame_count;
-  logic [511:0]     frame_words;
+  logic             frame_go;
+  logic [31:0]      capture_word;
   logic             resume_gap;
 
   cwd_distrib u_dist (
-    .clk         (clk),
-    .rst_n       (rst_clk_n),
-    .core_ready  (core_ready),
-    .head_valid  (head_valid && use_dist),
-    .head_words  (head_words),
-    .head_count  (head_count),
-    .head_pop    (dist_pop),
-    .grp_data    (grp_data),
-    .grp_valid   (grp_valid),
-    .ref_data    (ref_data),
-    .ref_valid   (ref_valid),
-    .frame_sent  (frame_sent),
-    .frame_count (frame_count),
-    .frame_words (frame_words),
-    .gap_pulse   (resume_gap)
+    .clk           (clk),
+    .rst_n         (rst_clk_n),
+    .scan_en       (1'b0),
+    .core_ready    (core_ready),
+    .head_valid    (head_valid && use_dist),
+    .head_words    (head_words),
+    .head_count    (head_count),
+    .head_pop      (dist_pop),
+    .grp_data      (grp_data),
+    .grp_valid     (grp_valid),
+    .ref_data      (ref_data),
+    .ref_valid     (ref_valid),
+    .frame_go      (frame_go),
+    .frame_sent    (frame_sent),
+    .frame_count   (frame_count),
+    .gap_pulse     (resume_gap),
+    .capture_arm   (1'b0),
+    .capture_group (4'd0),
+    .capture_word  (capture_word)
   );
 
   // bookkeeping

@@ -61,6 +61,7 @@ module top_ring_tb;
   cwd_ring u_ring (
     .ring_clk       (ring_clk),
     .rst_ring_n     (rst_ring_n),
+    .scan_en        (1'b0),
     .ring_frame_in  (ring_frame_in),
     .ring_data_in   (ring_data_in),
     .ring_frame_out (ring_frame_out),
@@ -104,6 +105,7 @@ module top_ring_tb;
   cwd_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_clk_n),
+    .scan_en          (1'b0),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),
@@ -121,7 +123,7 @@ module top_ring_tb;
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
     .cfg_rdata        (cfg_rdata),
-    .bist_start       (bist_start),
+    .start_write      (bist_start),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .part_bist_done   (part_bist_done),
@@ -414,7 +416,7 @@ module top_ring_tb;
     repeat (4) @(posedge ring_clk_in);
 
     // reset values and unmapped addresses
-    check_reg(16'h0000, 32'h4357_4401, '1);
+    check_reg(16'h0000, CHIP_ID, '1);
     check_reg(16'h0003, 32'h0000_0001, '1);
     check_reg(16'h0004, 32'h0, '1);
     check_reg(16'h0005, 32'd200, '1);
@@ -439,7 +441,7 @@ module top_ring_tb;
     write_reg(16'h0000, 32'h0);
     write_reg(16'h0006, 32'hFFFF_FFFF);
     write_reg(16'h0005, 32'h1234);
-    check_reg(16'h0000, 32'h4357_4401, '1);
+    check_reg(16'h0000, CHIP_ID, '1);
     check_reg(16'h0005, 32'd200, '1);
     check_all("after writes");
 
