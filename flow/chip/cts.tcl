@@ -62,8 +62,8 @@ foreach mux {u_mux_link u_mux_ring} {
 # link_clk, ring_clk and clk_div5 from their test muxes. Left to itself the
 # tree builder follows clk through the muxes' test inputs and balances every
 # domain to the core clock's latency, which ruins the link's pin timing.
-# Inverters for the falling-edge registers and the banks behind clock gates
-# get trees of their own too.
+# Inverters for the falling-edge registers get trees of their own too. The
+# banks behind clock gates are listed apart (gated_nets).
 proc clock_nets {net} {
     set nets [list $net]
     foreach term [$net getITerms] {
@@ -73,7 +73,7 @@ proc clock_nets {net} {
             if {[[$term getMTerm] getName] ne "CLK"} continue
             set output [[$term getInst] findITerm GCLK]
             if {[$output getNet] ne "NULL"} {
-                lappend nets {*}[clock_nets [$output getNet]]
+                lappend ::gated_nets {*}[clock_nets [$output getNet]]
             }
             continue
         }
@@ -126,6 +126,7 @@ set link_core_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $core_
 set link_root [[[$block findInst u_clkrst.u_mux_link.u_mux] findITerm X] getNet]
 
 set tree_nets {}
+set gated_nets {}
 foreach root [list [[[$block findInst u_pads.u_pad_clk] findITerm p2c] getNet] $link_root \
     [[[$block findInst u_clkrst.u_mux_ring.u_mux] findITerm X] getNet] \
     [[[$block findInst u_clkrst.u_mux_div5.u_mux] findITerm X] getNet]] {
@@ -135,11 +136,24 @@ foreach root [list [[[$block findInst u_pads.u_pad_clk] findITerm p2c] getNet] $
         }
     }
 }
+set gated_nets [lsort -unique [lmap net $gated_nets {$net getName}]]
+set root_nets {}
+foreach net $tree_nets {
+    if {$net ni $gated_nets} {
+        lappend root_nets $net
+    }
+}
 
-# leaf clusters stay one under the kit's fanout limit of 8, which leaves
-# room for an SRAM pin
+# Leaf clusters stay one under the kit's fanout limit of 8, which leaves
+# room for an SRAM pin. The banks behind clock gates get their trees first, and the trees from
+# the clock roots are then balanced against the gates with those trees in
+# place. Built in one pass, each gate stood at a leaf of the core tree and
+# its bank's tree came on top, 0.7 ns late, and one bank's tree was held
+# back 2.2 ns more for hold (CTS-0957) until its registers took the clock
+# 3.8 ns after the rest.
 set clock_skew_limit 0.15
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 7 {*}[tool_options clock_tree]
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 7 -no_tree_balance {*}[tool_options clock_tree]
+clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size 7 {*}[tool_options clock_tree]
 
 set sram_clock_lead 2
 foreach entry $sram_clock_pins {
