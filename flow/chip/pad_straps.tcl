@@ -156,6 +156,30 @@ proc slit {piece along_y} {
     return $bars
 }
 
+# A slit bar whose cut edge stops short of a wire of its own net, as where
+# a grid strap crosses a slit, leaves a notch under the spacing rule. Such
+# an edge is moved onto the wire.
+proc close_notches {pieces along_y boxes} {
+    set reach [expr {round(5.0 * $::dbu)}]
+    set closed {}
+    foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        set low [expr {$along_y ? $y1 : $x1}]
+        set high [expr {$along_y ? $y2 : $x2}]
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            set across [expr {$along_y ? ($bx1 < $x2 && $bx2 > $x1) : ($by1 < $y2 && $by2 > $y1)}]
+            if {!$across} continue
+            set box_low [expr {$along_y ? $by1 : $bx1}]
+            set box_high [expr {$along_y ? $by2 : $bx2}]
+            if {$box_low > $high && $box_low - $high < $reach} { set high $box_low }
+            if {$box_high < $low && $low - $box_high < $reach} { set low $box_high }
+        }
+        lappend closed [expr {$along_y ? [list $x1 $low $x2 $high] : [list $low $y1 $high $y2]}]
+    }
+    return $closed
+}
+
 # the ring wire of a net nearest a pad, beside it
 proc ring_beside {net layer inst vertical_edge} {
     set pad [$inst getBBox]
@@ -236,6 +260,7 @@ foreach inst [$block getInsts] {
         error "pad straps: no room for a strap from [$inst getName]"
     }
     set pieces [concat {*}[lmap piece $pieces {slit $piece $vertical_edge}]]
+    set pieces [close_notches $pieces $vertical_edge [net_boxes $net $layer]]
     foreach piece $pieces {
         lassign $piece x1 y1 x2 y2
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
@@ -315,7 +340,8 @@ foreach inst [$block getInsts] {
         }
 
         set swire [odb::dbSWire_create $net ROUTED]
-        foreach piece [concat {*}[lmap piece $pieces {slit $piece $vertical_edge}]] {
+        set pieces [concat {*}[lmap piece $pieces {slit $piece $vertical_edge}]]
+        foreach piece [close_notches $pieces $vertical_edge [net_boxes $net $layer]] {
             lassign $piece x1 y1 x2 y2
             odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
             if {$layer ne $ring_layer} {
