@@ -71,7 +71,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # The repair sizes and buffers every path before detailed routing, met ones
 # too, unless held to the failing ones; it once added 8,000 buffers for 2 ps.
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp {*}[tool_options setup_repair]
+# Paths within 0.3 ns count as failing: on release 1.4's first routed chip
+# the decimator's sample-to-product paths lost 0.63 ns from global to
+# detailed routing through the spine's crowded band, and ended 0.33 ns short.
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp {*}[tool_options setup_repair]
 repair_hold_apart_from_link 0.1
 detailed_placement
 global_route -end_incremental
