@@ -3,7 +3,6 @@ module cwd_beam_sum
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
   input  logic                     flush,
   input  logic [PARTS*2*PB_W-1:0]  pb_data,
   input  logic [PARTS-1:0]         pb_valid,
@@ -24,18 +23,11 @@ module cwd_beam_sum
 
   assign complete = &arrived;
 
-  for (genvar p = 0; p < PARTS; p++) begin : g_held
-    logic held_clk;
-
-    cwd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (pb_valid[p]),
-      .scan_en   (scan_en),
-      .gated_clk (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      held[p] <= pb_data[p*2*PB_W +: 2*PB_W];
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (pb_valid[p]) begin
+        held[p] <= pb_data[p*2*PB_W +: 2*PB_W];
+      end
     end
   end
 
@@ -64,17 +56,10 @@ module cwd_beam_sum
     end
   end
 
-  logic beam_clk;
-
-  cwd_clock_gate u_beam_gate (
-    .clk       (clk),
-    .enable    (complete),
-    .scan_en   (scan_en),
-    .gated_clk (beam_clk)
-  );
-
-  always_ff @(posedge beam_clk) begin
-    beam_data <= {sum_i, sum_q};
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      beam_data <= {sum_i, sum_q};
+    end
   end
 
   // link frame counts of frames 4m+3, oldest first
@@ -86,18 +71,9 @@ module cwd_beam_sum
 
   assign push = frame_sent && (frame_index == 2'd3);
 
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    logic entry_clk;
-
-    cwd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push && queue_write[1:0] == 2'(e)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      queue[e] <= frame_count;
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_write[1:0]] <= frame_count;
     end
   end
 
@@ -107,6 +83,7 @@ module cwd_beam_sum
       queue_write <= '0;
       queue_read <= '0;
       beam_valid <= 1'b0;
+      beam_count <= '0;
     end else if (flush) begin
       frame_index <= '0;
       queue_write <= '0;
@@ -121,25 +98,9 @@ module cwd_beam_sum
       end
       beam_valid <= complete;
       if (complete) begin
+        beam_count <= queue[queue_read[1:0]];
         queue_read <= queue_read + 3'd1;
       end
-    end
-  end
-
-  logic count_clk;
-
-  cwd_clock_gate u_count_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (complete && !flush)),
-    .scan_en   (scan_en),
-    .gated_clk (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beam_count <= '0;
-    end else begin
-      beam_count <= queue[queue_read[1:0]];
     end
   end
 
@@ -161,28 +122,15 @@ module cwd_beam_sum
     if (!rst_n) begin
       since <= '0;
       seen <= 1'b0;
+      pb_interval <= '0;
     end else if (pb_valid[0]) begin
       since <= 16'd1;
       seen <= 1'b1;
+      if (seen) begin
+        pb_interval <= since;
+      end
     end else if (since != 16'hFFFF) begin
       since <= since + 16'd1;
-    end
-  end
-
-  logic interval_clk;
-
-  cwd_clock_gate u_interval_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (pb_valid[0] && seen)),
-    .scan_en   (scan_en),
-    .gated_clk (interval_clk)
-  );
-
-  always_ff @(posedge interval_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pb_interval <= '0;
-    end else begin
-      pb_interval <= since;
     end
   end
 

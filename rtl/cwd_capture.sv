@@ -1,7 +1,6 @@
 module cwd_capture (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         hold,
 
   // frames as the distributor sends them, with the armed group's word
@@ -50,13 +49,17 @@ module cwd_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word <= '0;
       armed <= 1'b0;
       done <= 1'b0;
       read_waiting <= 1'b0;
+      read_addr <= '0;
       read_issued <= 1'b0;
       mem_men <= 1'b0;
       mem_wen <= 1'b0;
       mem_ren <= 1'b0;
+      mem_addr <= '0;
+      mem_din <= '0;
     end else begin
       mem_men <= 1'b0;
       mem_wen <= 1'b0;
@@ -65,11 +68,15 @@ module cwd_capture (
 
       // arm and store
       if (arm) begin
+        word <= '0;
         armed <= 1'b1;
         done <= 1'b0;
       end else if (store) begin
         mem_men <= 1'b1;
         mem_wen <= 1'b1;
+        mem_addr <= word;
+        mem_din <= capture_word;
+        word <= word + 9'd1;
         if (word == 9'd511) begin
           armed <= 1'b0;
           done <= 1'b1;
@@ -77,6 +84,9 @@ module cwd_capture (
       end
 
       // reads, which return what the macro shows while BIST holds the port
+      if (rd_valid) begin
+        read_addr <= rd_addr;
+      end
       if (read_request && store) begin
         read_waiting <= 1'b1;
       end else if (read_request) begin
@@ -84,83 +94,8 @@ module cwd_capture (
         read_issued <= 1'b1;
         mem_men <= !hold;
         mem_ren <= !hold;
+        mem_addr <= rd_valid ? rd_addr : read_addr;
       end
-    end
-  end
-
-  // write counter
-  logic word_clk;
-
-  cwd_clock_gate u_word_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (arm || store)),
-    .scan_en   (scan_en),
-    .gated_clk (word_clk)
-  );
-
-  always_ff @(posedge word_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word <= '0;
-    end else if (arm) begin
-      word <= '0;
-    end else begin
-      word <= word + 9'd1;
-    end
-  end
-
-  // write data
-  logic din_clk;
-
-  cwd_clock_gate u_din_gate (
-    .clk       (clk),
-    .enable    (!rst_n || store),
-    .scan_en   (scan_en),
-    .gated_clk (din_clk)
-  );
-
-  always_ff @(posedge din_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_din <= '0;
-    end else begin
-      mem_din <= capture_word;
-    end
-  end
-
-  // address, the write's or else the read's
-  logic addr_clk;
-
-  cwd_clock_gate u_addr_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (store || read_request)),
-    .scan_en   (scan_en),
-    .gated_clk (addr_clk)
-  );
-
-  always_ff @(posedge addr_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_addr <= '0;
-    end else if (store) begin
-      mem_addr <= word;
-    end else begin
-      mem_addr <= rd_valid ? rd_addr : read_addr;
-    end
-  end
-
-  // address of a read that waits
-  logic read_clk;
-
-  cwd_clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (!rst_n || rd_valid),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_addr <= '0;
-    end else begin
-      read_addr <= rd_addr;
     end
   end
 
@@ -188,26 +123,13 @@ module cwd_capture (
     if (!rst_n) begin
       read_fetched <= 1'b0;
       rd_done <= 1'b0;
+      rd_data <= '0;
     end else begin
       read_fetched <= read_issued;
       rd_done <= read_fetched;
-    end
-  end
-
-  logic data_clk;
-
-  cwd_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (!rst_n || read_fetched),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_data <= '0;
-    end else begin
-      rd_data <= mem_dout;
+      if (read_fetched) begin
+        rd_data <= mem_dout;
+      end
     end
   end
 

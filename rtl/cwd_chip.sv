@@ -128,7 +128,6 @@ module cwd_chip
     .link_clk     (link_clk_muxed),
     .rst_link_n   (rst_link_n),
     .clear_link_n (clear_link_n),
-    .scan_en      (scan_en_core),
     .link_frame   (link_frame_core),
     .link_data    (link_data_core),
     .clk          (clk_core),
@@ -162,7 +161,6 @@ module cwd_chip
   cwd_distrib u_dist (
     .clk           (clk_core),
     .rst_n         (rst_clk_n),
-    .scan_en       (scan_en_core),
     .core_ready    (core_ready),
     .head_valid    (head_valid && !frame_hold),
     .head_words    (head_words),
@@ -342,7 +340,6 @@ module cwd_chip
   cwd_beam_sum u_sum (
     .clk         (clk_core),
     .rst_n       (rst_clk_n),
-    .scan_en     (scan_en_core),
     .flush       (!core_ready),
     .pb_data     (pb_data_q),
     .pb_valid    (pb_valid_q),
@@ -372,7 +369,6 @@ module cwd_chip
   cwd_dec8 u_dec8 (
     .clk        (clk_core),
     .rst_n      (rst_clk_n),
-    .scan_en    (scan_en_core),
     .flush      (bist_busy),
     .beam_valid (beam_valid),
     .beam_data  (beam_data),
@@ -407,7 +403,6 @@ module cwd_chip
   cwd_capture u_capture (
     .clk          (clk_core),
     .rst_n        (rst_clk_n),
-    .scan_en      (scan_en_core),
     .hold         (bist_busy),
     .frame_sent   (frame_sent),
     .capture_word (capture_word),
@@ -439,7 +434,6 @@ module cwd_chip
   ) u_bist (
     .clk        (clk_core),
     .rst_n      (rst_clk_n),
-    .scan_en    (scan_en_core),
     .start      (bist_start),
     // the top's march waits for the partitions to stop taking frames
     .boundary   (dec8_idle && capture_idle && !(|grp_ready_q)),
@@ -468,7 +462,6 @@ module cwd_chip
   cwd_ring u_ring (
     .ring_clk       (ring_clk_muxed),
     .rst_ring_n     (rst_ring_n),
-    .scan_en        (scan_en_core),
     .ring_frame_in  (ring_frame_in_core),
     .ring_data_in   (ring_data_in_core),
     .ring_frame_out (ring_frame_out_core),
@@ -486,7 +479,6 @@ module cwd_chip
   cwd_regs u_regs (
     .clk              (clk_core),
     .rst_n            (rst_clk_n),
-    .scan_en          (scan_en_core),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),

@@ -3,7 +3,6 @@ module cwd_dec8
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
   input  logic                  flush,
 
   // beam from the sum
@@ -87,6 +86,8 @@ module cwd_dec8
       hist_wen <= 1'b0;
       hist_ren <= 1'b0;
       hist_addr <= '0;
+      hist_din_i <= '0;
+      hist_din_q <= '0;
       read_valid <= 1'b0;
       read_first <= 1'b0;
       read_last <= 1'b0;
@@ -125,6 +126,8 @@ module cwd_dec8
           hist_men <= 1'b1;
           hist_wen <= 1'b1;
           hist_addr <= step;
+          hist_din_i <= '0;
+          hist_din_q <= '0;
           step <= step + 8'd1;
           if (step == 8'd255) begin
             state <= RUN;
@@ -138,6 +141,8 @@ module cwd_dec8
             hist_men <= 1'b1;
             hist_wen <= 1'b1;
             hist_addr <= write_addr;
+            hist_din_i <= beam_buffer[2*BEAM_W-1:BEAM_W];
+            hist_din_q <= beam_buffer[BEAM_W-1:0];
             write_addr <= write_addr + 8'd1;
             beam_held <= beam_valid;
             if (write_addr[2:0] == 3'd7) begin
@@ -169,41 +174,11 @@ module cwd_dec8
     end
   end
 
-  // history write data, zero while clearing
-  logic din_clk;
-
-  cwd_clock_gate u_din_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (!flush && (state == CLEAR || (state == RUN && beam_held)))),
-    .scan_en   (scan_en),
-    .gated_clk (din_clk)
-  );
-
-  always_ff @(posedge din_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hist_din_i <= '0;
-      hist_din_q <= '0;
-    end else if (state == CLEAR) begin
-      hist_din_i <= '0;
-      hist_din_q <= '0;
-    end else begin
-      hist_din_i <= beam_buffer[2*BEAM_W-1:BEAM_W];
-      hist_din_q <= beam_buffer[BEAM_W-1:0];
+  always_ff @(posedge clk) begin
+    if (beam_valid) begin
+      beam_buffer <= beam_data;
+      count_buffer <= beam_count;
     end
-  end
-
-  logic buffer_clk;
-
-  cwd_clock_gate u_buffer_gate (
-    .clk       (clk),
-    .enable    (beam_valid),
-    .scan_en   (scan_en),
-    .gated_clk (buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    beam_buffer <= beam_data;
-    count_buffer <= beam_count;
   end
 
   // histories
@@ -298,26 +273,19 @@ module cwd_dec8
   logic signed [34:0]       sum_high_i;
   logic signed [34:0]       sum_high_q;
 
-  logic sum_clk;
-
-  cwd_clock_gate u_sum_gate (
-    .clk       (clk),
-    .enable    (product_valid),
-    .scan_en   (scan_en),
-    .gated_clk (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    if (product_first) begin
-      sum_low_i <= 36'(low_i);
-      sum_low_q <= 36'(low_q);
-      sum_high_i <= 35'(high_i);
-      sum_high_q <= 35'(high_q);
-    end else begin
-      sum_low_i <= sum_low_i + 36'(low_i);
-      sum_low_q <= sum_low_q + 36'(low_q);
-      sum_high_i <= sum_high_i + 35'(high_i);
-      sum_high_q <= sum_high_q + 35'(high_q);
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      if (product_first) begin
+        sum_low_i <= 36'(low_i);
+        sum_low_q <= 36'(low_q);
+        sum_high_i <= 35'(high_i);
+        sum_high_q <= 35'(high_q);
+      end else begin
+        sum_low_i <= sum_low_i + 36'(low_i);
+        sum_low_q <= sum_low_q + 36'(low_q);
+        sum_high_i <= sum_high_i + 35'(high_i);
+        sum_high_q <= sum_high_q + 35'(high_q);
+      end
     end
   end
 
@@ -339,18 +307,11 @@ module cwd_dec8
   assign rounded_i = 17'((total_i + 38'sd1048576) >>> 21);
   assign rounded_q = 17'((total_q + 38'sd1048576) >>> 21);
 
-  logic result_clk;
-
-  cwd_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (total_valid),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result_i <= saturate(rounded_i);
-    result_q <= saturate(rounded_q);
+  always_ff @(posedge clk) begin
+    if (total_valid) begin
+      result_i <= saturate(rounded_i);
+      result_q <= saturate(rounded_q);
+    end
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [16:0] value);
@@ -419,10 +380,16 @@ module cwd_dec8
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      pending_beam <= '0;
+      pending_count <= '0;
+      pending_gap <= 1'b0;
       gap_seen <= 1'b0;
     end else begin
       if (result_valid && !flush) begin
         pending <= 1'b1;
+        pending_beam <= {result_i, result_q};
+        pending_count <= pass_count;
+        pending_gap <= gap_seen || gap_pulse;
         gap_seen <= 1'b0;
       end else begin
         gap_seen <= gap_seen || gap_pulse;
@@ -433,54 +400,20 @@ module cwd_dec8
     end
   end
 
-  logic pending_clk;
-
-  cwd_clock_gate u_pending_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (result_valid && !flush)),
-    .scan_en   (scan_en),
-    .gated_clk (pending_clk)
-  );
-
-  always_ff @(posedge pending_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_beam <= '0;
-      pending_count <= '0;
-      pending_gap <= 1'b0;
-    end else begin
-      pending_beam <= {result_i, result_q};
-      pending_count <= pass_count;
-      pending_gap <= gap_seen || gap_pulse;
-    end
-  end
-
   // output registers change only in the last clk cycle of a clk_div5 period
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (div5_phase) begin
-      out_valid <= pending && !flush;
-    end
-  end
-
-  logic output_clk;
-
-  cwd_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (div5_phase && pending)),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
       out_beam <= '0;
       out_count <= '0;
       out_gap <= 1'b0;
-    end else begin
-      out_beam <= pending_beam;
-      out_count <= pending_count;
-      out_gap <= pending_gap;
+    end else if (div5_phase) begin
+      out_valid <= pending && !flush;
+      if (pending) begin
+        out_beam <= pending_beam;
+        out_count <= pending_count;
+        out_gap <= pending_gap;
+      end
     end
   end
 

@@ -3,7 +3,6 @@ module cwd_distrib
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               core_ready,
 
   // link fifo head
@@ -84,7 +83,9 @@ module cwd_distrib
   // spine registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grp_data <= '0;
       grp_valid <= '0;
+      ref_data <= '0;
       ref_valid <= '0;
       frame_sent <= 1'b0;
       frame_count <= '0;
@@ -96,32 +97,14 @@ module cwd_distrib
       gap_pulse <= frame_go && gap_pending;
 
       if (frame_go || sending) begin
+        grp_data <= head_words[128*beat_now +: 128];
+        ref_data <= head_words[543:512];
         grp_valid <= beat_select;
         ref_valid <= beat_select;
       end
       if (frame_go) begin
         frame_count <= head_count;
       end
-    end
-  end
-
-  // spine bus, loaded for the beats of a frame
-  logic bus_clk;
-
-  cwd_clock_gate u_bus_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (frame_go || sending)),
-    .scan_en   (scan_en),
-    .gated_clk (bus_clk)
-  );
-
-  always_ff @(posedge bus_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      grp_data <= '0;
-      ref_data <= '0;
-    end else begin
-      grp_data <= head_words[128*beat_now +: 128];
-      ref_data <= head_words[543:512];
     end
   end
 

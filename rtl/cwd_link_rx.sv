@@ -2,7 +2,6 @@ module cwd_link_rx (
   input  logic         link_clk,
   input  logic         rst_link_n,
   input  logic         clear_link_n,
-  input  logic         scan_en,
   input  logic         link_frame,
   input  logic [13:0]  link_data,
 
@@ -201,25 +200,18 @@ module cwd_link_rx (
   // frame store, two slots written a pair at a time
   logic [SLOT_BITS-1:0] slot [2];
   logic [PAIRS*PAIR_BITS-1:0] pair_repeat;
+  logic [SLOT_BITS-1:0] field_mask;
 
   assign pair_repeat = {PAIRS{pair_bits}};
 
-  // each field of a slot is written once in two frames, so every field has its own gate
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    for (genvar k = 0; k < PAIRS; k++) begin : g_field
-      localparam int WIDTH = (k == PAIRS - 1) ? SLOT_BITS - PAIR_BITS * k : PAIR_BITS;
-      logic field_clk;
+  for (genvar k = 0; k < PAIRS; k++) begin : g_field
+    localparam int WIDTH = (k == PAIRS - 1) ? SLOT_BITS - PAIR_BITS * k : PAIR_BITS;
+    assign field_mask[PAIR_BITS*k +: WIDTH] = {WIDTH{write_index == 5'(k)}};
+  end
 
-      cwd_clock_gate u_gate (
-        .clk       (link_clk),
-        .enable    (write_en && write_slot == 1'(s) && write_index == 5'(k)),
-        .scan_en   (scan_en),
-        .gated_clk (field_clk)
-      );
-
-      always_ff @(posedge field_clk) begin
-        slot[s][PAIR_BITS*k +: WIDTH] <= pair_repeat[PAIR_BITS*k +: WIDTH];
-      end
+  always_ff @(posedge link_clk) begin
+    if (write_en) begin
+      slot[write_slot] <= (slot[write_slot] & ~field_mask) | (pair_repeat[SLOT_BITS-1:0] & field_mask);
     end
   end
 

@@ -5,7 +5,6 @@ module cwd_mbist #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
   input  logic              start,
   input  logic              boundary,
   output logic              busy,
@@ -63,19 +62,8 @@ module cwd_mbist #(
   assign last_mem = (mem == MEM_W'(MEMS - 1));
   assign next_descending = (element == 3'd2) || (element == 3'd3);
 
-  // The sequencer's gate opens with every state but an idle one with no start
-  // pending, in which the registers hold. It is also open in reset, so that
-  // simulation resets them without a falling rst_n.
-  logic sequence_clk;
-
-  cwd_clock_gate u_sequence_gate (
-    .clk       (clk),
-    .enable    (!rst_n || start || pending || phase != IDLE),
-    .scan_en   (scan_en),
-    .gated_clk (sequence_clk)
-  );
-
-  always_ff @(posedge sequence_clk or negedge rst_n) begin
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       wait_count <= '0;
@@ -233,22 +221,15 @@ module cwd_mbist #(
   for (genvar m = 0; m < SLOTS; m++) begin : g_read
     if (m >= MEMS) begin : g_none
       assign dout_q[m] = '0;
-    end else begin : g_bank
-      logic read_clk;
-
-      cwd_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (data_valid),
-        .scan_en   (scan_en),
-        .gated_clk (read_clk)
-      );
-
-      if (TWO_PORT[m]) begin : g_two_port
-        always_ff @(posedge read_clk) begin
+    end else if (TWO_PORT[m]) begin : g_two_port
+      always_ff @(posedge clk) begin
+        if (data_valid) begin
           dout_q[m] <= data_port_b ? b_dout[m*32 +: 32] : a_dout[m*32 +: 32];
         end
-      end else begin : g_one_port
-        always_ff @(posedge read_clk) begin
+      end
+    end else begin : g_one_port
+      always_ff @(posedge clk) begin
+        if (data_valid) begin
           dout_q[m] <= a_dout[m*32 +: 32];
         end
       end

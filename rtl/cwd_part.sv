@@ -190,7 +190,6 @@ module cwd_part
   ) u_bist (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .start      (bist_request),
     .boundary   (boundary),
     .busy       (test_busy),

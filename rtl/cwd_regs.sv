@@ -3,7 +3,6 @@ module cwd_regs
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        scan_en,
 
   // requests from the ring
   input  logic                        req_valid,
@@ -120,14 +119,19 @@ module cwd_regs
     if (!rst_n) begin
       reg_state <= REG_IDLE;
       req_done <= 1'b0;
+      req_rdata <= '0;
       ctrl <= 2'b01;
       mu <= 5'd6;
       cfg_valid <= '0;
+      cfg_write <= 1'b0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
       part_select <= '0;
       wait_count <= '0;
       capture_arm <= 1'b0;
       capture_group <= '0;
       capture_rd_valid <= 1'b0;
+      capture_rd_addr <= '0;
     end else begin
       req_done <= 1'b0;
       cfg_valid <= '0;
@@ -138,6 +142,9 @@ module cwd_regs
         REG_IDLE: begin
           if (req_valid && is_weight) begin
             cfg_valid <= PARTS'(1) << req_addr[3:2];
+            cfg_write <= req_write;
+            cfg_addr <= {1'b0, req_addr[1:0]};
+            cfg_wdata <= req_wdata;
             if (req_write) begin
               req_done <= 1'b1;
             end else begin
@@ -147,22 +154,31 @@ module cwd_regs
             end
           end else if (req_valid && is_capture) begin
             if (req_write) begin
+              req_rdata <= '0;
               req_done <= 1'b1;
             end else begin
               capture_rd_valid <= 1'b1;
+              capture_rd_addr <= req_addr[8:0];
               reg_state <= REG_CAPTURE_READ;
             end
           end else if (req_valid) begin
+            req_rdata <= local_rdata;
             req_done <= 1'b1;
             if (req_write) begin
               case (req_addr)
                 ADDR_CTRL: begin
                   ctrl <= req_wdata[1:0];
                   cfg_valid <= '1;
+                  cfg_write <= 1'b1;
+                  cfg_addr <= 3'd4;
+                  cfg_wdata <= {30'd0, req_wdata[1:0]};
                 end
                 ADDR_MU: begin
                   mu <= req_wdata[4:0];
                   cfg_valid <= '1;
+                  cfg_write <= 1'b1;
+                  cfg_addr <= 3'd5;
+                  cfg_wdata <= {27'd0, req_wdata[4:0]};
                 end
                 ADDR_CAPTURE_CTRL: begin
                   capture_group <= req_wdata[3:0];
@@ -179,6 +195,7 @@ module cwd_regs
         REG_PART_READ: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd3) begin
+            req_rdata <= part_rdata;
             req_done <= 1'b1;
             reg_state <= REG_IDLE;
           end
@@ -186,6 +203,7 @@ module cwd_regs
 
         REG_CAPTURE_READ: begin
           if (capture_rd_done) begin
+            req_rdata <= capture_rd_data;
             req_done <= 1'b1;
             reg_state <= REG_IDLE;
           end
@@ -198,98 +216,7 @@ module cwd_regs
     end
   end
 
-  // configuration bus
-  logic cfg_load;
-  logic cfg_clk;
-
-  assign cfg_load = (reg_state == REG_IDLE) && req_valid &&
-                    (is_weight || (!is_capture && req_write && (req_addr == ADDR_CTRL || req_addr == ADDR_MU)));
-
-  cwd_clock_gate u_cfg_gate (
-    .clk       (clk),
-    .enable    (!rst_n || cfg_load),
-    .scan_en   (scan_en),
-    .gated_clk (cfg_clk)
-  );
-
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_write <= 1'b0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
-    end else if (is_weight) begin
-      cfg_write <= req_write;
-      cfg_addr <= {1'b0, req_addr[1:0]};
-      cfg_wdata <= req_wdata;
-    end else if (req_addr == ADDR_CTRL) begin
-      cfg_write <= 1'b1;
-      cfg_addr <= 3'd4;
-      cfg_wdata <= {30'd0, req_wdata[1:0]};
-    end else begin
-      cfg_write <= 1'b1;
-      cfg_addr <= 3'd5;
-      cfg_wdata <= {27'd0, req_wdata[4:0]};
-    end
-  end
-
-  // read answer
-  logic rdata_load;
-  logic rdata_clk;
-
-  assign rdata_load = ((reg_state == REG_IDLE) && req_valid && !is_weight && (!is_capture || req_write)) ||
-                      ((reg_state == REG_PART_READ) && (wait_count == 2'd3)) ||
-                      ((reg_state == REG_CAPTURE_READ) && capture_rd_done);
-
-  cwd_clock_gate u_rdata_gate (
-    .clk       (clk),
-    .enable    (!rst_n || rdata_load),
-    .scan_en   (scan_en),
-    .gated_clk (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_rdata <= '0;
-    end else begin
-      case (reg_state)
-        REG_PART_READ: req_rdata <= part_rdata;
-        REG_CAPTURE_READ: req_rdata <= capture_rd_data;
-        default: req_rdata <= is_capture ? '0 : local_rdata;
-      endcase
-    end
-  end
-
-  // capture read address
-  logic capture_clk;
-
-  cwd_clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (!rst_n || ((reg_state == REG_IDLE) && req_valid && !is_weight && is_capture && !req_write)),
-    .scan_en   (scan_en),
-    .gated_clk (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_rd_addr <= '0;
-    end else begin
-      capture_rd_addr <= req_addr[8:0];
-    end
-  end
-
-  // A partition's cfg_rdata changes only two cycles after a read of it, and
-  // part_select only as a read starts, so outside REG_PART_READ part_rdata
-  // would reload its own value and its clock can stop there.
-  logic part_clk;
-
-  cwd_clock_gate u_part_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (reg_state == REG_PART_READ)),
-    .scan_en   (scan_en),
-    .gated_clk (part_clk)
-  );
-
-  always_ff @(posedge part_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       part_rdata <= '0;
     end else begin
@@ -302,28 +229,15 @@ module cwd_regs
     if (!rst_n) begin
       link_gap_seen <= 1'b0;
       fifo_full_seen <= 1'b0;
+      link_drops <= '0;
     end else begin
       link_gap_seen <= (link_gap_seen && !(status_clear && req_wdata[1])) || link_gap;
       fifo_full_seen <= (fifo_full_seen && !(status_clear && req_wdata[2])) || fifo_full;
-    end
-  end
-
-  logic drops_clk;
-
-  cwd_clock_gate u_drops_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (drops_clear || (link_gap && link_drops != 16'hFFFF))),
-    .scan_en   (scan_en),
-    .gated_clk (drops_clk)
-  );
-
-  always_ff @(posedge drops_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      link_drops <= '0;
-    end else if (drops_clear) begin
-      link_drops <= 16'(link_gap);
-    end else begin
-      link_drops <= link_drops + 16'd1;
+      if (drops_clear) begin
+        link_drops <= 16'(link_gap);
+      end else if (link_gap && link_drops != 16'hFFFF) begin
+        link_drops <= link_drops + 16'd1;
+      end
     end
   end
 

@@ -1,7 +1,6 @@
 module cwd_ring (
   input  logic        ring_clk,
   input  logic        rst_ring_n,
-  input  logic        scan_en,
   input  logic        ring_frame_in,
   input  logic        ring_data_in,
   output logic        ring_frame_out,
@@ -85,6 +84,8 @@ module cwd_ring (
     if (!rst_ring_n) begin
       ring_state <= RING_IDLE;
       bit_count <= '0;
+      rx_shift <= '0;
+      tx_shift <= '0;
       request <= 1'b0;
       ring_frame_out <= 1'b0;
       ring_data_out <= 1'b0;
@@ -95,12 +96,14 @@ module cwd_ring (
       case (ring_state)
         RING_IDLE: begin
           if (frame_in_q) begin
+            rx_shift <= {rx_shift[47:0], data_in_q};
             bit_count <= 6'd1;
             ring_state <= RING_RECEIVE;
           end
         end
 
         RING_RECEIVE: begin
+          rx_shift <= {rx_shift[47:0], data_in_q};
           bit_count <= bit_count + 6'd1;
           if (bit_count == 6'(FRAME_BITS - 1)) begin
             ring_state <= RING_DECIDE;
@@ -110,6 +113,7 @@ module cwd_ring (
         RING_DECIDE: begin
           bit_count <= '0;
           if (!core_up) begin
+            tx_shift <= {1'b0, rx_shift[47:32], rx_shift[48] ? rx_shift[31:0] : 32'd0};
             ring_state <= RING_RESPOND;
           end else if (!request && !ack_ring) begin
             request <= 1'b1;
@@ -120,9 +124,11 @@ module cwd_ring (
         RING_WAIT: begin
           if (!core_up) begin
             request <= 1'b0;
+            tx_shift <= {1'b0, held_addr, held_write ? held_data : 32'd0};
             ring_state <= RING_RESPOND;
           end else if (ack_ring) begin
             request <= 1'b0;
+            tx_shift <= {1'b1, held_addr, held_write ? held_data : read_hold};
             ring_state <= RING_RESPOND;
           end
         end
@@ -134,6 +140,7 @@ module cwd_ring (
           if (bit_count < 6'(FRAME_BITS)) begin
             ring_frame_out <= (bit_count == 6'd0);
             ring_data_out <= tx_shift[48];
+            tx_shift <= {tx_shift[47:0], 1'b0};
           end
           if (bit_count == 6'(FRAME_BITS + 1)) begin
             ring_state <= RING_IDLE;
@@ -143,48 +150,6 @@ module cwd_ring (
         default: begin
           ring_state <= RING_IDLE;
         end
-      endcase
-    end
-  end
-
-  // receive shift register
-  logic rx_clk;
-
-  cwd_clock_gate u_rx_gate (
-    .clk       (ring_clk),
-    .enable    (!rst_ring_n || ((ring_state == RING_IDLE && frame_in_q) || ring_state == RING_RECEIVE)),
-    .scan_en   (scan_en),
-    .gated_clk (rx_clk)
-  );
-
-  always_ff @(posedge rx_clk or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      rx_shift <= '0;
-    end else begin
-      rx_shift <= {rx_shift[47:0], data_in_q};
-    end
-  end
-
-  // response shift register
-  logic tx_clk;
-
-  cwd_clock_gate u_tx_gate (
-    .clk       (ring_clk),
-    .enable    (!rst_ring_n || ((ring_state == RING_DECIDE && !core_up) ||
-                (ring_state == RING_WAIT && (!core_up || ack_ring)) ||
-                (ring_state == RING_RESPOND && bit_count < 6'(FRAME_BITS)))),
-    .scan_en   (scan_en),
-    .gated_clk (tx_clk)
-  );
-
-  always_ff @(posedge tx_clk or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      tx_shift <= '0;
-    end else begin
-      case (ring_state)
-        RING_DECIDE: tx_shift <= {1'b0, rx_shift[47:32], rx_shift[48] ? rx_shift[31:0] : 32'd0};
-        RING_WAIT: tx_shift <= {core_up, held_addr, held_write ? held_data : (core_up ? read_hold : 32'd0)};
-        default: tx_shift <= {tx_shift[47:0], 1'b0};
       endcase
     end
   end
@@ -212,6 +177,7 @@ module cwd_ring (
       core_state <= CORE_BLOCKED;
       req_valid <= 1'b0;
       ack <= 1'b0;
+      read_hold <= '0;
     end else begin
       req_valid <= 1'b0;
 
@@ -229,6 +195,7 @@ module cwd_ring (
         end
         CORE_BUSY: begin
           if (req_done) begin
+            read_hold <= req_rdata;
             ack <= 1'b1;
             core_state <= CORE_ACK;
           end
@@ -240,23 +207,6 @@ module cwd_ring (
           end
         end
       endcase
-    end
-  end
-
-  logic hold_clk;
-
-  cwd_clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (core_state == CORE_BUSY && req_done)),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_hold <= '0;
-    end else begin
-      read_hold <= req_rdata;
     end
   end
 

@@ -24,7 +24,6 @@ module dp_beam_sum_tb;
   cwd_beam_sum u_sum (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (1'b0),
     .flush       (flush),
     .pb_data     (pb_data),
     .pb_valid    (pb_valid),

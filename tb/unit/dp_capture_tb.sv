@@ -33,7 +33,6 @@ module dp_capture_tb;
   cwd_capture u_capture (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (1'b0),
     .hold         (hold),
     .frame_sent   (frame_sent),
     .capture_word (capture_word),

@@ -68,7 +68,6 @@ module dp_dec8_tb;
   cwd_dec8 u_dec8 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (1'b0),
     .flush      (flush),
     .beam_valid (beam_valid),
     .beam_data  (beam_data),

@@ -33,7 +33,6 @@ module dp_mbist_tb;
   cwd_mbist #(.MEMS(3), .LARGE(3'b100), .TWO_PORT(3'b000)) u_top_bist (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (1'b0),
     .start      (start),
     .boundary   (boundary),
     .busy       (top_busy),
@@ -105,7 +104,6 @@ module dp_mbist_tb;
   cwd_mbist #(.MEMS(3), .LARGE(3'b000), .TWO_PORT(3'b110)) u_part_bist (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (1'b0),
     .start      (start),
     .boundary   (boundary),
     .busy       (part_busy),

@@ -8,7 +8,6 @@ module cwd_mbist #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               start,
   input  logic               boundary,
   output logic               busy,

@@ -68,7 +68,6 @@ module top_link_tb;
     .link_clk     (link_clk),
     .rst_link_n   (rst_link_n),
     .clear_link_n (clear_link_n),
-    .scan_en      (1'b0),
     .link_frame   (link_frame),
     .link_data    (link_data),
     .clk          (clk),
@@ -96,7 +95,6 @@ module top_link_tb;
   cwd_distrib u_dist (
     .clk           (clk),
     .rst_n         (rst_clk_n),
-    .scan_en       (1'b0),
     .core_ready    (core_ready),
     .head_valid    (head_valid && use_dist),
     .head_words    (head_words),

@@ -61,7 +61,6 @@ module top_ring_tb;
   cwd_ring u_ring (
     .ring_clk       (ring_clk),
     .rst_ring_n     (rst_ring_n),
-    .scan_en        (1'b0),
     .ring_frame_in  (ring_frame_in),
     .ring_data_in   (ring_data_in),
     .ring_frame_out (ring_frame_out),
@@ -105,7 +104,6 @@ module top_ring_tb;
   cwd_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_clk_n),
-    .scan_en          (1'b0),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),

@@ -146,7 +146,6 @@ module bist_start_tb;
   cwd_distrib u_dist (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
     .core_ready    (&grp_ready_q),
     .head_valid    (head_valid),
     .head_words    ({32'(slot_frame[0]), {16{32'h1357_2468}}}),
