@@ -152,7 +152,9 @@ foreach net $tree_nets {
 # back 2.2 ns more for hold (CTS-0957) until its registers took the clock
 # 3.8 ns after the rest.
 set clock_skew_limit 0.15
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 7 -no_tree_balance {*}[tool_options clock_tree]
+if {[llength $gated_nets]} {
+    clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 7 -no_tree_balance {*}[tool_options clock_tree]
+}
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size 7 {*}[tool_options clock_tree]
 
 set sram_clock_lead 2
