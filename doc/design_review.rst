@@ -7,7 +7,9 @@ the plan was corrected, and each row names the test or run that covers it.
 Rows 13 to 15 come from a second review of the plan, and row 16 from the
 model's cancellation case after the RTL freeze. Rows 36 to 39 come from
 two reviews of the release 1.3 patch, each with only the interface
-description and the patch. The state column says
+description and the patch. Rows 40 and 41 are faults of the release 1.4
+plan, and rows 42 to 45 come from a review of its clock gating with only
+the specification, the interface description and the list of changes. The state column says
 what has been run on the design as it stands.
 
 .. list-table::
@@ -525,4 +527,50 @@ layout is unchanged.
        (coverage and mutants count it, ``--release`` does not), and
        ``make chip-steps`` runs it on the RTL.
      - ``make chip-steps`` (BENCH PASS); the chip's sign-off bench check
+     - closed
+   * - 42
+     - Review of release 1.4's clock gating, with only the specification,
+       the interface description and the list of changes: the partition's
+       active settings (weights, cancel_active, freeze_active, mu_active)
+       sit behind a gate opened by sched_load alone. With rst_n low from
+       the start a two-state simulator sees no reset edge and no clock
+       edge, so the bank keeps x (or its start value) until the first
+       schedule, where release 1.3 took its reset values at the first
+       clock edge. Nothing shows at the ports, and silicon clears the
+       bank without a clock.
+     - minor
+     - Every gate in front of a bank with an asynchronous reset opens
+       while that reset is asserted (seven gates changed).
+     - partition and chip testbenches; ``make reset-x``
+     - closed
+   * - 43
+     - Review: the group weights' new gates take scan_en, which the diff
+       does not add to cwd_group_weight; an undeclared scan_en would be an
+       undriven implicit net, and 50 flops a partition would not shift.
+     - none
+     - none needed: cwd_group_weight has had a scan_en port, wired from
+       the partition's, since its first gate; every instance of a module
+       with scan_en connects it.
+     - ``make scan-shift`` through every chain of both levels
+     - see the release 1.4 record
+   * - 44
+     - Review: the capture's write address and data registers load on
+       store, where release 1.3 loaded them on store without arm, so a
+       re-arm in a store's cycle would load them.
+     - none
+     - none needed: store already excludes arm (its definition holds
+       !arm), so the gates' enables equal the old load conditions.
+     - chip testbench run ``test=capture``
+     - closed; the top's gating is not in release 1.4
+   * - 45
+     - Review: with FREEZE or CANCEL_EN at 0, an update pass with its
+       error flags low but weight_load active would take the step from the
+       last filter product held in the multipliers' registers, and write
+       wrong weights.
+     - none
+     - none needed: the canceller's control issues no update slot unless
+       it adapts (cancel_en and not freeze), so weight_load and b_wen follow
+       only slots whose error flags loaded the products.
+     - partition testbench run ``test=part_control`` (freeze and
+       cancel settings); chip testbench run ``test=workload``
      - closed

@@ -1862,6 +1862,71 @@ power, shift drop, memory BIST on the final netlist and the hand-off); the
 partition's checks and the floorplan check read release 1.2's build, which
 the ECO leaves as it is. ``make signoff RELEASE=1.2`` runs release 1.2's.
 
+Release 1.4
+-----------
+
+Release 1.4 has revision 2's function with clock gates in front of the
+register banks that load in few cycles (run record "Release 1.4"). Revision
+2 is the RTL and the testbench's run bist_steps is in the chip testbench, so
+release 1.3's patched copies and ECO targets are gone. Two kinds of change
+were made, and every gate opens in shift (scan_en on its test enable) and
+while an asynchronous reset of its bank is asserted.
+
+=========  =====================================  =====  =====  ================================
+level      banks                                  flops  gates  rule
+=========  =====================================  =====  =====  ================================
+cwd_part   control, input, error, weights         698    18     value unchanged in every cycle
+cwd_part   canceller sums and weights, halfband   442    11     value unchanged in every cycle
+           exponents and peaks
+cwd_part   canceller operands and products,       1,290  15     loaded only in the cycles whose
+           halfband terms and multipliers                       value is taken
+=========  =====================================  =====  =====  ================================
+
+The top has no clock gate in release 1.4. Its banks were gated too (2,184
+flops behind 71 gates, 5.4 mW estimated), but the chip's clock tree did
+not balance the gated branches: built in one pass the decimator's sums took
+the clock 3.8 ns late, and built in two passes (gated trees first) the
+capture's write data took it 1 ns early, which left setup 0.16 ns short
+after the ECO stage (run record "Release 1.4"). The top's RTL is revision
+2's as it stands, and the BIST controller, which the top shares, is
+ungated at both levels.
+
+A held register of the third kind keeps a stale value in the cycles in
+which no reader takes it. Each is loaded one cycle before its reader from
+the control's stage flags: the multipliers' stages in every filter and
+update cycle, the step and read_a_last in update stage 3 (which falls on
+stage 1 of the next slot, or stage 5 of the slot before, since slots issue
+every second cycle and a pass issues all 48), read_b and the reference
+operands in stage 1, and each halfband stage on the valid flag of the stage
+before. After a reset or a flush every stage flag is clear, so nothing
+reads these registers before they are loaded.
+
+Checks
+^^^^^^
+
+The locked testbenches run unchanged on the RTL and on the final netlists
+in sign-off, with coverage and mutants on the new RTL. The start rule's
+bench (``make bist-start``, ``tests/cases/bist_start_tb.sv``) is the
+regular bench of the start rule: its 52 trials check every frame discarded
+or held against the close, and 160 reset trials assert rst_n (2 and 100
+cycles) or link_rst_n (25 and 12,000 cycles) in each cycle from S to S+4
+with frames in the FIFO, then write a start in the first cycle after the
+reset ends. They check for no unknown on the distributor's and the start's
+outputs, no frame split or lost against the rules, the hold of the start
+after the reset, and the four partitions entering and leaving BIST
+together. ``make bist-start-selftest`` fails three bad copies: a start that
+neither waits nor holds, release 1.2's start (two frames lost at S+4), and
+a start whose hold chain runs on through rst_n (the reset trials break its
+hold). ``make chip-steps`` runs bist_steps on the RTL; sign-off takes it as
+an extra bench of the chip, beside the design's twelve runs.
+
+While the gating was written, one-off side-by-side simulations ran release
+1.3's RTL beside the new one under the locked testbenches (all five
+partition runs and all chip runs) and compared the ports and the gated
+registers in every cycle, the held ones in the cycles in which they are
+taken, with no difference; they are not kept in the repository. The unit
+benches under tb/unit follow the new ports and end in BENCH PASS.
+
 Known weaknesses
 ----------------
 
@@ -1999,7 +2064,45 @@ These were found by the model, the checks or by reasoning, and are open.
   change of the RTL's pipeline latencies would move the reported cycles
   without an error. Its beam check cannot see the last schedules before
   the close, whose partial beams the march flushes.
-* No run asserts rst_n or link_rst_n within the five cycles of the hold.
+* The start rule's reset trials run against a model of the link FIFO,
+  not cwd_link_rx, assert each reset in mid-cycle at two lengths only, and
+  never overlap rst_n and link_rst_n after power-up. Outcomes that the
+  interface description leaves open are not checked: a BIST start waits on
+  a stopped link (with link_rst_n held, the partitions reach their
+  boundary only when the schedule's frames arrive, about 12,100 cycles
+  after the start in the long trials); a start written in the first cycle
+  after link_rst_n is refused in 50 of 80 trials because the BIST started
+  before the reset is still busy; a start in the first cycle after rst_n
+  meets the partitions' clearing pass, and their march then begins at
+  S+3; the gap flag after a BIST that follows rst_n is not checked.
+* The held registers of release 1.4 (1,290 flops a partition) rest on the
+  canceller control's schedule (slots every second cycle, 48 slots a pass,
+  settings changed only between passes) and on the halfband's valid
+  flags. The argument is in section Release 1.4, and the side-by-side
+  simulations and the locked testbenches agree with it, but it is not a
+  proof: equivalence is proved only between each netlist and the new RTL.
+  A change of the schedule must recheck the step's enable.
+* The halfband's held stages load in 0.67 of the cycles, so their gates
+  save little (an estimated 0.45 mW a partition).
+* A module port left unconnected gives the simulator no error, and a gate
+  whose scan_en floats still passes clock edges in simulation (an edge from
+  0 to x counts as rising). Every scan_en was checked by reading, and the
+  layout's scan stage stops on a gate whose test enable is not on scan_en.
+* Registers that follow the partition's inputs in every cycle
+  (u_cfg.req_wdata, req_addr, req_write) are not gated, because their
+  values in idle cycles would change. In the partition's workload the
+  bench drives those inputs at random every cycle.
+* The top's banks are not gated (section Release 1.4): the chip's clock
+  tree script builds each tree from a list of nets, and the tree builder
+  then balances gated branches only roughly.
+* The hand-applied self-test patches of mutant 91 and of
+  part_tb_pb_valid_long (section Partition testbench, Self-test) apply to
+  release 1.3's RTL, not to release 1.4's gated input register.
+* The power breakdown reads the SRAMs' access energy as the timer weighs
+  it, each enable state by the product of the pins' duties, where the RTL
+  makes read and write exclusive. Weighted the RTL's way the SRAM clock
+  pins would add about 4.2 mW a partition (runs, "Power breakdown of
+  release 1.3"). Sign-off's power figures carry the same reading.
 * The interface description's table of BIST cycles counts the controller's
   steps. It does not say that each access reaches its macro two clk edges
   later, which the BIST run on the final netlist takes as given.
