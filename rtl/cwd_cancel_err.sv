@@ -109,18 +109,22 @@ module cwd_cancel_err
   logic [31:0] errors [PART_GROUPS-1];
   logic [31:0] operand;
 
-  for (genvar g = 0; g < PART_GROUPS - 1; g++) begin : g_errors
-    logic group_clk;
+  // one gate for the three groups, since the checker of the RTL maps an
+  // array only where one clock writes it
+  logic errors_clk;
 
-    cwd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (error_load && error_group == 2'(g)),
-      .scan_en   (scan_en),
-      .gated_clk (group_clk)
-    );
+  cwd_clock_gate u_errors_gate (
+    .clk       (clk),
+    .enable    (error_load),
+    .scan_en   (scan_en),
+    .gated_clk (errors_clk)
+  );
 
-    always_ff @(posedge group_clk) begin
-      errors[g] <= error_next;
+  always_ff @(posedge errors_clk) begin
+    for (int g = 0; g < PART_GROUPS - 1; g++) begin
+      if (error_group == 2'(g)) begin
+        errors[g] <= error_next;
+      end
     end
   end
 

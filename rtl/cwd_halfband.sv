@@ -446,28 +446,12 @@ module cwd_halfband
     end
   end
 
-  // Each stage loads only when the stage before holds a term, so that between
-  // terms the stages and the multipliers keep stale values, which no valid
+  // The operand and multiplier stages load only when the stage before holds
+  // a term, so that between terms they keep stale values, which no valid
   // term reads.
-  logic issue_clk;
-  logic memory_clk;
   logic operand_clk;
   logic product_clk;
   logic sum_clk;
-
-  cwd_clock_gate u_issue_gate (
-    .clk       (clk),
-    .enable    (op_valid),
-    .scan_en   (scan_en),
-    .gated_clk (issue_clk)
-  );
-
-  cwd_clock_gate u_memory_gate (
-    .clk       (clk),
-    .enable    (term_valid[0]),
-    .scan_en   (scan_en),
-    .gated_clk (memory_clk)
-  );
 
   cwd_clock_gate u_operand_gate (
     .clk       (clk),
@@ -490,22 +474,15 @@ module cwd_halfband
     .gated_clk (sum_clk)
   );
 
-  always_ff @(posedge issue_clk) begin
+  // The term records shift on the free clock: the checker of the RTL maps an
+  // array only where one clock writes it.
+  always_ff @(posedge clk) begin
     operand_term[0] <= op_operand;
-    term[0] <= op_term;
-  end
-
-  always_ff @(posedge memory_clk) begin
     operand_term[1] <= operand_term[0];
-    term[1] <= term[0];
-  end
-
-  always_ff @(posedge product_clk) begin
-    term[3] <= term[2];
-  end
-
-  always_ff @(posedge sum_clk) begin
-    term[4] <= term[3];
+    term[0] <= op_term;
+    for (int k = 1; k < STAGES; k++) begin
+      term[k] <= term[k-1];
+    end
   end
 
   // operand, registered straight from the memory
@@ -519,7 +496,6 @@ module cwd_halfband
       default:      operand <= mem_dout;
     endcase
     operand_coef <= coefficient(operand_term[1].coef);
-    term[2] <= term[1];
   end
 
   logic signed [PRODUCT_W-1:0] product_i;
@@ -576,7 +552,6 @@ module cwd_halfband
   always_ff @(posedge acc_clk) begin
     acc_i <= base_i + (product_i_ext <<< term[4].exponent);
     acc_q <= base_q + (product_q_ext <<< term[4].exponent);
-    term[5] <= term[4];
   end
 
   logic done;
