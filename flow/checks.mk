@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
         keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest \
-        bist-start bist-start-selftest chip-steps held-check held-check-selftest area-split area-split-selftest checks-selftest
+        bist-start bist-start-selftest chip-steps held-check held-check-selftest gate-enable-check gate-enable-check-selftest area-split area-split-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
 # last stage that has run, and items of later stages are listed as not checked.
@@ -226,6 +226,40 @@ held-check-selftest:
 	@test "$$(cat $(HELD_CHECK)/bad/design/status)" != 0 && grep -q "held_check: sample of group" $(HELD_CHECK)/bad/design/part_workload.log
 	@echo "held-check-selftest: the checker failed on the early rewrite of the output registers, as it must"
 
+# The operand banks of the canceller units load only in the pass stages that
+# they serve. A checker bound into every unit holds each gate's enable against
+# the stages of the control, in two runs of the partition testbench.
+GATE_ENABLE := $(CHECKS)/gate_enable
+GATE_ENABLE_PATCH := tests/cases/gate_update_read_stuck.patch
+GATE_ENABLE_RUNS := part_workload part_control
+
+define gate_enable_run
+	@mkdir -p $(2)
+	@{ echo -DFUNCTIONAL; for file in $(RESET_X_MODELS) tb/unit/sg13g2_slgcp_1.v $(1) tb/unit/gate_enable_check.sv tb/cwd_part_tb.sv; do echo $$file; done; } > $(2)/bench.f
+	@status=0; for run in $(GATE_ENABLE_RUNS); do \
+	  taskset -c 0-$$(($(THREADS) - 1)) $(SIMULATE) -f $(2)/bench.f --top cwd_part_tb +test=$$run > $(2)/$$run.log 2>&1 || status=1; \
+	  echo "$$run: $$(grep -h '^BENCH' $(2)/$$run.log), $$(grep -c 'gate_enable_check: .* gate ' $(2)/$$run.log) violations"; \
+	  grep -h '^gate_enable_check: .* checked' $(2)/$$run.log | sed 's/^/  /'; \
+	done; echo $$status > $(2)/status
+endef
+
+gate-enable-check:
+	$(call gate_enable_run,$(PART_RTL),$(GATE_ENABLE)/design)
+	@test "$$(cat $(GATE_ENABLE)/design/status)" = 0 && ! grep -q "gate_enable_check: .* gate " $(GATE_ENABLE)/design/*.log && \
+	  test "$$(grep -h '^gate_enable_check: .* checked, .* 0 violations$$' $(GATE_ENABLE)/design/*.log | wc -l)" = 4
+	@echo "gate-enable-check: PASS"
+
+# the sign-off survivor, update_read stuck at 1 in the step gate's enable,
+# must fail the checker
+gate-enable-check-selftest:
+	@rm -rf $(GATE_ENABLE)/bad && mkdir -p $(GATE_ENABLE)/bad
+	cp -r rtl $(GATE_ENABLE)/bad/rtl
+	patch -p1 -d $(GATE_ENABLE)/bad < $(GATE_ENABLE_PATCH)
+	$(call gate_enable_run,$(patsubst rtl/%,$(GATE_ENABLE)/bad/rtl/%,$(PART_RTL)),$(GATE_ENABLE)/bad/design)
+	@test "$$(cat $(GATE_ENABLE)/bad/design/status)" != 0 && \
+	  grep -q "gate_enable_check: .*u_cancel\[0\].*step gate open outside update stages 1 and 5" $(GATE_ENABLE)/bad/design/part_workload.log
+	@echo "gate-enable-check-selftest: the checker failed on the step gate left open by update_read stuck at 1, as it must"
+
 # cell area of both levels by unit, cell class and register function, from
 # the synthesized netlist, the placed DEF and the routed DEF of AREA_BUILD
 AREA_BUILD ?= $(BUILD)
@@ -249,4 +283,4 @@ area-split-selftest:
 	python3 -m pytest -q tests/test_area_split.py
 
 checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest held-check-selftest \
-  area-split-selftest
+  gate-enable-check-selftest area-split-selftest

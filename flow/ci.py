@@ -19,6 +19,7 @@ LANES = [
     [
         ("BIST start in traffic", "bist-start", []),
         ("chip testbench, stepped starts", "chip-steps", []),
+        ("canceller gate enables", "gate-enable-check", []),
         ("reset simulation", "reset-x", []),
     ],
     [
