@@ -138,14 +138,14 @@ name = ["u_pads.u_pad_out_clk/pad", "u_pads.u_pad_out_frame/pad", "u_pads.g_out_
 reason = "an output pad drives the board's load, which its Liberty tables cover up to 10 pF"
 
 # the peak workload's drop, fed at the straps of the ten core supply pads.
-# The points move with the partition's outline, and make chip-drop holds
-# them to the ones that the grid stage finds.
+# The points move with the partition's outline, and the grid stage stops
+# unless they are the ones that it draws (flow/chip/check_sources.py).
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 3129, 1767.5], ["TopMetal2", 1736.5, 3174], ["TopMetal2", 1736.5, 289],
-               ["TopMetal2", 2423.5, 289], ["TopMetal2", 289, 1803.5]]
-sources.VSS = [["TopMetal2", 3109, 1665.16], ["TopMetal1", 1639, 3154], ["TopMetal1", 1639, 309],
-               ["TopMetal1", 2326, 309], ["TopMetal2", 309, 1613.16]]
+sources.VDD = [["TopMetal2", 3111, 1759.91], ["TopMetal2", 1727.5, 3159], ["TopMetal2", 1727.5, 289],
+               ["TopMetal2", 2409.5, 289], ["TopMetal2", 289, 1796.5]]
+sources.VSS = [["TopMetal2", 3091, 1661.16], ["TopMetal1", 1630, 3139], ["TopMetal1", 1630, 309],
+               ["TopMetal1", 2312, 309], ["TopMetal2", 309, 1609.66]]
 
 # starts in traffic, stepped across a frame period; an extra bench, since
 # the design description holds the twelve runs that sign-off takes

@@ -60,6 +60,8 @@ $(CHIP)/layout/2_scan.odb: $(CHIP)/stamps/scan
 $(eval $(call stamp,$(CHIP)/stamps/grid,$(CHIP)/layout/2_scan.odb $(CHIP_COMMON) $(CHIP_FLOW)/grid.tcl $(CHIP_FLOW)/pad_straps.tcl,))
 $(CHIP)/layout/3_grid.odb: $(CHIP)/stamps/grid
 	$(CHIP_ENV) $(LAYOUT) $(CHIP_FLOW)/grid.tcl > $(CHIP_REPORTS)/3_grid.log 2>&1
+	python3 $(CHIP_FLOW)/check_sources.py signoff/cwd_chip.toml $(CHIP)/layout || \
+	  { echo "grid: the feed points in signoff/cwd_chip.toml must follow the pads"; exit 1; }
 
 $(eval $(call stamp,$(CHIP)/stamps/place,$(CHIP)/layout/3_grid.odb $(CHIP_COMMON) $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/modes.tcl,))
 $(CHIP)/layout/4_place.odb: $(CHIP)/stamps/place
