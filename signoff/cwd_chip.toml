@@ -142,7 +142,7 @@ reason = "an output pad drives the board's load, which its Liberty tables cover 
 # unless they are the ones that it draws (flow/chip/check_sources.py).
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 3111, 1759.91], ["TopMetal2", 1727.5, 3159], ["TopMetal2", 1727.5, 289],
+sources.VDD = [["TopMetal2", 3111, 1758.91], ["TopMetal2", 1727.5, 3159], ["TopMetal2", 1727.5, 289],
                ["TopMetal2", 2409.5, 289], ["TopMetal2", 289, 1796.5]]
 sources.VSS = [["TopMetal2", 3091, 1661.16], ["TopMetal1", 1630, 3139], ["TopMetal1", 1630, 309],
                ["TopMetal1", 2312, 309], ["TopMetal2", 309, 1609.66]]

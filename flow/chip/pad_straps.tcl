@@ -157,9 +157,10 @@ proc slit {piece along_y} {
 }
 
 # A slit bar whose cut edge stops under the layer's spacing short of a wire
-# of its own net, as where a grid strap crosses a slit, leaves a notch. Such
-# an edge is moved onto the wire, or back to the spacing from it where that
-# would bring it as close to the next bar.
+# of its own net, as where a grid strap crosses a slit, leaves a notch. The
+# edge goes back to the spacing from the wire. Moved onto the wire instead,
+# the bar and the strap made TopMetal2 wider than the 30 um that the kit
+# allows without a slit (Slt.c.TM2).
 proc close_notches {pieces along_y boxes layer} {
     set space [$layer getSpacing]
     set closed {}
@@ -167,33 +168,17 @@ proc close_notches {pieces along_y boxes layer} {
         lassign $piece x1 y1 x2 y2
         set low [expr {$along_y ? $y1 : $x1}]
         set high [expr {$along_y ? $y2 : $x2}]
-        set others {}
-        foreach other $pieces {
-            if {$other eq $piece} continue
-            lassign $other ox1 oy1 ox2 oy2
-            lappend others [expr {$along_y ? [list $oy1 $oy2] : [list $ox1 $ox2]}]
-        }
         foreach box $boxes {
             lassign $box bx1 by1 bx2 by2
             set across [expr {$along_y ? ($bx1 < $x2 && $bx2 > $x1) : ($by1 < $y2 && $by2 > $y1)}]
             if {!$across} continue
             set box_low [expr {$along_y ? $by1 : $bx1}]
             set box_high [expr {$along_y ? $by2 : $bx2}]
-            if {$box_low > $high && $box_low - $high < $space} {
-                set high $box_low
-                foreach other $others {
-                    if {[lindex $other 0] > $high && [lindex $other 0] - $high < $space} {
-                        set high [expr {$box_low - $space}]
-                    }
-                }
+            if {$box_low >= $high && $box_low - $high < $space} {
+                set high [expr {$box_low - $space}]
             }
-            if {$box_high < $low && $low - $box_high < $space} {
-                set low $box_high
-                foreach other $others {
-                    if {[lindex $other 1] < $low && $low - [lindex $other 1] < $space} {
-                        set low [expr {$box_high + $space}]
-                    }
-                }
+            if {$box_high <= $low && $low - $box_high < $space} {
+                set low [expr {$box_high + $space}]
             }
         }
         lappend closed [expr {$along_y ? [list $x1 $low $x2 $high] : [list $low $y1 $high $y2]}]
