@@ -40,17 +40,21 @@ sites and rows from the die's origin, so that the routing tracks of the core
 and of the partitions line up. The step is a whole number of rows, so the
 east partitions' rows and pins stay on the core's grid as well.
 
-===========================  ==============  =====================  =====================
-figure                       plan            release 1.1 (202c5ce)  b7b61e5
-===========================  ==============  =====================  =====================
-partition die (um)           1,030 x 1,160   1,194.24 x 1,341.90    1,333.44 x 1,164.24
-spine (um)                   230             302.40                 423.36 west,
-                                                                    170.10 east
-east column (um)             none            260.16                 none
-core (um)                    2,360 x 2,550   2,688.96 x 2,986.20    2,707.20 x 2,751.84
-core area (mm2)              6.02            8.030                  7.450
-die (um)                     3,071 x 3,261   3,400 x 3,697          3,418 x 3,463
-===========================  ==============  =====================  =====================
+===========================  ==============  =====================  =====================  =====================
+figure                       plan            release 1.1 (202c5ce)  b7b61e5                release 1.4 (cf7895d)
+===========================  ==============  =====================  =====================  =====================
+partition die (um)           1,030 x 1,160   1,194.24 x 1,341.90    1,333.44 x 1,164.24    1,324.32 x 1,156.68
+spine (um)                   230             302.40                 423.36 west,           423.36 west,
+                                                                    170.10 east            170.10 east
+east column (um)             none            260.16                 none                   none
+core (um)                    2,360 x 2,550   2,688.96 x 2,986.20    2,707.20 x 2,751.84    2,688.96 x 2,736.72
+core area (mm2)              6.02            8.030                  7.450                  7.359
+die (um)                     3,071 x 3,261   3,400 x 3,697          3,418 x 3,463          3,400 x 3,448
+===========================  ==============  =====================  =====================  =====================
+
+Release 1.4's clock gating took the partition's cell area 1.1% lower
+(740,331 against 748,353 um2 placed), so its outline shrank at the same 62%
+starting utilization and the chip with it.
 
 Release 1.1 kept the keep-out and the units that serve the east pads in a
 260 um east column beside the partitions, with a 302.4 um spine across the

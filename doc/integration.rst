@@ -23,9 +23,9 @@ limits (at most 1.603 mm2 for the partition and 12.57 mm2 for the chip).
 ==========  ========================  =============================================
 level       die (um)                  core
 ==========  ========================  =============================================
-cwd_part    1,333.44 x 1,164.24       1,318.08 x 1,149.12 um, 7.68 um in from the
+cwd_part    1,324.32 x 1,156.68       1,308.96 x 1,141.56 um, 7.68 um in from the
                                       sides and 7.56 um from the top and bottom
-cwd_chip    3,418 x 3,463             2,707.20 x 2,751.84 um from (355.20, 355.32)
+cwd_chip    3,400 x 3,448             2,688.96 x 2,736.72 um from (355.20, 355.32)
 ==========  ========================  =============================================
 
 The partition is a BLOCK with its origin at the lower left corner and every
@@ -284,79 +284,77 @@ side (west to east, or south to north).
 =========  ==============  ===================
 side       pad             centre x, y (um)
 =========  ==============  ===================
-south      IOVSS           1,244, 105
-south      test_mode       1,334, 105
-south      scan_en         1,414, 105
-south      rst_n           1,494, 105
-south      clk             1,574, 105
-south      VSS             1,664, 105
-south      VDD             1,754, 105
-south      IOVDD           1,844, 105
-south      VSS             2,351, 105
-south      VDD             2,441, 105
-west       link_rst_n      105, 901
-west       link_data[0]    105, 981
-west       link_data[1]    105, 1,061
-west       link_data[2]    105, 1,141
-west       link_data[3]    105, 1,221
-west       link_data[4]    105, 1,301
-west       link_data[5]    105, 1,381
-west       link_data[6]    105, 1,461
-west       IOVSS           105, 1,551
-west       VSS             105, 1,641
-west       link_clk        105, 1,731
-west       VDD             105, 1,821
-west       IOVDD           105, 1,911
-west       link_frame      105, 2,001
-west       link_data[7]    105, 2,081
-west       link_data[8]    105, 2,161
-west       link_data[9]    105, 2,241
-west       link_data[10]   105, 2,321
-west       link_data[11]   105, 2,401
-west       link_data[12]   105, 2,481
-west       link_data[13]   105, 2,561
-north      IOVSS           1,084, 3,358
-north      ring_rst_n      1,174, 3,358
-north      ring_clk        1,254, 3,358
-north      ring_frame_in   1,334, 3,358
-north      ring_data_in    1,414, 3,358
-north      ring_frame_out  1,494, 3,358
-north      ring_data_out   1,574, 3,358
-north      VSS             1,664, 3,358
-north      VDD             1,754, 3,358
-north      IOVDD           1,844, 3,358
-east       out_data[0]     3,313, 1,185
-east       out_data[1]     3,313, 1,265
-east       out_data[2]     3,313, 1,345
-east       out_data[3]     3,313, 1,425
-east       IOVSS           3,313, 1,515
-east       out_clk         3,313, 1,605
-east       VSS             3,313, 1,695
-east       VDD             3,313, 1,785
-east       IOVDD           3,313, 1,875
-east       out_frame       3,313, 1,965
-east       out_data[4]     3,313, 2,045
-east       out_data[5]     3,313, 2,125
-east       out_data[6]     3,313, 2,205
-east       out_data[7]     3,313, 2,285
+south      IOVSS           1,235, 105
+south      test_mode       1,325, 105
+south      scan_en         1,405, 105
+south      rst_n           1,485, 105
+south      clk             1,565, 105
+south      VSS             1,655, 105
+south      VDD             1,745, 105
+south      IOVDD           1,835, 105
+south      VSS             2,337, 105
+south      VDD             2,427, 105
+west       link_rst_n      105, 894
+west       link_data[0]    105, 974
+west       link_data[1]    105, 1,054
+west       link_data[2]    105, 1,134
+west       link_data[3]    105, 1,214
+west       link_data[4]    105, 1,294
+west       link_data[5]    105, 1,374
+west       link_data[6]    105, 1,454
+west       IOVSS           105, 1,544
+west       VSS             105, 1,634
+west       link_clk        105, 1,724
+west       VDD             105, 1,814
+west       IOVDD           105, 1,904
+west       link_frame      105, 1,994
+west       link_data[7]    105, 2,074
+west       link_data[8]    105, 2,154
+west       link_data[9]    105, 2,234
+west       link_data[10]   105, 2,314
+west       link_data[11]   105, 2,394
+west       link_data[12]   105, 2,474
+west       link_data[13]   105, 2,554
+north      IOVSS           1,075, 3,343
+north      ring_rst_n      1,165, 3,343
+north      ring_clk        1,245, 3,343
+north      ring_frame_in   1,325, 3,343
+north      ring_data_in    1,405, 3,343
+north      ring_frame_out  1,485, 3,343
+north      ring_data_out   1,565, 3,343
+north      VSS             1,655, 3,343
+north      VDD             1,745, 3,343
+north      IOVDD           1,835, 3,343
+east       out_data[0]     3,295, 1,177
+east       out_data[1]     3,295, 1,257
+east       out_data[2]     3,295, 1,337
+east       out_data[3]     3,295, 1,417
+east       IOVSS           3,295, 1,507
+east       out_clk         3,295, 1,597
+east       VSS             3,295, 1,687
+east       VDD             3,295, 1,777
+east       IOVDD           3,295, 1,867
+east       out_frame       3,295, 1,957
+east       out_data[4]     3,295, 2,037
+east       out_data[5]     3,295, 2,117
+east       out_data[6]     3,295, 2,197
+east       out_data[7]     3,295, 2,277
 =========  ==============  ===================
 
 Supply pads have a 10 um filler on each side. link_clk sits on the centre
-line of the spine's west stretch (y = 1,731.24 um), and out_clk on that of
-its east stretch (y = 1,604.61 um). The east supply pair stands just north
-of out_clk, its centre (y = 1,740 um) 8.5 um above the middle of the east
-side.
+line of the spine's west stretch (y = 1,723.68 um), and out_clk on that of
+its east stretch (y = 1,597.05 um). The east supply pair stands just north
+of out_clk, its centre (y = 1,732 um) 8 um above the middle of the east
+side. The positions are those of release 1.4's floorplan (die 3,400 x
+3,448 um); release 1.3's chip was 3,418 x 3,463 um, and every pad kept its
+side and order.
 
 Hand-off
 --------
 
 ``make handoff`` reads each level's final database (``10_eco.odb``), its
 GDS and the chip's final netlist as they stand, writes every view below into
-``build/handoff``, and checks each view. In ``make signoff`` of release 1.3
-the chip's views come from the ECO'd database
-(``build/cwd_chip_eco/layout/11_func_eco.odb`` and its netlist and GDS),
-its sign-off run is that of cwd_chip_eco, and the netlist's equivalence is
-proved against the patched RTL. It builds no layout, so it runs
+``build/handoff``, and checks each view. It builds no layout, so it runs
 after the flow and both sign-off runs, and it fails when a check fails or
 cannot run.
 

@@ -1875,11 +1875,11 @@ while an asynchronous reset of its bank is asserted.
 =========  =====================================  =====  =====  ================================
 level      banks                                  flops  gates  rule
 =========  =====================================  =====  =====  ================================
-cwd_part   control, input, error, weights         698    18     value unchanged in every cycle
+cwd_part   control, input, error, weights         698    16     value unchanged in every cycle
 cwd_part   canceller sums and weights, halfband   442    11     value unchanged in every cycle
            exponents and peaks
-cwd_part   canceller operands and products,       1,290  15     loaded only in the cycles whose
-           halfband terms and multipliers                       value is taken
+cwd_part   canceller operands and products,       1,201  13     loaded only in the cycles whose
+           halfband operand and multipliers                     value is taken
 =========  =====================================  =====  =====  ================================
 
 The top has no clock gate in release 1.4. Its banks were gated too (2,184
@@ -1897,8 +1897,12 @@ the control's stage flags: the multipliers' stages in every filter and
 update cycle, the step and read_a_last in update stage 3 (which falls on
 stage 1 of the next slot, or stage 5 of the slot before, since slots issue
 every second cycle and a pass issues all 48), read_b and the reference
-operands in stage 1, and each halfband stage on the valid flag of the stage
-before. After a reset or a flush every stage flag is clear, so nothing
+operands in stage 1, and each of the halfband's operand and multiplier
+stages on the valid flag of the stage before. The halfband's term records
+and the error unit's group registers are arrays, and sign-off's RTL
+reader maps an array to registers only where one clock writes it, so the
+term records shift on the free clock and the three group registers share
+one gate. After a reset or a flush every stage flag is clear, so nothing
 reads these registers before they are loaded.
 
 Checks
@@ -1919,6 +1923,21 @@ neither waits nor holds, release 1.2's start (two frames lost at S+4), and
 a start whose hold chain runs on through rst_n (the reset trials break its
 hold). ``make chip-steps`` runs bist_steps on the RTL; sign-off takes it as
 an extra bench of the chip, beside the design's twelve runs.
+
+Two survivors of sign-off's mutant draws sit on gate enables of the
+canceller units, and change no output, since release 1.3 loaded those
+registers in every cycle: update_read stuck at 1 in the step gate's
+enable (partition draw) and use_weight stuck at 1 in the multipliers'
+product_load (chip draw, in CI's run of cf7895d). ``make
+gate-enable-check`` binds a checker into both units in the partition
+testbench's workload and control runs and holds each gated operand bank's
+enable against the control's pass stages: no load without control, read_b
+only in filter stages 0 to 2, the reference also in update stage 1, the
+products in filter and update stage 2 (even and odd alike), the step in
+update stages 1 and 5 and always in 3. The design gives 0 violations;
+``make gate-enable-check-selftest`` applies the first survivor and the
+checker fails (23,836 violations in part_control), and a one-off run with
+the second gave 34,550 a unit in part_workload.
 
 While the gating was written, one-off side-by-side simulations ran release
 1.3's RTL beside the new one under the locked testbenches (all five
@@ -1984,7 +2003,8 @@ These were found by the model, the checks or by reasoning, and are open.
   extraction with fill leaves +0.093 ns (run record "Chip density by
   region").
 * The top's hold slack at sign-off is 0.055 ns in the release 1.2 run
-  (0.027 ns on b7b61e5), still under the 0.1 ns that hold repair aims at.
+  (0.027 ns on b7b61e5) and 0.040 ns in release 1.4's release run, still
+  under the 0.1 ns that hold repair aims at.
 * The east supply pair's centre stands 8.5 um above the middle of the
   east side, beside out_clk, which must stay on the spine's east stretch
   126.9 um below the middle (since 24f1795; before, the pair stood 126.5 um
@@ -2075,7 +2095,7 @@ These were found by the model, the checks or by reasoning, and are open.
   before the reset is still busy; a start in the first cycle after rst_n
   meets the partitions' clearing pass, and their march then begins at
   S+3; the gap flag after a BIST that follows rst_n is not checked.
-* The held registers of release 1.4 (1,290 flops a partition) rest on the
+* The held registers of release 1.4 (1,201 flops a partition) rest on the
   canceller control's schedule (slots every second cycle, 48 slots a pass,
   settings changed only between passes) and on the halfband's valid
   flags. The argument is in section Release 1.4, and the side-by-side
@@ -2083,7 +2103,7 @@ These were found by the model, the checks or by reasoning, and are open.
   proof: equivalence is proved only between each netlist and the new RTL.
   A change of the schedule must recheck the step's enable.
 * The halfband's held stages load in 0.67 of the cycles, so their gates
-  save little (an estimated 0.45 mW a partition).
+  save little (an estimated 0.3 mW a partition).
 * A module port left unconnected gives the simulator no error, and a gate
   whose scan_en floats still passes clock edges in simulation (an edge from
   0 to x counts as rising). Every scan_en was checked by reading, and the

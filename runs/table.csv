@@ -83,3 +83,14 @@ release-1.3-part,592548b,cwd_part,clean-clone make signoff PASS and --release PA
 release-1.3-chip,592548b,cwd_chip_eco,clean-clone make signoff PASS and --release PASS; frozen 6 added 0 removed 0 moved 84 nets,0.487,0.000,0.055,,0,418640,,release-1.3.rst
 release-1.3-own,592548b,cwd_chip_eco,project checks all PASS (flat setup +0.112 hold +0.047; shift drop 11.99 mV; current 38.8%; both ECO benches fail on 1.2 and pass on 2),0.112,0.000,0.047,,,,,release-1.3.rst
 eco-chip-bench-first-patch,b934f0a RTL with the bench of 4f8724f,cwd_chip,stepped starts at the pins FAIL on both RTLs: beam sum assertion after the S-2 starts (core_ready dip flushes its queue); led to ready_hold,,,,,,,,release-1.3.rst
+release-1.4-first,23b82cf,cwd_part,clean-clone make signoff stopped during the partition's sign-off (its power check's instance table sums to 34.70 mW) to take the review's reset fix of seven gates,0.080,0.000,0.055,,,977411,66,release-1.4.rst
+release-1.4-second,b0d9d41,cwd_chip,clean-clone make signoff stopped at the chip's ECO stage: gated banks' trees built on top of leaf gates in one pass (u_dec8 sums 3.8 ns late),-6.256,-94.095,-2.904,,,6683350,91,release-1.4.rst
+release-1.4-cts-trial,642ab28 script on b0d9d41's placement,cwd_chip,two-pass clock tree: gated clk banks at 4.0 to 4.2 ns with the free registers; no gated register later than 4.35 ns,0.343,0.000,-2.667,,,6650928,90,release-1.4.rst
+release-1.4-third,007aa6e,cwd_chip,clean-clone make signoff stopped at the chip's ECO stage: routed setup -0.378 ns (u_dec8.sample_q to high_q; 1107 global-route edges over capacity against 262 in release 1.3); the limits round's setup repair was taken back,-0.378,,-2.703,,0,6666487,91,release-1.4.rst
+release-1.4-chip-trials,007aa6e build with local script changes,cwd_chip,routed setup: groute margin 0.8 -0.212; CTS wire-length limit 400 um -0.218; useful skew 0.4 no change; placement density 0.55 -0.165 (u_link.rptr to the gated u_capture.mem_din clocked 1 ns early) and -0.159 after the ECO stage; led to the top's gating being taken out,-0.159,,,,0,,,release-1.4.rst
+release-1.4-fourth,c9e45f6,cwd_chip,clean-clone make signoff stopped after the chip's route: routed setup +0.216 ns; router check one TopMetal2 notch at the east VDD pad from the strap fix's 5 um reach,0.216,,-2.241,,1,,,release-1.4.rst
+release-1.4-fifth,aaa1e94,cwd_part,clean-clone make signoff: partition rtl check ERROR (three arrays on several gated clocks); power 35.39 mW; all other partition checks pass,0.434,,0.078,,0,,,release-1.4.rst
+release-1.4-fifth-chip,aaa1e94,cwd_chip,chip ir check ERROR on release 1.3's feed points (no wire there on the smaller chip); slack electrical clocks crossings routing rtl pass; power 162.1 mW (top own 20.50),,,,,0,,,release-1.4.rst
+release-1.4-part,cf7895d,cwd_part,clean-clone make signoff SIGNOFF PASS (29) and --release PASS (30); power 35.67 mW,0.518,0.000,0.055,,0,740331,,release-1.4.rst
+release-1.4-chip,cf7895d,cwd_chip,clean-clone make signoff SIGNOFF FAIL: drc one Slt.c.TM2 marker at the east VDD pad strap; 29 checks pass incl. goals; power 162.97 mW,0.371,0.000,0.040,,1,423142,,release-1.4.rst
+release-1.4-own,cf7895d,cwd_chip,project checks all PASS but handoff (needs a passing chip run): flat setup +0.166 hold +0.032; shift drop 12.11 mV; current 29.1%; 15 of 15 SRAMs,0.166,0.000,0.032,,,,,release-1.4.rst
