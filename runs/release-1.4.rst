@@ -135,6 +135,25 @@ floorplan the grid stage then draws the bar 28.82 um wide and 2 um from the
 strap, with no same-net notch on TopMetal1, TopMetal2 or Metal5, and the
 east VDD feed point 1 um lower. It has not been through a sign-off run.
 
+Report excerpts
+^^^^^^^^^^^^^^^
+
+From the run's log and the partition's ``--release`` log::
+
+    cwd_part:    SIGNOFF PASS cwd_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    --release:   SIGNOFF PASS cwd_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    cwd_chip:    PASS  slack        69 of 69 items passed, 710 s
+                 PASS  lvs          26 of 26 items passed, 1200 s
+                 FAIL  drc          3 of 4 items passed, 2609 s
+                   fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (3091.83, 1759.91) in cwd_chip
+                 PASS  goals        3 of 3 items passed, 0 s
+                 SIGNOFF FAIL cwd_chip (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+    project:     build/flat/slow.func.summary: setup_wns 0.166 ... build/flat/fast.func.summary: ... hold_wns 0.032
+                 VDD  303.0      9.690      12.112              1.009%  15.0        PASS
+                 383279 elements, 0 over 70%, worst 29.12%
+                 0 of 15 SRAMs fail
+                 failed: handoff
+
 Power
 -----
 
