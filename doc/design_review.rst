@@ -9,8 +9,10 @@ model's cancellation case after the RTL freeze. Rows 36 to 39 come from
 two reviews of the release 1.3 patch, each with only the interface
 description and the patch. Rows 40 and 41 are faults of the release 1.4
 plan, and rows 42 to 45 come from a review of its clock gating with only
-the specification, the interface description and the list of changes. The state column says
-what has been run on the design as it stands.
+the specification, the interface description and the list of changes.
+Rows 46 and 47 are faults found in release 1.4's RTL after its first
+build. The state column says what has been run on the design as it
+stands.
 
 .. list-table::
    :header-rows: 1
@@ -574,3 +576,39 @@ layout is unchanged.
      - partition testbench run ``test=part_control`` (freeze and
        cancel settings); chip testbench run ``test=workload``
      - closed
+   * - 46
+     - A BIST start while the link is quiet one to three frames into a
+       schedule (stopped, in link_rst_n or with link_clk stopped) never
+       ends: a partition closes only at phase 0, and with no frame to
+       come neither its march nor the top's starts. BIST_CTRL reads BUSY
+       for as long as the link stays quiet.
+     - serious
+     - After 256 cycles without a frame decision, with a partition still
+       open, u_bist_start raises bist_start a second time with the
+       start's five-cycle hold, and a waiting partition closes at once on
+       it. No beat is then on the spine, so the four close together.
+     - ``make bist-start``: 43 quiet trials stop the link or hold
+       link_rst_n 0 to 3 frames into a schedule, write a start, and resume
+       the link in each cycle from S+255 to S+263; ``make
+       bist-start-selftest`` fails partitions that close only at phase 0
+     - closed: 12 of 43 quiet trials never march on the RTL before the
+       fix, 0 of 43 fail after it
+   * - 47
+     - The ring side's core_up was cleared by the released core reset
+       (rst_clk_n) at once, so it fell asynchronously to ring_clk into the
+       ring's state, request flag, response register and held-request
+       load. Flops resolving apart at that edge leave the request flag
+       high in RING_IDLE, and every later request is stopped in
+       RING_DECIDE until ring_rst_n. The chip's reset crossing entry
+       passed it with a reason that no longer held.
+     - serious
+     - The ring side sees the core's reset only through a ring_clk
+       synchronizer of core_alive, a core register that rst_n clears and
+       that sets once the core has seen the ring side take it low; the
+       read word is not reset. The reset entry lists the reset pins alone.
+     - sign-off's crossing check with the corrected entry; the ring's
+       unit bench (rst_n at ten phases of ring_clk in RING_DECIDE and
+       RING_WAIT, three reads after each release)
+     - closed: the check reports the crossing
+       (u_clkrst.u_sync_clk.stage2 to u_ring.u_sync_core_up.stage2) on
+       the RTL before the fix and passes after it

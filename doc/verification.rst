@@ -1915,13 +1915,21 @@ regular bench of the start rule: its 52 trials check every frame discarded
 or held against the close, and 160 reset trials assert rst_n (2 and 100
 cycles) or link_rst_n (25 and 12,000 cycles) in each cycle from S to S+4
 with frames in the FIFO, then write a start in the first cycle after the
-reset ends. They check for no unknown on the distributor's and the start's
+reset ends. Its 43 quiet trials stop the link, or hold link_rst_n, when
+the schedule is 0 to 3 frames in, write a start 10 or 1,000 cycles after
+the last frame, and either keep the link quiet to the end of the march
+(the partitions must close at S+260 and start their marches at S+261
+inside a schedule) or resume it so that its next frame reaches the FIFO's
+head in each cycle from S+255 to S+263, around the second pulse at S+257.
+The trials check for no unknown on the distributor's and the start's
 outputs, no frame split or lost against the rules, the hold of the start
-after the reset, and the four partitions entering and leaving BIST
-together. ``make bist-start-selftest`` fails three bad copies: a start that
-neither waits nor holds, release 1.2's start (two frames lost at S+4), and
-a start whose hold chain runs on through rst_n (the reset trials break its
-hold). ``make chip-steps`` runs bist_steps on the RTL; sign-off takes it as
+and of its second pulse, the four partitions entering and leaving BIST
+together, and the gap flag of the first frame after the march against the
+frames discarded. ``make bist-start-selftest`` fails four bad copies: a
+start that neither waits nor holds, release 1.2's start (two frames lost
+at S+4), a start whose hold chain runs on through rst_n (the reset trials
+break its hold), and partitions that close only at a schedule boundary
+(12 quiet trials never march, as on the RTL before the second pulse). ``make chip-steps`` runs bist_steps on the RTL; sign-off takes it as
 an extra bench of the chip, beside the design's twelve runs.
 
 Two survivors of sign-off's mutant draws sit on gate enables of the
@@ -2087,14 +2095,17 @@ These were found by the model, the checks or by reasoning, and are open.
 * The start rule's reset trials run against a model of the link FIFO,
   not cwd_link_rx, assert each reset in mid-cycle at two lengths only, and
   never overlap rst_n and link_rst_n after power-up. Outcomes that the
-  interface description leaves open are not checked: a BIST start waits on
-  a stopped link (with link_rst_n held, the partitions reach their
-  boundary only when the schedule's frames arrive, about 12,100 cycles
-  after the start in the long trials); a start written in the first cycle
-  after link_rst_n is refused in 50 of 80 trials because the BIST started
-  before the reset is still busy; a start in the first cycle after rst_n
-  meets the partitions' clearing pass, and their march then begins at
-  S+3; the gap flag after a BIST that follows rst_n is not checked.
+  interface description leaves open are not checked: a start written in
+  the first cycle after link_rst_n is refused in 40 of 80 trials (the
+  25-cycle resets) because the BIST started before the reset is still
+  busy; a start in the first cycle after rst_n meets the partitions'
+  clearing pass, and their march then begins at S+3; the gap flag after a
+  BIST that follows rst_n is not checked.
+* The start rule's quiet trials model a stopped link clock by a link that
+  sends nothing, and link_rst_n by the FIFO model's write side alone; the
+  second pulse's timing at the chip's pins (S+257, DONE at S+10,513) is
+  taken from the bench's cycles and the top's table, not simulated at the
+  pins.
 * The held registers of release 1.4 (1,201 flops a partition) rest on the
   canceller control's schedule (slots every second cycle, 48 slots a pass,
   settings changed only between passes) and on the halfband's valid

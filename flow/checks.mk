@@ -132,7 +132,9 @@ bench-bist-selftest:
 # every frame that the distributor drops or holds is checked against the
 # partitions' close. The reset trials assert rst_n or link_rst_n in each
 # cycle of the start's hold and write a start in the first cycle after
-# each reset ends
+# each reset ends. The quiet trials stop the link 0 to 3 frames into a
+# schedule, write a start, and resume the link in each cycle around the
+# close inside the schedule
 BIST_START := $(CHECKS)/bist_start
 BIST_START_FILES := $(PART_RTL) rtl/cwd_distrib.sv rtl/cwd_bist_start.sv
 BIST_START_BENCH := tests/cases/bist_start_tb.sv
@@ -148,11 +150,13 @@ bist-start:
 	$(call bist_start_run,$(BIST_START_FILES),$(BIST_START)/design)
 	@test "$$(cat $(BIST_START)/design.status)" = 0 && test "$$(tail -n 1 $(BIST_START)/design.log)" = PASS
 
-# the same bench on three copies of the RTL: one whose start neither waits
+# the same bench on four copies of the RTL: one whose start neither waits
 # out a decision nor holds frames must part the partitions, release 1.2's
 # start, which hides the head through S+3 only, must lose the frame decided
-# two cycles before the start, and a start whose hold chain runs on through
-# rst_n must pass the trials without a reset and break the hold after one
+# two cycles before the start, a start whose hold chain runs on through
+# rst_n must pass the trials without a reset and break the hold after one,
+# and partitions that close only at a schedule boundary must not march
+# when the link stops inside a schedule
 bist-start-selftest:
 	@rm -rf $(BIST_START)/bad && mkdir -p $(BIST_START)/bad
 	cp -r rtl $(BIST_START)/bad/rtl
@@ -178,7 +182,15 @@ bist-start-selftest:
 	  grep -q "^52 trials: 0 part the partitions" $$log && \
 	  grep -q "^52 trials: 0 did not finish" $$log && \
 	  grep -q "^160 reset trials: [1-9][0-9]* break the hold of a start" $$log
-	@echo "bist-start-selftest: the unguarded start parted the partitions, release 1.2's start lost the frame at S+4 and the start whose hold outlives rst_n broke the hold after the reset, as they must"
+	@rm -rf $(BIST_START)/no_close && mkdir -p $(BIST_START)/no_close
+	cp -r rtl $(BIST_START)/no_close/rtl
+	patch -p1 -d $(BIST_START)/no_close < tests/cases/bist_start_no_close.patch
+	$(call bist_start_run,$(patsubst rtl/%,$(BIST_START)/no_close/rtl/%,$(BIST_START_FILES)),$(BIST_START)/no_close/design)
+	@log=$(BIST_START)/no_close/design.log; test "$$(cat $(BIST_START)/no_close/design.status)" != 0 && \
+	  test "$$(tail -n 1 $$log)" = FAIL && \
+	  grep -q "^52 trials: 0 part the partitions" $$log && \
+	  grep -q "^43 quiet trials: [1-9][0-9]* did not close and march at S+260 and S+261" $$log
+	@echo "bist-start-selftest: the unguarded start parted the partitions, release 1.2's start lost the frame at S+4, the start whose hold outlives rst_n broke the hold after the reset, and partitions that close only at a schedule boundary never marched with the link quiet inside a schedule, as they must"
 
 # the chip testbench's starts in traffic, stepped across a frame period, on
 # the RTL; sign-off runs it as an extra bench, outside the design's twelve

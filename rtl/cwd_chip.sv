@@ -180,15 +180,17 @@ module cwd_chip
   );
 
   // memory BIST start
-  logic start_write;
-  logic bist_start;
-  logic ready_hold;
+  logic             start_write;
+  logic             bist_start;
+  logic             ready_hold;
+  logic [PARTS-1:0] grp_ready_q;
 
   cwd_bist_start u_bist_start (
     .clk         (clk_core),
     .rst_n       (rst_clk_n),
     .start_write (start_write),
     .frame_go    (frame_go),
+    .parts_open  (|grp_ready_q),
     .bist_start  (bist_start),
     .frame_hold  (frame_hold),
     .ready_hold  (ready_hold)
@@ -310,7 +312,6 @@ module cwd_chip
   // spine registers on the partitions' outputs
   logic [PARTS*2*PB_W-1:0]     pb_data_q;
   logic [PARTS-1:0]            pb_valid_q;
-  logic [PARTS-1:0]            grp_ready_q;
   logic [PARTS-1:0]            part_bist_done_q;
   logic [PARTS*PART_SRAMS-1:0] part_bist_fail_q;
 

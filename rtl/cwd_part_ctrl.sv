@@ -106,7 +106,11 @@ module cwd_part_ctrl
 
   // A BIST request closes the input at the end of a schedule. A beat that
   // was accepted as the ready fell reopens it until its schedule is whole.
+  // A second request while waiting comes when no frame has been decided for
+  // a while (cwd_bist_start), and closes the input at once, inside the
+  // schedule; its frames are then lost with the march.
   logic waiting;
+  logic close_now;
   logic stop;
   logic idle;
 
@@ -114,17 +118,20 @@ module cwd_part_ctrl
     if (!rst_n) begin
       bist_request <= 1'b0;
       waiting <= 1'b0;
+      close_now <= 1'b0;
     end else begin
       bist_request <= bist_start;
       if (test_busy) begin
         waiting <= 1'b0;
+        close_now <= 1'b0;
       end else if (bist_request) begin
         waiting <= 1'b1;
+        close_now <= waiting;
       end
     end
   end
 
-  assign stop = waiting & (phase == 2'd0) & ~in_valid;
+  assign stop = waiting & ((phase == 2'd0) | close_now) & ~in_valid;
   assign idle = ~grp_ready & (outstanding == 2'd0) & ~weighting;
   assign boundary = clear | (run & stop & idle);
 

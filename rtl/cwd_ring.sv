@@ -64,13 +64,34 @@ module cwd_ring (
     end
   end
 
-  // the core's reset reaches the ring side at once and leaves two ring_clk edges after release
+  // The ring side sees the core's reset only through core_alive, a core
+  // register that rst_n clears and that sets again once the core has seen
+  // the ring side take it low (core_seen), so even a short rst_n reaches the
+  // ring side, and core_up changes on ring_clk edges alone, both ways.
+  logic core_alive;
+  logic core_seen;
+
   cwd_sync u_sync_core_up (
     .clk   (ring_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (rst_ring_n),
+    .d     (core_alive),
     .q     (core_up)
   );
+
+  cwd_sync #(.RESET_VALUE(1'b1)) u_sync_core_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_up),
+    .q     (core_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_alive <= 1'b0;
+    end else if (!core_seen) begin
+      core_alive <= 1'b1;
+    end
+  end
 
   cwd_sync u_sync_ack (
     .clk   (ring_clk),
@@ -177,7 +198,6 @@ module cwd_ring (
       core_state <= CORE_BLOCKED;
       req_valid <= 1'b0;
       ack <= 1'b0;
-      read_hold <= '0;
     end else begin
       req_valid <= 1'b0;
 
@@ -195,7 +215,6 @@ module cwd_ring (
         end
         CORE_BUSY: begin
           if (req_done) begin
-            read_hold <= req_rdata;
             ack <= 1'b1;
             core_state <= CORE_ACK;
           end
@@ -207,6 +226,15 @@ module cwd_ring (
           end
         end
       endcase
+    end
+  end
+
+  // the read word, never reset: rst_n clears the acknowledge, whose fall the
+  // ring side sees two ring_clk edges later, so a word that it samples with
+  // the acknowledge still high stays whole
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_BUSY && req_done) begin
+      read_hold <= req_rdata;
     end
   end
 

@@ -68,13 +68,14 @@ reason = "test mode bypasses the reset synchronisers, so the resets reach the re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.core_active", "u_link.full_toggle", "u_link.gap_toggle", "u_link.rptr", "u_link.wptr", "u_ring.ack", "u_ring.request"]
-reason = "the link FIFO's Gray pointers and toggles, and the ring's request and acknowledge flags, each into a two-flop synchroniser"
+from = ["u_link.core_active", "u_link.full_toggle", "u_link.gap_toggle", "u_link.rptr", "u_link.wptr", "u_ring.ack", "u_ring.request",
+        "u_ring.core_alive", "u_ring.u_sync_core_up.stage2"]
+reason = "the link FIFO's Gray pointers and toggles, the ring's request and acknowledge flags, and the ring's view of the core's reset and its return, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
-from = ["link_rst_n", "ring_rst_n", "rst_n", "u_clkrst.u_sync_clk.stage2"]
-reason = "each reset asserts at once and is released by a synchroniser of its own domain; the released core reset also clears the clk_div5 domain's synchroniser"
+from = ["link_rst_n", "ring_rst_n", "rst_n"]
+reason = "each reset asserts at once and is released by a synchroniser of its own domain; a released reset clears registers of its own domain alone"
 
 [[crossing]]
 scheme = "qualified"

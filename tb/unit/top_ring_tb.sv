@@ -612,6 +612,35 @@ module top_ring_tb;
       check_all("request raised before rst_n");
     end
 
+    // rst_n falling at each 5 ns step of a ring_clk period while the ring
+    // decides on a request (RING_DECIDE) or waits for the core (RING_WAIT),
+    // held for 2 us: the request gets one response, not-ready or done with
+    // its own data, and the three reads after the release are done. Zero
+    // delay leaves out the capture window of the edge where rst_n falls.
+    for (int state = 0; state < 2; state++)
+      for (int offset = 0; offset < 50; offset += 5) begin
+        int answers;
+        fork
+          ring_request(1'b0, 16'h0002, 32'h0, got, done, rdata);
+          begin
+            wait (u_ring.ring_state == (state == 0 ? u_ring.RING_DECIDE : u_ring.RING_WAIT));
+            #(offset) rst_n = 1'b0;
+            #2000 rst_n = 1'b1;
+          end
+        join
+        if (!got) fail($sformatf("request in flight at rst_n (state %0d, %0d ns) not answered", state, offset));
+        else if (done && rdata !== {27'd0, mu}) fail("request in flight at rst_n answered done with other data");
+        wait (rst_n);
+        model_reset();
+        answers = 0;
+        for (int k = 0; k < 3; k++) begin
+          ring_request(1'b0, 16'h0002, 32'h0, got, done, rdata);
+          if (got && done && rdata === {27'd0, mu}) answers++;
+        end
+        if (answers != 3) fail($sformatf("%0d of 3 reads after rst_n (state %0d, %0d ns) done", answers, state, offset));
+      end
+    check_all("rst_n in a request's decision or wait");
+
     // random traffic
     for (int i = 0; i < 60; i++) begin
       int g;

@@ -2,7 +2,9 @@
 
 // The distributor, the chip's BIST start and four partitions behind a model
 // of the link FIFO, with a start write in each cycle around a frame decision,
-// and rst_n or link_rst_n asserted in each cycle of the start's hold.
+// rst_n or link_rst_n asserted in each cycle of the start's hold, and starts
+// written while the link is quiet 0 to 3 frames into a schedule, with the
+// link resuming in each cycle around the partitions' close.
 module bist_start_tb;
   import cwd_pkg::*;
 
@@ -10,6 +12,12 @@ module bist_start_tb;
   localparam int HOLD_CYCLES = 5;
   localparam int LINK_CYCLES = 50;
   localparam int TRIAL_CYCLES = 30000;
+
+  // Interface description, section Memory BIST: with no frame decided from
+  // the start on, the partitions close at S+260 and their controllers start
+  // at S+261, inside a schedule or at its boundary
+  localparam int QUIET_CLOSE = 260;
+  localparam int QUIET_MARCH = 261;
 
   // Reset lengths in clk cycles. The core's reset synchronizer holds even a
   // short rst_n for two edges, 100 cycles outlast a link frame, and 12,000
@@ -75,6 +83,7 @@ module bist_start_tb;
   // and the link's next whole frame arrives a frame time after the release.
   // The pointers clear only while both resets are asserted (power-up).
   bit backlog_feed;
+  bit link_stop = 1'b0;
   int slot_frame [2];
   int fifo_count;
   int next_frame;
@@ -113,7 +122,7 @@ module bist_start_tb;
         head = second;
         count--;
       end
-      if (!link_rst_n || link_quiet != 0)
+      if (!link_rst_n || link_quiet != 0 || link_stop)
         arrives = 1'b0;
       else if (backlog_feed)
         arrives = reading && (count < 2);
@@ -138,7 +147,7 @@ module bist_start_tb;
       fifo_count <= count;
       read_wait <= !rst_n ? READ_SYNC : (read_wait == 0 ? 0 : read_wait - 1);
       link_quiet <= !link_rst_n ? LINK_CYCLES : (link_quiet == 0 ? 0 : link_quiet - 1);
-      link_wait <= (!link_rst_n || link_quiet != 0 || link_wait == LINK_CYCLES - 1) ? 0 : link_wait + 1;
+      link_wait <= (!link_rst_n || link_quiet != 0 || link_stop || link_wait == LINK_CYCLES - 1) ? 0 : link_wait + 1;
       head_decided <= rst_n && !head_pop && (head_decided || frame_go);
     end
 
@@ -169,6 +178,7 @@ module bist_start_tb;
     .rst_n       (rst_n),
     .start_write (start_write),
     .frame_go    (frame_go),
+    .parts_open  (|grp_ready_q),
     .bist_start  (bist_start),
     .frame_hold  (frame_hold),
     .ready_hold  (ready_hold)
@@ -224,6 +234,9 @@ module bist_start_tb;
   // trial record, from the decision before the planned one
   bit watching = 1'b0;
   int started;
+  int pulses [$];
+  int first_sent;
+  bit gap_first;
   int decided [$];
   int held [$];
   int held_frames [$];
@@ -246,6 +259,13 @@ module bist_start_tb;
     if (watching) begin
       if (bist_start && started < 0)
         started = cycle;
+      if (bist_start)
+        pulses.push_back(cycle);
+      // the gap flag of the first frame sent after the march
+      if (first_sent >= 0 && cycle == first_sent + 1)
+        gap_first = gap_pulse;
+      if (frame_go && march >= 0 && testing == '0 && first_sent < 0)
+        first_sent = cycle;
       if (frame_go) begin
         if (march < 0)
           decided.push_back(cycle);
@@ -311,6 +331,9 @@ module bist_start_tb;
 
   task automatic clear_record();
     started = -1;
+    pulses.delete();
+    first_sent = -1;
+    gap_first = 1'b0;
     decided.delete();
     held.delete();
     held_frames.delete();
@@ -427,16 +450,26 @@ module bist_start_tb;
     return notes;
   endfunction
 
-  // the head is hidden in exactly the cycles first to last, and nothing is decided then
+  // The head is hidden in exactly the cycles first to last and in the five
+  // from each later pulse of bist_start (the close inside a schedule), and
+  // nothing is decided then
   function automatic bit held_only(int first, int last);
-    if (held.size() != last - first + 1)
+    int expected [$];
+    for (int c = first; c <= last; c++)
+      expected.push_back(c);
+    foreach (pulses[k])
+      if (pulses[k] > last)
+        for (int c = pulses[k]; c < pulses[k] + HOLD_CYCLES; c++)
+          expected.push_back(c);
+    if (held.size() != expected.size())
       return 1'b0;
     foreach (held[k])
-      if (held[k] != first + k)
+      if (held[k] != expected[k])
         return 1'b0;
     foreach (decided[k])
-      if (decided[k] >= first && decided[k] <= last)
-        return 1'b0;
+      foreach (expected[j])
+        if (decided[k] == expected[j])
+          return 1'b0;
     return 1'b1;
   endfunction
 
@@ -747,6 +780,143 @@ module bist_start_tb;
       reset_parted++;
   endtask
 
+  int quiet_trials = 0;
+  int quiet_late = 0;
+  int quiet_lossy = 0;
+  int quiet_misheld = 0;
+  int quiet_parted = 0;
+  int quiet_gap = 0;
+  int quiet_unfinished = 0;
+
+  // The link stops (link_frame 0, or link_rst_n held) when the schedule is
+  // frames_in frames in, and a start is written wait cycles after the last
+  // decision. With resume < 0 the link stays quiet until the march has
+  // ended, and the partitions must close and start their marches at
+  // S+QUIET_CLOSE and S+QUIET_MARCH inside a schedule, or by S+QUIET_MARCH
+  // at its boundary. Otherwise the link resumes so that its
+  // next frame is decided, unless held or dropped, at S+resume: every frame
+  // must then be taken by all four partitions or by none, the head hidden
+  // only in the five cycles from each pulse of bist_start, and the first
+  // frame after the march must carry the gap flag when frames were dropped.
+  task automatic quiet_trial(bit link_reset, int frames_in, int wait_cycles, int resume);
+    int write;
+    int deadline;
+    bit timed_out;
+    bit in_phase;
+    bit loss;
+    bit misheld;
+    bit parts;
+    bit late;
+    bit gap_wrong;
+    string faults;
+    string notes;
+
+    trial_name = $sformatf("quiet trial %0d", quiet_trials + 1);
+    begun = cycle;
+    backlog_feed = 1'b0;
+    link_stop = 1'b0;
+    link_rst_n = 1'b0;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    link_rst_n = 1'b1;
+    rst_n = 1'b1;
+
+    // the link stops after the schedule's frames_in-th frame
+    wait (decisions == 20 + frames_in);
+    if (link_reset)
+      link_rst_n = 1'b0;
+    else
+      link_stop = 1'b1;
+    write = last_decision + wait_cycles;
+
+    clear_record();
+    origin = "S";
+    unknown = 0;
+    watching = 1'b1;
+    do begin
+      @(posedge clk);
+      #1;
+    end while (cycle != write);
+    start_write = 1'b1;
+    @(posedge clk);
+    #1;
+    start_write = 1'b0;
+
+    // the link's next frame reaches the FIFO's head in S+resume, where it is
+    // decided unless the head is hidden or the partitions have closed
+    deadline = write + TRIAL_CYCLES;
+    if (resume >= 0) begin
+      while (started < 0 || cycle < started + resume - 2)
+        @(posedge clk);
+      #1;
+      link_stop = 1'b0;
+      link_rst_n = 1'b1;
+    end
+    while (march < 0 && cycle < deadline)
+      @(negedge clk);
+    while (testing != '0 && cycle < deadline)
+      @(negedge clk);
+    @(posedge clk);
+    #1;
+    link_stop = 1'b0;
+    link_rst_n = 1'b1;
+    while (!frame_go && cycle < deadline)
+      @(negedge clk);
+    timed_out = cycle >= deadline || started < 0 || march < 0;
+    repeat (8) @(posedge clk);
+    in_phase = partitions_in_phase();
+    watching = 1'b0;
+
+    judge_record(-1);
+    loss = lost();
+    misheld = !held_only(started, started + HOLD_CYCLES - 1);
+    parts = split != 0 || closed < 0 || !in_phase || !together();
+    late = resume < 0 && (march < 0 || march > started + QUIET_MARCH ||
+                          (frames_in != 0 && (closed != started + QUIET_CLOSE || march != started + QUIET_MARCH)));
+    gap_wrong = !timed_out && gap_first != (drops_after != 0);
+
+    notes = record_notes();
+    if (!in_phase)
+      notes = {notes, "; out of phase after"};
+    if (unknown != 0)
+      notes = {notes, $sformatf("; unknown in %0d cycles from %s", unknown, at(first_unknown))};
+    faults = "";
+    if (timed_out)
+      faults = {faults, " TIMED OUT"};
+    if (late)
+      faults = {faults, " LATE"};
+    if (loss || unknown != 0)
+      faults = {faults, " LOSS"};
+    if (misheld)
+      faults = {faults, " HOLD"};
+    if (parts)
+      faults = {faults, " PARTED"};
+    if (gap_wrong)
+      faults = {faults, " GAP"};
+
+    $display("quiet %s, %0d frames in, start %0d cycles after the last decision, %s: pulses %s; %s; %s; first frame after %s%s:%s",
+             link_reset ? "in link_rst_n" : "link", frames_in, wait_cycles,
+             resume < 0 ? "link quiet to the march's end" : $sformatf("next frame at the head in %s", at(started + resume)),
+             cycles(pulses), record_text(), bist_text(),
+             first_sent < 0 ? "none" : $sformatf("%s, gap %0d", at(first_sent), gap_first), notes,
+             faults == "" ? " ok" : faults);
+
+    quiet_trials++;
+    if (timed_out)
+      quiet_unfinished++;
+    if (late)
+      quiet_late++;
+    if (loss || unknown != 0)
+      quiet_lossy++;
+    if (misheld)
+      quiet_misheld++;
+    if (parts)
+      quiet_parted++;
+    if (gap_wrong)
+      quiet_gap++;
+  endtask
+
   int offsets [$];
 
   initial begin
@@ -784,11 +954,34 @@ module bist_start_tb;
     $display("%0d reset trials: %0d part the partitions", reset_trials, reset_parted);
     $display("%0d reset trials: %0d did not start or finish", reset_trials, reset_unfinished);
 
+    // Starts with the link quiet: stopped or in link_rst_n, at the schedule's
+    // boundary and 1 to 3 frames into it, written soon or long after the last
+    // frame; then the link resuming so that its next frame meets each cycle
+    // from two before the close's pulse (S+257) to six after it.
+    for (int link_reset = 0; link_reset < 2; link_reset++)
+      for (int frames_in = 0; frames_in < 4; frames_in++)
+        for (int w = 0; w < 2; w++)
+          quiet_trial(link_reset != 0, frames_in, w == 0 ? 10 : 1000, -1);
+    for (int frames_in = 1; frames_in < 4; frames_in++)
+      for (int step = -2; step <= 6; step++)
+        quiet_trial(1'b0, frames_in, 1000, 257 + step);
+
+    $display("%0d quiet trials: %0d did not close and march at S+%0d and S+%0d", quiet_trials, quiet_late, QUIET_CLOSE, QUIET_MARCH);
+    $display("%0d quiet trials: %0d lose a frame or show an unknown", quiet_trials, quiet_lossy);
+    $display("%0d quiet trials: %0d break the hold of a pulse", quiet_trials, quiet_misheld);
+    $display("%0d quiet trials: %0d part the partitions", quiet_trials, quiet_parted);
+    $display("%0d quiet trials: %0d flag the first frame after the march wrongly", quiet_trials, quiet_gap);
+    $display("%0d quiet trials: %0d did not finish", quiet_trials, quiet_unfinished);
+
     if (lossy != 0 || long_held != 0 || parted != 0 || unfinished != 0) begin
       $error("bist_start_tb: a BIST start lost a frame, held the head too long or split the partitions");
       $display("FAIL");
     end else if (reset_unknown != 0 || reset_lossy != 0 || reset_misheld != 0 || reset_parted != 0 || reset_unfinished != 0) begin
       $error("bist_start_tb: a reset in a BIST start's hold left an unknown, lost a frame, broke a hold or split the partitions");
+      $display("FAIL");
+    end else if (quiet_late != 0 || quiet_lossy != 0 || quiet_misheld != 0 || quiet_parted != 0 || quiet_gap != 0 ||
+                 quiet_unfinished != 0) begin
+      $error("bist_start_tb: a start with the link quiet did not march in time, lost a frame, broke a hold, split the partitions or flagged the gap wrongly");
       $display("FAIL");
     end else begin
       $display("PASS");
