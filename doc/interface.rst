@@ -61,9 +61,9 @@ A frame is whole when link_frame marks its beat 0 and 39 beats follow
 without link_frame. A frame is checked when it is whole and its check byte
 matches. Only whole checked frames enter the FIFO. A frame that is not whole
 or not checked is dropped. A dropped frame, a frame count that does not
-follow the previous accepted one, or a frame lost to a full FIFO sets the
-sticky LINK_GAP status bit, adds one to LINK_DROPS, and sets the gap flag in
-the next output frame that carries a beam.
+follow the previous whole checked frame's, or a frame lost to a full FIFO
+sets the sticky LINK_GAP status bit, counts in LINK_DROPS (section Register
+map), and sets the gap flag in the next output frame that carries a beam.
 
 The link FIFO holds two frames. The core takes a frame when every partition
 and the decimator are ready, and then at least 48 clk cycles after the
@@ -98,7 +98,9 @@ A frame with valid 1 carries one output beam, in the order the beams are
 made. A frame with valid 0 (idle) carries zero in beats 1 to 5, gap 0, and
 the sequence count that the next beam frame will carry. The sequence
 count increases by one with each beam frame and restarts at 0 after rst_n.
-gap is 1 when a link frame was dropped since the previous beam frame. A beam
+gap is 1 when a link frame was dropped since the previous beam frame. The
+first beam frame after rst_n carries gap 1 only for a dropped frame, count
+jump or link_rst_n after the release. A beam
 is handed from the clk domain at the end of a clk_div5 period and waits at
 most one frame for its turn, so no beam is lost or repeated.
 
@@ -138,13 +140,18 @@ no response.
 The core handles a request in one step: a write is applied whole, and a read
 returns the register's value at that step. While rst_n is 0, or until the
 core's reset synchronizer has released, every request gets a not-ready
-response and changes nothing.
+response and changes nothing. The ring side sees the core's reset through
+a ring_clk synchronizer in both directions: from within three ring_clk
+edges after rst_n falls, and until up to three ring_clk edges after the
+core's synchronizer has released and three clk cycles have passed. A
+request in flight when rst_n falls gets one response: done with its own
+data when the core had handled it, else not-ready.
 
 Register map
 ------------
 
 Addresses are word addresses. An unmapped address reads 0 and ignores
-writes. W1C bits clear where a 1 is written.
+writes. W1C bits clear where a 1 is written. Bits outside the fields read 0.
 
 ==============  ==============  ======  ===========  ============================================
 address         name            access  reset        fields
@@ -157,7 +164,8 @@ address         name            access  reset        fields
 0x0004          LINK_DROPS      RO      0x00000000   [15:0] dropped frames, saturating;
                                                      a write of any value clears it
 0x0005          PB_INTERVAL     RO      0x00000000   [15:0] clk cycles between the two newest
-                                                     partial beams of partition 0
+                                                     partial beams of partition 0,
+                                                     saturating at 0xFFFF
 0x0008          BIST_CTRL       RW      0x00000000   write [0] = 1: start; read [0] BUSY,
                                                      [1] DONE, [2] FAIL (any SRAM)
 0x0009          BIST_FAIL       RO      0x00000000   one fail bit an SRAM, order below
@@ -181,14 +189,15 @@ A CTRL, MU or GROUP_WEIGHT write is passed to the partitions and takes effect
 at the start of their next four-frame schedule: a setting applies to a
 schedule when the partition has registered it before the cycle in which that
 schedule's first beat is accepted. Reads of these registers return the value
-last written. A CAPTURE_CTRL write without bit 8 stores the group without
-arming. A not-ready response carries the written data for a write and 0 for
+last written. A CAPTURE_CTRL write without bit 8 stores the group for
+the next arming, and a running capture keeps its own group. A not-ready response carries the written data for a write and 0 for
 a read.
 
-LINK_DROPS counts one event for each break in the stream of accepted frames.
-A count jump right after a dropped frame is not counted again, and
-continuity is judged against the previous whole checked frame. After
-link_rst_n the gap is counted once, at the next whole checked frame. Frames
+LINK_DROPS adds one for each dropped frame, each frame lost to a full FIFO,
+and each count jump that does not come right after a dropped frame.
+Continuity is judged against the previous whole checked frame. A link_rst_n
+adds one at the next whole checked frame, unless a dropped frame came
+between them or no whole checked frame has arrived since power-up. Frames
 lost while the core is in reset are not counted.
 
 Capture
@@ -199,7 +208,8 @@ to 0, clears DONE and sets ARMED. The capture stores the selected group's
 input sample (as received on the link) from each of the next 512 frames that
 the distributor sends, in order at addresses 0x0200 to 0x03FF. Then ARMED
 falls and DONE rises. Arming again during a capture restarts it at word 0
-with the new group.
+with the new group. A BIST does not disarm the capture: it goes on after the
+march from the word it had reached, and the words below it read 0.
 
 Memory BIST
 -----------
@@ -311,6 +321,22 @@ Frames are discarded only from the close on, and those frames set the gap
 flag of the first beam after the march. Until the close the partitions
 take every frame that the link delivered, in order.
 
+A schedule boundary comes only with frames. While a partition is still
+open after the start, u_bist_start counts the cycles without a frame
+decision, from S and from each decision after it. When 256 have passed it
+raises bist_start a second time, in cycle S' = S+257, or D+258 for the
+last decision D from S on, and a partition that is waiting closes its
+input at once on this pulse, inside its schedule, whose frames are lost
+with the march. So the BIST also ends with the link stopped, in
+link_rst_n or with link_clk stopped. No beat is then on the spine, so all
+four partitions close in S'+3, and the pulse hides the head from S' to
+S'+4 as the start does: a frame decided in S'-1 or earlier is taken by all
+four and the pulse does not come, and a frame that reaches the head from
+S' on waits and is discarded from S'+5. From S' the BIST runs as in the
+table above with S' in place of S: the partitions' controllers start at
+S'+4, and BIST_CTRL shows DONE from S'+10,256, at S+10,513 when the link
+was quiet from S on.
+
 The hold delays the next decision by at most five cycles, and the frames
 after it by less. The distributor can take frames 48 cycles apart against
 the link's 50 (48.08 with the link 4% fast), so the lag is worked off over
@@ -362,8 +388,10 @@ rst_n         clk,          datapath, partitions and registers return to their r
                             idle frames start after release. The FIFO's read side waits for its
                             pointer synchronizer to refill, takes the synchronized write pointer
                             as its own, and starts at the next whole frame.
-link_rst_n    link_clk      DDR capture and word assembly clear, and a frame in progress is
-                            dropped. The FIFO's write pointer does not move. The core sees no
+link_rst_n    link_clk      DDR capture and word assembly clear, and a frame whose last beat
+                            came less than two link_clk cycles before the assertion may be
+                            dropped, and the reset's gap count covers it. The FIFO's write
+                            pointer does not move. The core sees no
                             frames, restarts at the next whole checked frame, and flags the gap.
 ring_rst_n    ring_clk      the ring's framing state and request flag clear. The held address,
                             data and direction of a request, which load only while request and
@@ -392,10 +420,16 @@ BIST start in mid-traffic              frames flow until the partitions reach th
                                        finished, and the top's march starts once they have all
                                        closed (section Memory BIST). From the close on the
                                        distributor discards frames, as during rst_n: no
-                                       LINK_DROPS count, no LINK_GAP or FIFO_FULL. The framer
+                                       LINK_DROPS count, no LINK_GAP or FIFO_FULL. A frame
+                                       that fails on the link is still counted. The framer
                                        sends idle frames. After the march the clearing pass
                                        runs, and the first beam frame after it carries the
-                                       gap flag. Weights, histories and capture are lost.
+                                       gap flag when frames were discarded and a frame had
+                                       been taken since rst_n. Weights, histories and
+                                       capture are lost.
+BIST start with the link quiet         the partitions close 256 cycles after the last frame
+inside a schedule                      decision or the start, whichever is later, and the
+                                       BIST runs from there (section Memory BIST).
 BIST start write in the cycle of a     the start comes one cycle later. No frame is decided
 frame decision                         or discarded in the five cycles from the start (four
                                        in revision 1, section Memory BIST).
@@ -423,7 +457,8 @@ clk, rst_n             in     core clock, reset released synchronously by the to
 grp_data[127:0]        in     four groups (word 0 in [31:0]), broadcast
 grp_valid              in     this partition's beat is on grp_data
 grp_ready              out    1 when the clearing pass has ended and no BIST runs;
-                                   falls at the schedule boundary after a BIST start
+                                   falls at the schedule boundary after a BIST start,
+                                   or at once on a second bist_start while it waits
 ref_data[31:0]         in     transmit reference (I in [31:16]), broadcast
 ref_valid              in     ref_data holds this frame's reference
 pb_data[35:0]          out    partial beam, I in [35:18], Q in [17:0]
@@ -434,7 +469,8 @@ cfg_addr[2:0]          in     0 to 3 group weight, 4 CTRL, 5 MU
 cfg_wdata[31:0]        in     write data
 cfg_rdata[31:0]        out    read data, two cycles after the request
 bist_start             in     one cycle; closes the input at the next schedule boundary
-                              and starts the march once the canceller has finished
+                              and starts the march once the canceller has finished. A
+                              second pulse before the close closes the input at once
 bist_done              out    1 from the end of the march until the next start
 bist_fail[N:0]         out    u_hist in bit 0, weight SRAM of unit k in bit k + 1
 scan_en, test_mode     in     scan controls
