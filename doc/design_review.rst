@@ -205,7 +205,8 @@ runs are recorded in runs/.
 5   closed: ``reset_core`` and the four-state reset simulation pass
 6   closed: ``exponent`` passes bit-exact
 7   closed: the model reaches -109.1 dB bit-exact against the -40 dB
-    target, and ``convergence`` measures -46.1 dB at the output pins
+    target over decimated samples 2,000 to 2,499, and ``convergence``
+    matches the model's beams bit-exact at the output pins
 8   the floorplan check passes at both levels (strap directions, a Via4 at
     every crossing of a Metal5 strap with an SRAM supply bar); sign-off's
     macros, grid and lvs pass at both levels in the release run of 8189eca

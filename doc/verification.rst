@@ -884,7 +884,13 @@ total                            11.7 s           19.6 s
 
 The figures that the runs print are a beam every 1,600 clk cycles
 (bench_beam_interval_cycles), PB_INTERVAL 200 and a residual leakage of
--46.1 dB at the output pins against the -40 dB target. With the out_clk
+-46.1 dB at the output pins. That figure is the leakage over 25 output
+beams against the canceller-off output of the same case (beams 100 to
+124), in a window that the case generator places at the first 25 beams
+whose level falls below -46 dB of that reference, so it follows from the
+threshold and is no measure of the target. The specification's measure
+(decimated samples 2,000 to 2,499) gives -109.1 dB bit-exact in the model,
+against -40 dB, and the run's beams equal the model's. With the out_clk
 checks of 9620fdf the twelve runs pass and take 16.8 s together in the
 sign-off bench check (run ``so_chip``, on a shared machine), against 16.6 s
 for the bench of 4c32b17 in the same conditions (run ``so_base``). The
@@ -1093,10 +1099,11 @@ and rst_n falling while a request waits for the core.
 Not checked
 ^^^^^^^^^^^
 
-- LINK_DROPS saturation at 0xFFFF. Each break needs an accepted frame, so
-  65,535 breaks take at least 65,535 frames (26 ms), about 50 s in the
-  sign-off simulator, beyond the 40 s that all runs together may take. No
-  shorter route exists at the pins.
+- LINK_DROPS saturation at 0xFFFF. A frame cut short by the next frame
+  mark is dropped and adds one with no accepted frame between, so 65,535
+  frames of two beats reach saturation in about 1.3 ms at the pins. No run
+  of the locked testbench drives such a stream, and none of the project's
+  benches does.
 - A link frame that meets a full FIFO. Only a link faster than 50 / 48 of
   its rate fills the FIFO, and which frames are lost then depends on the
   synchronizers, so the expected beams would need a candidate for every loss
@@ -1434,7 +1441,7 @@ carries one bit less of the value. The model tests cover a block that grows
 by 6 dB (``test_block_grows_6db_without_saturating``), the limit of that
 growth and a tone that steps up by 6 dB inside a block. The chip testbench
 passes every run bit-exact on the regenerated cases at 9d8bcc3 (bench check
-of both levels) with the same -46.1 dB at the output pins. The halfband
+of both levels), so the chip's beams follow the model's -109.09 dB. The halfband
 unit testbench (``tb/unit/hb_tb.sv``) takes its vectors from a generator of
 its own (``tb/unit/hb_gen.py``), whose encoder follows the same rule. With
 its vectors regenerated it compares 522 outputs of 2,103 frames with no
