@@ -64,10 +64,15 @@ or not checked is dropped. A dropped frame, a frame count that does not
 follow the previous whole checked frame's, or a frame lost to a full FIFO
 sets the sticky LINK_GAP status bit, counts in LINK_DROPS (section Register
 map), and sets the gap flag in the next output frame that carries a beam.
+LINK_GAP and LINK_DROPS change within 8 clk cycles of the link_clk edge
+that carries the frame's last beat, and for a frame cut short within 10 of
+the edge that marks the next frame.
 
 The link FIFO holds two frames. The core takes a frame when every partition
 and the decimator are ready, and then at least 48 clk cycles after the
-previous one.
+previous one. With the FIFO empty and the core ready, a whole checked frame
+is taken within 6 clk cycles of the link_clk edge that carries its last
+beat, and its last partition beat is accepted 4 cycles later.
 
 Output
 ------
@@ -98,7 +103,9 @@ A frame with valid 1 carries one output beam, in the order the beams are
 made. A frame with valid 0 (idle) carries zero in beats 1 to 5, gap 0, and
 the sequence count that the next beam frame will carry. The sequence
 count increases by one with each beam frame and restarts at 0 after rst_n.
-gap is 1 when a link frame was dropped since the previous beam frame. The
+A beam's output frame begins (out_frame 1) 421 to 466 clk cycles after the
+link_clk edge that carries the last beat of its newest input frame. gap is
+1 when a link frame was dropped since the previous beam frame. The
 first beam frame after rst_n carries gap 1 only for a dropped frame, count
 jump or link_rst_n after the release. A beam
 is handed from the clk domain at the end of a clk_div5 period and waits at
@@ -141,11 +148,10 @@ The core handles a request in one step: a write is applied whole, and a read
 returns the register's value at that step. While rst_n is 0, or until the
 core's reset synchronizer has released, every request gets a not-ready
 response and changes nothing. The ring side sees the core's reset through
-a ring_clk synchronizer in both directions: from within three ring_clk
-edges after rst_n falls, and until up to three ring_clk edges after the
-core's synchronizer has released and three clk cycles have passed. A
-request in flight when rst_n falls gets one response: done with its own
-data when the core had handled it, else not-ready.
+a ring_clk synchronizer in both directions: from the second ring_clk edge
+after rst_n falls to the second to fourth edge after it rises. A request
+in flight when rst_n falls gets one response, done with its own data when
+the core had handled it, else not-ready.
 
 Register map
 ------------
@@ -188,8 +194,9 @@ canceller unit. With two units the register has 15 bits.
 A CTRL, MU or GROUP_WEIGHT write is passed to the partitions and takes effect
 at the start of their next four-frame schedule: a setting applies to a
 schedule when the partition has registered it before the cycle in which that
-schedule's first beat is accepted. Reads of these registers return the value
-last written. A CAPTURE_CTRL write without bit 8 stores the group for
+schedule's first beat is accepted. The partitions register a write three clk
+cycles after the core's step that applies it. Reads of these registers
+return the value last written. A CAPTURE_CTRL write without bit 8 stores the group for
 the next arming, and a running capture keeps its own group. A not-ready response carries the written data for a write and 0 for
 a read.
 
@@ -382,7 +389,8 @@ domain. No port accepts a transfer while the logic behind it is in reset.
 reset         domain        what its reset alone does
 ============  ============  ===================================================================
 rst_n         clk,          datapath, partitions and registers return to their reset values,
-              clk_div5,     then the clearing pass runs (about 260 cycles). Frames that arrive
+              clk_div5,     then the clearing pass runs. READY and the core's ready rise exactly
+                            260 clk cycles after rst_n rises at the pin. Frames that arrive
               partitions    meanwhile are dropped without a gap count, ring requests get a
                             not-ready response, and out_clk, out_frame and out_data are 0 until
                             idle frames start after release. The FIFO's read side waits for its

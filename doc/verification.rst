@@ -1104,6 +1104,18 @@ Not checked
   frames of two beats reach saturation in about 1.3 ms at the pins. No run
   of the locked testbench drives such a stream, and none of the project's
   benches does.
+- The latencies that the interface description gives (a frame to the
+  partitions, link events to LINK_GAP and LINK_DROPS, a register write to
+  the partitions, the newest input frame to its beam's output frame, the
+  clearing pass and the ring side's view of rst_n) come from a one-off
+  RTL simulation of the chip at the link's nominal rate and 4% fast and
+  slow, with random clock phases (7,804 frames, 1,080 writes, 1,064 beams,
+  600 resets), which is not kept in the repository, and no testbench
+  checks them. The output latency came out as 421 to 461 cycles there,
+  because the simulator hands a beam to the framer at the clk edge that
+  raises out_valid; a copy with that hand-off one clk_div5 period later,
+  as the timed netlist has it, gave 426 to 466. Metastability is not
+  modelled.
 - A link frame that meets a full FIFO. Only a link faster than 50 / 48 of
   its rate fills the FIFO, and which frames are lost then depends on the
   synchronizers, so the expected beams would need a candidate for every loss
