@@ -41,7 +41,7 @@ and of the partitions line up. The step is a whole number of rows, so the
 east partitions' rows and pins stay on the core's grid as well.
 
 ===========================  ==============  =====================  =====================  =====================
-figure                       plan            release 1.1 (202c5ce)  b7b61e5                release 1.4 (cf7895d)
+figure                       plan            release 1.1 (202c5ce)  b7b61e5                release 1.4 (0b0abdd)
 ===========================  ==============  =====================  =====================  =====================
 partition die (um)           1,030 x 1,160   1,194.24 x 1,341.90    1,333.44 x 1,164.24    1,324.32 x 1,156.68
 spine (um)                   230             302.40                 423.36 west,           423.36 west,
@@ -53,7 +53,8 @@ die (um)                     3,071 x 3,261   3,400 x 3,697          3,418 x 3,46
 ===========================  ==============  =====================  =====================  =====================
 
 Release 1.4's clock gating took the partition's cell area 1.1% lower
-(740,331 against 748,353 um2 placed), so its outline shrank at the same 62%
+(740,331 against 748,353 um2 placed in the first release run, of cf7895d),
+so its outline shrank at the same 62%
 starting utilization and the chip with it.
 
 Release 1.1 kept the keep-out and the units that serve the east pads in a

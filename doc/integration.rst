@@ -194,7 +194,8 @@ link_rst_n                          only while both pins are low
 At power-up rst_n and link_rst_n must be low together, with clk and
 link_clk running, so that the link FIFO's Gray pointers clear. Either may
 be released first. After rst_n is released each partition and the
-decimator run their clearing pass (about 260 clk cycles). grp_ready and the
+decimator run their clearing pass (READY rises 260 clk cycles after the
+pin's release). grp_ready and the
 READY status bit stay low until it ends, frames that arrive meanwhile are
 dropped without a gap count, and ring requests get a not-ready response.
 link_rst_n and ring_rst_n may be pulsed alone later, and their effect is
@@ -253,7 +254,9 @@ Memory BIST
 The BIST is started from the register ring. A write of 1 to bit 0 of
 BIST_CTRL (0x0008) starts u_bist, which marches the top's three SRAMs and
 sends a one-cycle bist_start to each partition. A partition starts its
-march at its next schedule boundary, holds its datapath as in reset, and
+march at its next schedule boundary, or, when no frame has come for 256
+cycles, on a second bist_start where it stands, holds its datapath as in
+reset, and
 tests u_hist and both weight SRAMs through their BIST ports. A read of
 BIST_CTRL gives BUSY, DONE and FAIL (any SRAM), and BIST_FAIL (0x0009) one
 fail bit an SRAM, in the order of the interface description, section
@@ -431,16 +434,11 @@ GDS.
 Known limitations
 -----------------
 
-* The chip is not signed off. In the release run of 8189eca its DRC left
-  GFil.j at the GatPoly fill and the 800 um window coverage of Metal2 (16
-  windows) and Metal3 (5 windows) over the partitions, which stand in the
-  pending list; its LVS passes. ``make handoff`` passed in that run,
-  since the chip's drc row is listed.
-* The link's port register setup miss of earlier layouts is closed: the
-  release run of 8189eca meets setup by +0.079 ns and hold by +0.052 ns
-  at the chip (Runs, "Release 1.0").
-* The chip's core is 7.45 mm2 at b7b61e5 against the specification's
-  7 mm2 (8.03 mm2 in release 1.1).
+* The chip's core is 7.36 mm2 in release 1.4 against the specification's
+  7 mm2 (listed in signoff/pending).
+* The top's hold slack in the release run of 0b0abdd is +0.024 ns, and
+  the flat check across the levels gives +0.016 ns, under the 0.1 ns
+  that the layout's repair aims at (Runs, "Release 1.4").
 * The partition's Liberty views are written in the functional mode only.
   scan_en is constant there, so no arc leads from the partition's scan_en
   pin and the chip does not time the net to it. The partition's own shift

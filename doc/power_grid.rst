@@ -149,14 +149,14 @@ every flop changes each shift cycle, so shift draws about 1.65 times the
 workload and sets the grid.
 
 Release 1.4's clock gating lowered the workload and not the shift, since
-every gate opens in shift. In the release run of cf7895d (run record
-"Release 1.4") the partition draws 35.67 mW at the workload and 71.0 mW in
-shift, and the chip's core 160.8 mW (162.97 mW less the pads' 2.21 mW) and
-303.0 mW, so shift sets the grid by a wider margin than before. At 1.25
-times the shift load the top drops 12.11 mV on VDD and 11.33 mV on VSS
-(limit 15 mV), the partition 2.03 and 2.01 mV (limit 9 mV), and current
-density stays at most 29.1% of the DC limit at either load. The workload's
-drop at sign-off is 0.467% at the chip and 0.043% in the partition.
+every gate opens in shift. In the release run of 0b0abdd (run record
+"Release 1.4") the partition draws 35.42 mW at the workload and 70.5 mW in
+shift, and the chip's core 159.7 mW (161.89 mW less the pads' 2.22 mW) and
+301.0 mW, so shift sets the grid by a wider margin than before. At 1.25
+times the shift load the top drops 12.04 mV on VDD and 11.25 mV on VSS
+(limit 15 mV), the partition 2.54 and 2.20 mV (limit 9 mV), and current
+density stays at most 25.1% of the DC limit at either load. The workload's
+drop at sign-off is 0.465% at the chip and 0.038% in the partition.
 
 Drop budget
 ^^^^^^^^^^^

@@ -1966,6 +1966,33 @@ update stages 1 and 5 and always in 3. The design gives 0 violations;
 checker fails (23,836 violations in part_control), and a one-off run with
 the second gave 34,550 a unit in part_workload.
 
+The release run of 0b0abdd draws anew at both levels, since the RTL of
+u_bist_start, cwd_part_ctrl and cwd_ring changed. The partition's draw
+catches 29 of 30 and 16 of 20, the chip's 27 of 30 and 16 of 20 (bars 26
+and 14). Their survivors:
+
+===============================================  ==============================================================
+mutant                                           outcome
+===============================================  ==============================================================
+partition 27: u_bist ``phase[1]`` inverted in    equivalent, as in the draws above
+the ENTER compare (cwd_mbist.sv, line 91)
+partition 91: u_ctrl.close_now stuck at 0        caught by ``make bist-start``: 12 quiet trials never march.
+(cwd_part_ctrl.sv, line 117)                     ``make bist-start-selftest`` applies the same change
+partition 106 and 112: u_cancel_ctrl ``flush``   equivalent, as the draw's earlier survivor of update_stage:
+stuck at 0 for update_stage and beam_load        busy rises only where no sample is outstanding, and the close
+(cwd_cancel_ctrl.sv, lines 154 and 247)          on a second pulse waits for that too
+partition 107, chip 104: update_read and         caught by ``make gate-enable-check``, as above
+use_weight stuck at 1 in the gate enables
+chip 10: ``!frame_go`` stuck at 1 in             caught by ``make bist-start`` applied by hand to a copy: the
+start_now (cwd_bist_start.sv, line 41)           start no longer waits out a decision, and 2 of the 52 start
+                                                 trials and 12 of the 160 reset trials part the partitions
+chip 103: u_part1.u_cfg ``req_write`` stuck at   caught by the partition unit bench (``tb/unit/part_tb.sv``)
+1 in write_valid (cwd_part_cfg.sv, line 59)      applied by hand to a copy (127 errors): a read of a weight
+                                                 becomes a write of the request's data, which no beam that
+                                                 the chip testbench checks shows
+chip 2, 29, 102, 111                             as in the chip draws above (2, 28, 103 and 111 there)
+===============================================  ==============================================================
+
 While the gating was written, one-off side-by-side simulations ran release
 1.3's RTL beside the new one under the locked testbenches (all five
 partition runs and all chip runs) and compared the ports and the gated

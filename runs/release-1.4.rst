@@ -1,8 +1,12 @@
 Release 1.4: clock gating of the partition's low-duty banks
 ============================================================
 
-Release 1.4 is not signed off: its release run's chip failed DRC on one
-marker (section Release run). Release 1.3 stays the signed-off release.
+Release 1.4 is commit 0b0abdd. Its release run gives SIGNOFF PASS at both
+levels, both ``--release`` runs pass, and every project check passes
+(section Release run). The first release run, of cf7895d, failed the
+chip on one DRC marker, and two RTL faults found after it were mended
+before the second (run record "BIST with the link quiet, and the ring's
+view of the core's reset").
 
 Cause
 -----
@@ -97,62 +101,87 @@ aaa1e94        the notch rule held to the layer's spacing: chip setup and
                35.39 mW and the chip's 162.1 mW
 cf7895d        the term records on the free clock and one gate for the
                three error registers, the feed points of the new
-               floorplan, with a guard at the grid stage; release run
-               below
+               floorplan, with a guard at the grid stage; first release
+               run: the partition signed off (PASS, ``--release`` PASS,
+               35.67 mW), the chip failed DRC on one marker (below)
+0b0abdd        the slit bar's edge held back to the spacing (8571230),
+               the BIST close inside a schedule and the ring's
+               synchronized view of the core's reset (9d127b7); release
+               run below
 =============  ==========================================================
 
 Release run
 -----------
 
-Commit cf7895d was cloned into an empty build and ``make signoff`` was run
-once, whole (started 18:26, ended 20:00). Then ``signoff run
-signoff/cwd_part.toml --release`` was run on that build. The chip had no
-``--release`` run, because its sign-off failed.
+Commit 0b0abdd was cloned into an empty build and ``make signoff`` was run
+once, whole (04:39 to 05:57). Then ``signoff run --release`` was run at
+each level on that build.
 
 ==============================  ==================================================
 run                             verdict
 ==============================  ==================================================
 cwd_part, ``make signoff``      SIGNOFF PASS, 29 checks, figures recorded
 cwd_part, ``--release``         SIGNOFF PASS, 30 checks
-cwd_chip, ``make signoff``      SIGNOFF FAIL: drc, one marker; 29 checks pass,
-                                goals included
-project checks                  all passed but handoff, which requires a passing
-                                chip run: floorplan-check (core area listed),
+cwd_chip, ``make signoff``      SIGNOFF PASS, 30 checks, figures recorded
+cwd_chip, ``--release``         SIGNOFF PASS, 31 checks
+project checks                  all pass: floorplan-check (core area listed),
                                 keepout-check, sram-fill-check, reset-x,
                                 bist-start, chip-steps, gate-enable-check,
                                 scan-shift, gate-part, gate-chip, equiv-part,
                                 equiv-chip, flat-timing, current-part,
                                 current-chip, scan-power, shift-drop-part,
-                                shift-drop-chip, bist-gate
+                                shift-drop-chip, bist-gate, handoff
 ==============================  ==================================================
-
-The marker is Slt.c.TM2, "Max. TopMetal2 width without requiring a slit =
-30.00", at (3,091.83, 1,759.91), the east VDD pad's strap. The strap fix
-of aaa1e94 had moved a slit bar's edge onto a grid strap 0.82 um away to
-close a notch, which joined the 30 um bar and the 10 um strap. 8571230
-moves such an edge back to the layer's spacing instead; on this run's
-floorplan the grid stage then draws the bar 28.82 um wide and 2 um from the
-strap, with no same-net notch on TopMetal1, TopMetal2 or Metal5, and the
-east VDD feed point 1 um lower. It has not been through a sign-off run.
 
 Report excerpts
 ^^^^^^^^^^^^^^^
 
-From the run's log and the partition's ``--release`` log::
+From the run's log and the two ``--release`` logs::
 
-    cwd_part:    SIGNOFF PASS cwd_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    cwd_part:    PASS  mutants      2 of 2 items passed, 1081 s
+                 PASS  drc          3 of 3 items passed, 1597 s
+                 SIGNOFF PASS cwd_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     --release:   SIGNOFF PASS cwd_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    cwd_chip:    PASS  slack        69 of 69 items passed, 710 s
-                 PASS  lvs          26 of 26 items passed, 1200 s
-                 FAIL  drc          3 of 4 items passed, 2609 s
-                   fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (3091.83, 1759.91) in cwd_chip
+    cwd_chip:    PASS  crossings    12 of 12 items passed, 189 s
+                 PASS  slack        69 of 69 items passed, 423 s
+                 PASS  lvs          26 of 26 items passed, 924 s
+                 PASS  drc          3 of 3 items passed, 2147 s
                  PASS  goals        3 of 3 items passed, 0 s
-                 SIGNOFF FAIL cwd_chip (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
-    project:     build/flat/slow.func.summary: setup_wns 0.166 ... build/flat/fast.func.summary: ... hold_wns 0.032
-                 VDD  303.0      9.690      12.112              1.009%  15.0        PASS
-                 383279 elements, 0 over 70%, worst 29.12%
+                 SIGNOFF PASS cwd_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+    --release:   SIGNOFF PASS cwd_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    project:     43 quiet trials: 0 did not close and march at S+260 and S+261
+                 build/flat/fast.func.summary: setup_wns 3.773 setup_tns 0.000 hold_wns 0.016 hold_tns 0.000
+                 VDD  301.0      9.630      12.038              1.003%  15.0        PASS
+                 384857 elements, 0 over 70%, worst 25.07%
                  0 of 15 SRAMs fail
-                 failed: handoff
+                 handoff: every check passed
+
+The chip's routed ECO stage found nothing to repair at the slow corner.
+The layout's own fast-corner timing of the routed database still reads
+-0.170 ns of hold at u_link.rise_data[6] after its repair, which reports
+that it could not meet its margin there. Sign-off's slack check, which
+times the link's port registers with their listed clock offset, passes
+every mode and corner (hold +0.024 ns at the top). The difference between
+the two was not traced further.
+
+First release run
+^^^^^^^^^^^^^^^^^
+
+Commit cf7895d ran the same way (18:26 to 20:00 on the previous day). The
+partition gave SIGNOFF PASS (29) and ``--release`` PASS (30) at 35.67 mW;
+the chip gave SIGNOFF FAIL on one DRC marker with its 29 other checks
+passing, goals included (162.97 mW), and every project check passed but the
+hand-off, which requires a passing chip run. The marker was Slt.c.TM2,
+"Max. TopMetal2 width without requiring a slit = 30.00", at (3,091.83,
+1,759.91), the east VDD pad's strap: the strap fix of aaa1e94 had moved a
+slit bar's edge onto a grid strap 0.82 um away to close a notch, which
+joined the 30 um bar and the 10 um strap. 8571230 moves such an edge back
+to the layer's spacing instead; the grid stage then draws the bar 28.82 um
+wide and 2 um from the strap, and the second run's DRC passes::
+
+    cf7895d:     FAIL  drc          3 of 4 items passed, 2609 s
+                   fail rule/Slt.c.TM2: 1 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (3091.83, 1759.91) in cwd_chip
+                 SIGNOFF FAIL cwd_chip (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
 
 Power
 -----
@@ -163,17 +192,19 @@ clean-clone sign-off of f3c4f6b):
 =================  ========  ========  =========  =========  ========  ========
 group              part 1.3  part 1.4  top 1.3    top 1.4    chip 1.3  chip 1.4
 =================  ========  ========  =========  =========  ========  ========
-clock network      7.17      5.01      5.52       5.73       34.19     25.76
-registers          19.70     12.47     10.59      10.57      89.39     60.46
-combinational      9.91      9.34      1.51       1.59       41.16     38.93
-SRAM macros        8.85      8.85      0.18       0.18       35.60     35.60
-pads               0         0         2.22       2.21       2.22      2.21
-total              45.63     35.67     20.02      20.29      202.55    162.97
+clock network      7.17      4.77      5.52       5.60       34.19     24.70
+registers          19.70     12.46     10.59      10.66      89.39     60.49
+combinational      9.91      9.33      1.51       1.54       41.16     38.87
+SRAM macros        8.85      8.86      0.18       0.18       35.60     35.60
+pads               0         0         2.22       2.22       2.22      2.22
+total              45.63     35.42     20.02      20.20      202.55    161.89
 =================  ========  ========  =========  =========  ========  ========
 
-The partition saves 9.96 mW (21.8%) against the 8.0 mW that the bank table
-estimated, the rest in the clock tree's leaves below the closed gates. The
-chip saves 39.58 mW (19.5%). The goals were 38.0 and 168.0 mW.
+The partition saves 10.21 mW (22.4%) against the 8.0 mW that the bank
+table estimated, the rest in the clock tree's leaves below the closed
+gates. The chip saves 40.66 mW (20.1%). The goals were 38.0 and 168.0 mW.
+The first release run gave 35.67 and 162.97 mW on the same RTL but for the
+two mends; the difference is the clock tree's (5.01 against 4.77 mW).
 
 Clock tree and closure
 ----------------------
@@ -182,29 +213,30 @@ Clock tree and closure
 partition                           release 1.3   release 1.4
 ==================================  ============  ============
 clock gates                         21            61
-clock buffers                       949           1,069
-hold buffers                        304           239
-clock power (mW)                    7.17          5.01
-clock latency, slow corner (ns)     1.70          1.73
-port skew, slow corner (ns)         0.089         0.101
-clock skew, all registers (ns)      0.166         0.200
-setup / hold at sign-off (ns)       +0.147/0.075  +0.518/0.055
+clock buffers                       949           1,034
+hold buffers                        304           200
+clock power (mW)                    7.17          4.77
+clock latency, slow corner (ns)     1.70          1.90
+port skew, slow corner (ns)         0.089         0.110
+clock skew, all registers (ns)      0.166         0.174
+setup / hold at sign-off (ns)       +0.147/0.075  +0.476/0.066
 ==================================  ============  ============
 
-Latency and skew are sign-off's clocks figures; the gates' subtrees add
-34 ps to the mean latency and 34 ps to the skew.
+Latency and skew are sign-off's clocks figures. Buffer counts are from
+the routed netlist (clkbuf and hold instances).
 
-The chip: setup +0.371 ns and hold +0.040 ns at sign-off (release 1.3:
-+0.487 and +0.055), flat timing setup +0.166 ns and hold +0.032 ns. Scan
-shift draws 71.0 mW a partition and 303.0 mW at the chip (69.2 and 295.0 in
-release 1.3), so it still sets the grid: 12.11 mV of drop at the top at
-1.25 times (limit 15 mV), 2.03 mV in the partition (9 mV), and current
-density at most 29.1% of the DC limit.
+The chip: setup +0.220 ns and hold +0.024 ns at sign-off (release 1.3:
++0.487 and +0.055), flat timing setup +0.157 ns and hold +0.016 ns. Scan
+shift draws 70.5 mW a partition and 301.0 mW at the chip (69.2 and 295.0 in
+release 1.3), so it still sets the grid: 12.04 mV of drop at the top at
+1.25 times (limit 15 mV), 2.54 mV in the partition (9 mV), and current
+density at most 25.1% of the DC limit.
 
 Not checked
 -----------
 
-The chip's ``--release`` run and the hand-off did not run to a pass. The
-metal density windows of the chip were checked only by sign-off's DRC in
-this run, not by the project's own window measurement of release 1.2.
+The metal density windows of the chip were checked only by sign-off's DRC
+in this run, not by the project's own window measurement of release 1.2.
+The second pulse of a BIST start with the link quiet was simulated in the
+start rule's bench, not at the chip's pins.
 

@@ -94,3 +94,8 @@ release-1.4-fifth-chip,aaa1e94,cwd_chip,chip ir check ERROR on release 1.3's fee
 release-1.4-part,cf7895d,cwd_part,clean-clone make signoff SIGNOFF PASS (29) and --release PASS (30); power 35.67 mW,0.518,0.000,0.055,,0,740331,,release-1.4.rst
 release-1.4-chip,cf7895d,cwd_chip,clean-clone make signoff SIGNOFF FAIL: drc one Slt.c.TM2 marker at the east VDD pad strap; 29 checks pass incl. goals; power 162.97 mW,0.371,0.000,0.040,,1,423142,,release-1.4.rst
 release-1.4-own,cf7895d,cwd_chip,project checks all PASS but handoff (needs a passing chip run): flat setup +0.166 hold +0.032; shift drop 12.11 mV; current 29.1%; 15 of 15 SRAMs,0.166,0.000,0.032,,,,,release-1.4.rst
+crossing-check-ed13cca,ed13cca floorplan netlist,cwd_chip,crossings with the corrected reset entry FAIL in func and bist: u_clkrst.u_sync_clk.stage2 to u_ring.u_sync_core_up.stage2 unlisted,,,,,,,,bist-quiet-ring-reset.rst
+crossing-check-9d127b7,9d127b7 floorplan netlist,cwd_chip,crossings func and bist pass; shift fails on the netlist before scan insertion (as on ed13cca),,,,,,,,bist-quiet-ring-reset.rst
+release-1.4-part-0b0abdd,0b0abdd,cwd_part,clean-clone make signoff SIGNOFF PASS (29) and --release PASS (30); power 35.42 mW,0.476,0.000,0.066,,0,736922,,release-1.4.rst
+release-1.4-chip-0b0abdd,0b0abdd,cwd_chip,clean-clone make signoff SIGNOFF PASS (30) and --release PASS (31); power 161.89 mW,0.220,0.000,0.024,,0,426836,,release-1.4.rst
+release-1.4-own-0b0abdd,0b0abdd,cwd_chip,project checks all PASS incl. handoff: flat setup +0.157 hold +0.016; shift drop 12.04 mV; current 25.1%; 15 of 15 SRAMs,0.157,0.000,0.016,,,,,release-1.4.rst
