@@ -254,9 +254,9 @@ Memory BIST
 The BIST is started from the register ring. A write of 1 to bit 0 of
 BIST_CTRL (0x0008) starts u_bist, which marches the top's three SRAMs and
 sends a one-cycle bist_start to each partition. A partition starts its
-march at its next schedule boundary, or, when no frame has come for 256
-cycles, on a second bist_start where it stands, holds its datapath as in
-reset, and
+march at its next schedule boundary, or, when no frame comes, on a second
+bist_start where it stands (interface description, section Memory BIST),
+holds its datapath as in reset, and
 tests u_hist and both weight SRAMs through their BIST ports. A read of
 BIST_CTRL gives BUSY, DONE and FAIL (any SRAM), and BIST_FAIL (0x0009) one
 fail bit an SRAM, in the order of the interface description, section

@@ -435,9 +435,9 @@ BIST start in mid-traffic              frames flow until the partitions reach th
                                        gap flag when frames were discarded and a frame had
                                        been taken since rst_n. Weights, histories and
                                        capture are lost.
-BIST start with the link quiet         the partitions close 256 cycles after the last frame
-inside a schedule                      decision or the start, whichever is later, and the
-                                       BIST runs from there (section Memory BIST).
+BIST start with the link quiet         the partitions close inside the schedule on a second
+inside a schedule                      bist_start pulse, and the BIST runs from there (section
+                                       Memory BIST).
 BIST start write in the cycle of a     the start comes one cycle later. No frame is decided
 frame decision                         or discarded in the five cycles from the start (four
                                        in revision 1, section Memory BIST).
