@@ -99,3 +99,5 @@ crossing-check-9d127b7,9d127b7 floorplan netlist,cwd_chip,crossings func and bis
 release-1.4-part-0b0abdd,0b0abdd,cwd_part,clean-clone make signoff SIGNOFF PASS (29) and --release PASS (30); power 35.42 mW,0.476,0.000,0.066,,0,736922,,release-1.4.rst
 release-1.4-chip-0b0abdd,0b0abdd,cwd_chip,clean-clone make signoff SIGNOFF PASS (30) and --release PASS (31); power 161.89 mW,0.220,0.000,0.024,,0,426836,,release-1.4.rst
 release-1.4-own-0b0abdd,0b0abdd,cwd_chip,project checks all PASS incl. handoff: flat setup +0.157 hold +0.016; shift drop 12.04 mV; current 25.1%; 15 of 15 SRAMs,0.157,0.000,0.016,,,,,release-1.4.rst
+bist-start-quiet-ed13cca,ed13cca RTL with the bench of 9d127b7,cwd_chip,start rule bench FAIL: 12 of 43 quiet trials never march (link stopped or in link_rst_n 1 to 3 frames into a schedule),,,,,,,,bist-quiet-ring-reset.rst
+bist-start-quiet-9d127b7,9d127b7,cwd_chip,start rule bench PASS: 43 of 43 quiet trials with 52 start and 160 reset trials,,,,,,,,bist-quiet-ring-reset.rst
