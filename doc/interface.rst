@@ -202,10 +202,11 @@ a read.
 
 LINK_DROPS adds one for each dropped frame, each frame lost to a full FIFO,
 and each count jump that does not come right after a dropped frame.
-Continuity is judged against the previous whole checked frame. A link_rst_n
-adds one at the next whole checked frame, unless a dropped frame came
-between them or no whole checked frame has arrived since power-up. Frames
-lost while the core is in reset are not counted.
+Continuity is judged against the previous whole checked frame. Link resets
+add one at the next whole checked frame, however many came before it,
+unless a dropped frame came after the last of them or no whole checked
+frame has arrived since power-up. Frames lost while the core is in reset
+are not counted.
 
 Capture
 -------
@@ -400,7 +401,8 @@ link_rst_n    link_clk      DDR capture and word assembly clear, and a frame who
                             came less than two link_clk cycles before the assertion may be
                             dropped, and the reset's gap count covers it. The FIFO's write
                             pointer does not move. The core sees no
-                            frames, restarts at the next whole checked frame, and flags the gap.
+                            frames, restarts at the next whole checked frame, and flags the gap,
+                            unless no whole checked frame has arrived since power-up.
 ring_rst_n    ring_clk      the ring's framing state and request flag clear. The held address,
                             data and direction of a request, which load only while request and
                             acknowledge are both low, are kept. A request in flight is applied
