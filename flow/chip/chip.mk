@@ -22,7 +22,7 @@ CHIP_ENV := LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) RESULTS=$(CURDIR)/$(CHIP)/lay
 CHIP_COMMON := $(CHIP_FLOW)/kit.tcl $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/supplies.tcl $(CHIP_SDC) $(LAYOUT_HOOKS)
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-grid chip-place chip-image chip-drop flow-chip early-chip \
-        chip-cts chip-groute chip-route chip-final chip-eco chip-gds chip-timing chip-signoff fill-report fill-image
+        chip-cts chip-groute chip-route chip-final chip-eco chip-gds chip-timing chip-final-hold chip-signoff fill-report fill-image
 
 chip: chip-gds chip-image
 
@@ -244,6 +244,16 @@ flow-chip: routed-views
 # run once the layout is complete
 chip-timing: $(CHIP)/layout/final.def
 	signoff run signoff/cwd_chip.toml --only slack,electrical --out $(CHIP)/so_timing
+
+# hold of the finished layout in the layout's own timing, mode by mode at
+# the fast corner, against sign-off's figures in a run record
+FINAL_HOLD_MODES := func shift bist
+chip-final-hold: $(CHIP)/layout/final.def
+	@for mode in $(FINAL_HOLD_MODES); do \
+	  $(CHIP_ENV) MODE=$$mode CORNER=fast $(LAYOUT) $(CHIP_FLOW)/final_hold.tcl \
+	    > $(CHIP_REPORTS)/final_hold.$$mode.fast.log 2>&1 || { tail -n 5 $(CHIP_REPORTS)/final_hold.$$mode.fast.log; exit 1; }; \
+	  grep -h "^final_hold: mode" $(CHIP_REPORTS)/final_hold.$$mode.fast.log; \
+	done
 
 chip-signoff: $(CHIP)/layout/final.gds
 	signoff run signoff/cwd_chip.toml --out $(CHIP)/so_full
