@@ -161,8 +161,10 @@ The layout's own fast-corner timing of the routed database still reads
 -0.170 ns of hold at u_link.rise_data[6] after its repair, which reports
 that it could not meet its margin there. Sign-off's slack check, which
 times the link's port registers with their listed clock offset, passes
-every mode and corner (hold +0.024 ns at the top). The difference between
-the two was not traced further.
+every mode and corner (hold +0.024 ns at the top). The -0.170 ns is the
+end of the ECO's first round, not of the finished layout, whose own
+fast-corner hold reads +0.018 ns (run record "Final hold of release 1.4's
+chip layout").
 
 First release run
 ^^^^^^^^^^^^^^^^^
