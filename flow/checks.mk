@@ -294,5 +294,5 @@ area-split:
 area-split-selftest:
 	python3 -m pytest -q tests/test_area_split.py
 
-checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest held-check-selftest \
+checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest interface-timing-selftest held-check-selftest \
   gate-enable-check-selftest area-split-selftest

@@ -18,6 +18,7 @@ LANES = [
     ],
     [
         ("BIST start in traffic", "bist-start", []),
+        ("interface timing", "interface-timing", []),
         ("chip testbench, stepped starts", "chip-steps", []),
         ("canceller gate enables", "gate-enable-check", []),
         ("reset simulation", "reset-x", []),
