@@ -72,7 +72,10 @@ The link FIFO holds two frames. The core takes a frame when every partition
 and the decimator are ready, and then at least 48 clk cycles after the
 previous one. With the FIFO empty and the core ready, a whole checked frame
 is taken within 6 clk cycles of the link_clk edge that carries its last
-beat, and its last partition beat is accepted 4 cycles later.
+beat, and its last partition beat is accepted 4 cycles later. These bounds,
+and those of LINK_GAP and LINK_DROPS, need two more link_clk cycles after
+that edge: a frame or mark that comes less than two link_clk cycles before
+link_clk stops is passed on once the clock runs again.
 
 Output
 ------

@@ -1099,23 +1099,9 @@ and rst_n falling while a request waits for the core.
 Not checked
 ^^^^^^^^^^^
 
-- LINK_DROPS saturation at 0xFFFF. A frame cut short by the next frame
-  mark is dropped and adds one with no accepted frame between, so 65,535
-  frames of two beats reach saturation in about 1.3 ms at the pins. No run
-  of the locked testbench drives such a stream, and none of the project's
-  benches does.
-- The latencies that the interface description gives (a frame to the
-  partitions, link events to LINK_GAP and LINK_DROPS, a register write to
-  the partitions, the newest input frame to its beam's output frame, the
-  clearing pass and the ring side's view of rst_n) come from a one-off
-  RTL simulation of the chip at the link's nominal rate and 4% fast and
-  slow, with random clock phases (7,804 frames, 1,080 writes, 1,064 beams,
-  600 resets), which is not kept in the repository, and no testbench
-  checks them. The output latency came out as 421 to 461 cycles there,
-  because the simulator hands a beam to the framer at the clk edge that
-  raises out_valid; a copy with that hand-off one clk_div5 period later,
-  as the timed netlist has it, gave 426 to 466. Metastability is not
-  modelled.
+- LINK_DROPS saturation and the latencies that the interface description
+  gives. No run of the locked testbench drives them; the interface timing
+  bench holds them (section Interface timing).
 - A link frame that meets a full FIFO. Only a link faster than 50 / 48 of
   its rate fills the FIFO, and which frames are lost then depends on the
   synchronizers, so the expected beams would need a candidate for every loss
@@ -1132,6 +1118,107 @@ Not checked
   old value. The capture's write is checked not to be lost, but a write
   delayed by one cycle would not be seen.
 - Scan shift and capture, which have benches of their own.
+
+Interface timing
+----------------
+
+tb/interface_tb.sv drives cwd_chip's RTL at its pins and holds the bounds
+of the interface description. Link frames carry their count and check byte,
+ring requests and responses follow section Register ring, and the three
+resets are driven at the pins. Probes into the design time only the
+internal events that a bound names, and READY and DONE are taken as a ring
+read returns them. Each run draws the phases of clk, link_clk and ring_clk
+from its seed, and runs the link at 50 MHz or 4% fast or slow. A cycle is
+named by the rising clk edge that begins it, and a ring read by the edge
+that ends its step, as the BIST table counts S.
+
+======  ==============================================================  ==============================================
+run     trials                                                          checks
+======  ==============================================================  ==============================================
+link    96 trials between idle frames, each a bad check, a frame cut    the take and the last partition beat, LINK_GAP
+        short after 2 to 38 beats, a count jump or a frame lost to a    and LINK_DROPS after the last beat or the next
+        full FIFO, then a CTRL, MU or GROUP_WEIGHT write                mark, FIFO_FULL, the write registered by its
+                                                                        partitions only, read back to its fields
+output  6,400 frames back to back, link_clk parked 0 to 320 ns every    every beam frame at the pins against its
+        4 to 40 frames                                                  newest frame's last beat
+reset   80 rst_n pulses in traffic, 5 ns to 5.9 us, some with a MU      READY and the core's ready, the ring side's
+        write during the pulse                                          view, the not-ready response, the output pins
+                                                                        in reset, the first beam and registers after
+drops   67,600 frames of two beats, each cut short by the next mark     LINK_DROPS read at the pins after 999 and
+                                                                        after 65,535 and more, each step within 10
+                                                                        cycles of its mark, LINK_GAP, the clearing
+                                                                        write
+bist    24 trials: the link stopped 1 to 3 frames into a schedule, by   S, the second pulse, the close, the top's and
+        a parked link_clk or link_rst_n, and resumed during the march   the capture's march to the cycle, BIST_CTRL and
+        or after READY, the start written before or after the stop      BIST_FAIL at the pins, frames after the march,
+                                                                        the first beam's gap flag, LINK_DROPS, STATUS
+======  ==============================================================  ==============================================
+
+Every run also checks the check byte of every output frame, and that each
+ring response starts within 12 ring_clk cycles of the request's last bit
+and carries its address. The FIFO fills only above the link's allowed rate,
+so the link run's full-FIFO trial sends a burst at three times the rate and
+leaves those frames out of the output check.
+
+Running it
+^^^^^^^^^^
+
+``make interface-timing`` runs the 17 runs of flow/interface.mk, each on a
+core of its own, four side by side (about 20 s), and fails unless every run
+ends in PASS. Logs are in build/checks/interface/. ``make
+interface-timing-selftest`` applies four bad copies of the RTL from
+tests/cases and requires the error of each: READY registered once more
+("READY rose 261 clk cycles after rst_n rose at the pin"), a LINK_DROPS that
+wraps ("LINK_DROPS read 0x003f after 65599 frames cut short"), the FIFO's
+head shown a cycle late ("was taken 7 clk cycles after the link_clk edge of
+its last beat") and a second BIST pulse a cycle late ("the second
+bist_start came 258 clk cycles after S"). One more register stage on the
+output hand-off stays inside the output window, so no copy of that kind is
+in the self-test.
+
+Results
+^^^^^^^
+
+Every run passes on 4801c52. The figures of its 17 runs together, in clk
+cycles:
+
+=====================================  ==============  =======  =======  =======
+bound                                  interface       n        min      max
+=====================================  ==============  =======  =======  =======
+frame taken after its last beat        at most 6       11,977   5        6
+last partition beat after the take     4               11,977   4        4
+LINK_GAP, LINK_DROPS after last beat   at most 8       288      7        8
+LINK_DROPS after the next mark         at most 10      196,701  8        10
+setting registered after its step      3               1,152    3        3
+beam frame after its last beat         421 to 466      1,731    421      461
+READY and core ready after rst_n       260             160      260      260
+ring side, rst_n falling (ring_clk)    2               160      2        2
+ring side, rst_n rising (ring_clk)     2 to 4          160      2        4
+ring response after the last bit       at most 12      4,714    3        7
+second pulse after S, quiet from S     257             47       257      257
+second pulse after the last decision   258             25       258      258
+DONE read after S'                     10,256          72       10,256   10,256
+DONE read after S, quiet from S        10,513          47       10,513   10,513
+=====================================  ==============  =======  =======  =======
+
+The cut-short bound of 10 is reached only at the slow rate, and the output
+window's lower end is met exactly (10 beams at 421). LINK_DROPS reads 0xFFFF
+at the pins after the long stream and stays there.
+
+Not checked
+^^^^^^^^^^^
+
+- The RTL is zero-delay and synchronizers are plain flops, so metastability
+  is not modelled and each crossing resolves on the first edge that sees it.
+- The pins' budgets: link data is launched 2 ns after each link_clk edge,
+  ring bits 5 ns after each ring_clk edge, and the output is sampled on the
+  falling out_clk edge.
+- link_clk stops only two link cycles after a frame or mark, the case that
+  the interface description's bounds need. A frame nearer the stop waits
+  for the clock (one trace took 32 cycles), as section Link states.
+- A setting's effect at the next schedule, requests during the clearing
+  pass, and starts at a schedule boundary in traffic, which the chip
+  testbench and the start rule's bench hold.
 
 Current density
 ---------------
@@ -2148,10 +2235,10 @@ These were found by the model, the checks or by reasoning, and are open.
   clearing pass, and their march then begins at S+3; the gap flag after a
   BIST that follows rst_n is not checked.
 * The start rule's quiet trials model a stopped link clock by a link that
-  sends nothing, and link_rst_n by the FIFO model's write side alone; the
-  second pulse's timing at the chip's pins (S+257, DONE at S+10,513) is
-  taken from the bench's cycles and the top's table, not simulated at the
-  pins.
+  sends nothing, and link_rst_n by the FIFO model's write side alone. The
+  interface timing bench's bist run drives both at the chip's pins, but
+  parks link_clk only two link cycles after a frame, and starts at a frame
+  decision came once in its 72 trials.
 * The held registers of release 1.4 (1,201 flops a partition) rest on the
   canceller control's schedule (slots every second cycle, 48 slots a pass,
   settings changed only between passes) and on the halfband's valid

@@ -102,3 +102,4 @@ release-1.4-own-0b0abdd,0b0abdd,cwd_chip,project checks all PASS incl. handoff: 
 bist-start-quiet-ed13cca,ed13cca RTL with the bench of 9d127b7,cwd_chip,start rule bench FAIL: 12 of 43 quiet trials never march (link stopped or in link_rst_n 1 to 3 frames into a schedule),,,,,,,,bist-quiet-ring-reset.rst
 bist-start-quiet-9d127b7,9d127b7,cwd_chip,start rule bench PASS: 43 of 43 quiet trials with 52 start and 160 reset trials,,,,,,,,bist-quiet-ring-reset.rst
 chip-final-hold-0b0abdd,0b0abdd,cwd_chip,layout's own fast-corner hold of the finished layout: +0.018 in func shift and bist (sign-off +0.024); link port registers +0.293 or more,,,0.018,,,,,final-hold-0b0abdd.rst
+interface-timing-4801c52,4801c52,cwd_chip,interface timing bench PASS: 17 runs (link output reset drops bist) at three link rates; beam at the pins 421 to 461 clk cycles; LINK_DROPS 0xFFFF; quiet-link BIST DONE at S+10513,,,,,,,,interface-timing-4801c52.rst
