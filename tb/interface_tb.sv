@@ -2,7 +2,7 @@
 
 module interface_tb;
 
-  // bounds of the interface description, in clk cycles
+  // bounds, in clk cycles
   localparam int TAKE_MAX = 6;
   localparam int LAST_BEAT_AFTER_TAKE = 4;
   localparam int DROP_AFTER_LAST_BEAT_MAX = 8;
@@ -453,7 +453,7 @@ module interface_tb;
     next_serial++;
   endtask
 
-  // section Link: taken within 6 cycles, the last partition beat 4 later
+  // taken within 6 cycles, the last partition beat 4 later
   task automatic check_take(logic [7:0] count, int reference, bit eligible);
     wait (clk_edges >= reference + TAKE_MAX + LAST_BEAT_AFTER_TAKE + 2);
     if (go_cycle[count] <= reference) begin
@@ -719,7 +719,7 @@ module interface_tb;
     end
   end
 
-  // section Output: a beam begins 421 to 466 cycles after its newest frame's
+  // a beam begins 421 to 466 cycles after its newest frame's
   // last beat
   function automatic void output_frame();
     logic [7:0] check_byte;
@@ -928,7 +928,7 @@ module interface_tb;
     next_count++;
   endtask
 
-  // section Register map: partitions register a write three cycles after its step
+  // partitions register a write three cycles after its step
   logic [1:0] ctrl_value = 2'b01;
   logic [4:0] mu_value = 5'd6;
   logic [31:0] weight_value [16];
@@ -1134,7 +1134,7 @@ module interface_tb;
     #2000;
   endtask
 
-  // section Register map: LINK_DROPS saturates
+  // LINK_DROPS saturates
   task automatic stream_cut_short(int frames, bit first_cuts);
     logic [559:0] bits;
     realtime first_edge;
@@ -1193,7 +1193,7 @@ module interface_tb;
     expect_read("drops_cleared", ADDR_LINK_DROPS, 32'hFFFF_FFFF, 32'h0, "LINK_DROPS after its clearing write");
   endtask
 
-  // section Memory BIST: the link quiet inside a schedule
+  // the link quiet inside a schedule
   localparam int STOP_CLOCK = 0;
   localparam int STOP_RESET = 1;
   localparam int RESUME_IN_MARCH = 0;
