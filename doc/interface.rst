@@ -228,7 +228,8 @@ Memory BIST
 A write of BIST_CTRL with bit 0 set starts the memory BIST unless one is
 running. Cycles below count clk edges from S, the edge that ends the
 write's cycle and raises bist_start (one edge later when the write meets a
-frame decision, as below). The start passes the top's start register
+frame decision, as below), and a read stands at the edge that ends its
+step. The start passes the top's start register
 (u_bist_start) and the partitions' port register, and each partition
 closes its input (grp_ready falls) at its next schedule boundary, at S+3
 at the earliest. A partition starts its march once its canceller has
