@@ -171,7 +171,7 @@ function-chip:
 SIGNOFF_THREADS := 8
 SIGNOFF_PART_CORES := 6
 SIGNOFF_FULL_CORES := 8
-OWN_CHECKS := floorplan-check keepout-check sram-fill-check reset-x bist-start interface-timing chip-steps gate-enable-check scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
+OWN_CHECKS := floorplan-check keepout-check antenna-strict sram-fill-check reset-x bist-start interface-timing chip-steps gate-enable-check scan-shift gate-part gate-chip equiv-part equiv-chip flat-timing \
               current-part current-chip scan-power shift-drop-part shift-drop-chip bist-gate handoff
 
 signoff:

@@ -1,7 +1,7 @@
 CHECKS := $(BUILD)/checks
 
 .PHONY: floorplan-check floorplan-check-part floorplan-check-chip floorplan-check-selftest \
-        keepout-check keepout-check-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest \
+        keepout-check keepout-check-selftest antenna-strict antenna-strict-selftest sram-fill-check sram-fill-check-selftest reset-x reset-x-selftest bench-bist-selftest \
         bist-start bist-start-selftest chip-steps held-check held-check-selftest gate-enable-check gate-enable-check-selftest area-split area-split-selftest checks-selftest
 
 # floorplan and scan targets of the placed levels. FLOORPLAN_STAGE names the
@@ -49,6 +49,19 @@ keepout-check-selftest:
 	grep "^  Metal3 30/0 shape" $(CHECKS)/keepout_selftest/metal3.txt
 	python3 -m pytest -q tests/test_check_keepout.py
 	@echo "keepout-check-selftest: the Metal3 wire in the keep-out failed, as it must"
+
+# antenna ratios of the final chip GDS, partitions included, with the kit's
+# deck made strict: only a diode protects a net
+ANTENNA_GDS ?= $(BUILD)/cwd_chip/layout/final.gds
+ANTENNA_OUT ?= $(CHECKS)/antenna_strict
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_OUT)
+	$(PYTHON_EXE) flow/check_antenna_strict.py --gds $(ANTENNA_GDS) --top cwd_chip --out $(ANTENNA_OUT) \
+	  --threads $(THREADS) > $(ANTENNA_OUT)/report.txt; status=$$?; cat $(ANTENNA_OUT)/report.txt; exit $$status
+
+antenna-strict-selftest:
+	python3 -m pytest -q tests/test_check_antenna_strict.py
 
 # fill of the final chip GDS inside the outlines of the SRAMs, the top's
 # three and the twelve within the partitions
@@ -294,5 +307,5 @@ area-split:
 area-split-selftest:
 	python3 -m pytest -q tests/test_area_split.py
 
-checks-selftest: floorplan-check-selftest keepout-check-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest interface-timing-selftest held-check-selftest \
+checks-selftest: floorplan-check-selftest keepout-check-selftest antenna-strict-selftest sram-fill-check-selftest reset-x-selftest bench-bist-selftest bist-start-selftest interface-timing-selftest held-check-selftest \
   gate-enable-check-selftest area-split-selftest
