@@ -304,7 +304,10 @@ routing a diode (sg13g2_antennanp) is placed beside every partition input,
 just outside the port edge, and beside every top gate that a partition
 output drives, 1,128 diodes at present. The diodes are left untouched by
 the repairs. Antennas on the global routes are repaired with a 30% margin,
-and those left after detailed routing get diodes and a second route.
+and those left after detailed routing get diodes and a second route. The
+final GDS is checked with a strict copy of the kit's antenna deck, which
+sees the nets into the partitions (verification document, section Antenna
+ratios with a strict deck).
 
 Limits of slew and load are repaired on placement estimates, with a fifth
 of each limit in hand for the routes. On global routes the repair of

@@ -194,6 +194,41 @@ The 50 strap vias are TopVia2 arrays where the TopMetal1 and TopMetal2
 straps cross. Apart from them the keep-out holds only the straps, the die
 boundary and the seal ring's boundary marker.
 
+Antenna ratios with a strict deck
+---------------------------------
+
+Sign-off's antenna check does not see the nets that cross into a
+partition, whose abstract has no antenna areas, and the kit's own antenna
+deck takes a net as protected once any diffusion joins it, even one that
+only a higher metal reaches. ``flow/check_antenna_strict.py`` writes a
+strict copy of the kit's deck at run time, in which a net counts as
+protected only by a diode of more than 0.16 um2 (Ant.g) and every other net
+is held to the unprotected limits (Ant.b and Ant.d, 200 for metals), and
+runs it on the final chip GDS with the partitions' layouts merged. Each of
+the copy's four edits must match the kit's deck exactly once. A deck that
+stops, a report that is missing or names neither Ant.b_Metal1 nor
+Ant.b_TopMetal2, and any marker fail the check.
+
+Running it
+^^^^^^^^^^
+
+``make antenna-strict`` checks build/cwd_chip/layout/final.gds (ANTENNA_GDS
+names another) on THREADS threads, and is one of ``make signoff``'s project
+checks. ``make antenna-strict-selftest`` builds an sg13g2_inv_1 whose input
+pin carries a Metal1 strip of 20 um (a ratio of about 28) and of 200 um
+(about 270, with no diode), and requires the first to pass and the second
+to fail on Ant.b_Metal1.
+
+Results
+^^^^^^^
+
+On the final GDS of release 1.4's release run (0b0abdd, 70.5 million
+polygons, 2,861 diode shapes) the strict deck reports no marker in its 31
+rules (PASS, 28 minutes on 8 threads, 4.3 GB). The diodes that the top
+places beside every partition input and every gate that a partition
+output drives (floorplan description, section Routing) leave no net over
+its limit.
+
 Fill in the SRAMs of the chip GDS
 ---------------------------------
 
