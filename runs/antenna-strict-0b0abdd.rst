@@ -27,4 +27,4 @@ markers on Metal1 to TopMetal2 and fails, a 20 um strip passes. So the
 empty report stands for the diodes that the top places beside every
 partition input and every gate that a partition output drives, and for
 the routed antenna repairs of both levels. Not run: the kit's deck as
-shipped, whose markers would be a subset of these.
+shipped.
