@@ -54,15 +54,16 @@ module interface_tb;
 
   // chip pins
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  // resets start asserted, ahead of any clock edge
+  logic rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic link_clk = 1'b0;
-  logic link_rst_n = 1'b1;
+  logic link_rst_n = 1'b0;
   logic link_frame = 1'b0;
   logic [13:0] link_data = '0;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b1;
+  logic ring_rst_n = 1'b0;
   logic ring_frame_in = 1'b0;
   logic ring_data_in = 1'b0;
   wire out_clk;
@@ -1422,7 +1423,215 @@ module interface_tb;
       bist_trial(plan[n] % 3 + 1, (plan[n] / 3) % 2, plan[n] / 6, rand_int(0, 1));
   endtask
 
-  // plusargs: +run=link|output|reset|drops|bist +rate=nominal|fast|slow +seed=N +trials=N
+  // link resets and the gap they flag. Every trial starts with the link quiet
+  // for the four ring accesses that clear the link status, far longer than a
+  // beam's latency, so no beam made before the resets is still on its way.
+  localparam int POWER_UP_QUIET = 0;
+  localparam int POWER_UP_DROPPED = 1;
+  localparam int AFTER_TRAFFIC = 2;
+  localparam int AFTER_CORE_RESET = 3;
+  localparam int DROPPED_AFTER = 4;
+  localparam int DROPPED_BETWEEN = 5;
+  localparam int DROPS_READ_AFTER = 800;
+  string reset_kind_names [6] = '{"power_up", "power_up_dropped", "traffic", "core_reset", "dropped_after",
+                                  "dropped_between"};
+  bit reset_trial_done;
+
+  task automatic send_bad_check();
+    logic [559:0] bits;
+    realtime first_edge;
+    realtime last_edge;
+    bits = make_frame(next_count);
+    bits[552 + rand_int(0, 7)] ^= 1'b1;
+    go_cycle[next_count] = -1;
+    ref_known[next_count] = 1'b0;
+    send_beats(bits, 0, 40, 1'b1, first_edge, last_edge);
+    next_count++;
+  endtask
+
+  // the next frame's mark must follow at once, or the idle beats would make
+  // the frame whole
+  task automatic send_cut_short();
+    logic [559:0] bits;
+    realtime first_edge;
+    realtime last_edge;
+    bits = make_frame(next_count);
+    go_cycle[next_count] = -1;
+    ref_known[next_count] = 1'b0;
+    send_beats(bits, 0, 2 * rand_int(1, 19), 1'b1, first_edge, last_edge);
+    next_count++;
+  endtask
+
+  task automatic pulse_link_reset(real shortest, real longest);
+    real length;
+    length = rand_real(shortest, longest);
+    note("link_reset_pulse", int'($floor(length)));
+    link_rst_n = 1'b0;
+    #(length * CLK_PERIOD);
+    link_rst_n = 1'b1;
+  endtask
+
+  task automatic link_reset_trial(int kind);
+    string name;
+    bit cut;
+    int resets;
+    int expected_drops;
+    bit expected_gap;
+    logic [31:0] expected_status;
+    int drops_before;
+    int steps_before;
+    int gaps_before;
+    int go_before;
+    int beams_before;
+    int reference;
+    logic [7:0] first_count;
+    logic [31:0] value;
+    realtime last_edge;
+
+    resets = rand_int(kind == DROPPED_BETWEEN ? 2 : 1, 4);
+    cut = kind == DROPPED_AFTER && rand_int(0, 1);
+    case (kind)
+      POWER_UP_QUIET: name = $sformatf("power-up, %0d link reset%s", resets, resets > 1 ? "s" : "");
+      POWER_UP_DROPPED: name = $sformatf("power-up, a bad check byte, %0d link reset%s", resets, resets > 1 ? "s" : "");
+      AFTER_TRAFFIC: name = $sformatf("%0d link reset%s after traffic", resets, resets > 1 ? "s" : "");
+      AFTER_CORE_RESET: name = $sformatf("%0d link reset%s after rst_n alone", resets, resets > 1 ? "s" : "");
+      DROPPED_AFTER: name = $sformatf("%0d link reset%s, then %s", resets, resets > 1 ? "s" : "",
+                                      cut ? "a frame cut short" : "a bad check byte");
+      default: name = $sformatf("%0d link resets, a bad check byte between the first two", resets);
+    endcase
+    expected_drops = kind == POWER_UP_QUIET ? 0 : kind == DROPPED_BETWEEN ? 2 : 1;
+    expected_gap = kind != POWER_UP_QUIET;
+    expected_status = expected_gap ? 32'h3 : 32'h1;
+    $display("link reset trial at %0.3f us: %s", $realtime / 1000.0, name);
+    note("link_resets", resets);
+
+    // clear the link status, then the trial's own resets of the core. Only
+    // power-up (rst_n and link_rst_n asserted together) clears the receiver's
+    // record of a whole checked frame, so after rst_n alone the gap is flagged.
+    ring_write(ADDR_STATUS, 32'h6);
+    ring_write(ADDR_LINK_DROPS, rand_word());
+    expect_read("status_cleared", ADDR_STATUS, 32'hFFFF_FFFF, 32'h1, {name, ": STATUS after its W1C write"});
+    ring_read(ADDR_LINK_DROPS, value);
+    check("drops_cleared", value === 32'd0,
+          $sformatf("%s: LINK_DROPS read 0x%0h after its clearing write", name, value));
+    drops_before = value;
+    if (kind == POWER_UP_QUIET || kind == POWER_UP_DROPPED) begin
+      power_up();
+      drops_before = 0;
+    end else if (kind == AFTER_CORE_RESET) begin
+      rst_n = 1'b0;
+      #(rand_real(50.0, 500.0));
+      rst_n = 1'b1;
+      wait_ready();
+    end
+    align_link();
+    steps_before = drops_changes;
+    gaps_before = gap_rises;
+    go_before = go_total;
+    beams_before = beams;
+
+    // A frame whose last beat comes less than two link_clk cycles before
+    // link_rst_n falls may be dropped, so every assertion waits two idle
+    // cycles after a frame and then a random part of a cycle.
+    if (kind == POWER_UP_DROPPED) begin
+      send_bad_check();
+      send_idle(2);
+    end
+    for (int r = 0; r < resets; r++) begin
+      if (r == 1 && kind == DROPPED_BETWEEN) begin
+        repeat (rand_int(3, 6))
+          @(negedge link_clk);
+        send_bad_check();
+        send_idle(2);
+      end else if (r > 0) begin
+        #(12.0 * link_half);
+      end
+      if (r == 0 || (r == 1 && kind == DROPPED_BETWEEN))
+        #(rand_real(0.0, 2.0 * link_half));
+      if (kind == POWER_UP_QUIET || kind == POWER_UP_DROPPED)
+        pulse_link_reset(2.0, 100.0);
+      else
+        pulse_link_reset(2.0, 30.0);
+    end
+
+    // the receiver leaves reset on the second rising link_clk edge after
+    // the release, so the next mark waits three cycles or more
+    repeat (rand_int(3, 6))
+      @(negedge link_clk);
+    last_link_edge = $realtime;
+    if (kind == DROPPED_AFTER) begin
+      if (cut) begin
+        send_cut_short();
+      end else begin
+        send_bad_check();
+        send_idle(rand_int(0, 4));
+      end
+    end
+    check("no_frame_in_reset", go_total == go_before,
+          $sformatf("%s: %0d frames taken before the first whole checked frame after the link resets", name,
+                    go_total - go_before));
+
+    // frames back to back, read and checked beside them
+    first_count = next_count;
+    send_good(last_edge);
+    reference = edges_through(last_edge);
+    reset_trial_done = 1'b0;
+    fork
+      begin
+        realtime frame_edge;
+        while (!reset_trial_done)
+          send_good(frame_edge);
+      end
+      begin
+        wait (clk_edges >= reference + DROPS_READ_AFTER);
+        check("restart_at_first_frame", go_cycle[first_count] > reference,
+              $sformatf("%s: the first whole checked frame after the link resets (%0d) was not taken", name,
+                        first_count));
+        ring_read(ADDR_LINK_DROPS, value);
+        check_range({"drops_rise_", reset_kind_names[kind]}, int'(value) - drops_before, expected_drops,
+                    expected_drops, {name, ": LINK_DROPS rose by %0d"});
+        if (drops_changes - steps_before == expected_drops &&
+            (kind == AFTER_TRAFFIC || kind == AFTER_CORE_RESET || kind == DROPPED_BETWEEN))
+          check_range("reset_drop_after_last_beat", drops_cycle - reference, 1, DROP_AFTER_LAST_BEAT_MAX,
+                      {name, ": LINK_DROPS counted the resets %0d clk cycles after the last beat of the next ",
+                       "whole checked frame"});
+        if (kind == AFTER_TRAFFIC || kind == AFTER_CORE_RESET) begin
+          if (gap_rises != gaps_before + 1)
+            fail($sformatf("%s: LINK_GAP rose %0d times, expected once", name, gap_rises - gaps_before));
+          else
+            check_range("reset_gap_after_last_beat", gap_rise_cycle - reference, 1, DROP_AFTER_LAST_BEAT_MAX,
+                        {name, ": LINK_GAP rose %0d clk cycles after the last beat of the next whole checked ",
+                         "frame"});
+        end
+
+        for (int k = 0; k < 1000 && beams == beams_before; k++)
+          #100;
+        if (beams == beams_before)
+          fail({name, ": no beam at the output pins after the link resets"});
+        else
+          check("gap_after_link_reset", beam_gap == expected_gap,
+                $sformatf("%s: the first beam frame after the link resets carries gap %0b, expected %0b", name,
+                          beam_gap, expected_gap));
+        expect_read("status_after_link_reset", ADDR_STATUS, 32'hFFFF_FFFF, expected_status, {name, ": STATUS"});
+        reset_trial_done = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic run_link_reset(int trials);
+    int plan [$];
+    realtime last_edge;
+    power_up();
+    take_checks = 1'b1;
+    repeat (8)
+      send_good(last_edge);
+    for (int n = 0; n < trials; n++)
+      plan.insert(rand_int(0, plan.size()), n % 6);
+    foreach (plan[n])
+      link_reset_trial(plan[n]);
+  endtask
+
+  // plusargs: +run=link|output|reset|drops|bist|link_reset +rate=nominal|fast|slow +seed=N +trials=N
   string run = "link";
   string rate = "nominal";
   int seed = 1;
@@ -1468,6 +1677,7 @@ module interface_tb;
       "reset": run_reset(trials > 0 ? trials : 80);
       "drops": run_drops();
       "bist": run_bist(trials > 0 ? trials : 24);
+      "link_reset": run_link_reset(trials > 0 ? trials : 36);
       default: fail({"unknown run ", run});
     endcase
     report(run, rate, seed);
