@@ -1167,27 +1167,31 @@ from its seed, and runs the link at 50 MHz or 4% fast or slow. A cycle is
 named by the rising clk edge that begins it, and a ring read by the edge
 that ends its step, as the BIST table counts S.
 
-======  ==============================================================  ==============================================
-run     trials                                                          checks
-======  ==============================================================  ==============================================
-link    96 trials between idle frames, each a bad check, a frame cut    the take and the last partition beat, LINK_GAP
-        short after 2 to 38 beats, a count jump or a frame lost to a    and LINK_DROPS after the last beat or the next
-        full FIFO, then a CTRL, MU or GROUP_WEIGHT write                mark, FIFO_FULL, the write registered by its
-                                                                        partitions only, read back to its fields
-output  6,400 frames back to back, link_clk parked 0 to 320 ns every    every beam frame at the pins against its
-        4 to 40 frames                                                  newest frame's last beat
-reset   80 rst_n pulses in traffic, 5 ns to 5.9 us, some with a MU      READY and the core's ready, the ring side's
-        write during the pulse                                          view, the not-ready response, the output pins
-                                                                        in reset, the first beam and registers after
-drops   67,600 frames of two beats, each cut short by the next mark     LINK_DROPS read at the pins after 999 and
-                                                                        after 65,535 and more, each step within 10
-                                                                        cycles of its mark, LINK_GAP, the clearing
-                                                                        write
-bist    24 trials: the link stopped 1 to 3 frames into a schedule, by   S, the second pulse, the close, the top's and
-        a parked link_clk or link_rst_n, and resumed during the march   the capture's march to the cycle, BIST_CTRL and
-        or after READY, the start written before or after the stop      BIST_FAIL at the pins, frames after the march,
-                                                                        the first beam's gap flag, LINK_DROPS, STATUS
-======  ==============================================================  ==============================================
+==========  ==============================================================  ==============================================
+run         trials                                                          checks
+==========  ==============================================================  ==============================================
+link        96 trials between idle frames, each a bad check, a frame cut    the take and the last partition beat, LINK_GAP
+            short after 2 to 38 beats, a count jump or a frame lost to a    and LINK_DROPS after the last beat or the next
+            full FIFO, then a CTRL, MU or GROUP_WEIGHT write                mark, FIFO_FULL, the write registered by its
+                                                                            partitions only, read back to its fields
+output      6,400 frames back to back, link_clk parked 0 to 320 ns every    every beam frame at the pins against its
+            4 to 40 frames                                                  newest frame's last beat
+reset       80 rst_n pulses in traffic, 5 ns to 5.9 us, some with a MU      READY and the core's ready, the ring side's
+            write during the pulse                                          view, the not-ready response, the output pins
+                                                                            in reset, the first beam and registers after
+drops       67,600 frames of two beats, each cut short by the next mark     LINK_DROPS read at the pins after 999 and
+                                                                            after 65,535 and more, each step within 10
+                                                                            cycles of its mark, LINK_GAP, the clearing
+                                                                            write
+bist        24 trials: the link stopped 1 to 3 frames into a schedule, by   S, the second pulse, the close, the top's and
+            a parked link_clk or link_rst_n, and resumed during the march   the capture's march to the cycle, BIST_CTRL and
+            or after READY, the start written before or after the stop      BIST_FAIL at the pins, frames after the march,
+                                                                            the first beam's gap flag, LINK_DROPS, STATUS
+link_reset  36 trials a run, each link_rst_n 1 to 4 times, six link         LINK_DROPS 800 cycles after the next whole
+            cycles apart, after traffic, after rst_n alone, or after a      checked frame (+0, +1 or +2), the step and
+            power-up with no frame or a bad check before them, some with    LINK_GAP within 8 cycles of its last beat,
+            a dropped frame after the last reset or between the first two   the first beam's gap flag, STATUS
+==========  ==============================================================  ==============================================
 
 Every run also checks the check byte of every output frame, and that each
 ring response starts within 12 ring_clk cycles of the request's last bit
@@ -1198,16 +1202,18 @@ leaves those frames out of the output check.
 Running it
 ^^^^^^^^^^
 
-``make interface-timing`` runs the 17 runs of flow/interface.mk, each on a
-core of its own, four side by side (about 20 s), and fails unless every run
-ends in PASS. Logs are in build/checks/interface/. ``make
-interface-timing-selftest`` applies four bad copies of the RTL from
+``make interface-timing`` runs the 20 runs of flow/interface.mk, each on a
+core of its own, four side by side (about 22 s), and fails unless every run
+ends in PASS with the simulator's exit 0. Logs are in build/checks/interface/. ``make
+interface-timing-selftest`` applies five bad copies of the RTL from
 tests/cases and requires the error of each: READY registered once more
 ("READY rose 261 clk cycles after rst_n rose at the pin"), a LINK_DROPS that
 wraps ("LINK_DROPS read 0x003f after 65599 frames cut short"), the FIFO's
 head shown a cycle late ("was taken 7 clk cycles after the link_clk edge of
-its last beat") and a second BIST pulse a cycle late ("the second
-bist_start came 258 clk cycles after S"). One more register stage on the
+its last beat"), a second BIST pulse a cycle late ("the second
+bist_start came 258 clk cycles after S") and a receiver that keeps its
+record of a dropped frame through link_rst_n ("a bad check byte between the
+first two: LINK_DROPS rose by 1, expected exactly 2"). One more register stage on the
 output hand-off stays inside the output window, so no copy of that kind is
 in the self-test.
 
@@ -1239,6 +1245,16 @@ DONE read after S, quiet from S        10,513          47       10,513   10,513
 The cut-short bound of 10 is reached only at the slow rate, and the output
 window's lower end is met exactly (10 beams at 421). LINK_DROPS reads 0xFFFF
 at the pins after the long stream and stays there.
+
+The link_reset run came with 1076034, which also starts every run with the
+resets asserted at time 0 (a clk edge ahead of them had ended seed 15 with
+the simulator's exit 1, its checks passing). Its three runs pass, and the
+17 above give the same figures. In its 108 trials LINK_DROPS rose by 0 in
+each of the 18 trials after a power-up with no frame, by 1 in the 18 with
+a bad check before the resets, in the 36 after traffic or rst_n alone and
+in the 18 with a dropped frame after the last reset, and by 2 in the 18
+with one between the first two. The reset's count and LINK_GAP came 7 or 8
+cycles after the next frame's last beat (54 and 36 trials).
 
 Not checked
 ^^^^^^^^^^^

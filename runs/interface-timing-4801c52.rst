@@ -37,3 +37,38 @@ Section Link now states that its bounds need two more link_clk cycles
 after the edge, and the bench parks link_clk no sooner than that. Not
 checked: metastability, the pins' budgets, and a link_clk that stops
 within two cycles of a frame.
+
+Link resets (1076034)
+---------------------
+
+A link_reset run holds the two link-reset statements of the interface
+description: no gap before the first whole checked frame since power-up,
+and one count at the next whole checked frame however many resets came,
+unless a dropped frame came after the last. ``make interface-timing`` on
+1076034 runs 20 runs, all PASS in 22 s, the 17 above with the same figures::
+
+    link_reset_nominal_1: PASS, 6222 checks, 0 errors, 0 ties, 1653.3 us simulated, simulator exit 0
+    link_reset_fast_2: PASS, 6188 checks, 0 errors, 0 ties, 1641.4 us simulated, simulator exit 0
+    link_reset_slow_3: PASS, 6315 checks, 0 errors, 0 ties, 1683.3 us simulated, simulator exit 0
+
+==========================================================  ======  ===============
+trials (18 of each kind over the three runs)                rise    LINK_DROPS rose
+==========================================================  ======  ===============
+power-up, resets before any frame                           0       0 in 18
+power-up, a bad check, then resets                          1       1 in 18
+traffic, then 1 to 4 resets                                 1       1 in 18
+rst_n alone, then 1 to 4 resets                             1       1 in 18
+1 to 4 resets, then a dropped frame                         1       1 in 18
+a dropped frame between the first two of 2 to 4 resets      2       2 in 18
+==========================================================  ======  ===============
+
+The self-test's fifth copy keeps the receiver's record of a dropped frame
+through link_rst_n and fails its six trials of the last kind ("a bad check
+byte between the first two: LINK_DROPS rose by 1, expected exactly 2").
+
+The same commit starts every run with the resets asserted at time 0. With
+the pins released until 1 ns, seed 15, whose clk phase is under 1 ns, met a
+clk edge ahead of the resets, and the RTL's assertion in cwd_link_rx ("read
+pointer jumped") ended the drops and link_reset runs with the simulator's
+exit 1 while their checks passed; make counted them as failures. With the
+fix the six runs of seed 15 pass with exit 0.

@@ -105,3 +105,4 @@ chip-final-hold-0b0abdd,0b0abdd,cwd_chip,layout's own fast-corner hold of the fi
 interface-timing-4801c52,4801c52,cwd_chip,interface timing bench PASS: 17 runs (link output reset drops bist) at three link rates; beam at the pins 421 to 461 clk cycles; LINK_DROPS 0xFFFF; quiet-link BIST DONE at S+10513,,,,,,,,interface-timing-4801c52.rst
 density-1.4-0b0abdd,0b0abdd,cwd_chip,density by region of the release GDS: lowest window Metal2 (800 2000) over u_part0 at 25.453% against 25% (thin); every other layer 2.3 points or more,,,,,,,,density-1.4.rst
 antenna-strict-0b0abdd,0b0abdd,cwd_chip,strict antenna deck on the release GDS: PASS with 0 markers in 31 rules (checked by 7b9f3db),,,,,,,,antenna-strict-0b0abdd.rst
+interface-timing-1076034,1076034,cwd_chip,interface timing bench PASS: 20 runs with link_reset (108 trials: LINK_DROPS +0 +1 +2 as the register map gives); the 17 earlier runs give the same figures,,,,,,,,interface-timing-4801c52.rst
