@@ -52,7 +52,7 @@ unless a dropped frame came after the last. ``make interface-timing`` on
     link_reset_slow_3: PASS, 6315 checks, 0 errors, 0 ties, 1683.3 us simulated, simulator exit 0
 
 ==========================================================  ======  ===============
-trials (18 of each kind over the three runs)                rise    LINK_DROPS rose
+trials (18 of each kind over the three runs)                expect  LINK_DROPS rose
 ==========================================================  ======  ===============
 power-up, resets before any frame                           0       0 in 18
 power-up, a bad check, then resets                          1       1 in 18
